@@ -232,9 +232,10 @@ the entry and the channel's state are first copied into registers. The bank
 port carries at most two requests a sample: two history reads in SEARCH and
 PLATEAU, one read and one write in LTF2, one write in LTF1 and DATA. Reads
 for the next sample are issued while the current slot runs, and writes go
-ahead of reads. The queue holds four samples, so a sample can wait about 50
-cycles for the port before one is lost. An assertion in the RTL flags a full
-queue.
+ahead of reads. The queue holds four samples. While it is full, ``smp_room`` is low
+and ``fe_rx`` leaves further samples in its FIFO, so a backlog drains at
+the slot rate and no sample is lost here. An assertion in the RTL flags a
+sample that arrives at a full queue.
 
 The registered copies assume that a channel's samples are far apart, as the
 eight interleaved channels make them. Assertions in the RTL check that every

@@ -44,13 +44,21 @@ eight entries and 4-bit Gray pointers, each crossing through four
 toggles a flag whose synchronized edge pulses ``fifo_overflow``.
 
 The core side pops at most one entry every eight cycles, which also spaces
-the ``smp_valid`` pulses. Whether the next cycle may pop (pace, hold and
-write request) is registered from the next values of all three, so the
-entry register's load enable comes from that flag and the FIFO's pointer
-compare alone. A sample arrives every 12.5 cycles on average
-(93.75 ns over 7.5 ns), so the pop rate has 36% in hand and the FIFO holds
-the pointer latency of two ``fe_clk`` and two ``clk`` edges several times
-over.
+the ``smp_valid`` pulses, and only while ``acq`` signals room in its
+sample queue (``smp_room``). Whether the next cycle may pop (pace, hold,
+write request and room) is registered from the next values of all four,
+so the entry register's load enable comes from that flag and the FIFO's
+pointer compare alone. ``smp_room`` passes a register in each unit, so it
+is up to three cycles old when a pop uses it. That is safe because a
+popped sample reaches the queue count four cycles after its pop and the
+next pop comes at least eight cycles after it.
+
+A sample arrives every 12.5 cycles on average (93.75 ns over 7.5 ns). The
+pace alone has 36% in hand and the acquisition slot (11 cycles) 14%, so a
+backlog left by a slow or stopped ``clk`` drains at the slot rate and stays
+in the FIFO, where an overflow is reported as ``fifo_overflow``. The FIFO
+holds the pointer latency of two ``fe_clk`` and two ``clk`` edges several
+times over.
 
 2.2 Framing and history
 -----------------------

@@ -9,6 +9,7 @@ module acq
   input  logic            scan_en,
 
   input  logic            smp_valid,
+  output logic            smp_room,
   input  logic [2:0]      smp_channel,
   input  logic [9:0]      smp_i,
   input  logic [9:0]      smp_q,
@@ -197,6 +198,7 @@ module acq
   logic [1:0] fetch_pointer;
   logic [1:0] slot_pointer;
   logic [2:0] queue_count;
+  logic [2:0] queue_count_next;
   logic [2:0] unfetched;
   logic [1:0] fetched;
 
@@ -223,12 +225,23 @@ module acq
       if (slot_start) begin
         slot_pointer <= slot_pointer + 2'd1;
       end
-      queue_count <= queue_count + {2'b00, smp_valid} - {2'b00, slot_start};
+      queue_count <= queue_count_next;
       fetched     <= fetched + {1'b0, fetch_done} - {1'b0, slot_start};
     end
   end
 
-  // the front end cannot be held off, so a full queue loses a sample
+  // Room for one more sample holds the front end's FIFO back, so a backlog
+  // there drains no faster than the slots take samples.
+  assign queue_count_next = queue_count + {2'b00, smp_valid} - {2'b00, slot_start};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      smp_room <= 1'b0;
+    end else begin
+      smp_room <= queue_count_next < 3'd4;
+    end
+  end
+
   queue_room : assert property (@(posedge clk) disable iff (!rst_n)
     !(smp_valid && queue_count == 3'd4 && !slot_start));
 

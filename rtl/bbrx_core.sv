@@ -174,6 +174,7 @@ module bbrx_core
   // Sample stream, symbols and slips
   // ------------------------------------------------------------------------
   logic                           smp_valid;
+  logic                           smp_room;
   logic [2:0]                     smp_channel;
   logic [9:0]                     smp_i;
   logic [9:0]                     smp_q;
@@ -317,6 +318,7 @@ module bbrx_core
     .fifo_overflow  (fifo_overflow),
     .frame_error    (fe_frame_error),
     .smp_valid      (smp_valid),
+    .smp_room       (smp_room),
     .smp_channel    (smp_channel),
     .smp_i          (smp_i),
     .smp_q          (smp_q),
@@ -335,6 +337,7 @@ module bbrx_core
     .rst_n           (acq_rst_n),
     .scan_en         (scan_en),
     .smp_valid       (smp_valid),
+    .smp_room        (smp_room),
     .smp_channel     (smp_channel),
     .smp_i           (smp_i),
     .smp_q           (smp_q),

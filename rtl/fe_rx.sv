@@ -20,6 +20,7 @@ module fe_rx
   output logic       frame_error,
 
   output logic       smp_valid,
+  input  logic       smp_room,
   output logic [2:0] smp_channel,
   output logic [9:0] smp_i,
   output logic [9:0] smp_q,
@@ -188,10 +189,14 @@ module fe_rx
   // pop_open allows a pop in this cycle. It is registered from the next
   // pace, hold and write request, so the hold and the grant reach the wide
   // entry load only through this flop, and the FIFO is never popped while
-  // it is cleared.
+  // it is cleared. Acquisition's queue room arrives through a register of
+  // its own. The room is then up to three cycles old, which is safe because
+  // a popped sample reaches the queue count within four cycles and the pace
+  // keeps pops eight cycles apart.
   logic [2:0]  pace;
   logic        popped;
   logic        pop_open;
+  logic        room;
   logic        req_valid_next;
   logic        pace_idle_next;
   logic [23:0] entry;
@@ -204,8 +209,10 @@ module fe_rx
       pace     <= 3'd0;
       popped   <= 1'b0;
       pop_open <= 1'b0;
+      room     <= 1'b0;
     end else begin
-      pop_open <= pace_idle_next & ~hold_next & ~req_valid_next;
+      room     <= smp_room;
+      pop_open <= pace_idle_next & ~hold_next & ~req_valid_next & room;
       if (core_hold) begin
         pace   <= 3'd0;
         popped <= 1'b0;

@@ -37,6 +37,7 @@ module acq_tb;
   // Device under test
   // ------------------------------------------------------------------------
   logic            smp_valid = 1'b0;
+  logic            smp_room;
   logic [2:0]      smp_channel = '0;
   logic [9:0]      smp_i = '0;
   logic [9:0]      smp_q = '0;
@@ -68,6 +69,7 @@ module acq_tb;
     .rst_n           (rst_n),
     .scan_en         (scan_en),
     .smp_valid       (smp_valid),
+    .smp_room        (smp_room),
     .smp_channel     (smp_channel),
     .smp_i           (smp_i),
     .smp_q           (smp_q),

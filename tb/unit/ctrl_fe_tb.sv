@@ -65,6 +65,7 @@ module ctrl_fe_tb;
   logic       fifo_overflow;
   logic       frame_error;
   logic       smp_valid;
+  logic       smp_room;
   logic [2:0] smp_channel;
   logic [9:0] smp_i;
   logic [9:0] smp_q;
@@ -88,6 +89,7 @@ module ctrl_fe_tb;
     .fifo_overflow (fifo_overflow),
     .frame_error   (frame_error),
     .smp_valid     (smp_valid),
+    .smp_room      (smp_room),
     .smp_channel   (smp_channel),
     .smp_i         (smp_i),
     .smp_q         (smp_q),
@@ -97,6 +99,33 @@ module ctrl_fe_tb;
     .req           (req),
     .req_grant     (req_grant)
   );
+
+  // ==========================================================================
+  // Acquisition queue: four places, a sample taken every eleven cycles
+  // ==========================================================================
+  int queue_used  = 0;
+  int queue_timer = 0;
+  int room_waits  = 0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_used  = 0;
+      queue_timer = 0;
+      smp_room   <= 1'b0;
+    end else begin
+      if (queue_timer > 0) queue_timer--;
+      if (queue_used > 0 && queue_timer == 0) begin
+        queue_used--;
+        queue_timer = 11;
+      end
+      if (smp_valid) begin
+        if (queue_used == 4) fail("sample passed with the acquisition queue full");
+        queue_used++;
+      end
+      if (queue_used == 4) room_waits++;
+      smp_room <= queue_used < 4;
+    end
+  end
 
   // ==========================================================================
   // Front-end driver: sample n carries n in its 20 bits
@@ -288,8 +317,8 @@ module ctrl_fe_tb;
     end
     repeat (200) @(posedge clk);
 
-    $display("samples sent %0d accepted %0d, history writes %0d, resets %0d, overflow pulses %0d, framing pulses %0d",
-             sent, accepted, writes, resets_done, overflow_seen, framing_seen);
+    $display("samples sent %0d accepted %0d, history writes %0d, resets %0d, overflow pulses %0d, framing pulses %0d, full-queue cycles %0d",
+             sent, accepted, writes, resets_done, overflow_seen, framing_seen, room_waits);
     if (accepted < SAMPLES / 2) fail("too few samples accepted");
     if (test_name == "overflow" && overflow_seen == 0) fail("no overflow reported");
     if (test_name != "overflow" && overflow_seen != 0) fail("overflow reported without a stall");
