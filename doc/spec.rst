@@ -192,7 +192,8 @@ the number of trellis steps in the block that carry code bits.
 ``smp_valid``, ``smp_channel[2:0]``, ``smp_i[9:0]``, ``smp_q[9:0]`` and
 ``smp_index[6:0]``, the sample's place in the 72-sample history ring. The
 sample is written to the history in the bank within 3 samples of the same
-channel. Two pulses are at least 8 cycles apart, and ``fe_rx`` pops no
+channel. Two pulses are at least 8 cycles apart, at least five pulses of
+other channels lie between two pulses of one channel, and ``fe_rx`` pops no
 sample while ``acq`` holds ``smp_room`` low, which it does while its
 four-place sample queue is full.
 

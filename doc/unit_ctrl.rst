@@ -65,7 +65,11 @@ times over.
 
 After any reset the core side drops entries until one has ``frame`` set and
 tag 0. An entry with ``frame`` set and a tag other than 0 pulses
-``frame_error`` and is dropped. Every accepted sample goes to ``acq`` with
+``frame_error`` and is dropped. An entry whose channel is among the last five
+accepted entries is dropped as well. In the round order this never happens,
+but around the gap that a FIFO overflow leaves, two samples of one channel
+could otherwise follow each other, and ``acq`` needs at least three samples
+of other channels between them (doc/unit_acq.rst section 5). Every accepted sample goes to ``acq`` with
 its history index ``3w + s``, where ``w`` (0 to 23) and ``s`` (0 to 2) are
 kept per channel. Because the half-word mask cannot place a 20-bit sample,
 slots 0 and 1 of a word wait in the unit, and slot 2 writes the whole word

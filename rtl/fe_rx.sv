@@ -264,13 +264,16 @@ module fe_rx
   logic [7:0]       advance;
   logic [1:0]       entry_slot;
   logic [4:0]       entry_word;
+  logic [4:0][2:0]  recent_tag;
+  logic [4:0]       recent_valid;
+  logic             repeated;
 
   assign entry_frame = entry[23];
   assign entry_tag   = entry[22:20];
   assign entry_i     = entry[19:10];
   assign entry_q     = entry[9:0];
   assign live        = popped & ~core_hold & ~hold_next;
-  assign good        = (entry_tag == 3'd0) ? (aligned | entry_frame) : (aligned & ~entry_frame);
+  assign good        = ((entry_tag == 3'd0) ? (aligned | entry_frame) : (aligned & ~entry_frame)) & ~repeated;
   assign lookup_slot = slot[entry_tag];
   assign lookup_hot  = 8'd1 << entry_tag;
 
@@ -302,6 +305,34 @@ module fe_rx
     if (popped) begin
       entry_slot <= lookup_slot;
       entry_word <= word[entry_tag];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Channels of the last five accepted entries
+  // --------------------------------------------------------------------------
+  // An entry whose channel is among them is dropped. In the round order the
+  // other seven channels lie between two entries of one channel, but around
+  // the gap of a FIFO overflow two could follow each other, closer than
+  // acq's registered channel state allows (three samples between). Five
+  // leaves a single dropped entry, such as a misframed one, without effect
+  // on the next round.
+  always_comb begin
+    repeated = 1'b0;
+    for (int k = 0; k < 5; k++) begin
+      repeated = repeated | (recent_valid[k] & (recent_tag[k] == entry_tag));
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      recent_tag   <= '0;
+      recent_valid <= '0;
+    end else if (core_hold) begin
+      recent_valid <= '0;
+    end else if (accept) begin
+      recent_tag   <= {recent_tag[3:0], entry_tag};
+      recent_valid <= {recent_valid[3:0], 1'b1};
     end
   end
 

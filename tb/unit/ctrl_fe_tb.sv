@@ -197,6 +197,7 @@ module ctrl_fe_tb;
   bit          gap_allowed  = 1'b0;
   int          last_pulse   = -100;
   int          accepted     = 0;
+  logic [2:0]  recent_channels [$];
   int          writes       = 0;
   int          overflow_seen = 0;
   int          framing_seen = 0;
@@ -215,6 +216,14 @@ module ctrl_fe_tb;
       if (cycle - last_pulse < 8) fail($sformatf("sample pulses %0d cycles apart", cycle - last_pulse));
       last_pulse = cycle;
       if (smp_channel != 3'(n % 8)) fail($sformatf("sample %0d on channel %0d", n, smp_channel));
+      if (resync) recent_channels.delete();
+      foreach (recent_channels[k]) begin
+        if (recent_channels[k] == smp_channel) begin
+          fail($sformatf("sample %0d on channel %0d, %0d samples after that channel's last", n, smp_channel, k));
+        end
+      end
+      recent_channels.push_front(smp_channel);
+      if (recent_channels.size() > 5) void'(recent_channels.pop_back());
       if (resync) begin
         if (n % 8 != 0) fail($sformatf("first sample %0d after a reset is not a frame start", n));
         if (n < reset_floor) fail($sformatf("sample %0d from before the reset came out", n));
