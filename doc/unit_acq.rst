@@ -238,10 +238,10 @@ the slot rate and no sample is lost here. An assertion in the RTL flags a
 sample that arrives at a full queue.
 
 The registered copies assume that a channel's samples are far apart, with
-at least three samples of other channels between them. A sample is fetched
-only once the slot ahead of it has started, and that slot starts only after
-the sample before it has been written back, so the third sample after a
-channel's sample reads that channel's state as written back. ``fe_rx``
+at least three samples of other channels between them. At most two
+samples are fetched ahead of the slot, and a slot starts only after the
+sample two places before it has been written back, so the fourth sample
+after a channel's sample reads that channel's state as written back. ``fe_rx``
 keeps five samples of other channels between them even after a FIFO
 overflow. Assertions in the RTL check that every
 copy of a queue entry or of the channel state equals its source when it is
