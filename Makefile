@@ -13,7 +13,7 @@ export THREADS
 
 .PHONY: all model synth scan floorplan place check-floorplan check-floorplan-selftest \
         cts groute route finish gds views clock-report clock-report-selftest \
-        cells-by-unit chip-floorplan chip-pdn chip-route chip check-chip check-chip-selftest early test test-function test-flow signoff clean
+        cells-by-unit eco chip-floorplan chip-pdn chip-route chip check-chip check-chip-selftest early test test-function test-flow signoff clean
 
 all: place
 
@@ -116,9 +116,14 @@ $(OUT)/route.odb: $(OUT)/groute.odb flow/bbrx_core/droute.tcl flow/bbrx_core/set
 
 route: $(OUT)/route.odb
 
-$(OUT)/final.odb: $(OUT)/route.odb flow/bbrx_core/finish.tcl $(STAGE_TCL)
+$(OUT)/eco.odb: $(OUT)/route.odb flow/bbrx_core/eco.tcl flow/bbrx_core/setup.tcl
+	OUT_DIR=$(OUT) $(OPENROAD) -log $(OUT)/eco.log flow/bbrx_core/eco.tcl
+
+eco: $(OUT)/eco.odb
+
+$(OUT)/final.odb: $(OUT)/eco.odb flow/bbrx_core/finish.tcl $(STAGE_TCL)
 	OUT_DIR=$(OUT) $(OPENROAD) -log $(OUT)/finish.log flow/bbrx_core/finish.tcl
-	ODB=$@ SPEF=$(OUT)/final_slow.spef REPORT=$(OUT)/final_clock.rpt $(call CLOCK_REPORT,final)
+	ODB=$@ SPEF=$(OUT)/final.spef REPORT=$(OUT)/final_clock.rpt $(call CLOCK_REPORT,final)
 
 finish: $(OUT)/final.odb
 
@@ -137,7 +142,7 @@ $(OUT)/views/bbrx_core.lef: $(OUT)/final.odb flow/bbrx_core/views.tcl $(STAGE_TC
 views: $(OUT)/views/bbrx_core.lef $(OUT)/final.gds
 
 clock-report: $(OUT)/final.odb
-	ODB=$(OUT)/final.odb SPEF=$(OUT)/final_slow.spef REPORT=$(OUT)/final_clock.rpt $(call CLOCK_REPORT,final)
+	ODB=$(OUT)/final.odb SPEF=$(OUT)/final.spef REPORT=$(OUT)/final_clock.rpt $(call CLOCK_REPORT,final)
 
 # the clock report must reject the placed database, which has no tree
 clock-report-selftest: $(OUT)/placed.odb
@@ -249,7 +254,10 @@ $(OWN_SCAN)/placed.v: $(OUT)/placed.odb scripts/write_netlist.tcl
 	@mkdir -p $(OWN_SCAN)
 	ODB=$< NETLIST=$@ $(OPENROAD) scripts/write_netlist.tcl > /dev/null
 
-scan-sim: $(OWN_SCAN)/placed.v
+# the routed netlist by default; SIM_NETLIST=$(OWN_SCAN)/placed.v runs them after placement
+SIM_NETLIST ?= $(OUT)/final.v
+
+scan-sim: $(SIM_NETLIST)
 	$(PYTHON) scripts/scan_sim.py --netlist $< --chains $(OUT)/scan_chains.txt --out $(OWN_SCAN)/sim \
 	  --threads $(THREADS) $(foreach rule,$(SCAN_RULES),--load '$(rule)')
 
@@ -263,7 +271,7 @@ scan-sim-selftest: $(OWN_SCAN)/placed.v
 	@grep -q "SCAN FAIL chain 2 marker after" $(OWN_SCAN)/spoiled.log
 	@echo "SELFTEST PASS: the scan simulation rejected the broken chain"
 
-reset-sim: $(OWN_SCAN)/placed.v
+reset-sim: $(SIM_NETLIST)
 	$(PYTHON) scripts/reset_sim.py --core $< --out $(OWN_RESET)/sim
 
 # spi_miso's register without its reset must fail while selected
@@ -276,8 +284,11 @@ reset-sim-selftest: $(OWN_SCAN)/placed.v
 	@grep -q "RESET FAIL spi_miso is x" $(OWN_RESET)/spoiled.log
 	@echo "SELFTEST PASS: the reset simulation rejected the register without reset"
 
-bank-slack: $(OUT)/final.v
-	NETLIST=$< SPEF=$(OUT)/final_slow.spef OUT=$(OWN_BANK)/final $(STA) scripts/bank_slack.tcl
+# the core's final netlist and slow-corner parasitics from its sign-off run
+SIGNOFF_CORE := $(BUILD)/signoff/bbrx_core
+bank-slack:
+	NETLIST=$(SIGNOFF_CORE)/layout/final.v SPEF=$(SIGNOFF_CORE)/parasitics/slow_1p08V_125C.spef \
+	  OUT=$(OWN_BANK)/final $(STA) scripts/bank_slack.tcl
 
 $(OWN_BANK)/placed.spef: $(OUT)/placed.odb scripts/estimate_spef.tcl
 	@mkdir -p $(OWN_BANK)
@@ -301,7 +312,8 @@ bank-slack-selftest: $(OWN_SCAN)/placed.v
 	@grep -q "BANK SLACK FAIL bank 3: 1 hub registers, the other banks" $(OWN_BANK)/spoiled_names.log
 	@echo "SELFTEST PASS: the slack table rejected both spoiled inputs"
 
-flat-timing: $(OUT)/final.v $(CHIP)/final.v
+# reads the final netlists and parasitics of the sign-off runs of both levels
+flat-timing:
 	@mkdir -p $(OWN_FLAT)
 	for corner in slow fast; do \
 	  CORNER=$$corner $(STA) scripts/flat_timing.tcl > $(OWN_FLAT)/$$corner.log || { tail -5 $(OWN_FLAT)/$$corner.log; exit 1; }; \

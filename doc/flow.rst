@@ -57,7 +57,13 @@ loads under the clock gates. The tree settings are listed below.
    Cluster span              60 um                  keeps leaf nets short
    Buffer spacing            100 um                 200 um broke the fanout limit
    Routing layers            Metal2 to Metal5       as for signals
+   Non-default rule          none                   see below
    ========================= ====================== ==========================================
+
+Clock nets are built without the tree builder's wider spacing rule. Under
+congestion the global router gives up such rules one net at a time and
+starts its overflow rounds again after each, which kept the first global
+route of this core running for over an hour.
 
 The tree builder balances each clock gate's subtree against the ungated
 registers with delay buffers at the root of ``clk``, which sets most of
@@ -83,7 +89,11 @@ request hop the same amount out of a margin of several nanoseconds.
 
 Once the tree is built, the functional constraints are read again with
 ``::clock_tree_built`` set, so that port budgets count from the mean
-clock arrival at the registers. Setup repair then runs at the slow corner
+clock arrival at the registers. Slew and capacitance are repaired first,
+keeping 20% of each Liberty limit free, because the clock gates hang on
+the tree near its root, away from their enable logic (run CTS2: an enable
+net of 0.17 pF with 3.2 ns of slew against the limit of 2.5 ns missed its
+gating check by 1.06 ns). Setup repair then runs at the slow corner
 with sizing, pin swaps, cloning and load splitting, without new buffers.
 Hold repair follows with the slow and fast corners loaded, a margin of
 0.10 ns and the scan enable freed from its case analysis, so that shift
@@ -97,27 +107,50 @@ padding on each side.
 ----------------
 
 Global routing uses Metal2 to Metal5 with the kit's cell-grid tracks. Its
-capacity is reduced on the lower layers, listed below, to keep Metal2
-free for pin access, which shortens detailed routing.
+capacity is reduced most on Metal2, which carries the pin access. The
+reductions usual for this kit (0.65 on Metal2, 0.50 on Metal3 and 0.15
+above) left 15,204 tracks of overflow after 50 rounds, nearly all of it
+over and beside the back-to-back bank rows 1 and 2. Banks block Metal1 to
+Metal4 and Metal5 runs horizontally, so no vertical track crosses a bank,
+and all north-south traffic between the channels crowds the central
+column above the hub. The reductions used are listed below.
 
 .. table:: Global route capacity reduction
 
-   ========= ===========
-   Layer     Reduction
-   ========= ===========
-   Metal2    0.65
-   Metal3    0.50
-   Metal4    0.15
-   Metal5    0.15
-   ========= ===========
+   ========= =========== ====================
+   Layer     Reduction   Usual for the kit
+   ========= =========== ====================
+   Metal2    0.30        0.65
+   Metal3    0.25        0.50
+   Metal4    0.10        0.15
+   Metal5    0.10        0.15
+   ========= =========== ====================
 
-The stage counts the gcells that still overflow after 50 congestion
-iterations, from the router's congestion report, and writes the
-congestion map (congestion.png). It stops before antenna repair when any
-gcell overflows, because detailed routing is not started on an
-overflowing global route.
+The stage stops when a route ends with overflow after its 50 congestion
+rounds, because detailed routing is not started on an overflowing global
+route. The router writes its congestion report as soon as any round
+overflows, even when later rounds clear it, so the stage judges by the
+router's own result (an error unless the route ends clean) and only then
+counts the report's markers. It draws them over the die and macro outlines
+(congestion.png), since the router's own heat map is filled only when its
+GUI is open.
 
-3.2 Antennas
+3.2 Repair at global route
+--------------------------
+
+Routes around the banks are longer than placement estimated, so slew and
+capacitance are repaired again with global-route parasitics, keeping 20%
+of each limit free, and the changed nets are routed incrementally. Setup
+repair without new buffers and hold repair at both corners follow. An
+incremental route after the hold cells ended congested in 19 gcells (run
+G2), so the whole design is then routed again with the full 50 rounds and
+judged as before. That route takes detours of its own, and in run G2 two
+nets of 0.2 pF that had met their limits earlier reached 2.6 ns of slew
+and a setup miss of 3.4 ns. Slew and capacitance are therefore repaired
+once more on the final route, and the changed nets routed incrementally.
+An incremental route that ends congested is replaced by a full route.
+
+3.3 Antennas
 ------------
 
 Antenna violations are repaired on the global route with
@@ -125,12 +158,14 @@ Antenna violations are repaired on the global route with
 and again after detailed routing, up to two rounds, each followed by
 another detailed route of the nets that changed.
 
-3.3 Detailed route
+3.4 Detailed route
 ------------------
 
-Detailed routing runs on Metal2 to Metal5 for at most 64 rounds. The stage
-fails on any DRC marker left in droute_drc.rpt or on any antenna
-violation, but keeps route.odb for inspection.
+Detailed routing takes its layers, Metal2 to Metal5, from the routing
+layer setting and runs for at most 64 rounds. Its result is saved
+(route_first.odb) before antenna repair, whose detailed routes can take as
+long again. The stage fails on any DRC marker left in droute_drc.rpt or on
+any antenna violation, but keeps route.odb for inspection.
 
 4 Finish
 ========
@@ -147,18 +182,14 @@ which drops the router's patches from the database in memory.
 4.2 Parasitics and timing
 -------------------------
 
-Parasitics are extracted once for each corner with the kit's OpenRCX
-rules, listed below, and written as final_CORNER.spef.
-
-.. table:: Extraction rules by corner
-
-   ========= ================================== ==============
-   Corner    Rule file                          RC
-   ========= ================================== ==============
-   slow      ihp-sg13g2.max.magic.rules         maximum
-   typ       IHP_rcx_patterns.rules             nominal
-   fast      ihp-sg13g2.min.magic.rules         minimum
-   ========= ================================== ==============
+Parasitics are extracted once, with the rule file of the kit's own flow
+(IHP_rcx_patterns.rules), written as final.spef and read at every corner,
+as the sign-off command extracts them. The kit also ships minimum and
+maximum rule files made with Magic. On this core they gave 2.4 to 3.7 times
+the capacitance of the nominal file, the minimum file above the nominal one
+too (a clock trunk net of 0.35 pF read 1.30 pF with the maximum file), and
+timing from them showed a setup WNS of -49.3 ns (run F1). They are
+therefore not used.
 
 Setup at the slow corner and hold at the slow and fast corners are then
 reported from the extracted parasitics (final_summary.rpt). These figures

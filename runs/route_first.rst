@@ -123,3 +123,101 @@ routed very badly; it has not been diagnosed. The routed layout is shown
 below.
 
 .. image:: routed.png
+
+7 Extraction rules (run F2)
+===========================
+
+Run F1 extracted the slow and fast corners with the kit's maximum and
+minimum rule files made with Magic, and the typical corner with the rule
+file of the kit's own flow. The same net read very differently in the three
+SPEF files; a clock trunk net is shown below (pF)::
+
+   *D_NET *87305 0.349857     final_typ.spef   (IHP_rcx_patterns.rules)
+   *D_NET *87305 1.29606      final_slow.spef  (ihp-sg13g2.max.magic.rules)
+
+Across the first nets the Magic files gave 2.4 to 3.7 times the nominal
+capacitance, the minimum file above the nominal one as well, so run F1's
+-49.3 ns came from the rule files and not from the routing. Run F2 is run
+R1's route finished with the nominal file for both corners::
+
+   final timing: setup slow WNS -8.314 TNS -1418.4, hold slow WNS -1.050 TNS -65.74, hold fast WNS -0.981 TNS -174.36 (ns)
+
+The sign-off command's own extraction script (written to its parasitics
+folder) uses the same nominal rule file with its own via resistances, and
+its SPEF files for the three corners are identical. The finish stage
+therefore extracts once with the nominal file and reads that SPEF at every
+corner.
+
+The clock tree report from the extracted route shows the trees stretched
+by the routes around the banks: the spread of ``clk`` grew from 0.61 ns
+with placement estimates to 2.85 ns::
+
+   clock        sinks  macros levels fanout      min     mean      max     skew repeaters
+   clk          14380      12     27      8    3.315    3.885    6.160    2.845      6338
+
+8 Sign-off trial on run F2
+==========================
+
+The layout and timing checks of the sign-off command were run on run F2
+(a copy of signoff/bbrx_core.toml under build/ pointing at it,
+``--only timing,placement,macros,grid,routing,antenna``, 7.6 minutes). The
+results are listed below.
+
+.. table:: Sign-off checks on run F2
+
+   ============ ======== ==================================================================
+   Check        Result   Figure
+   ============ ======== ==================================================================
+   placement    pass     3 of 3
+   macros       pass     11 of 11
+   grid         pass     7 of 7
+   routing      pass     5 of 5, 8.24 m of wire
+   antenna      fail     net7828 ratio 222.7, _068656_ ratio 235.7 (limit 200)
+   parasitics   pass     3 of 3
+   corners      pass     12 of 12
+   slack        fail     setup -9.87 ns (slow), hold -1.19 ns (func), -4.24 ns (scan)
+   clocks       fail     clock pin slew 685 ps at typical on 116 pins (limit 150)
+   electrical   fail     1,374 slew and 503 capacitance misses at slow
+   constrained  pass     19 of 19
+   sdc          pass     22 of 22
+   exceptions   pass     3 of 3
+   ============ ======== ==================================================================
+
+Run F2 had no repair after global routing, so the slew, capacitance and
+setup misses of run G1 reach sign-off unchanged. The worst capacitance is
+on the bank macros' DOUT pins (462 fF against 64 fF), whose nets now run
+around the banks. DRC, LVS, power and IR drop were not part of this trial.
+
+9 Repair at global route (run G2)
+=================================
+
+Run G2 took run P9's tree (its own clock tree run on P9, with the current
+settings) through the global route with the repair that the stage now
+holds. After repair_design the incremental route was clean, but after
+setup and hold repair the incremental route stopped with congestion::
+
+   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+The stage now routes the whole design again after timing repair. That
+route of the repaired database ended clean, yet its congestion report held
+19 markers: the router writes the report when a round overflows, even if
+later rounds clear it. The stage therefore judges overflow by the router's
+result and not by the report. Rather than run the 57-minute stage again,
+its remaining commands (the whole-design route, antenna repair and the
+saved database) were run from the repaired database that the failed
+attempt had saved, with the revised stage's own procedure, which took 13
+minutes. Run G2's figures before and after repair are
+listed below (global-route parasitics, ns).
+
+.. table:: Run G2 timing
+
+   ================== ========== ========== ============ ============
+   Point              Setup WNS  Setup TNS  Hold slow    Hold fast
+   ================== ========== ========== ============ ============
+   before repair      -6.173     -1,096.2   -0.962       -0.883
+   after repair       -3.359     -111.3     -0.438       -0.994
+   ================== ========== ========== ============ ============
+
+Hold repair left endpoints in every round (RSZ-0064), the worst at the bank
+request registers (``u_xbar.g_bank[4].u_bank_port.bank_req_q``), whose
+launch and capture clocks come from different gated subtrees.

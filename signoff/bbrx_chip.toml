@@ -30,7 +30,7 @@ sdc  = ["constraints/bbrx_chip.scan.sdc"]
 
 [[macro]]
 name = "bbrx_core"
-lef  = "build/bbrx_core/views/bbrx_core.lef"
+lef  = "build/bbrx_chip/bbrx_core.lef"
 gds  = "build/bbrx_core/final.gds"
 lib  = { slow = "build/bbrx_core/views/bbrx_core_slow.lib", typical = "build/bbrx_core/views/bbrx_core_typ.lib", fast = "build/bbrx_core/views/bbrx_core_fast.lib" }
 

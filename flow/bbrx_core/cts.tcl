@@ -99,8 +99,14 @@ estimate_parasitics -placement
 report_stage_timing $out_dir cts_built
 
 # ----------------------------------------------------------------------------
-# Setup repair without new buffers, then hold repair at both corners
+# Slew and capacitance, then setup repair without new buffers, then hold
+# repair at both corners
 # ----------------------------------------------------------------------------
+# Clock gates hang on the tree near its root, away from their enable logic:
+# in run CTS2 one enable net of 0.17 pF had 3.2 ns of slew against the
+# Liberty limit of 2.5 ns and missed the gating check by 1.06 ns.
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization -sequence $setup_moves_late
 
 # The scan enable is freed for hold repair so shift paths get padded too.

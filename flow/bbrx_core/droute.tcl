@@ -22,6 +22,8 @@ set route_options [list \
   -verbose 1]
 
 detailed_route {*}$route_options
+# Saved before antenna repair, whose reroutes can take as long again.
+write_db $out_dir/route_first.odb
 
 # ----------------------------------------------------------------------------
 # Antennas left after routing

@@ -10,7 +10,7 @@ source flow/common/checks.tcl
 set out_dir $::env(OUT_DIR)
 
 read_corners $repair_corners
-read_db $out_dir/route.odb
+read_db $out_dir/eco.odb
 source $platform_dir/setRC.tcl
 set ::clock_tree_built 1
 read_sdc $func_sdc
@@ -46,17 +46,17 @@ foreach net {VDD VSS} {
 }
 
 # ----------------------------------------------------------------------------
-# Parasitics by corner
+# Parasitics
 # ----------------------------------------------------------------------------
-# The kit's rule files: maximum RC for the slow corner, minimum for the
-# fast one, and the flow's nominal set for typical.
-foreach {corner rules} $rcx_rules {
-  define_process_corner -ext_model_index 0 $corner
-  extract_parasitics -ext_model_file $rcx_dir/$rules
-  write_spef $out_dir/final_$corner.spef
-}
-foreach corner [dict keys $repair_corners] {
-  read_spef -corner $corner $out_dir/final_$corner.spef
+# One extraction with the rule file of the kit's own flow, read at every
+# corner, as sign-off extracts. The kit's minimum and maximum rule files
+# from Magic gave 2.4 to 3.7 times its capacitance (run F1), so they are not
+# used.
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $out_dir/final.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $out_dir/final.spef
 }
 
 # ----------------------------------------------------------------------------

@@ -26,61 +26,78 @@ foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Each gcell that still overflows is one marker in the router's report.
-# The router's own heat map is filled only with the GUI open, so the map of
-# the overflowing gcells is drawn from that report. Detailed routing is
-# never started on an overflowing route.
-proc stop_on_overflow {out_dir report} {
+# A route that ends congested stops the stage: detailed routing is never
+# started on overflow. The router writes its congestion report as soon as
+# any round overflows, even when later rounds clear it, so the report counts
+# only when the router itself ends with an error. Its markers are drawn over
+# the die and macro outlines (the router's heat map is filled only with the
+# GUI open).
+proc route_or_stop {out_dir arguments} {
+  set report $out_dir/groute_congestion.rpt
+  file delete -force $report
+  set failed [catch {global_route {*}$arguments -congestion_report_file $report} message]
   set overflow 0
-  if {[file exists $report]} {
+  if {$failed && [file exists $report]} {
     set overflow [llength [regexp -all -inline -line {^violation type:} [exec cat $report]]]
   }
-  puts "global route overflow: $overflow gcell(s)"
-  set ::env(REPORT) $report
+  set ::env(REPORT) [expr {$failed ? $report : "$report.none"}]
   set ::env(DEF) $out_dir/placed.def
   set ::env(PNG) $out_dir/congestion.png
   puts [exec -ignorestderr klayout -zz -r scripts/congestion_png.py]
-  if {$overflow > 0} {
+  if {$failed} {
     write_db $out_dir/groute_overflow.odb
-    puts "GROUTE FAIL: global route overflows in $overflow gcell(s), see $report"
+    puts "GROUTE FAIL: $message ($overflow overflowing gcells in $report)"
     exit 1
+  }
+  puts "global route: no overflow"
+}
+
+# An incremental route that ends congested is replaced by a full route of
+# the whole design, judged as above.
+proc route_changed_or_all {out_dir rounds} {
+  if {[catch {global_route -end_incremental} message]} {
+    puts "incremental route failed ($message): routing the whole design again"
+    route_or_stop $out_dir [list -congestion_iterations $rounds]
+  } else {
+    puts "incremental route: no overflow"
   }
 }
 
-set congestion_file $out_dir/groute_congestion.rpt
-file delete -force $congestion_file
-global_route \
-  -congestion_iterations $congestion_rounds \
-  -congestion_report_file $congestion_file \
-  -allow_congestion \
-  -verbose
-stop_on_overflow $out_dir $congestion_file
+route_or_stop $out_dir [list -congestion_iterations $congestion_rounds -verbose]
 
 # ----------------------------------------------------------------------------
 # Repair with global-route parasitics
 # ----------------------------------------------------------------------------
 # Routes around the banks are longer than placement estimated, so slew,
-# capacitance, setup and hold are repaired again. Cells that repair moves or
-# adds are legalized and only their nets are routed again. Hold buffers can
-# crowd a full gcell, so each incremental route is judged like the first.
+# capacitance, setup and hold are repaired again with global-route
+# parasitics. Cells that repair moves or adds are legalized, and after
+# timing repair the whole design is routed again, since an incremental
+# route could not clear the local overflow that the hold cells made.
 estimate_parasitics -global_routing
 report_stage_timing $out_dir groute_unrepaired
-repair_design
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 global_route -start_incremental
 detailed_placement
-file delete -force $congestion_file
-global_route -end_incremental -allow_congestion -congestion_report_file $congestion_file
-stop_on_overflow $out_dir $congestion_file
+route_changed_or_all $out_dir $congestion_rounds
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -sequence $setup_moves_late
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_pct \
   -max_utilization $hold_utilization
+detailed_placement
+route_or_stop $out_dir [list -congestion_iterations $congestion_rounds]
+
+# The full route takes detours of its own: nets that met their slew and
+# capacitance limits on the earlier route can miss them on this one (run G2:
+# 2.6 ns of slew on two acq nets of 0.2 pF, a 3.4 ns setup miss). Slew and
+# capacitance are repaired once more on this route, with margin, and only
+# the changed nets are routed again.
+estimate_parasitics -global_routing
+report_stage_timing $out_dir groute_rerouted
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 global_route -start_incremental
 detailed_placement
-file delete -force $congestion_file
-global_route -end_incremental -allow_congestion -congestion_report_file $congestion_file
-stop_on_overflow $out_dir $congestion_file
+route_changed_or_all $out_dir $congestion_rounds
 
 # ----------------------------------------------------------------------------
 # Antenna repair

@@ -54,18 +54,28 @@ set repair_corners     {slow slow_1p08V_125C fast fast_1p32V_m40C}
 # mouths of the channels between banks still overflowed after 50 rounds.
 set route_adjustments  {Metal2 0.30 Metal3 0.25 Metal4 0.10 Metal5 0.10}
 set congestion_rounds  50
+# Slew and capacitance repair at global route keeps this share of each
+# Liberty limit free, since the final route can lengthen a net again.
+set route_slew_margin  20
+set route_cap_margin   20
 set antenna_cell       sg13g2_antennanp
 set antenna_rounds     5
 set antenna_margin     10
 set detail_rounds      64
 
 # ----------------------------------------------------------------------------
+# ECO on the routed database
+# ----------------------------------------------------------------------------
+# Sizing and pin swaps only for setup, so that few nets are routed again.
+set eco_setup_moves    sizeup,swap
+set eco_hold_margin    0.05
+
+# ----------------------------------------------------------------------------
 # Finish and views
 # ----------------------------------------------------------------------------
 set filler_cells       {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set signoff_corners    {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
-set rcx_dir            $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
-set rcx_rules          {slow ihp-sg13g2.max.magic.rules typ IHP_rcx_patterns.rules fast ihp-sg13g2.min.magic.rules}
+set rcx_rules          $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
 # ----------------------------------------------------------------------------
 # Timing
