@@ -116,14 +116,18 @@ $(OUT)/route.odb: $(OUT)/groute.odb flow/bbrx_core/droute.tcl flow/bbrx_core/set
 
 route: $(OUT)/route.odb
 
-$(OUT)/eco.odb: $(OUT)/route.odb flow/bbrx_core/eco.tcl flow/bbrx_core/setup.tcl
+$(OUT)/eco.odb: $(OUT)/route.odb flow/bbrx_core/eco.tcl flow/bbrx_core/extract.tcl flow/bbrx_core/setup.tcl
+	ODB=$< SPEF=$(OUT)/route $(OPENROAD) -log $(OUT)/extract.log flow/bbrx_core/extract.tcl
 	OUT_DIR=$(OUT) $(OPENROAD) -log $(OUT)/eco.log flow/bbrx_core/eco.tcl
 
 eco: $(OUT)/eco.odb
 
-$(OUT)/final.odb: $(OUT)/eco.odb flow/bbrx_core/finish.tcl $(STAGE_TCL)
-	OUT_DIR=$(OUT) $(OPENROAD) -log $(OUT)/finish.log flow/bbrx_core/finish.tcl
-	ODB=$@ SPEF=$(OUT)/final.spef REPORT=$(OUT)/final_clock.rpt $(call CLOCK_REPORT,final)
+# FINISH_FROM=route finishes the detailed route without the ECO
+FINISH_FROM ?= eco
+
+$(OUT)/final.odb: $(OUT)/$(FINISH_FROM).odb flow/bbrx_core/finish.tcl $(STAGE_TCL)
+	FINISH_FROM=$(FINISH_FROM) OUT_DIR=$(OUT) $(OPENROAD) -log $(OUT)/finish.log flow/bbrx_core/finish.tcl
+	ODB=$@ SPEF=$(OUT)/final_slow.spef REPORT=$(OUT)/final_clock.rpt $(call CLOCK_REPORT,final)
 
 finish: $(OUT)/final.odb
 
@@ -142,7 +146,7 @@ $(OUT)/views/bbrx_core.lef: $(OUT)/final.odb flow/bbrx_core/views.tcl $(STAGE_TC
 views: $(OUT)/views/bbrx_core.lef $(OUT)/final.gds
 
 clock-report: $(OUT)/final.odb
-	ODB=$(OUT)/final.odb SPEF=$(OUT)/final.spef REPORT=$(OUT)/final_clock.rpt $(call CLOCK_REPORT,final)
+	ODB=$(OUT)/final.odb SPEF=$(OUT)/final_slow.spef REPORT=$(OUT)/final_clock.rpt $(call CLOCK_REPORT,final)
 
 # the clock report must reject the placed database, which has no tree
 clock-report-selftest: $(OUT)/placed.odb
@@ -284,11 +288,8 @@ reset-sim-selftest: $(OWN_SCAN)/placed.v
 	@grep -q "RESET FAIL spi_miso is x" $(OWN_RESET)/spoiled.log
 	@echo "SELFTEST PASS: the reset simulation rejected the register without reset"
 
-# the core's final netlist and slow-corner parasitics from its sign-off run
-SIGNOFF_CORE := $(BUILD)/signoff/bbrx_core
-bank-slack:
-	NETLIST=$(SIGNOFF_CORE)/layout/final.v SPEF=$(SIGNOFF_CORE)/parasitics/slow_1p08V_125C.spef \
-	  OUT=$(OWN_BANK)/final $(STA) scripts/bank_slack.tcl
+bank-slack: $(OUT)/final.v
+	NETLIST=$< SPEF=$(OUT)/final_slow.spef OUT=$(OWN_BANK)/final $(STA) scripts/bank_slack.tcl
 
 $(OWN_BANK)/placed.spef: $(OUT)/placed.odb scripts/estimate_spef.tcl
 	@mkdir -p $(OWN_BANK)
@@ -312,8 +313,8 @@ bank-slack-selftest: $(OWN_SCAN)/placed.v
 	@grep -q "BANK SLACK FAIL bank 3: 1 hub registers, the other banks" $(OWN_BANK)/spoiled_names.log
 	@echo "SELFTEST PASS: the slack table rejected both spoiled inputs"
 
-# reads the final netlists and parasitics of the sign-off runs of both levels
-flat-timing:
+# the core's final netlist and SPEF, the chip's from its sign-off run
+flat-timing: $(OUT)/final.v
 	@mkdir -p $(OWN_FLAT)
 	for corner in slow fast; do \
 	  CORNER=$$corner $(STA) scripts/flat_timing.tcl > $(OWN_FLAT)/$$corner.log || { tail -5 $(OWN_FLAT)/$$corner.log; exit 1; }; \

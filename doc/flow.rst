@@ -183,13 +183,18 @@ which drops the router's patches from the database in memory.
 -------------------------
 
 Parasitics are extracted once, with the rule file of the kit's own flow
-(IHP_rcx_patterns.rules), written as final.spef and read at every corner,
-as the sign-off command extracts them. The kit also ships minimum and
-maximum rule files made with Magic. On this core they gave 2.4 to 3.7 times
-the capacitance of the nominal file, the minimum file above the nominal one
-too (a clock trunk net of 0.35 pF read 1.30 pF with the maximum file), and
-timing from them showed a setup WNS of -49.3 ns (run F1). They are
-therefore not used.
+(IHP_rcx_patterns.rules), and written as final.spef for the typical
+corner. That file is nominal only, so its capacitance is scaled by 1.12
+for the slow corner (final_slow.spef) and by 0.88 for the fast one
+(final_fast.spef), which is how the sign-off command derives its maximum
+and minimum RC from it. The kit also ships minimum and maximum rule files
+made with Magic. On this core they gave 2.4 to 3.7 times the capacitance
+of the nominal file, the minimum file above the nominal one too (a clock
+trunk net of 0.35 pF read 1.30 pF with the maximum file), and timing from
+them showed a setup WNS of -49.3 ns (run F1). They are therefore not used.
+The ECO stage extracts the same way, in a session of its own, because
+extraction drops the router's patches from the database in memory and the
+router then stops on the bent wires left at the pins (DRT-1010).
 
 Setup at the slow corner and hold at the slow and fast corners are then
 reported from the extracted parasitics (final_summary.rpt). These figures

@@ -142,11 +142,11 @@ R1's route finished with the nominal file for both corners::
 
    final timing: setup slow WNS -8.314 TNS -1418.4, hold slow WNS -1.050 TNS -65.74, hold fast WNS -0.981 TNS -174.36 (ns)
 
-The sign-off command's own extraction script (written to its parasitics
-folder) uses the same nominal rule file with its own via resistances, and
-its SPEF files for the three corners are identical. The finish stage
-therefore extracts once with the nominal file and reads that SPEF at every
-corner.
+The sign-off command extracts with the same nominal rule file (its script
+is written to its parasitics folder) and notes that its maximum and minimum
+RC are that capacitance times 1.12 and 0.88. The finish stage therefore
+extracts once with the nominal file and scales the capacitance by the same
+factors for the slow and fast corners.
 
 The clock tree report from the extracted route shows the trees stretched
 by the routes around the banks: the spread of ``clk`` grew from 0.61 ns

@@ -1,7 +1,7 @@
 # ============================================================================
 # bank_slack.tcl  --  per-bank request and return slack table
 # ============================================================================
-# Usage: NETLIST=final.v SPEF=final.spef OUT=dir sta -exit scripts/bank_slack.tcl
+# Usage: NETLIST=final.v SPEF=final_slow.spef OUT=dir sta -exit scripts/bank_slack.tcl
 source flow/common/kit.tcl
 source scripts/annotation.tcl
 

@@ -58,11 +58,15 @@ if core_gds and os.path.exists(core_gds):
 else:
     print(f"note: no core GDS at '{core_gds}', so bbrx_core is drawn from its abstract")
 
+# The kit's SRAM layouts hold some empty cells of their own (edge and corner
+# placeholders); only cells that no library draws count as missing.
 drawn = set()
+empty_in_library = set()
 for source in sources:
     library = db.Layout()
     library.read(source)
     drawn.update(cell.name for cell in library.each_cell())
+    empty_in_library.update(cell.name for cell in library.each_cell() if cell.is_empty())
 
 for cell in layout.each_cell():
     if cell.cell_index() != top.cell_index() and cell.name in drawn:
@@ -78,7 +82,7 @@ chip_top.copy_tree(top)
 
 errors = 0
 for cell in chip.each_cell():
-    if cell.is_empty():
+    if cell.is_empty() and cell.name not in empty_in_library:
         print(f"error: cell {cell.name} has no layout")
         errors += 1
 

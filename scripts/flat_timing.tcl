@@ -27,10 +27,12 @@ if {![dict exists $corners $corner]} {
   puts "FLAT TIMING FAIL corner $corner is none of [dict keys $corners]"
   exit 1
 }
-# Netlists and parasitics as the sign-off runs of both levels wrote them.
+# The core's final netlist and its parasitics scaled to the corner; the
+# chip's netlist and parasitics as its sign-off run wrote them (the pad
+# ring's few nets, nominal).
 set full         [dict get $corners $corner]
-set core_netlist [env_or CORE_NETLIST build/signoff/bbrx_core/layout/final.v]
-set core_spef    [env_or CORE_SPEF build/signoff/bbrx_core/parasitics/$full.spef]
+set core_netlist [env_or CORE_NETLIST build/bbrx_core/final.v]
+set core_spef    [env_or CORE_SPEF build/bbrx_core/final_$corner.spef]
 set chip_netlist [env_or CHIP_NETLIST build/signoff/bbrx_chip/layout/final.v]
 set chip_spef    [env_or CHIP_SPEF build/signoff/bbrx_chip/parasitics/$full.spef]
 set sdc          constraints/bbrx_chip.$mode.sdc

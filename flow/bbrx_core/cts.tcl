@@ -87,6 +87,48 @@ dict for {driver pins} $macro_groups {
 }
 repair_clock_nets
 
+# The tree builder can leave a net above the kit's fanout limit (run R5: a
+# root net under a decoder clock gate with 16 loads). Its loads are split
+# into groups by position, each behind a buffer at the group's centre.
+set dbu [$block getDbUnitsPerMicron]
+set split 0
+foreach port [clock_ports] {
+  foreach {net depth} [clock_tree_nets $block $port] {
+    set loads [net_loads $net]
+    if {[llength $loads] <= $clock_max_fanout} {
+      continue
+    }
+    set ordered {}
+    foreach iterm $loads {
+      set box [[$iterm getInst] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      lappend ordered [list $x $y "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+    set ordered [lsort -real -index 0 $ordered]
+    set groups [expr {int(ceil(double([llength $ordered]) / $clock_max_fanout))}]
+    set size [expr {int(ceil(double([llength $ordered]) / $groups))}]
+    for {set first 0} {$first < [llength $ordered]} {incr first $size} {
+      set group [lrange $ordered $first [expr {$first + $size - 1}]]
+      set pins {}
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach load $group {
+        lassign $load x y name
+        lappend pins [get_pins $name]
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      set location [list [expr {$sum_x / [llength $group] / $dbu}] [expr {$sum_y / [llength $group] / $dbu}]]
+      insert_buffer -buffer_cell $macro_clock_buffer -load_pins $pins -location $location \
+        -buffer_name clock_split_buffer -net_name clock_split
+    }
+    puts "clock net [$net getName] split: [llength $loads] loads in $groups groups"
+    incr split
+  }
+}
+puts "clock nets split for fanout: $split"
+
 # ----------------------------------------------------------------------------
 # Constraints against the built tree
 # ----------------------------------------------------------------------------

@@ -22,11 +22,11 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 # Extracted parasitics
 # ----------------------------------------------------------------------------
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $out_dir/eco_before.spef
+# Extracted in a session of its own: extraction drops the router's patches
+# from the database in memory, and the router then stops on the bent wires
+# left at the pins (DRT-1010).
 foreach corner {slow fast} {
-  read_spef -corner $corner $out_dir/eco_before.spef
+  read_spef -corner $corner $out_dir/route_$corner.spef
 }
 report_stage_timing $out_dir eco_before
 

@@ -10,7 +10,9 @@ source flow/common/checks.tcl
 set out_dir $::env(OUT_DIR)
 
 read_corners $repair_corners
-read_db $out_dir/eco.odb
+# The ECO's database, or the detailed route's when FINISH_FROM=route.
+set source [expr {[info exists ::env(FINISH_FROM)] ? $::env(FINISH_FROM) : "eco"}]
+read_db $out_dir/$source.odb
 source $platform_dir/setRC.tcl
 set ::clock_tree_built 1
 read_sdc $func_sdc
@@ -48,15 +50,17 @@ foreach net {VDD VSS} {
 # ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------
-# One extraction with the rule file of the kit's own flow, read at every
-# corner, as sign-off extracts. The kit's minimum and maximum rule files
-# from Magic gave 2.4 to 3.7 times its capacitance (run F1), so they are not
-# used.
+# One extraction with the rule file of the kit's own flow, which is nominal
+# only. Its capacitance is scaled by 1.12 for the slow corner and 0.88 for
+# the fast one, as sign-off derives its maximum and minimum RC from it. The
+# kit's minimum and maximum rule files from Magic gave 2.4 to 3.7 times its
+# capacitance (run F1), so they are not used.
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $out_dir/final.spef
+write_corner_spefs $out_dir/final $rc_scale
 foreach corner {slow fast} {
-  read_spef -corner $corner $out_dir/final.spef
+  read_spef -corner $corner $out_dir/final_$corner.spef
 }
 
 # ----------------------------------------------------------------------------

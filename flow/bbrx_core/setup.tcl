@@ -76,6 +76,7 @@ set eco_hold_margin    0.05
 set filler_cells       {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set signoff_corners    {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
 set rcx_rules          $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set rc_scale           {slow 1.12 fast 0.88}
 
 # ----------------------------------------------------------------------------
 # Timing

@@ -20,7 +20,8 @@ read_db $out_dir/final.odb
 set ::clock_tree_built 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
-read_spef $out_dir/final.spef
+set spef [expr {$corner eq "typ" ? "final.spef" : "final_$corner.spef"}]
+read_spef $out_dir/$spef
 
 # ----------------------------------------------------------------------------
 # Timing model
@@ -30,7 +31,7 @@ read_spef $out_dir/final.spef
 set_clock_latency -source 0 [all_clocks]
 set_input_transition 0 [get_ports [clock_ports]]
 write_timing_model -library_name bbrx_core_$corner -cell_name bbrx_core $views_dir/bbrx_core_$corner.lib
-file copy -force $out_dir/final.spef $views_dir/bbrx_core.spef
+file copy -force $out_dir/$spef $views_dir/bbrx_core_$corner.spef
 
 # ----------------------------------------------------------------------------
 # Abstract, netlist and constraints

@@ -119,3 +119,15 @@ proc clock_ports {} {
   }
   return $ports
 }
+
+# PREFIX_slow.spef and PREFIX_fast.spef from the extraction in memory, its
+# capacitance scaled by the factor of each corner
+proc write_corner_spefs {prefix scale} {
+  set applied 1.0
+  foreach corner {slow fast} {
+    set factor [expr {[dict get $scale $corner] / $applied}]
+    adjust_rc -cc_factor $factor -gndc_factor $factor
+    set applied [dict get $scale $corner]
+    write_spef ${prefix}_$corner.spef
+  }
+}
