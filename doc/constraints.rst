@@ -165,6 +165,13 @@ sampled at the ``clk`` edge where ``host_clk`` rises, one host period after
 the host launched it, and that same ``clk`` edge must not see the value
 launched at the new rising edge, hence the 0 ns hold relation.
 
+Both relations are asserted in ``host_tx`` and hold in every run of the chip
+testbench: ``outputs_at_fall`` (outputs change only where ``host_clk``
+falls) and ``ready_at_rise`` (``host_ready`` is taken only where
+``host_clk`` rises). The testbench's host model checks the first at the
+pins as well. With the two phase decodes swapped in a copy of ``host_tx``,
+both assertions and the host model's check failed in the workload run.
+
 4.2 Asynchronous inputs and crossings
 -------------------------------------
 

@@ -624,4 +624,13 @@ module host_tx
     end
   end
 
+  // The host port's multicycle paths rest on these two: outputs change only
+  // at the clk edge where host_clk falls, and host_ready is sampled only at
+  // the clk edge where host_clk rises.
+  outputs_at_fall : assert property (@(posedge clk)
+    (port_live && $past(port_live) && !$stable({host_valid, host_data, host_last, host_error}))
+      |-> $fell(host_clk));
+  ready_at_rise : assert property (@(posedge clk)
+    (port_live && $past(port_live) && !$stable(taken)) |-> $rose(host_clk));
+
 endmodule
