@@ -121,18 +121,13 @@ set_false_path -hold -from [get_ports rst_n]
 set_output_delay {*}$clk_edge -max 0.0 [get_ports irq]
 set_output_delay {*}$clk_edge -min 0.0 [get_ports irq]
 
-# Gray pointers and synchronized flags between clk and fe_clk: bounded to one
-# destination period so no pointer bit overtakes another.
-set_max_delay 7.5 -ignore_clock_latency -from [get_clocks fe_clk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks fe_clk] -to [get_clocks clk]
+# Crossings that the core's timing views show at this level. The fe_clk to
+# clk and clk to spi_sck crossings lie wholly inside the core and are in
+# bbrx_chip.flat.sdc, which only flat timing reads.
 set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks fe_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks fe_clk]
-
-# SPI request toggles and held data into clk, held read data into spi_sck.
 set_max_delay 7.5 -ignore_clock_latency -from [get_clocks spi_sck] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks spi_sck] -to [get_clocks clk]
-set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks spi_sck]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks spi_sck]
 
 # spi_cs_n also reaches a clk synchronizer. Its arrival there already holds
 # the 20 ns input budget, so the bound is that budget plus one clk period.

@@ -196,6 +196,11 @@ synchronizer unconstrained. ``spi_cs_n`` reaches a ``clk`` synchronizer as
 well as the SPI frame logic, and its arrival there already holds its input
 budget, hence the larger bound.
 
+At the chip level the core is timed through its Liberty views, in which the
+``fe_clk`` to ``clk`` and ``clk`` to ``spi_sck`` crossings lie wholly inside
+the block. Those two bounds are therefore kept in bbrx_chip.flat.sdc, which
+only the flat timing check reads after the chip file.
+
 5 Flow use
 ==========
 
@@ -205,6 +210,8 @@ is not repaired and the unbuffered enable tree otherwise showed 190 ns slews
 at the SCE pins, which also spoiled every path through gates that
 ``scan_en`` enters. Setup repair runs with ``scan_en`` held at 0.
 
-The scan files have not yet been read on a stitched and placed database, and
-neither mode has been timed with a clock tree. The chip files have been read
-only by the early sign-off on the chip netlist.
+The core's timing views are written with the generated ``host_clk`` removed.
+On the block's own output port it had made the model time ``host_clk``
+against itself and leave no arc from ``clk``, so the chip could not trace its
+forwarded clock (run G2's views). The chip defines ``host_clk`` at its own
+pin from the model's ``clk`` arcs.

@@ -84,6 +84,10 @@ if {!$placed} {
   set ::clock_tree_built 1
 }
 read_sdc $sdc
+# crossings inside the core, which the chip's own SDC leaves to its views
+if {$mode eq "func"} {
+  read_sdc constraints/bbrx_chip.flat.sdc
+}
 if {!$placed} {
   set_propagated_clock [all_clocks]
 }

@@ -40,6 +40,13 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# The board's loads (5 pF, 10 pF on the host port) lie beyond the output
+# pads' own Liberty limits, though within their tables' range.
+[[timing.macro_pin]]
+name   = ["u_pad_host_clk/pad", "u_pad_host_data_*/pad", "u_pad_host_valid/pad", "u_pad_host_last/pad",
+          "u_pad_host_error/pad", "u_pad_spi_miso/pad", "u_pad_irq/pad", "u_pad_scan_out_*/pad"]
+reason = "the board's load is beyond the output pad's Liberty limits (2.1 pF, 1.2 ns at the slow corner) but within its tables, which reach 10 to 30 pF"
+
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]

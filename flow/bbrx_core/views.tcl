@@ -29,6 +29,12 @@ read_spef $out_dir/$spef
 # Arcs count from the block's clock pins. The chip times the pad driver in
 # front of each clock pin itself, so the model must not hold it as well.
 set_clock_latency -source 0 [all_clocks]
+
+# host_clk is a clk register's output at this level. As a generated clock on
+# the block's own port, the model timed it against itself (arcs from
+# host_clk to host_clk, -15 ns) and left no arc from clk; the chip defines
+# it at its own pin from the model's clk arcs.
+delete_generated_clock [get_clocks host_clk]
 set_input_transition 0 [get_ports [clock_ports]]
 write_timing_model -library_name bbrx_core_$corner -cell_name bbrx_core $views_dir/bbrx_core_$corner.lib
 file copy -force $out_dir/$spef $views_dir/bbrx_core_$corner.spef
