@@ -82,6 +82,11 @@ route_changed_or_all $out_dir $congestion_rounds
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -sequence $setup_moves_late
+
+# Hold is repaired with placement parasitics. With global-route parasitics
+# every hold cell reroutes its nets globally before the next is chosen, and
+# run R5's first attempt spent over 40 minutes on 1,584 endpoints.
+estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_pct \
   -max_utilization $hold_utilization
 detailed_placement
