@@ -84,7 +84,8 @@
       "+test=workload",
       "+test=rates",
       "+test=stall",
-      "+test=resets"
+      "+test=resets",
+      "+test=backlog"
     ]
   },
   "spec": "doc/spec.rst",

@@ -85,7 +85,8 @@
       "+test=workload",
       "+test=rates",
       "+test=stall",
-      "+test=resets"
+      "+test=resets",
+      "+test=backlog"
     ]
   },
   "spec": "doc/spec.rst",

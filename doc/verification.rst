@@ -28,8 +28,10 @@ signal, writes no file and uses no DPI. Every run is selected by a
 ----------
 
 ``clk`` runs at the period given by ``+period_ns`` (7.5 ns in every run),
-except for 40 ``fe_clk`` periods of the ``stall`` run's register test, in
-which it is slowed to 100 ns to overfill the sample FIFO (section 3.1).
+except in short phases at a 100 ns period that leave a backlog in the sample
+FIFO: 40 ``fe_clk`` periods in the ``stall`` run's register test (section
+3.1) and in the ``backlog`` run, and 5.5 ``fe_clk`` periods at six places
+in the ``workload`` run and three in the ``backlog`` run (section 3.5).
 ``fe_clk`` runs without jitter at 93.75 ns offset by -60 to +45 ppm, which
 differs between runs, and starts at a random phase. In the ``stall`` run it
 stops low inside the power-on reset and starts again 10 us after it
@@ -125,8 +127,10 @@ requirement or review finding that it covers.
    Run        Cases (channels)     Checks                                     Covers
    ========== ==================== ========================================== ====================
    workload   workload (0-7)       eight MCS3 channels, host always ready,    6,400 kb/s, O3,
-                                   every frame intact, ``FIGURE data_kbps``,  B1, power activity
-                                   registers and CH_STATE as below
+                                   every frame intact, ``FIGURE data_kbps``,  B1, power activity,
+                                   registers and CH_STATE as below, six       interface 3, 6.1
+                                   sample backlogs in the data symbols
+                                   (section 3.5)
    rates      rates (0-7)          MCS0 and MCS1 at ``CTRL.DEPTH`` 0, then    O1, O2, interface
                                    MCS0 to MCS2 at ``CTRL.DEPTH`` 1 after a   5.2, 6.1, 7
                                    change in mid-run, with impairments, a
@@ -140,10 +144,14 @@ requirement or review finding that it covers.
    resets     short (0-7)          channel restart and the next frame,        interface 7,
                                    ``rst_n`` alone, front-end reset alone,    L1, L2, B1
                                    all together (section 3.3)
+   backlog    backlog (0-7)        FIFO overflow in the STF of four frames,   interface 3, 5.2,
+                                   sample backlogs without loss in the STF,   6.1
+                                   LTF and PHR of four others (section 3.5)
    ========== ==================== ========================================== ====================
 
 Every run except ``resets`` ends with FRAMES equal to the frames delivered
-intact, DROPS equal to the frames not delivered, no unexpected ERR_STATUS
+intact, DROPS equal to the frames not delivered (0 in the ``backlog`` run,
+whose lost frames are not dropped whole), no unexpected ERR_STATUS
 bit, an IRQ_STATUS bit for every channel that closed a frame intact or in
 error with ``irq`` high, ``irq`` high with each set IRQ_STATUS bit unmasked
 alone and low with all of them masked (ERR_MASK 0), and a clear of both
@@ -196,8 +204,8 @@ the reset and is then stopped. The test then checks the following.
   100 ns period for 40 ``fe_clk`` periods. The core then cannot take a
   sample in every ``fe_clk`` period, so the front end overfills the FIFO.
   Meanwhile every sample except channel 0's carries a framing error and is
-  dropped, because the backlog afterwards reaches the channels faster than
-  the sample rate, which the RTL asserts against.
+  dropped, so the samples that the overflow leaves side by side do not
+  reach acquisition here. The backlog run passes them on (section 3.5).
   ERR_STATUS must then read FIFO_OVERFLOW (FE_FRAMING aside), ``irq`` must
   be high, and clearing the bit must drop ``irq``.
 - STATUS reads 0 with the front end running.
@@ -296,6 +304,42 @@ testbench requires that outcome within 100 us after CH_RESTART has cleared,
 and channel 5's second frame must then arrive intact. The run fails if
 channel 5 never holds an open frame between two chunks.
 
+3.5 Backlog run
+---------------
+
+The sample FIFO can only fill up when ``clk`` runs slower than eight cycles
+a ``fe_clk`` period for a while. The interface gives no lower limit for
+``clk`` and defines FIFO_OVERFLOW, so the testbench does this in two ways,
+each while frames are being acquired.
+
+The overflow is made first. ``clk`` runs at 100 ns for 40 ``fe_clk``
+periods from case sample 200, when the frames of channels 0, 2, 4 and 6 are
+in their STF and past their detection. The FIFO overflows, so it then holds
+samples whose neighbours were dropped, and two samples of one channel can
+follow each other. ERR_STATUS.FIFO_OVERFLOW must read 1 10 us later and is
+then cleared. These four frames may be lost or end in error, but a frame
+that closes intact must be correct.
+
+The backlogs without loss follow at case samples 400, 1,000 and 1,400,
+where the frames of channels 1, 3, 5 and 7 are in their STF, LTF and PHR.
+These frames start after the overflow has drained. Each time ``clk`` runs
+at 100 ns for 5.5 ``fe_clk`` periods from 10 ns after a rising ``fe_clk``
+edge. In trial builds with a probe inside the chip, such a phase filled
+acquisition's four-place sample queue without overflowing the FIFO. The
+four frames must arrive intact and ERR_STATUS must end without
+FIFO_OVERFLOW. The run sets ``CTRL.DEPTH`` to 1, so its frames are the only
+MCS3 frames received at depth SF. The workload run has the same backlog six
+times, in the data symbols of both frames of every channel (case samples
+1,700, 2,300, 2,900, 4,900, 5,500 and 6,100), where all eight frames must
+still arrive intact.
+
+A slow phase of 5.5 periods is close to the most that the FIFO takes
+without overflowing: trial runs overflowed it at about 6 periods in some
+phases of ``fe_clk``. The run covers the two faults found with it (section
+6.3). On the RTL of commit 847eba9 the backlog run fails at 170.07 us and
+the workload run at 1,293.38 us (assertion ``queue_room`` in ``acq``), and
+on commit 15ac41d the backlog run fails at 170.26 us (``slot_channel_free``).
+
 4 Cases
 =======
 
@@ -319,15 +363,25 @@ MCS2, whose frames sit on the last two of them. The switch sample, 1,300,
 and the MCS of each channel are set in both ``model/gen_cases.py``, which
 checks the distance of every LTF from the switch, and the testbench.
 
+The backlog case holds one MCS3 frame on each channel, 8 to 24 bytes on the
+even channels and 4 to 10 bytes on the odd ones. The samples of the overflow
+and of the backlogs are set in both ``model/gen_cases.py``, which checks that
+every frame is in the STF, LTF or PHR there, and the testbench.
+
 5 Limits
 ========
 
 The following is not covered by this testbench.
 
 - ``CH_RESTART`` writes that extend a restart in progress, the ``STF_THRESH``
-  detection level, OVERRUN and PHR_REJECTED are not provoked.
-- FIFO_OVERFLOW is provoked only with no channel enabled, so the loss of
-  samples in a frame is not checked.
+  detection level and OVERRUN are not provoked. PHR_REJECTED is set only by
+  the frames lost in the backlog run's overflow, where it is allowed and not
+  required.
+- FIFO_OVERFLOW in a frame is provoked only in the STF (backlog run). A
+  frame that loses samples there may be lost or end in error, and the run
+  accepts either, so the chip's handling of such a frame is not checked
+  further. A frame that closes intact after such a loss must be correct,
+  which assumes that the loss before its LTF cannot give it wrong bytes.
 - DROPS reaches 1 and FRAMES 2 at most, so the upper bits of both counters
   are not checked. Sixteen dropped frames, which DROPS bit 4 needs, take two
   held and two dropped frames on each of eight channels. Added to the stall
@@ -367,44 +421,48 @@ counted and a restart that keeps the channel's ring. The queued and short
 cases now exercise both conditions in the ``stall`` and ``resets`` runs, but
 the two faults have not been put into the model again.
 
-The results on the RTL of commit fb3e60c with Verilator 5.046 are given
-below. The simulated times are exact. The run times are those of the last
-``signoff run signoff/bbrx_chip.toml --only bench --out build/tb_bench``,
-which ran the four runs side by side on eight CPUs of a machine that was
-also placing and routing the core.
+The results on the RTL of commit 83bddc5 with Verilator 5.046 are given
+below. The simulated times are exact. The run times are those of
+``signoff run signoff/bbrx_chip.toml --only bench -j 4 --out
+build/tb_bench``, which ran the five runs four at a time on a machine that
+was also placing and routing the core.
 
 .. table:: Results on the RTL
 
    ========== ====== ========= ======== ===============================================
    Run        Result Simulated Run time Notes
    ========== ====== ========= ======== ===============================================
-   workload   pass   5.05 ms   11.2 s   ``FIGURE data_kbps 6400.0``, 16 of 16 frames
-   rates      pass   5.09 ms   12.4 s   CTRL.DEPTH set at case sample 1,320; channel 5
+   workload   pass   5.05 ms   7.9 s    ``FIGURE data_kbps 6400.0``, 16 of 16 frames,
+                                        six backlogs, ERR_STATUS 0x00
+   rates      pass   5.09 ms   9.9 s    CTRL.DEPTH set at case sample 1,320; channel 5
                                         restarted between chunks at case sample 3,384,
                                         its frame ended in error; the other 15 frames
                                         intact
-   stall      pass   4.63 ms   12.1 s   ERR_STATUS 0x03 after the FIFO overflow; host
+   stall      pass   4.63 ms   8.4 s    ERR_STATUS 0x03 after the FIFO overflow; host
                                         stalled at case sample 1,829; 360-byte frame
                                         ends in ERR, queued frame 3 dropped
                                         (ERR_STATUS 0x30, DROPS 1), 9 others intact
-   resets     pass   4.57 ms   8.9 s    channel 0 cut in frame 0, frame 1 intact; 17
+   resets     pass   4.57 ms   7.5 s    channel 0 cut in frame 0, frame 1 intact; 17
                                         ``rst_n`` pulses; 7 channels receive a frame
                                         after the last reset
+   backlog    pass   1.64 ms   4.0 s    FIFO_OVERFLOW after the overflow; the four
+                                        frames in it lost (ERR_STATUS 0x08 at the
+                                        end), the four others intact
    ========== ====== ========= ======== ===============================================
 
-The four runs simulate 19.34 ms, against 24.74 ms for the six runs that they
-replace (workload 5.18, mcs01 3.64, mcs01_d 3.78, mcs2_d 2.65, stall 4.80 and
-resets 4.69 ms). The rates run takes the place of mcs01, mcs01_d and mcs2_d,
-and the workload, long, queued and short cases lost idle samples between and
-before their frames. The reported total is not a stable figure on this
-machine. Four such runs in ``build/tb_bench`` during this work, with 19.3 to
-19.5 ms simulated, gave 33.1, 37.5, 45.0 and 44.6 s, and the last of them
-carries the check's note that the runs took more than the 40 s it advises.
-Run side by side under the same load from trial builds of both testbenches
-(``build/tb_lab``), the four runs took 0.58, 0.71, 0.79 and 1.02 times as
-long as the six old ones, about the 0.78 ratio of their simulated times. The
-old runs took 39 s in all on an idle machine, so the four are expected to
-take about 30 s there. This is not measured.
+The five runs simulate 20.98 ms. The check's total (``rtl_simulation_s``)
+was 37.5 s in this run, under the 40 s that it advises, and 30.2 s in an
+otherwise equal run 20 minutes earlier with a backlog case 0.12 ms
+shorter. The last runs of the same files, with a load average of 10 to 13
+on the machine, gave 35.8 s at the chip level (``build/tb_bench``) and
+40.8 s at the core level (``build/tb_bench_core``), where the check noted
+that the runs took more than 40 s. The figure follows the machine's load
+more than the runs. The four runs before the backlog run, with 19.34 ms
+simulated, gave 34.3 s at the start of this work and between 33.1 and
+44.6 s earlier. The backlog run adds 1.64 ms, and the backlogs of the
+workload run add no simulated time. No run was shortened, so the 30 s aim
+is met only on a lightly loaded machine, and the 40 s limit is not met
+under load.
 
 In the ``resets`` run ``host_clk`` rises after ``rst_n`` has fallen in 9 of
 the 17 pulses and ``host_valid`` is high when it falls in one, all within the
@@ -420,38 +478,105 @@ cause is a reset net that is low from time 0 and so has no edge in a
 two-state simulator. It was not traced further, because the testbench does
 not look inside the chip.
 
-6.1 Mutants
+6.1 Coverage
+------------
+
+The coverage check was run at both levels on commit 83bddc5 with the five
+runs (``signoff run signoff/bbrx_chip.toml --only coverage --out
+build/tb_cov_chip`` and the same for ``signoff/bbrx_core.toml`` into
+``build/tb_cov_core``). Both gave the same figures, since the chip adds only
+pads to the core. No exclusion is used.
+
+.. table:: Coverage
+
+   ========= ======================== ======== ========
+   Measure   Covered                  Result   Needed
+   ========= ======================== ======== ========
+   lines     3,757 of 3,797           98.95 %  90 %
+   branches  1,501 of 1,530           98.11 %  90 %
+   ========= ======================== ======== ========
+
+MCS3 at depth SF was not reached until the backlog run received its frames
+at ``CTRL.DEPTH`` 1, which covered three more points. The 29 points left in
+``coverage/uncovered.txt`` are listed below by cause.
+
+.. table:: Points not covered
+
+   ========================================== ====== ==========================================
+   Places                                     Points Cause
+   ========================================== ====== ==========================================
+   acq.sv 1525, 1707, 1724; host_tx.sv 193    4      a detection that times out in the
+                                                     plateau, OVERRUN and two opposite slips
+                                                     before a gap are not provoked (section 5)
+   sched_chan.sv 380 to 450                   7      symbols that wait for their PHR or are
+                                                     left over at a frame's end or restart,
+                                                     which no run meets (section 5)
+   eq.sv 481, 1344; fft_datapath.sv 418, 420  4      values the cases never reach: a pilot
+                                                     sequence past 511 symbols, a channel
+                                                     estimate near zero, butterfly overflow
+   vit.sv 468, 469                            2      soft value -8, which the equalizer never
+                                                     writes; no input reaches it
+   acq_cordic.sv 40; eq.sv 200; vit.sv 966    3      case defaults for codes that the
+                                                     counters and states do not take
+   acq_cordic.sv 174, 194; fft.sv 198;        9      wait and idle branches of the units'
+   host_tx.sv 295, 504 (2); vit.sv 930, 961;         sequencing; not analysed
+   vit_acs.sv 79
+   ========================================== ====== ==========================================
+
+6.2 Mutants
 -----------
 
-The mutant check was run at both levels on commit fb3e60c, each level with
-its own draw and the default seed (``signoff run signoff/bbrx_chip.toml
---only mutants --out build/tb_mut_chip`` and ``signoff run
-signoff/bbrx_core.toml --only mutants --out build/tb_mut_core``). The results
-are given below.
+The mutant check was run at both levels on commit 83bddc5 with the five
+runs, each level with its own draw and the default seed (``signoff run
+signoff/bbrx_chip.toml --only mutants -j 4 --out build/tb_mut_chip`` and
+the same for ``signoff/bbrx_core.toml`` into ``build/tb_mut_core``, 18 and
+17 minutes). The results are given below.
 
 .. table:: Mutants caught
 
    ====== ====================== ====================== =================
    Level  All modules            Control logic          Needed
    ====== ====================== ====================== =================
-   chip   20 of 30 (1 proved     14 of 20 (2 proved     26 and 14
+   chip   21 of 30 (2 proved     15 of 20 (2 proved     26 and 14
           equivalent, redrawn)   equivalent, 1 set
                                  aside, redrawn)
    core   20 of 30               14 of 20 (2 proved     26 and 14
                                  equivalent, redrawn)
    ====== ====================== ====================== =================
 
-Both control bars are met and neither all-module bar is. The RTL was
-pipelined three times during this work, and each change redrew part of both
-draws, so the survivors below are those of the last runs. The restart
-between two chunks in the rates run (section 3.4) catches the chip draw's
-mutant 110, which kept channel 5's header-only error chunk pending so that it
-was sent again, and which survived before that check was added. Every mutant
-that the first draws of this work caught on the RTL before the pipelining (37
-at the chip level, 30 at the core level) was run again against the present
-four runs, from trial builds of the saved mutant netlists, and every one is
-still caught. Merging the three MCS runs into the rates run therefore lost
-none of those catches.
+Both control bars are met, the core's with no margin, and neither
+all-module bar is. The check credits each mutant to the first run that
+fails, and it starts with the shortest run, so the backlog run takes most
+of the credit. The runs that caught the mutants first are listed below.
+
+.. table:: First run to fail, caught mutants
+
+   ====== ======== ===== ====== ====== =======
+   Level  backlog  rates stall  resets workload
+   ====== ======== ===== ====== ====== =======
+   chip   27       4     1      2      2
+   core   27       2     0      5      0
+   ====== ======== ===== ====== ====== =======
+
+The backlog run decodes frames at depth SF with MCS3 as well as its
+backlogs, so these figures do not show what the backlogs alone catch. The
+draws are the same as before the backlog run was added, apart from chip
+mutant 3, now proved equivalent, and the survivors are the same mutants.
+The backlogs of the workload run were tried in trial builds against chip
+mutant 91 and core mutant 93, which depend on bank contention in
+acquisition and the equalizer, and caught neither.
+
+Neither all-module bar can be reached by checks at the pins. Of the
+chip's nine survivors, four are numeric, three have no effect, one differs
+only in scan shift and one only in timing. The core's ten are four numeric,
+two without effect, two that no legal input reaches, one timing only, and
+DROPS bit 4, which needs 16 dropped frames (section 5). Catching every
+numeric survivor would give 25 of 30 at the chip level and 24 at the core
+level. The numeric ones change soft values by a few LSB and could fail
+only a frame at the edge of decoding. An earlier trial with four 40-byte
+MCS3 frames at 5 to 8 dB SNR caught none of the decoder and acquisition
+survivors of that time, and such a case was not kept, because a frame at
+the edge of decoding makes a fragile regression test.
 
 The survivors of the chip draw are listed below. The reasons come from
 reading the RTL around each mutant and, where stated, from trial runs. None
@@ -467,10 +592,6 @@ is proved.
                                                      steps, overlap 64), so bit 28 never holds a
                                                      pending bit, and its stale value is pushed
                                                      above the released bits. No effect.
-   3    ``xbar_arbiter``: rotation flag inverted     Changes which requestor of one bank goes
-        in ``bank_ahead``                            first. Every request is still granted, and
-                                                     the order shows at the pins only as timing,
-                                                     which the interface leaves free.
    5    ``fft``: next value of ``issuing``           The FFT issues a slot every other cycle, so
         inverted                                     a job takes about twice its 910 cycles.
                                                      With eight symbols arriving together the
@@ -509,21 +630,17 @@ is proved.
         still held                                   write is granted. The deinterleaver could
                                                      read that word first only after a bank
                                                      conflict in those cycles, which no run met.
-   95   ``eq``: copy cursors stepped in every pass   The cursors are reloaded in the rest state
+   96   ``eq``: copy cursors stepped in every pass   The cursors are reloaded in the rest state
                                                      before the data pass, the only pass that
                                                      uses them. No effect.
-   97   ``deint_config``: block size of the          That job is one block, so the block size is
+   98   ``deint_config``: block size of the          That job is one block, so the block size is
         depth-SF PHR                                 not used before the next job reloads it. No
                                                      effect.
-   109  ``vit``: path metrics loaded for a job that  The first six steps of such a job are forced
+   110  ``vit``: path metrics loaded for a job that  The first six steps of such a job are forced
         starts at state 0                            from state 0, so every later metric is state
                                                      0's value plus branch sums, and the modulo
                                                      compare ignores that offset. Only the eight
                                                      context reads are added.
-   112  ``host_tx``: header counted as staged        Moves the host's frame bookkeeping ahead by
-        before the output stage is free              the cycles in which a start-of-frame header
-                                                     waits for the stage. It shows only for a
-                                                     restart inside those cycles.
    ==== ============================================ ============================================
 
 The survivors of the core draw are listed below, on the same terms.
@@ -542,8 +659,10 @@ The survivors of the core draw are listed below, on the same terms.
    11   ``spi_regs``: DROPS bit 4 stuck at 0         Visible at the pins after 16 dropped frames,
                                                      which the bench time does not allow
                                                      (section 5).
-   16   ``xbar_arbiter``: rotation state updated     Order of service at one bank only, as chip
-        without a request                            mutant 3.
+   16   ``xbar_arbiter``: rotation state updated     Changes only which requestor of one bank
+        without a request                            goes first. Every request is still granted,
+                                                     and the order shows at the pins only as
+                                                     timing, which the interface leaves free.
    17   ``eq_cordic``: bit 4 of the y term stuck at  Up to 16 LSB in one micro-rotation of the
         0                                            26-bit vectoring. Numeric only.
    18   ``acq_cordic``, engine 1: rounding of one    One LSB in one micro-rotation. Numeric only.
@@ -551,9 +670,10 @@ The survivors of the core draw are listed below, on the same terms.
    22   ``fe_fifo``: entry written while full        The FIFO holds eight entries, one round, so
                                                      the entry overwritten holds the same
                                                      channel's previous sample. Only which of two
-                                                     samples that channel loses changes, and the
-                                                     overflow is provoked with no channel
-                                                     enabled.
+                                                     samples that channel loses changes, in a
+                                                     register test with no channel enabled or in
+                                                     the backlog run's overflow, whose frames may
+                                                     be lost.
    24   ``spi_regs``: SPI select synchronizer's      Differs only if ``spi_cs_n`` falls within
         first stage never reset                      two ``clk`` periods of the core's reset
                                                      release, which interface section 7 forbids.
@@ -568,7 +688,8 @@ The survivors of the core draw are listed below, on the same terms.
                                                      deinterleaved, about 200 cycles. Timing only.
    93   ``acq``: slot flag cleared at the slot's     Differs only when a slot's write-back still
         last step instead of at its copy             waits for the bank port at that step, which
-                                                     no run reached.
+                                                     no run reached, the workload run's backlogs
+                                                     included (trial build).
    94   ``sched_chan``, channel 1: LTF counted as    Acquisition reports an LTF only for a
         data inside a frame                          channel in its search, and a channel
                                                      searches only outside a frame. No effect.
@@ -579,10 +700,46 @@ The survivors of the core draw are listed below, on the same terms.
                                                      chip mutant 2. No effect.
    ==== ============================================ ============================================
 
-Of the 20 all-module survivors, only DROPS bit 4 is visible at the pins
-through a check that the interface states. The numeric ones change soft
-values by a few LSB and could fail only a frame at the edge of decoding. An
-earlier trial with four 40-byte MCS3 frames at 5 to 8 dB SNR caught none of
-the decoder and acquisition survivors of that time, and such a case was not
-kept, because a frame at the edge of decoding makes a fragile regression
-test.
+6.3 Acquisition burst probe
+---------------------------
+
+The acquisition unit keeps registered copies of its queue entries and
+channel state that assume a channel's samples are far apart, while the
+specification's section 6 only guarantees 8 cycles between two sample
+pulses. At the pins, samples come closer than the round of eight channels
+only out of a backlog in the sample FIFO, and a backlog needs ``clk`` slower
+than eight cycles a ``fe_clk`` period for a while. CH_ENABLE makes no
+difference, because the front end passes every channel's samples to
+acquisition. The probe was run first in trial builds (``build/tb_probe``)
+and then kept as the backlog run and the workload run's backlogs (section
+3.5). It found the two faults listed below, both of which the RTL has fixed
+since.
+
+.. table:: Faults found by the probe
+
+   ======== ============================== ==================================================
+   RTL      Case                           Outcome
+   ======== ============================== ==================================================
+   847eba9  workload run, ``clk`` at       ``queue_room`` in ``acq`` failed at 392.042 us: the
+            100 ns for 4 ``fe_clk``        FIFO backlog drained at one sample in 8 cycles into
+            periods from case sample 500,  a four-place queue that takes one in 11. Continued
+            every channel in its STF       past the assertion, channel 0 lost its first frame
+                                           (PHR_REJECTED) with no FIFO_OVERFLOW, although no
+                                           sample had been lost at the pins. Its second
+                                           frame arrived intact.
+   15ac41d  case long with CH_ENABLE       ``slot_channel_free`` in ``acq`` failed at 243.572
+            0x04, ``clk`` at 100 ns for    us: after the overflow two samples of channel 2
+            20 ``fe_clk`` periods from     reached acquisition back to back. The same held
+            case sample 300                with every channel enabled (workload case, 40
+                                           periods from sample 500: 395.282 us). Continued
+                                           past the assertion, the frames in their STF were
+                                           lost and every later frame arrived intact.
+   ======== ============================== ==================================================
+
+Commit 15ac41d holds the front end's FIFO back while acquisition's queue is
+full, and commit 6889070 drops a sample whose channel is among the last five
+accepted. On the present RTL the probe's cases and the committed runs pass.
+Note that the first fault was at first reported as a frame closed intact
+with wrong bytes. The host model had compared channel 0's second frame with
+the lost first one, and a trial with a probe on the decoder's PHR results
+showed the loss.

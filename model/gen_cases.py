@@ -29,6 +29,13 @@ RATES_MCS = (0, 0, 0, 1, 1, 2, 2, 1)
 SWITCH_MARGIN = 150
 LTF_SPREAD = 10
 
+# backlog case: the bench slows clk at OVERFLOW_SAMPLE until the sample FIFO
+# overflows, inside the STF of the frames on the even channels, and briefly
+# at BACKLOG_SAMPLES, inside the STF, the LTF and the PHR of the frames on the
+# odd channels, which start after the overflow
+OVERFLOW_SAMPLE = 200
+BACKLOG_SAMPLES = (400, 1000, 1400)
+
 
 # ============================================================================
 # Case description
@@ -225,6 +232,34 @@ def short_case():
                 channels, tail=SYMBOL_TAIL)
 
 
+def backlog_case():
+    rng = np.random.default_rng(7001)
+    channels = []
+    for chan in range(CHANNELS):
+        impairments = channel.Impairments(cfo_hz=float(rng.uniform(-20e3, 20e3)), snr_db=30.0)
+        if chan % 2 == 0:
+            start = int(rng.integers(40, 100))
+            length = int(rng.integers(8, 25))
+            samples = (OVERFLOW_SAMPLE,)
+        else:
+            start = int(rng.integers(230, 290))
+            length = int(rng.integers(4, 11))
+            samples = BACKLOG_SAMPLES
+        frame = FramePlan(start, random_psdu(rng, length), 3, int(rng.integers(0, 4)), 1)
+        places = ((start + 100, start + tables.STF_LEN),
+                  (start + tables.STF_LEN, start + tables.PREAMBLE_LEN),
+                  (start + tables.PREAMBLE_LEN, start + tables.PREAMBLE_LEN
+                   + tables.phr_symbols(1) * tables.SYMBOL_LEN))
+        for sample, (first, last) in zip(samples, places):
+            if not first <= sample < last:
+                raise ValueError("channel %d is not in place at sample %d" % (chan, sample))
+        channels.append((chan, ChannelPlan(impairments, [frame])))
+    return Case("backlog", "MCS3 at depth SF, FIFO overflow at sample %d in the STF of the "
+                "even channels, backlogs at samples %s on the odd channels"
+                % (OVERFLOW_SAMPLE, ", ".join(str(sample) for sample in BACKLOG_SAMPLES)),
+                7001, channels, tail=SYMBOL_TAIL)
+
+
 def all_cases():
     cases = [workload_case()]
     for depth in (0, 1):
@@ -235,6 +270,7 @@ def all_cases():
     cases.append(long_case())
     cases.append(queued_case())
     cases.append(short_case())
+    cases.append(backlog_case())
     return cases
 
 

@@ -95,6 +95,8 @@ module bbrx_tb;
   int          depth_switch;
   int          gap_restart;
   bit          gap_restart_done;
+  bit          overflow_first;
+  int          backlog_at [$];
   bit          poll_states;
   logic [7:0]  enabled;
   logic [7:0]  stf_reset_value;
@@ -511,6 +513,71 @@ module bbrx_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Sample backlog
+  // --------------------------------------------------------------------------
+  // In the backlog run clk first runs at a 100 ns period until the sample
+  // FIFO has overflowed, in the STF of the frames of OVERFLOW_CHANNELS. The
+  // FIFO then holds samples whose neighbours were dropped, two of one
+  // channel possibly in a row, and those frames may be lost. Later, and in
+  // the workload run, clk runs at 100 ns for BACKLOG_PERIODS fe_clk periods
+  // at a time, which leaves a backlog in the FIFO and in acquisition's
+  // queue without an overflow. No sample is lost then, so every other frame
+  // must still arrive intact.
+  task automatic wait_case_sample(input int sample);
+    while (case_sample() < sample) begin
+      #1000.0;
+    end
+  endtask
+
+  task automatic overflow_in_stf();
+    logic [7:0] value;
+    int         f;
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int k = 0; k < u_host.channel_total[c] && OVERFLOW_CHANNELS[c]; k++) begin
+        f = u_host.channel_frame[c][k];
+        u_host.may_skip[f]  = 1'b1;
+        u_host.may_error[f] = 1'b1;
+      end
+    end
+    wait (u_fe.streaming);
+    wait_case_sample(OVERFLOW_SAMPLE);
+    @(posedge clk);
+    $display("clk slowed at %0.3f us for %0d fe_clk periods, case sample %0d",
+             $realtime / 1000.0, OVERFLOW_PERIODS, case_sample());
+    slow_half_ns = 50.0;
+    #(OVERFLOW_PERIODS * u_fe.period_ns);
+    @(posedge clk);
+    slow_half_ns = 0.0;
+    #10000.0;
+    reg_read(REG_ERR_STATUS, value);
+    if (!value[ERR_FIFO_OVERFLOW]) begin
+      fail($sformatf("ERR_STATUS reads 0x%02h after clk ran at 100 ns for %0d fe_clk periods",
+                     value, OVERFLOW_PERIODS));
+    end
+    reg_write(REG_ERR_STATUS, 8'h01 << ERR_FIFO_OVERFLOW);
+  endtask
+
+  // Runs beside run_to_end, so it leaves SPI alone. A FIFO overflow here
+  // shows in the final ERR_STATUS check.
+  task automatic slow_clock_backlogs();
+    real start;
+    if (backlog_at.size() == 0) begin
+      return;
+    end
+    wait (u_fe.streaming);
+    foreach (backlog_at[k]) begin
+      wait_case_sample(backlog_at[k]);
+      start = u_fe.rise_time(u_fe.next_rise_cycle($realtime + 100.0)) + 10.0;
+      wait_until(start);
+      $display("clk slowed at %0.3f us for %0.1f fe_clk periods, case sample %0d",
+               $realtime / 1000.0, BACKLOG_PERIODS, case_sample());
+      slow_half_ns = 50.0;
+      wait_until(start + BACKLOG_PERIODS * u_fe.period_ns);
+      slow_half_ns = 0.0;
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
   // Final register checks
   // --------------------------------------------------------------------------
   task automatic check_counters(input bit exact_frames);
@@ -526,8 +593,12 @@ module bbrx_tb;
                        read_buffer[c], intact));
       end
     end
+    // frames that lost samples in a FIFO overflow are not dropped whole
+    if (overflow_first) begin
+      skipped = 0;
+    end
     if (exact_frames && read_buffer[CHANNELS] != 8'(skipped)) begin
-      fail($sformatf("DROPS reads %0d, %0d frames were not delivered", read_buffer[CHANNELS],
+      fail($sformatf("DROPS reads %0d, %0d frames were dropped", read_buffer[CHANNELS],
                      skipped));
     end
   endtask
@@ -805,8 +876,9 @@ module bbrx_tb;
   // With clk slowed to a 100 ns period for 40 fe_clk periods the core
   // cannot keep up and the front end overfills the sample FIFO. No channel
   // is enabled here. Every sample but channel 0's carries a framing error
-  // meanwhile, so that the backlog, which then drains faster than the sample
-  // rate, is dropped rather than passed on to acquisition.
+  // meanwhile, so that the samples left side by side by the overflow are
+  // dropped rather than passed on to acquisition. The backlog run passes
+  // them on.
   task automatic fifo_overflow_test();
     logic [7:0] value;
     logic [7:0] overflow;
@@ -1392,7 +1464,8 @@ module bbrx_tb;
   // MCS of a case's frames on one of its channels
   function automatic int case_mcs(input string name, input int channel);
     int rates_mcs [0:CHANNELS-1] = '{0, 0, 0, 1, 1, 2, 2, 1};
-    if (name == "workload" || name == "long" || name == "queued" || name == "short") begin
+    if (name == "workload" || name == "long" || name == "queued" || name == "short"
+        || name == "backlog") begin
       return 3;
     end
     if (name == "rates") begin
@@ -1432,6 +1505,8 @@ module bbrx_tb;
     depth_switch     = 0;
     gap_restart      = -1;
     gap_restart_done = 1'b0;
+    overflow_first   = 1'b0;
+    backlog_at       = {};
     poll_states      = 1'b1;
     enabled          = 8'hFF;
     drain_limit_ns   = 1.5e6;
@@ -1441,6 +1516,9 @@ module bbrx_tb;
     case (test_name)
       "workload": begin
         add_source("workload", 0, 8'hFF);
+        foreach (WORKLOAD_BACKLOGS[k]) begin
+          backlog_at.push_back(WORKLOAD_BACKLOGS[k]);
+        end
       end
       "rates": begin
         add_source("rates", 0, 8'hFF);
@@ -1456,6 +1534,15 @@ module bbrx_tb;
         add_source("mcs2", 0, 8'h50);
         add_source("queued", 0, 8'hFF);
         fe_ppm = -20.0;
+      end
+      "backlog": begin
+        add_source("backlog", 0, 8'hFF);
+        depth          = 1'b1;
+        overflow_first = 1'b1;
+        foreach (BACKLOG_SAMPLES[k]) begin
+          backlog_at.push_back(BACKLOG_SAMPLES[k]);
+        end
+        fe_ppm         = 30.0;
       end
       "resets": begin
         add_source("short", 0, 8'hFF);
@@ -1552,6 +1639,12 @@ module bbrx_tb;
         resets_test();
       end
       default: begin
+        if (overflow_first) begin
+          overflow_in_stf();
+        end
+        fork
+          slow_clock_backlogs();
+        join_none
         run_to_end();
         check_states(1'b0);
         check_counters(1'b1);

@@ -74,6 +74,18 @@ package bbrx_tb_pkg;
   localparam int  HOST_RESET_CLKS    = 2;
   localparam int  HOST_RESTART_CLKS  = 16;
 
+  // Backlog run: clk runs at 100 ns for OVERFLOW_PERIODS fe_clk periods
+  // from case sample OVERFLOW_SAMPLE, in the STF of the frames of
+  // OVERFLOW_CHANNELS, and for BACKLOG_PERIODS from each of BACKLOG_SAMPLES.
+  // The workload run has the short slow phases at WORKLOAD_BACKLOGS, in the
+  // data symbols of both frames of every channel.
+  localparam int         OVERFLOW_SAMPLE         = 200;
+  localparam int         OVERFLOW_PERIODS        = 40;
+  localparam logic [7:0] OVERFLOW_CHANNELS       = 8'h55;
+  localparam int         BACKLOG_SAMPLES [0:2]   = '{400, 1000, 1400};
+  localparam real        BACKLOG_PERIODS         = 5.5;
+  localparam int         WORKLOAD_BACKLOGS [0:5] = '{1700, 2300, 2900, 4900, 5500, 6100};
+
   // Data symbols of an MCS3 PSDU (96 data bits a symbol, 6 tail bits)
   function automatic int mcs3_symbols(input int length);
     return (8 * length + 6 + 95) / 96;
