@@ -59,17 +59,36 @@ decoder keeps N = 8 ACS units: N = 16 would move the count further from the
 plan. At the starting utilization of 52% this gives a core of 2,319.84 um by
 2,063.88 um (run P8's floorplan), against the plan's 1,310 um.
 
-3 Bench
-=======
+3 Bench and coverage
+====================
 
-The chip bench (six runs) passes on the RTL: workload 16 of 16 frames,
-6,400 kb/s; mcs01 6 of 6; mcs01_d 6 of 6; mcs2_d 3 of 3; stall and resets
-pass (doc/verification.rst). The mutant check catches 19 of 30 and 11 of 20
-(signoff/pending).
+The chip testbench has five runs (workload, rates, stall, resets, backlog),
+all passing on the RTL of commit 83bddc5 (``signoff run --only bench``,
+build/tb_bench: 35.8 s in all, 30.2 to 37.5 s in earlier runs; 40.8 s once
+for the core's configuration on a loaded machine). Coverage is 98.95% of
+lines and 98.11% of branches at both levels, with no exclusion
+(build/tb_cov_chip, build/tb_cov_core). The mutant check catches 21 of 30
+and 15 of 20 at the chip level and 20 of 30 and 14 of 20 in the core's draw
+(signoff/pending, doc/verification.rst section 6.2).
 
-4 Not run
-=========
+4 RTL freeze
+============
 
-Clock tree, hold repair, routing, extraction, GDS, the chip's routing, DRC,
-LVS, IR drop, power, gate-level simulation, coverage and the full sign-off
-run have not been run.
+The RTL is frozen at commit 83bddc5. The last changes were the two
+front-end fixes that the backlog run called for (commits 15ac41d and
+6889070, route_second.rst section 1) and two assertions in host_tx. Later
+RTL changes need a reason from a report, a review or a failing test.
+
+At the starting utilization of 52% the frozen RTL gives the figures below.
+
+.. table:: Outline at the freeze
+
+   ====================== ============================ =====================================
+   Item                   Figure                       Run
+   ====================== ============================ =====================================
+   Cells, flat synthesis  85,918 (1,341,011 um2)       R5 (build/bbrx_core/synth_stat.txt)
+   Core outline           2,319.84 x 2,067.66 um       R5 floorplan, 52.0% utilization
+   Core die (block)       2,329.44 x 2,075.22 um       R5 floorplan
+   Chip die               3,070 x 2,816 um             chip floorplan with a block of that
+                                                       outline (run G2's chip)
+   ====================== ============================ =====================================

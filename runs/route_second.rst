@@ -1,0 +1,68 @@
+=============================================
+Core and chip to GDS on the frozen RTL (run R5)
+=============================================
+
+1 RTL changes before the freeze
+===============================
+
+Two defects were found by a chip testbench run that builds a sample backlog
+in the front end's FIFO (``+test=backlog``). Both were fixed in the RTL, and
+the run passes since commit 6889070.
+
+.. table:: Defects found by the backlog run
+
+   ===================================== ============================================ ==========================================
+   Case                                  Failure                                      Fix (commit)
+   ===================================== ============================================ ==========================================
+   clk slowed for four fe_clk periods,   the FIFO drained at one sample in 8 cycles,  acq holds the FIFO back while its queue
+   no FIFO overflow                      acq takes 11, so acq's four-place queue      is full (``smp_room``, 15ac41d)
+                                         overflowed (assertion ``queue_room``);
+                                         channel 0 lost its first frame with no
+                                         FIFO_OVERFLOW set
+   clk slowed for 40 fe_clk periods,     around the overflow's gap two samples of     fe_rx drops a sample whose channel is
+   FIFO overflow                         one channel reached acq back to back         among the last five accepted (6889070)
+                                         (assertion ``slot_channel_free``)
+   ===================================== ============================================ ==========================================
+
+The message of commit 15ac41d says that the first fault closed a frame with
+wrong bytes. A probe of the decoder's PHR results showed instead that the
+frame was lost and that the testbench had compared the next, intact frame
+with the lost one. Each fix has a check in the fe_rx unit testbench (a model of acq's queue, and
+the spacing of samples of one channel), and each check was seen to fail on a
+copy of fe_rx without the fix. The host port's multicycle paths gained two
+RTL assertions (83bddc5), seen to fail on a copy of host_tx with the phase
+decodes swapped.
+
+2 Flow changes
+==============
+
+Run G2 (the previous route) and a sign-off trial on it showed the causes
+below. Every fix went into run R5.
+
+.. table:: Flow changes from run G2
+
+   ======================================== =================================================== ===========================================
+   Finding                                  Figure                                              Change
+   ======================================== =================================================== ===========================================
+   clock-gate enables far from their gate   3.2 ns slew on a 0.17 pF enable net, gating check   slew and capacitance repaired after the
+                                            -1.06 ns (run CTS2)                                 tree, 20% margin
+   full reroute after hold repair makes     two acq nets of 0.2 pF with 2.6 ns slew, setup      slew and capacitance repaired again on the
+   its own detours                          -3.36 ns (run G2)                                   final route, incremental route after it
+   a tree net above the fanout limit        16 loads under a decoder clock gate (run R5's       loads split by position behind buffers
+                                            first tree)
+   sign-off derates the nominal RC rules    max and min RC are the capacitance times 1.12 and   flow SPEF scaled by the same factors
+                                            0.88 (sign-off's corners note)
+   extraction in the ECO session            router stopped on bent wires (DRT-1010)             extraction in a session of its own
+   timing views with a generated host_clk   model arcs from host_clk to itself (-15 ns), chip   views written without that clock
+                                            host outputs -7.9 ns
+   output pads at board loads               18 pad pins over the pads' Liberty limits           listed under timing.macro_pin
+   crossings inside the core at chip level  4 exceptions matched no path                        moved to bbrx_chip.flat.sdc
+   the kit's SRAM GDS holds empty cells     the chip stream called 8 edge cells missing         empty library cells accepted
+   ======================================== =================================================== ===========================================
+
+The ECO stage (flow/bbrx_core/eco.tcl: extraction, sizing and hold repair,
+reroute of the changed nets) was tried on run G2's route. Sizing took the
+extracted setup WNS from -7.25 to -5.88 ns, and 2,962 nets were routed
+again, but the trial was stopped by the machine's memory limit during
+detailed routing, while sign-off trials ran beside it. It has not completed
+a run.
