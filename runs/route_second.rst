@@ -66,3 +66,55 @@ extracted setup WNS from -7.25 to -5.88 ns, and 2,962 nets were routed
 again, but the trial was stopped by the machine's memory limit during
 detailed routing, while sign-off trials ran beside it. It has not completed
 a run.
+
+3 Sign-off trials on run G2
+===========================
+
+Run G2's detailed route (the previous RTL, P9's placement with the tree and
+repair of that time) was finished with 0 DRC markers and 0 antenna nets
+after two antenna rounds (100 minutes at 8 threads), then filled, streamed,
+given its three views and set into the chip (``make chip``, die 3,070 x
+2,816 um). The sign-off command was run on both, with configurations under
+build/ that point at these files, for the layout, deck and timing checks.
+The DRC runs were stopped after 45 minutes, when the machine ran out of
+memory with both levels' decks and an ECO trial running together. The
+results are listed below.
+
+.. table:: Sign-off trials on run G2
+
+   ============ ============================ ===================================================================
+   Check        Core (build/so_g2)           Chip (build/so_chip_g2, after the fixes of section 2)
+   ============ ============================ ===================================================================
+   placement    pass                         pass
+   macros       pass                         pass
+   grid         pass                         pass
+   routing      pass                         pass
+   antenna      pass                         pass (the output pads' LEF has no gate area)
+   power        pass                         pass (the block's power only as its Liberty gives it)
+   ir           pass                         pass
+   lvs          pass (SRAMs as black boxes)  error: the block has no passing sign-off of its own yet
+   drc          stopped                      stopped
+   parasitics   pass                         pass
+   corners      pass                         pass
+   slack        fail                         fail: scan_in hold -2.04 ns, irq and scan_out setup -4.73 ns
+   clocks       fail: 825 ps pin slew        pass
+   electrical   fail: 775 slew pins          pass
+   constrained  pass                         pass
+   sdc          pass                         pass
+   exceptions   pass                         pass
+   ============ ============================ ===================================================================
+
+The core's worst figures on run G2 were setup -8.51 ns (an acq path with two
+unrepaired 0.2 pF nets, the cause fixed in section 2), recovery -0.77 ns in
+the fe_rx reset tree, hold -0.50 ns at the bank request registers at the
+fast corner, hold in scan mode -3.19 ns on functional crossings into
+synchronizers (the Liberty's hold check on a scan flop's D pin ignores the
+scan enable), and a clock-pin slew of 825 ps at typical under the bank clock
+gates, whose leaf nets carry up to 0.43 pF.
+
+At the chip, scan_in hold and the setup of irq and functional scan_out miss
+because the core's clock insertion of about 4 ns is not in the chip's port
+budgets, which count from the chip's clk pin: the chain inputs need that
+much delay inside the core, and irq and scan_out cannot settle at the pin
+within the clk period that launched them through the 4 mA pads. Both are
+to be re-derived before the chip is signed off.
