@@ -7,10 +7,11 @@ Run records
 
 The runs that decided something are listed below. WNS and TNS are setup
 figures at the slow corner (1.08 V, 125 C) with 5% derates and 250 ps of
-uncertainty, from placement parasitics and ideal clocks; hold is the worst
-hold slack before any hold repair. No run has reached global routing, so
-overflow is not run and DRC counts do not exist yet (n/a). Each figure is an estimate from
-the flow's own timer, not a sign-off figure.
+uncertainty, hold the worst hold slack at either corner, each with the
+parasitics of its stage: placement estimates and ideal clocks up to
+placement, the built tree after it, global-route estimates at global route
+and extraction after detailed route. Each figure is from the flow's own
+timer, not a sign-off figure.
 
 .. table:: Runs
 
@@ -30,9 +31,17 @@ the flow's own timer, not a sign-off figure.
    R1    detailed route of G1              detail route not run  not run    not run  0          0      2,715,471 um2, 57%
    F1    fill, extraction and GDS of R1    GDS          -49.296  -51,771.0  -4.544   0          0      2,715,471 um2, 56.6%
    C1    chip pad ring to GDS, core abstract chip GDS     n/a      n/a        n/a      0          185    3,070 x 2,676 um die
+   G2    repair at global route on P9       global route -3.359   -111.3     -0.994   0          n/a    57.4%
+   G2D   detailed route of G2, two antenna  GDS, chip    -7.205   -293.3     -0.668   0          0      chip die 3,070 x 2,816 um
+         rounds, finish, views, chip
+   R5    frozen RTL, placement              placement    -0.733   -6.761     -0.703   not run    n/a    52.0% at floorplan
+   R5    clock tree and hold repair         clock tree   -0.570   -7.2       +0.017   not run    n/a    56.9%
+   R5    global route and repair            global route -2.359   -55.3      -0.728   0          n/a    57.2%
    ===== ================================= ============ ======== ========== ======== ========== ====== ===================
 
-Runs P1 to P9 are described in place_repair.rst and run C1 in
+Runs G2, G2D and R5 are described in route_second.rst (G2D's figures are the
+flow's extracted timing before the corner scaling of the nominal rules, and
+its DRC count is the router's). Runs P1 to P9 are described in place_repair.rst and run C1 in
 chip_first.rst (its DRC count is the density rules only, with the core drawn
 as its abstract). Run CTS1 is described in clock_first.rst, runs CTS2, G1 and R1 in
 route_first.rst (R1 leaves 2 antenna nets). The CI test on a clean checkout of commit a521008

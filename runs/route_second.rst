@@ -118,3 +118,47 @@ budgets, which count from the chip's clk pin: the chain inputs need that
 much delay inside the core, and irq and scan_out cannot settle at the pin
 within the clk period that launched them through the 4 mA pads. Both are
 to be re-derived before the chip is signed off.
+
+4 Run R5: the frozen RTL through global route
+=============================================
+
+Run R5 synthesized the RTL of commit 6889070 (logic equal to the frozen
+83bddc5, whose last change added assertions only), placed it on the 52%
+floorplan and built its clock tree with the flow of section 2, at 8 threads.
+Its first global-route stage spent over 40 minutes in hold repair with
+global-route parasitics and was stopped; the stage now repairs hold with
+placement parasitics, and the second attempt (build/r5b) took 35 minutes.
+The figures of each stage are listed below (slow corner setup, hold at the
+slow and fast corners, ns; estimates from the flow's own timer).
+
+.. table:: Run R5 by stage
+
+   ======================== ========== ========== ========== ========== ===================================
+   Stage                    Setup WNS  Setup TNS  Hold slow  Hold fast  Note
+   ======================== ========== ========== ========== ========== ===================================
+   placement                -0.733     -6.76      n/a        n/a        acq CORDIC direction fan-out
+   clock tree, before repair -2.007    -71.3      -0.282     -0.293
+   clock tree, repaired     -0.570     -7.2       +0.104     +0.017     clk -0.384; host outputs -0.57 in
+                                                                        the two-corner session
+   global route, unrepaired -4.644     -753.6     -0.533     -0.558     0 overflow, 10.7 minutes
+   after the full reroute   -2.368     -34.0      -0.561     -0.728
+   global route, final      -2.359     -55.3      -0.561     -0.728     57.2% utilization, 0 antenna nets
+   ======================== ========== ========== ========== ========== ===================================
+
+The clock tree report (scripts/clock_tree_report.tcl, placement parasitics)
+gives 14,401 ``clk`` sinks, a mean insertion of 4.11 ns with 0.66 ns of
+spread, and the bank macros clocked 0.58 to 1.15 ns ahead of their
+registers. One tree net under a decoder clock gate was split for fanout.
+
+The worst setup paths at global route are inside the acquisition CORDICs,
+from the step register through the direction decision (-2.36 ns), and the
+equalizer's pilot bit (-1.41 ns). The worst hold paths (-0.73 ns at the fast
+corner) are register to register between neighbouring crossbar and
+equalizer flops on different clock branches. Both are left to the
+detailed route and the ECO stage. The global route has no overflowing gcell,
+shown below over the die and macro outlines.
+
+.. image:: congestion_r5.png
+
+Its detailed route (14 threads) started at the end of this session and had
+not finished when the records were written.

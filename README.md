@@ -32,8 +32,8 @@ commit 4354e42 and later.
 | Coverage | 90% of lines and branches | 98.95% lines, 98.11% branches, no exclusion | build/tb_cov_chip, build/tb_cov_core |
 | Mutants caught | 26 of 30 and 14 of 20 | 21 of 30 and 15 of 20 (chip), 20 of 30 and 14 of 20 (core) | signoff/pending |
 | Bank read, grant to data | at most 4 cycles, every bank | exactly 4 cycles from the crossbar's grant, every bank and requestor | tb/unit/xbar_tb.sv, 6 runs |
-| Setup, slow corner, 5% OCV | not negative | placement -0.733 ns; after the tree -0.384 ns in clk (host outputs -0.57 ns, two-corner session); global route GRT_SETUP | run R5 (estimates) |
-| Hold, slow and fast | not negative | +0.104 / +0.017 ns after the tree; global route GRT_HOLD | run R5 (estimates) |
+| Setup, slow corner, 5% OCV | not negative | placement -0.733 ns; after the tree -0.384 ns in clk (host outputs -0.57 ns, two-corner session); -2.36 ns at global route after repair | run R5 (estimates) |
+| Hold, slow and fast | not negative | +0.104 / +0.017 ns after the tree; -0.56 / -0.73 ns at global route | run R5 (estimates) |
 | Clock tree | a planned tree from the clk pin | 14,401 sinks, 4.11 ns mean insertion, 0.66 ns spread; bank macros clocked 0.58 to 1.15 ns ahead of their registers | run R5, scripts/clock_tree_report.tcl |
 | Global route | no overflow | no overflow on Metal2 to Metal5 | run R5 |
 | Detailed route | no DRC marker, no antenna violation | not yet run on the frozen RTL; run G2: 0 markers, 0 antenna nets | run G2 |
