@@ -15,29 +15,28 @@ timer, not a sign-off figure.
 
 .. table:: Runs
 
-   ===== ================================= ============ ======== ========== ======== ========== ====== ===================
-   Run   What                              Stage        WNS ns   TNS ns     Hold ns  Overflow   DRC    Area
-   ===== ================================= ============ ======== ========== ======== ========== ====== ===================
-   S1    first synthesis of the full RTL   synthesis    n/a      n/a        n/a      n/a        n/a    79,153 cells
-   P1    first placement (place_repair 1)  placement    -14.41   -27,906.5  -0.67    not run    n/a    2,368,396 um2
-   P5    one reset stage per unit          placement    -3.36    -4,716.3   -0.68    not run    n/a    not kept
-   P7    timing-pipelined RTL, scan        placement    -3.32    -4,580.1   -0.70    not run    n/a    52.6% of the core
-   P8    requests from flops, RTL pipelined placement    -0.128   -1.953     -0.695   not run    n/a    2,500,544 um2, 52%
-   P9    X-clean host port, chain ends     placement    -0.157   -3.657     -0.690   not run    n/a    2,503,072 um2, 52%
-   CTS1  clock tree and hold repair on P9  clock tree   -3.865   -27.6      +0.017     not run    n/a    2,714,818 um2, 56.6%
-   P10   host port registers at pins       placement    -0.157   -3.672     -0.690   not run    n/a    52% at floorplan
-   CTS2  clock tree on P10, port budgets   clock tree   -1.061   -8.5       +0.023   not run    n/a    2,712,858 um2, 56.6%
-   G1    global route of CTS2, no repair   global route -6.711   -887.1     -1.381   0          n/a    2,714,589 um2, 56.6%
-   R1    detailed route of G1              detail route not run  not run    not run  0          0      2,715,471 um2, 57%
-   F1    fill, extraction and GDS of R1    GDS          -49.296  -51,771.0  -4.544   0          0      2,715,471 um2, 56.6%
-   C1    chip pad ring to GDS, core abstract chip GDS     n/a      n/a        n/a      0          185    3,070 x 2,676 um die
-   G2    repair at global route on P9       global route -3.359   -111.3     -0.994   0          n/a    57.4%
-   G2D   detailed route of G2, two antenna  GDS, chip    -7.205   -293.3     -0.668   0          0      chip die 3,070 x 2,816 um
-         rounds, finish, views, chip
-   R5    frozen RTL, placement              placement    -0.733   -6.761     -0.703   not run    n/a    52.0% at floorplan
-   R5    clock tree and hold repair         clock tree   -0.570   -7.2       +0.017   not run    n/a    56.9%
-   R5    global route and repair            global route -2.359   -55.3      -0.728   0          n/a    57.2%
-   ===== ================================= ============ ======== ========== ======== ========== ====== ===================
+   ==== ========================================= ============ ======= ========= ======= ======== === =========================
+   Run  What                                      Stage        WNS ns  TNS ns    Hold ns Overflow DRC Area
+   ==== ========================================= ============ ======= ========= ======= ======== === =========================
+   S1   first synthesis of the full RTL           synthesis    n/a     n/a       n/a     n/a      n/a 79,153 cells
+   P1   first placement (place_repair 1)          placement    -14.41  -27,906.5 -0.67   not run  n/a 2,368,396 um2
+   P5   one reset stage per unit                  placement    -3.36   -4,716.3  -0.68   not run  n/a not kept
+   P7   timing-pipelined RTL, scan                placement    -3.32   -4,580.1  -0.70   not run  n/a 52.6% of the core
+   P8   requests from flops, RTL pipelined        placement    -0.128  -1.953    -0.695  not run  n/a 2,500,544 um2, 52%
+   P9   X-clean host port, chain ends             placement    -0.157  -3.657    -0.690  not run  n/a 2,503,072 um2, 52%
+   CTS1 clock tree and hold repair on P9          clock tree   -3.865  -27.6     +0.017  not run  n/a 2,714,818 um2, 56.6%
+   P10  host port registers at pins               placement    -0.157  -3.672    -0.690  not run  n/a 52% at floorplan
+   CTS2 clock tree on P10, port budgets           clock tree   -1.061  -8.5      +0.023  not run  n/a 2,712,858 um2, 56.6%
+   G1   global route of CTS2, no repair           global route -6.711  -887.1    -1.381  0        n/a 2,714,589 um2, 56.6%
+   R1   detailed route of G1                      detail route not run not run   not run 0        0   2,715,471 um2, 57%
+   F1   fill, extraction and GDS of R1            GDS          -49.296 -51,771.0 -4.544  0        0   2,715,471 um2, 56.6%
+   C1   chip pad ring to GDS, core abstract       chip GDS     n/a     n/a       n/a     0        185 3,070 x 2,676 um die
+   G2   repair at global route on P9              global route -3.359  -111.3    -0.994  0        n/a 57.4%
+   G2D  detailed route of G2, finish, views, chip GDS, chip    -7.205  -293.3    -0.668  0        0   chip die 3,070 x 2,816 um
+   R5   frozen RTL, placement                     placement    -0.733  -6.761    -0.703  not run  n/a 52.0% at floorplan
+   R5   clock tree and hold repair                clock tree   -0.570  -7.2      +0.017  not run  n/a 56.9%
+   R5   global route and repair                   global route -2.359  -55.3     -0.728  0        n/a 57.2%
+   ==== ========================================= ============ ======= ========= ======= ======== === =========================
 
 Runs G2, G2D and R5 are described in route_second.rst (G2D's figures are the
 flow's extracted timing before the corner scaling of the nominal rules, and

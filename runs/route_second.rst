@@ -1,6 +1,6 @@
-=============================================
+===============================================
 Core and chip to GDS on the frozen RTL (run R5)
-=============================================
+===============================================
 
 1 RTL changes before the freeze
 ===============================
@@ -133,17 +133,16 @@ slow and fast corners, ns; estimates from the flow's own timer).
 
 .. table:: Run R5 by stage
 
-   ======================== ========== ========== ========== ========== ===================================
-   Stage                    Setup WNS  Setup TNS  Hold slow  Hold fast  Note
-   ======================== ========== ========== ========== ========== ===================================
-   placement                -0.733     -6.76      n/a        n/a        acq CORDIC direction fan-out
-   clock tree, before repair -2.007    -71.3      -0.282     -0.293
-   clock tree, repaired     -0.570     -7.2       +0.104     +0.017     clk -0.384; host outputs -0.57 in
-                                                                        the two-corner session
-   global route, unrepaired -4.644     -753.6     -0.533     -0.558     0 overflow, 10.7 minutes
-   after the full reroute   -2.368     -34.0      -0.561     -0.728
-   global route, final      -2.359     -55.3      -0.561     -0.728     57.2% utilization, 0 antenna nets
-   ======================== ========== ========== ========== ========== ===================================
+   ======================== ========= ========= ========= ========= ========================================================
+   Stage                    Setup WNS Setup TNS Hold slow Hold fast Note
+   ======================== ========= ========= ========= ========= ========================================================
+   placement                -0.733    -6.76     n/a       n/a       acq CORDIC direction fan-out
+   tree, before repair      -2.007    -71.3     -0.282    -0.293
+   tree, repaired           -0.570    -7.2      +0.104    +0.017    clk -0.384; host outputs -0.57 in the two-corner session
+   global route, unrepaired -4.644    -753.6    -0.533    -0.558    0 overflow, 10.7 minutes
+   after the full reroute   -2.368    -34.0     -0.561    -0.728
+   global route, final      -2.359    -55.3     -0.561    -0.728    57.2% utilization, 0 antenna nets
+   ======================== ========= ========= ========= ========= ========================================================
 
 The clock tree report (scripts/clock_tree_report.tcl, placement parasitics)
 gives 14,401 ``clk`` sinks, a mean insertion of 4.11 ns with 0.66 ns of
