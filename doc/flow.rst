@@ -95,6 +95,9 @@ the tree near its root, away from their enable logic (run CTS2: an enable
 net of 0.17 pF with 3.2 ns of slew against the limit of 2.5 ns missed its
 gating check by 1.06 ns). Setup repair then runs at the slow corner
 with sizing, pin swaps, cloning and load splitting, without new buffers.
+A tree net left above the kit's fanout limit of 8 is split by position
+behind buffers of its own (one net of 16 loads under a decoder clock gate
+in run R5).
 Hold repair follows with the slow and fast corners loaded, a margin of
 0.10 ns and the scan enable freed from its case analysis, so that shift
 paths are padded as well. Cells are then legalized with one site of
@@ -141,7 +144,10 @@ GUI is open.
 Routes around the banks are longer than placement estimated, so slew and
 capacitance are repaired again with global-route parasitics, keeping 20%
 of each limit free, and the changed nets are routed incrementally. Setup
-repair without new buffers and hold repair at both corners follow. An
+repair without new buffers follows, then hold repair at both corners with
+placement parasitics: with global-route parasitics every hold cell reroutes
+its nets before the next is chosen, and one attempt spent over 40 minutes
+on 1,584 endpoints (run R5). An
 incremental route after the hold cells ended congested in 19 gcells (run
 G2), so the whole design is then routed again with the full 50 rounds and
 judged as before. That route takes detours of its own, and in run G2 two
@@ -166,6 +172,20 @@ layer setting and runs for at most 64 rounds. Its result is saved
 (route_first.odb) before antenna repair, whose detailed routes can take as
 long again. The stage fails on any DRC marker left in droute_drc.rpt or on
 any antenna violation, but keeps route.odb for inspection.
+
+3.5 Timing ECO
+--------------
+
+The ECO stage (eco.tcl) reads the routed database with its extracted and
+corner-scaled parasitics, repairs setup by sizing and pin swaps alone and
+hold with delay cells at a margin of 0.05 ns, and legalizes. It notes every
+instance's master and place before the repair, destroys the wires of each
+net on an instance that changed, moved or was added, and routes those nets
+again, globally and in detail, with antenna repair as in section 3.4. The
+finish stage reads its database (eco.odb); ``FINISH_FROM=route`` takes the
+detailed route instead. The stage has not yet completed a run: its trial on
+run G2 took the extracted setup WNS from -7.25 to -5.88 ns and rerouted
+2,962 nets before the machine's memory ran out.
 
 4 Finish
 ========
