@@ -159,5 +159,88 @@ shown below over the die and macro outlines.
 
 .. image:: congestion_r5.png
 
-Its detailed route (14 threads) started at the end of this session and had
-not finished when the records were written.
+5 Run R5: detailed route, finish, chip and sign-off
+===================================================
+
+The detailed route (14 threads) took 58 minutes to its first result, with
+no DRC marker, 8.24 m of wire and 93 nets over the antenna ratio
+(route_first.odb). Two antenna rounds then ended with no DRC marker and no
+antenna net (route.odb), 20 minutes later. To leave time for sign-off, the
+finish stage had already taken the first result (``FINISH_FROM=route_first``),
+so the GDS, views and chip below carry the 93 antenna nets. The extracted
+figures of the finish stage (scaled nominal rules, ns)::
+
+   final timing: setup slow WNS -3.814 TNS -247.7, hold slow WNS -0.523 TNS -12.67, hold fast WNS -0.373 TNS -17.66 (ns)
+
+With extracted wires the ``clk`` tree spreads more than the placement
+estimate showed (scripts/clock_tree_report.tcl)::
+
+   clock        sinks  macros levels fanout      min     mean      max     skew repeaters
+   clk          14401      12     28      8    3.723    4.184    5.246    1.523      6541
+
+The chip was built around the core's views and GDS (``make chip``, die
+3,070 x 2,816 um, chip check pass: pads in order, 44 routed nets). Both are
+shown below.
+
+.. image:: routed.png
+
+.. image:: chip.png
+
+``signoff run`` was started on both levels, the chip without its DRC and
+mutant checks to fit the time. The chip run ended (23 checks passed; failed
+gatesim, crossings, lvs, slack and levels). The core run had not ended when
+these records were written; its results so far are listed below with the
+chip's, and every failure is a row of signoff/pending.
+
+.. table:: Sign-off of run R5
+
+   ============ ============================================= ============================================
+   Check        Core (build/signoff/bbrx_core, partial)       Chip (build/signoff/bbrx_chip)
+   ============ ============================================= ============================================
+   lock         pass                                          pass
+   design       pass                                          pass
+   bench        pass, 46 s                                    pass
+   coverage     pass                                          pass
+   size         pass                                          pass
+   structure    fail: 3 lockup latches not allowed            pass
+   equiv        pass                                          pass
+   rtl          not finished                                  pass
+   crossings    fail: 711 crossings without an entry          fail: 3 (func) and 17 (scan) port crossings
+   gatesim      not finished                                  fail: eq assertion from random starts 1, 3
+   placement    pass                                          pass
+   grid         pass                                          pass
+   routing      pass                                          pass
+   antenna      fail: 93 nets (first route result)            pass
+   lvs          pass (SRAMs as black boxes)                   error: the block is not signed off
+   parasitics   pass                                          pass
+   corners      pass                                          pass
+   slack        fail: setup -3.60, hold -0.46, scan -3.02     fail: scan_in hold -2.87, scan_out -5.15
+   electrical   fail: 230 slew and 100 capacitance pins       pass
+   clocks       not finished                                  pass
+   power, ir    not finished                                  pass
+   drc          not finished                                  not run
+   mutants      not finished (20 of 30 in build/tb_mut_core)  not run (21 of 30 in the CI run)
+   levels       n/a                                           fail: the block's run has not passed
+   ============ ============================================= ============================================
+
+The project's own checks on run R5 are listed below.
+
+.. table:: Own checks on run R5
+
+   ================== ======= =====================================================================
+   Check              Result  Figure
+   ================== ======= =====================================================================
+   scan-sim           pass    routed netlist, chains of 3,670 and 3,671 flops, two capture rounds
+   reset-sim          pass    routed netlist, no control output unknown after reset
+   bank-slack         fail    return -0.825 ns at bank 2, request -0.416 ns at bank 4 (6 of 16 edges)
+   flat-timing        fail    setup -3.814 ns, hold -0.523 ns at slow; no chip SPEF (115 drivers)
+   check-floorplan    pass    52.0% at floorplan, pins clear of macros
+   check-chip         pass    pads in board order, 44 routed nets
+   em-check           no run  no current files from the core's sign-off run yet
+   ================== ======= =====================================================================
+
+What to fix first: finish from the clean route.odb; run the ECO stage for
+the slew, capacitance, setup and bank return misses; list the lockup
+latches and the crossings; re-derive the chip's scan_in, irq and scan_out
+budgets against the core's clock insertion; and find why the equalizer's
+staging assertion fires from random starts.

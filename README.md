@@ -6,21 +6,24 @@ IHP SG13G2: a 133.33 MHz shared datapath, ten SRAM macros and 64 pads. The core
 partition `bbrx_core` holds the logic and the macros; the chip top `bbrx_chip`
 holds the pad ring around it.
 
-![Placed core](runs/placed.png)
+![Routed core, run R5](runs/routed.png)
 
 **Status: not signed off.** The RTL is frozen at commit 83bddc5 and the chip
 testbench passes all five runs, including the 6,400 kb/s workload and a new
 backlog run that found two front-end defects, fixed before the freeze. At
 52% starting utilization the frozen RTL gives a core of 2,319.84 x
 2,067.66 um and a chip die of 3,070 x 2,816 um (runs/README.rst section 4).
-The core of the frozen RTL is placed, its clock tree built and its global
-route repaired (run R5, runs/route_second.rst); its detailed route, GDS,
-views, the chip around it and the sign-off runs of both levels are still to
-run. The whole chain from detailed route to a filled chip GDS with seal
-ring ran on the previous route (run G2, RTL before the freeze), with layout,
-LVS, power and IR drop trials of the sign-off command on it. Figures come
-from the commits and runs named in the table; the README's own text is of
-commit 4354e42 and later.
+Run R5 took the frozen RTL to a core GDS with views and a filled chip GDS
+with seal ring, and the sign-off command ran on both levels in both modes:
+the chip run ended with 23 checks passed and gatesim, crossings, lvs,
+slack and levels failed; the core run had not ended at this commit, with
+lock, design, bench, coverage, size, equiv, placement, grid, routing, lvs,
+parasitics and corners passed and structure, antenna, crossings,
+electrical and slack failed so far. Each failure is a row of
+signoff/pending with its figure; timing is not closed (core setup -3.60 ns
+at sign-off) and no ECO has run yet. Figures come from the runs named in
+the table, on the flow of commit e57ad23 and the RTL of 83bddc5
+(runs/route_second.rst sections 4 and 5).
 
 ## Targets and measured results
 
@@ -32,16 +35,16 @@ commit 4354e42 and later.
 | Coverage | 90% of lines and branches | 98.95% lines, 98.11% branches, no exclusion | build/tb_cov_chip, build/tb_cov_core |
 | Mutants caught | 26 of 30 and 14 of 20 | 21 of 30 and 15 of 20 (chip), 20 of 30 and 14 of 20 (core) | signoff/pending |
 | Bank read, grant to data | at most 4 cycles, every bank | exactly 4 cycles from the crossbar's grant, every bank and requestor | tb/unit/xbar_tb.sv, 6 runs |
-| Setup, slow corner, 5% OCV | not negative | placement -0.733 ns; after the tree -0.384 ns in clk (host outputs -0.57 ns, two-corner session); -2.36 ns at global route after repair | run R5 (estimates) |
-| Hold, slow and fast | not negative | +0.104 / +0.017 ns after the tree; -0.56 / -0.73 ns at global route | run R5 (estimates) |
-| Clock tree | a planned tree from the clk pin | 14,401 sinks, 4.11 ns mean insertion, 0.66 ns spread; bank macros clocked 0.58 to 1.15 ns ahead of their registers | run R5, scripts/clock_tree_report.tcl |
+| Setup, slow corner, 5% OCV | not negative | core -3.60 ns at sign-off (345 endpoints, acq CORDIC); chip -5.15 ns (irq and scan_out budgets) | run R5, `signoff run` |
+| Hold, slow and fast | not negative | core -0.46 ns (func), -3.02 ns (scan, crossings into synchronizers); chip scan_in -2.87 ns | run R5, `signoff run` |
+| Clock tree | a planned tree from the clk pin | 14,401 sinks, 4.18 ns mean insertion, 1.52 ns spread extracted (0.66 ns at placement); bank macros 0.58 to 1.15 ns ahead of their registers | run R5, scripts/clock_tree_report.tcl |
 | Global route | no overflow | no overflow on Metal2 to Metal5 | run R5 |
-| Detailed route | no DRC marker, no antenna violation | not yet run on the frozen RTL; run G2: 0 markers, 0 antenna nets | run G2 |
+| Detailed route | no DRC marker, no antenna violation | 0 markers, 0 antenna nets after two rounds (route.odb); the GDS was made from the first result with 93 antenna nets | run R5 |
 | Starting utilization | 52% | 52.0% at floorplan | run R5 |
-| Scan | four chains | 4 chains of 3,670 and 3,671 flops, lockup latches at clock changes; shift and capture simulation clean | run R5, `make check-floorplan`, `make scan-sim` |
-| Four-state reset simulation | no control output unknown after reset | every output known after reset | `make reset-sim` on run R5 |
-| Per-bank request and return slack | not negative | placement estimate: request at least 1.54 ns, return 0.041 ns at bank 6 | run R5, `make bank-slack-estimate` |
-| Static IR drop | 2% core, 1% chip | not run on the frozen RTL; run G2's core passed the check | sign-off trial on run G2 |
+| Scan | four chains | 4 chains of 3,670 and 3,671 flops, lockup latches at clock changes; shift and capture simulation clean on the routed netlist | run R5, `make check-floorplan`, `make scan-sim` |
+| Four-state reset simulation | no control output unknown after reset | every output known after reset, routed netlist | `make reset-sim` on run R5 |
+| Per-bank request and return slack | not negative | extracted: return -0.825 ns at bank 2, request -0.416 ns at bank 4 | run R5, `make bank-slack` |
+| Static IR drop | 2% core, 1% chip | chip pass; core not finished at this commit (run G2's core passed) | run R5, `signoff run` |
 | Cells | about 32,000 planned | 85,918 flat (1.34 mm2) | run R5, synth_stat.txt |
 
 ## Layout of the repository
@@ -80,18 +83,18 @@ counts as signed off.
 
 ## Open items
 
-- The core of the frozen RTL has not been detailed routed; its GDS, views,
-  the chip around it and the full sign-off runs of both levels in both
-  modes have not run, so no miss of those checks is listed yet.
-- The ECO stage has not completed a run (its trial on run G2 was stopped by
-  the machine's memory limit).
-- Trials of the sign-off command on run G2 (RTL before the freeze) showed
-  misses to expect: setup and slew in the core, clock-pin slew of 825 ps at
-  typical under the bank clock gates (limit 150 ps), recovery of the fe_rx
-  reset tree (-0.77 ns), hold in scan mode on functional crossings into
-  synchronizers, and at the chip scan_in hold (-2.0 ns) and irq and
-  functional scan_out setup (-4.7 ns), where the core's 4 ns of clock
-  insertion is not in the chip's port budgets (runs/route_second.rst).
+- Timing is not closed: the ECO stage has not completed a run (its trial on
+  run G2 was stopped by the machine's memory limit), and run R5 carries the
+  setup, hold, slew, capacitance and per-bank return misses of
+  signoff/pending. The finished core was taken from the first detailed
+  route with 93 antenna nets; the clean route.odb is not yet finished.
+- Sign-off: the core's run had not ended at this commit (gatesim, rtl,
+  mutants, clocks, power, ir and drc outstanding) and the chip's DRC and
+  mutant checks were not run on the routed chip. Crossings and the lockup
+  latches are not yet listed in the configurations.
+- At the chip, scan_in hold and the setup of irq and functional scan_out
+  miss because the core's 4 ns of clock insertion is not in the chip's port
+  budgets; gatesim fails from random starts on an equalizer assertion.
 - Mutants: 21 of 30 (chip) and 20 of 30 (core) against 26; the survivors and
   their causes are in doc/verification.rst section 6.2.
 - Bench time exceeds 40 s under CI load.
