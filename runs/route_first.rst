@@ -122,7 +122,7 @@ parasitics gave, so either some nets are extracted wrongly or they are
 routed very badly; it has not been diagnosed. The routed layout is shown
 below.
 
-.. image:: routed.png
+.. image:: routed_r1.png
 
 7 Extraction rules (run F2)
 ===========================
