@@ -112,7 +112,8 @@ module bbrx_tb;
   initial begin
     clk             = 1'b0;
     rst_n           = 1'b1;
-    scan_en         = 1'b0;
+    // high until just after rst_n falls: see the power-up note in main
+    scan_en         = 1'b1;
     scan_in         = 4'd0;
     clk_period      = 0.0;
     errors          = 0;
@@ -1599,9 +1600,18 @@ module bbrx_tb;
   // no edge at time 0 and registers without a running clock would then
   // miss their asynchronous reset.
   initial begin : main
+    // Power-up. A flip-flop with an asynchronous reset clears on the reset's
+    // level; the event-driven simulators clear it only on an edge. From a
+    // random start a unit's reset stage can hold 1 while the core reset below
+    // it already reads 0, and would clear only at the first clk edge, after
+    // the assertions had judged the unit's random state. The core reset is
+    // core_rst_n = held | scan_en: scan_en falling after rst_n gives it the
+    // edge, so every reset stage is clear before clk starts.
     #0.5;
     rst_n = 1'b0;
-    #0.5;
+    #0.25;
+    scan_en = 1'b0;
+    #0.25;
     select_run();
     load_sources();
     u_fe.start_clock(fe_period, random_ns(fe_period), next_random());
