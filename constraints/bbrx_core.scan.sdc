@@ -55,3 +55,27 @@ set_input_delay  {*}$shift_edge -max 10.0 $func_inputs
 set_input_delay  {*}$shift_edge -min 1.0 $func_inputs
 set_output_delay {*}$shift_edge -max 10.0 $func_outputs
 set_output_delay {*}$shift_edge -min 0.0 $func_outputs
+
+# ----------------------------------------------------------------------------
+# Functional crossings during shift
+# ----------------------------------------------------------------------------
+# The functional crossings between clk, fe_clk and spi_sck (synchronizer first
+# stages, FIFO words, held SPI data) end on D pins of the receiving domain's
+# registers. While scan_en is 1 those pins are not selected (scan flops) or
+# belong to synchronizer stages that no chain passes through, so their hold
+# checks against the tester's common source mean nothing; the functional mode
+# bounds these paths. The chains themselves cross clocks only through lockup
+# latches into SCD pins, and those checks stay.
+proc crossing_d_pins {clock} {
+  set pins {}
+  foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered]] {
+    if {[get_property $pin lib_pin_name] eq "D"} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+set_false_path -hold -from [get_clocks fe_clk] -to [crossing_d_pins clk]
+set_false_path -hold -from [get_clocks clk] -to [crossing_d_pins fe_clk]
+set_false_path -hold -from [get_clocks spi_sck] -to [crossing_d_pins clk]
+set_false_path -hold -from [get_clocks clk] -to [crossing_d_pins spi_sck]
