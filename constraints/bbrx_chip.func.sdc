@@ -99,13 +99,18 @@ set_output_delay {*}$spi_edge -min  0.0 [get_ports spi_miso]
 # ----------------------------------------------------------------------------
 # Scan ports
 # ----------------------------------------------------------------------------
-# Functional mode holds scan_en low, so these carry only the chain ends,
-# which must settle at the pin within the clk period that launched them.
+# Functional mode holds scan_en low. scan_in then reaches only scan data
+# pins that the scan enable deselects, and the board holds it steady, so it
+# is an asynchronous input bounded to one clk period, with no hold check.
+# scan_out carries the chains' last registers, which nothing reads in this
+# mode: an asynchronous output, bounded to settle at the pin within two clk
+# periods of the clk pad's edge (the core's 4 ns of clock insertion, its
+# output path and the 4 mA pad into 5 pF exceed one period).
 set clk_edge [at_mean_arrival clk]
-set_input_delay  {*}$clk_edge -max 2.0 [get_ports {scan_in[*]}]
-set_input_delay  {*}$clk_edge -min 0.5 [get_ports {scan_in[*]}]
-set_output_delay {*}$clk_edge -max 0.0 [get_ports {scan_out[*]}]
-set_output_delay {*}$clk_edge -min 0.0 [get_ports {scan_out[*]}]
+set_max_delay 7.5 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+set_false_path -hold -from [get_ports {scan_in[*]}]
+set_max_delay 15.0 -to [get_ports {scan_out[*]}]
+set_false_path -hold -to [get_ports {scan_out[*]}]
 
 # ----------------------------------------------------------------------------
 # Asynchronous inputs and crossings
@@ -116,10 +121,10 @@ set_input_delay -clock clk 0.0 [get_ports rst_n]
 set_max_delay 7.5 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
-# irq is a level read by software, so it is only held to settle at the pin
-# within the clk period that launched it.
-set_output_delay {*}$clk_edge -max 0.0 [get_ports irq]
-set_output_delay {*}$clk_edge -min 0.0 [get_ports irq]
+# irq is a level read by software, which synchronizes it: an asynchronous
+# output, bounded like scan_out to two clk periods from the clk pad's edge.
+set_max_delay 15.0 -to [get_ports irq]
+set_false_path -hold -to [get_ports irq]
 
 # Crossings that the core's timing views show at this level. The fe_clk to
 # clk and clk to spi_sck crossings lie wholly inside the core and are in

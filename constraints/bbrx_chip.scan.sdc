@@ -39,8 +39,12 @@ set_max_fanout 8 [current_design]
 # Chain ends
 # ----------------------------------------------------------------------------
 set shift_edge [at_mean_arrival clk]
+# The tester drives scan_in at a fixed 10 ns offset in each 40 ns shift
+# cycle and holds it until the next offset, so its earliest and latest
+# arrivals are both 10 ns after the shift edge; this also covers the 4 ns
+# by which the core's registers are clocked after its clk pin.
 set_input_delay  {*}$shift_edge -max 10.0 [get_ports {scan_in[*]}]
-set_input_delay  {*}$shift_edge -min 1.0  [get_ports {scan_in[*]}]
+set_input_delay  {*}$shift_edge -min 10.0 [get_ports {scan_in[*]}]
 set_output_delay {*}$shift_edge -max 10.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$shift_edge -min 0.0  [get_ports {scan_out[*]}]
 

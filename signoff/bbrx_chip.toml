@@ -61,23 +61,17 @@ name    = ["*"]
 driver  = "sg13g2_buf_8"
 load_ff = 5000.0
 
-[[timing.port]]
-name      = ["irq"]
-modes     = ["func"]
-output_ns = [0.0, 0.0]
+# irq, scan_in and the functional scan_out are asynchronous in functional
+# mode, each with a bound (constraints/bbrx_chip.func.sdc)
 
+# the tester drives scan_in at a fixed offset of 10 ns in each shift cycle
 [[timing.port]]
 name     = ["scan_in*"]
-modes    = ["func"]
-input_ns = [0.5, 2.0]
+modes    = ["scan"]
+input_ns = [10.0, 10.0]
 
 [[timing.port]]
-name      = ["scan_out*"]
-modes     = ["func"]
-output_ns = [0.0, 0.0]
-
-[[timing.port]]
-name     = ["scan_in*", "rst_n", "fe_frame", "fe_tag*", "fe_data*", "host_ready", "spi_cs_n", "spi_mosi"]
+name     = ["rst_n", "fe_frame", "fe_tag*", "fe_data*", "host_ready", "spi_cs_n", "spi_mosi"]
 modes    = ["scan"]
 input_ns = [1.0, 10.0]
 
@@ -85,3 +79,31 @@ input_ns = [1.0, 10.0]
 name      = ["scan_out*", "host_data*", "host_valid", "host_last", "host_error", "spi_miso", "irq"]
 modes     = ["scan"]
 output_ns = [0.0, 10.0]
+
+# ----------------------------------------------------------------------------
+# Crossings at the core's ports. The core block's own sign-off lists the
+# synchronizers behind them (signoff/bbrx_core.toml).
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "other"
+modes  = ["scan"]
+from   = ["fe_data", "fe_frame", "fe_tag", "spi_mosi", "spi_cs_n", "rst_n", "host_ready", "u_core.spi_miso"]
+reason = "during shift the tester holds the functional inputs steady and ignores the functional outputs; the chains cross clocks only through the core's lockup latches"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["u_core.rst_n"]
+reason = "the chip reset pin, asserted asynchronously; inside the core it is released through reset synchronizers in clk, fe_clk and the host port (the core's reset crossing entry)"
+
+[[crossing]]
+scheme = "other"
+from   = ["spi_cs_n"]
+to     = ["u_core.spi_cs_n"]
+reason = "SPI chip select, asynchronous to clk: inside the core a two-flop synchronizer takes it into clk, and on spi_sck it clears the frame logic asynchronously (the core's crossing entries)"
+
+[[crossing]]
+scheme = "other"
+from   = ["scan_in"]
+to     = ["u_core.scan_in"]
+reason = "in functional mode scan_in reaches only scan data pins, which scan_en = 0 deselects, and the board holds it steady"
