@@ -75,7 +75,9 @@ proc crossing_d_pins {clock} {
   }
   return $pins
 }
-set_false_path -hold -from [get_clocks fe_clk] -to [crossing_d_pins clk]
-set_false_path -hold -from [get_clocks clk] -to [crossing_d_pins fe_clk]
-set_false_path -hold -from [get_clocks spi_sck] -to [crossing_d_pins clk]
-set_false_path -hold -from [get_clocks clk] -to [crossing_d_pins spi_sck]
+# From registers only: the functional inputs, timed against clk during
+# shift, keep their hold checks.
+set_false_path -hold -from [all_registers -clock fe_clk] -to [crossing_d_pins clk]
+set_false_path -hold -from [all_registers -clock clk] -to [crossing_d_pins fe_clk]
+set_false_path -hold -from [all_registers -clock spi_sck] -to [crossing_d_pins clk]
+set_false_path -hold -from [all_registers -clock clk] -to [crossing_d_pins spi_sck]
