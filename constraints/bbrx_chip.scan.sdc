@@ -52,10 +52,11 @@ set_output_delay {*}$shift_edge -min 0.0  [get_ports {scan_out[*]}]
 # Functional ports during shift
 # ----------------------------------------------------------------------------
 # The tester holds functional inputs steady and ignores functional outputs
-# while it shifts; they keep loose budgets against the shift clock.
+# while it shifts; like scan_in, the inputs change only at the tester's
+# 10 ns offset in each shift cycle.
 set func_inputs [get_ports {rst_n fe_frame fe_tag[*] fe_data[*] host_ready spi_cs_n spi_mosi}]
 set func_outputs [get_ports {host_data[*] host_valid host_last host_error spi_miso irq}]
 set_input_delay  {*}$shift_edge -max 10.0 $func_inputs
-set_input_delay  {*}$shift_edge -min 1.0 $func_inputs
+set_input_delay  {*}$shift_edge -min 10.0 $func_inputs
 set_output_delay {*}$shift_edge -max 10.0 $func_outputs
 set_output_delay {*}$shift_edge -min 0.0 $func_outputs

@@ -64,16 +64,11 @@ load_ff = 5000.0
 # irq, scan_in and the functional scan_out are asynchronous in functional
 # mode, each with a bound (constraints/bbrx_chip.func.sdc)
 
-# the tester drives scan_in at a fixed offset of 10 ns in each shift cycle
+# the tester drives every input at a fixed offset of 10 ns in each shift cycle
 [[timing.port]]
-name     = ["scan_in*"]
+name     = ["scan_in*", "rst_n", "fe_frame", "fe_tag*", "fe_data*", "host_ready", "spi_cs_n", "spi_mosi"]
 modes    = ["scan"]
 input_ns = [10.0, 10.0]
-
-[[timing.port]]
-name     = ["rst_n", "fe_frame", "fe_tag*", "fe_data*", "host_ready", "spi_cs_n", "spi_mosi"]
-modes    = ["scan"]
-input_ns = [1.0, 10.0]
 
 [[timing.port]]
 name      = ["scan_out*", "host_data*", "host_valid", "host_last", "host_error", "spi_miso", "irq"]
