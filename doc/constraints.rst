@@ -95,9 +95,9 @@ below, in ns, against the clock edge that each file names.
    spi_miso                 spi_sck ^  0.0, 28.0     2.0, 5.7        2.0, 33.7
    host_ready               host_clk   0.0, 14.0     0, 5.7          0.0, 19.7
    host data outputs        host_clk   -2.0, 12.0    see 3.3         -2.7, 12.5
-   irq                      clk        0.0, 0.0      0, 5.7          0.0, 5.7
-   scan_in                  clk        0.5, 2.0      none            0.5, 2.0
-   scan_out                 clk        0.0, 0.0      0, 5.7          0.0, 5.7
+   irq                      none       15.0 bound    0, 5.7          0.0, 5.7 (clk)
+   scan_in                  none       7.5 bound     none            0.5, 2.0 (clk)
+   scan_out                 none       15.0 bound    0, 5.7          0.0, 5.7 (clk)
    ======================== ========== ============= =============== ===============
 
 The SPI target works in mode 0, so the host changes ``spi_mosi`` and
@@ -112,12 +112,25 @@ the clock it receives, so the core budget adds the clock's output pad
 (4.54 ns late at 10 pF) to the input pad. Its minimum stays at 0 ns, below
 the 1.8 ns that the fast pads give, which only makes the hold check harder.
 
-The interface gives ``irq`` and the functional-mode ``scan_out`` no timing,
-since ``irq`` is a level that software reads and ``scan_out`` carries only the
-chain ends outside scan. Both are held to settle at the pin within the ``clk``
-period that launched them (0 ns at the chip). An earlier budget of 1 ns for
-``irq`` and 2 ns for ``scan_out`` could not be met through the 4 mA output pad,
-which alone takes 5.7 ns at 5 pF.
+The interface gives ``irq`` and the functional-mode scan ports no timing:
+``irq`` is a level that software reads through its own synchronizer,
+``scan_out`` carries only the chain ends outside scan, and ``scan_in``
+reaches only scan data pins, which ``scan_en = 0`` deselects, and is held
+steady by the board. At the chip they are therefore asynchronous ports with
+a bound (``set_max_delay`` and ``set_false_path -hold``): ``irq`` and
+``scan_out`` settle at the pin within two ``clk`` periods (15 ns) of the
+``clk`` pad's edge, and ``scan_in`` within one period. Earlier budgets of
+0 ns against the next edge missed by 5.15 ns in run R5's chip run: the
+core's 4 ns of clock insertion, its output path and the 4 mA pad into 5 pF
+(5.7 ns) exceed one period. The core keeps its tighter clocked budgets of
+the table, which its own run meets.
+
+In scan shift the tester changes every chip input, ``scan_in`` included, at
+a fixed offset of 10 ns in each 40 ns cycle, so the chip's scan-mode input
+budgets are 10 ns at the earliest and the latest. With 1 ns at the
+earliest, ``scan_in`` and ``host_ready`` missed hold by up to 2.37 ns
+against the core's registers, which are clocked about 4 ns after the
+core's ``clk`` pin (run R5).
 
 Core inputs are driven by ``sg13g2_buf_4``, like the pads' ``p2c`` drivers.
 Core outputs carry 60 fF, which is the 37 fF of an output pad's ``c2p`` pin
@@ -195,6 +208,24 @@ clock. Without it the timer leaves the D pin of the host port's reset
 synchronizer unconstrained. ``spi_cs_n`` reaches a ``clk`` synchronizer as
 well as the SPI frame logic, and its arrival there already holds its input
 budget, hence the larger bound.
+
+In the scan-mode file, the functional crossings end on D pins of the
+receiving domain's registers, which a shift does not use: scan flops select
+SCD while ``scan_en`` is 1, and the synchronizer stages are in no chain. As
+the tester drives every clock from one source, their hold checks would
+compare unrelated trees (up to -3.02 ns in run R5); the file cuts hold from
+registers of one of ``clk``, ``fe_clk`` and ``spi_sck`` to the D pins of
+registers of another. The chains cross clocks only through lockup latches
+into SCD pins, whose checks stay, and the functional inputs keep theirs.
+
+The crossings themselves are listed in signoff/bbrx_core.toml by scheme:
+the reset synchronizers, the two-flop synchronizers (single-bit levels and
+toggles, and the front-end FIFO's Gray pointers), FIFO words and SPI
+address and data qualified by a synchronized toggle, and three entries
+taken on their reason: the SPI read data (written within six ``clk``
+cycles of its toggle and loaded on ``spi_sck`` eight cycles later), the
+SPI block flag (released only while ``spi_cs_n`` is high) and the reset of
+the SPI request registers (released while ``spi_sck`` is idle).
 
 At the chip level the core is timed through its Liberty views, in which the
 ``fe_clk`` to ``clk`` and ``clk`` to ``spi_sck`` crossings lie wholly inside
