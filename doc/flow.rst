@@ -177,15 +177,24 @@ any antenna violation, but keeps route.odb for inspection.
 --------------
 
 The ECO stage (eco.tcl) reads the routed database with its extracted and
-corner-scaled parasitics, repairs setup by sizing and pin swaps alone and
-hold with delay cells at a margin of 0.05 ns, and legalizes. It notes every
-instance's master and place before the repair, destroys the wires of each
-net on an instance that changed, moved or was added, and routes those nets
-again, globally and in detail, with antenna repair as in section 3.4. The
-finish stage reads its database (eco.odb); ``FINISH_FROM=route`` takes the
-detailed route instead. The stage has not yet completed a run: its trial on
-run G2 took the extracted setup WNS from -7.25 to -5.88 ns and rerouted
-2,962 nets before the machine's memory ran out.
+corner-scaled parasitics and works in this order:
+
+1. It notes every instance's master, place and status and every net's pins.
+2. It gives the SRAMs' tied-off BIST inputs tie cells of their own, one for
+   each four pins, put at the pins and legalized (run R5: one shared tie
+   cell drove them with up to 1.39 ns of slew at the slow corner, against
+   the macro's 0.6 ns pin limit); tie cells left without loads are removed.
+3. It repairs slew, capacitance and fanout with the 20% margins of global
+   route, then setup by sizing and pin swaps alone, then hold with delay
+   cells at a margin of 0.05 ns.
+4. It locks every unchanged cell while the new and resized ones are
+   legalized, and gives the cells their status back.
+5. It destroys the wires of each net whose pins changed, moved or resized
+   and routes them again, globally and in detail, with antenna repair as
+   in section 3.4.
+
+The finish stage reads its database (eco.odb); ``FINISH_FROM=route`` takes
+the detailed route instead.
 
 4 Finish
 ========
