@@ -31,21 +31,155 @@ foreach corner {slow fast} {
 report_stage_timing $out_dir eco_before
 
 # ----------------------------------------------------------------------------
-# Repair by sizing, then hold buffers
+# Start state
 # ----------------------------------------------------------------------------
-# Every instance's master and place are noted first, so that the nets of
-# the cells that repair changes, moves or adds are the only ones rerouted.
+# Each instance's master, place and status, and each net's pins, are noted
+# first, so that only the nets whose pins change, move or resize are routed
+# again.
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
 set before {}
+set status {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  set name [$inst getName]
+  dict set before $name [list [[$inst getMaster] getName] [$inst getLocation]]
+  dict set status $name [$inst getPlacementStatus]
+}
+set signatures {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set signatures [$net getName] [net_signature $net]
+  }
 }
 
 global_route -start_incremental
+
+# ----------------------------------------------------------------------------
+# Tie cells at the macros
+# ----------------------------------------------------------------------------
+# The SRAMs' unused BIST inputs are tied off. A shared tie cell drives them
+# along the macro edge with up to 1.4 ns of slew at the slow corner, over the
+# macro's 0.6 ns pin limit. Each group of $eco_macro_tie_pins pins gets a tie
+# cell of its own, put at the group's pins and legalized below.
+proc split_macro_ties {block group} {
+  set made 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "BLOCK"} {
+      continue
+    }
+    set by_master {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isInputSignal]} {
+        continue
+      }
+      set driver NULL
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver $other
+        }
+      }
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set tie_master [[$driver getInst] getMaster]
+      if {![string match sg13g2_tie* [$tie_master getName]]} {
+        continue
+      }
+      set box [$iterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      dict lappend by_master [$tie_master getName] [list $x $y $iterm [[$driver getMTerm] getName]]
+    }
+    dict for {tie_name pins} $by_master {
+      set pins [lsort -integer -index 0 $pins]
+      set tie_master [[ord::get_db] findMaster $tie_name]
+      for {set i 0} {$i < [llength $pins]} {incr i $group} {
+        set chunk [lrange $pins $i [expr {$i + $group - 1}]]
+        lassign [lindex $chunk 0] x y iterm port
+        set name "eco_[string range $tie_name 7 end]_[$inst getName]_$i"
+        regsub -all {[^A-Za-z0-9_]} $name _ name
+        set tie [odb::dbInst_create $block $tie_master $name]
+        set net [odb::dbNet_create $block "${name}_net"]
+        [$tie findITerm $port] connect $net
+        foreach pin $chunk {
+          set load [lindex $pin 2]
+          $load disconnect
+          $load connect $net
+        }
+        $tie setLocation $x $y
+        $tie setPlacementStatus PLACED
+        incr made
+      }
+    }
+  }
+  return $made
+}
+puts "eco: [split_macro_ties $block $eco_macro_tie_pins] tie cells added at the macros"
+# shared tie cells left without loads
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_tie* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set loads 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+      incr loads [expr {[llength [$net getITerms]] - 1}]
+    }
+  }
+  if {$loads == 0} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL"} {
+        $iterm disconnect
+        if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+          odb::dbNet_destroy $net
+        }
+      }
+    }
+    odb::dbInst_destroy $inst
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Slew, capacitance and fanout, then setup by sizing, then hold buffers
+# ----------------------------------------------------------------------------
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 repair_timing -setup -setup_margin $setup_margin -sequence $eco_setup_moves
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_pct \
   -max_utilization $hold_utilization
-detailed_placement
 
+# Unchanged cells are locked while the new and resized ones are legalized,
+# then given back their status.
+set locked 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $status $name] eq "PLACED" &&
+      [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    incr locked
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $status $name] && [$inst getPlacementStatus] eq "LOCKED" &&
+      [dict get $status $name] eq "PLACED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement
+
+# ----------------------------------------------------------------------------
+# Nets to route again
+# ----------------------------------------------------------------------------
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -59,6 +193,15 @@ foreach inst [$block getInsts] {
     }
   }
 }
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $signatures $name] || [dict get $signatures $name] ne [net_signature $net]} {
+    dict set touched $name $net
+  }
+}
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -66,6 +209,7 @@ dict for {name net} $touched {
   }
 }
 puts "eco: [dict size $touched] nets to route again"
+report_stage_timing $out_dir eco_repaired
 global_route -end_incremental
 
 # ----------------------------------------------------------------------------

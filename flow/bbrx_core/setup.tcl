@@ -69,6 +69,8 @@ set detail_rounds      64
 # Sizing and pin swaps only for setup, so that few nets are routed again.
 set eco_setup_moves    sizeup,swap
 set eco_hold_margin    0.05
+# macro tie-off pins served by one tie cell
+set eco_macro_tie_pins 4
 
 # ----------------------------------------------------------------------------
 # Finish and views
