@@ -238,7 +238,8 @@ early: $(OUT)/placed.odb $(CHIP)/synth.v
 # Own checks: scan, reset, per-bank slack, flat timing, electromigration
 # ----------------------------------------------------------------------------
 .PHONY: scan-sim scan-sim-selftest reset-sim reset-sim-selftest bank-slack bank-slack-estimate \
-        bank-slack-selftest flat-timing flat-timing-selftest em-check em-check-selftest own-checks
+        bank-slack-selftest flat-timing flat-timing-selftest em-check em-check-selftest own-checks \
+        synth-match synth-match-selftest
 
 STA          := sta -no_init -no_splash -exit
 OWN_SCAN     := $(BUILD)/own_scan
@@ -358,7 +359,28 @@ em-check-selftest: $(EM_ODB)
 	@grep -q "not understood" $(OWN_EM)/broken.log
 	@echo "SELFTEST PASS: the EM check rejected the scaled and the broken currents"
 
-own-checks: scan-sim reset-sim bank-slack flat-timing em-check
+# The layout's netlist must be what the flow's synthesis makes of the
+# current RTL; with equiv (final against synthesis) this stands in for the
+# sign-off rtl check, which does not pair registers merged by synthesis.
+OWN_SYNTH    := $(BUILD)/own_synth
+
+synth-match: $(OUT)/synth.v
+	@mkdir -p $(OWN_SYNTH)
+	$(PYTHON) scripts/design_files.py designs/bbrx_core.json > $(OWN_SYNTH)/files.f
+	TOP=bbrx_core OUT_DIR=$(OWN_SYNTH) TMPDIR=/tmp yosys -q -l $(OWN_SYNTH)/synth.log -c flow/bbrx_core/synth.tcl
+	@if cmp -s $(OWN_SYNTH)/synth.v $<; then echo "SYNTH MATCH PASS: $< is the synthesis of the current RTL"; \
+	  else echo "SYNTH MATCH FAIL: $< differs from the synthesis of the current RTL"; exit 1; fi
+
+# a netlist with one cell changed must fail
+synth-match-selftest: $(OUT)/synth.v
+	@mkdir -p $(OWN_SYNTH)/spoiled
+	sed '0,/sg13g2_nand2_1 /s//sg13g2_nor2_1 /' $< > $(OWN_SYNTH)/spoiled/synth.v
+	@if $(MAKE) -s synth-match OUT=$(OWN_SYNTH)/spoiled -o $(OWN_SYNTH)/spoiled/synth.v > $(OWN_SYNTH)/spoiled.log; then \
+	  echo "SELFTEST FAIL: the synthesis match passed a changed netlist"; exit 1; fi
+	@grep -q "SYNTH MATCH FAIL" $(OWN_SYNTH)/spoiled.log
+	@echo "SELFTEST PASS: the synthesis match rejected a changed netlist"
+
+own-checks: scan-sim reset-sim bank-slack flat-timing em-check synth-match
 
 # ----------------------------------------------------------------------------
 # The test command of the README

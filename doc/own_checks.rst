@@ -5,11 +5,12 @@ Drohobych-BBRX own sign-off scripts
 1 Design
 ========
 
-The sign-off command judges most of the design. Five short scripts of the
+The sign-off command judges most of the design. Six short scripts of the
 project cover what it does not measure: the scan chains in shift and
 capture, the chip's outputs after a four-state reset, the per-bank request
-and return slack, timing flat across the chip and the core, and DC
-electromigration of the supply grid. Each script ends with one verdict line,
+and return slack, timing flat across the chip and the core, DC
+electromigration of the supply grid, and whether the layout's netlist is
+the synthesis of the current RTL. Each script ends with one verdict line,
 and a script that cannot run (missing tool or file, unread line, crash,
 time-out) fails. Each has a self-test that feeds it a bad input and must see
 it fail for the expected reason.
@@ -26,11 +27,12 @@ The scripts are listed below with their make targets.
    ``bank-slack``         scripts/bank_slack.tcl        OpenSTA             core netlist and SPEF
    ``flat-timing``        scripts/flat_timing.tcl       OpenSTA             both levels' netlists, SPEF
    ``em-check``           scripts/em_check.py           Python, OpenROAD    sign-off currents, LEF
+   ``synth-match``        Makefile, flow synthesis      Yosys, cmp          RTL, the layout's netlist
    ====================== ============================= =================== ==========================
 
-Every check has a ``-selftest`` target, and ``own-checks`` runs the five
+Every check has a ``-selftest`` target, and ``own-checks`` runs the six
 checks. The build folders are build/own_scan, build/own_reset,
-build/own_bank, build/own_flat and build/own_em. The placed netlist is
+build/own_bank, build/own_flat, build/own_em and build/own_synth. The placed netlist is
 written from build/bbrx_core/placed.odb by scripts/write_netlist.tcl.
 
 2 Scan shift and capture
@@ -393,12 +395,31 @@ not understood.
 6.3 Results
 -----------
 
-The sign-off command has not run its IR check on a routed core, so the check
-has not run on its real input. It was tried on a stand-in (run EM1): VDD
-currents from OpenROAD's ``analyze_power_grid`` on run P7's placed database
-at the slow corner, with default activity and the solver's own sources.
-All 480,366 segments were placed: the worst ratio was 0.249 on Metal1 (0.249
-mA/um) and at most 0.037 on the vias, and 33,526 segments inside cell pins
-carried 0.045 mA at most. The self-test on the same input failed as required
-(Metal1 ratio 249 at a thousand times the current, and the short line). These
-figures do not stand for the design.
+On run R5's routed core, with the currents of its complete sign-off run
+(build/signoff/r5_core/ir, copied to build/own_em/r5_ir), the check passes:
+the worst ratio is 0.246 on Metal1 (at 1790.41, 627.48 um on VDD), 0.019 on
+Via1 to Via4, 0.014 on TopVia1 and below 0.001 on Metal4, Metal5 and
+TopMetal1. 111,033 segments inside cell pins carry 0.063 mA at most.
+
+7 Synthesis match
+=================
+
+The sign-off rtl check compares the final netlist with the RTL register by
+register. It does not pair registers that synthesis merged into one of
+another name (run R5: ``u_fe_rx.recent_valid[0]`` is kept as
+``u_fe_rx.aligned``, two of fe_rx's request bits as ``req[64]``), and then
+reports every register that reads them as different. Until that is
+settled, ``make synth-match`` stands in: it synthesizes the current RTL with
+the flow's script into build/own_synth and requires the result to equal the
+layout's synthesized netlist byte for byte. With the sign-off equiv check
+(final netlist against that synthesis) passing, the layout then carries
+the current RTL as far as the flow's synthesis is correct. The verdict is
+``SYNTH MATCH PASS``.
+
+The self-test (``make synth-match-selftest``) changes the first
+``sg13g2_nand2_1`` of the netlist into ``sg13g2_nor2_1``, which must fail.
+
+On run R5 the check passes (build/r5b/synth.v) and its self-test fails the
+changed netlist as required. An induction proof of fe_rx alone, its RTL read
+as the rtl check reads it against the flow's synthesis, proved all 844
+points (build/rtl_probe, outside the flow).
