@@ -37,8 +37,8 @@ metals = {
 }
 # square size, pitch
 metal_large = (3.5, 5.0)
-metal_small = (1.0, 2.2)
-metal_gap = 1.2
+metal_small = (1.0, 1.42)
+metal_gap = 0.42
 
 tops = {
     "TopMetal1": (126, [0, 2, 4], 3.05),
@@ -50,7 +50,7 @@ top_pitch = (8.05, 13.05)
 # One Activ square and one GatPoly strip per 5.0 x 6.9 um cell, 1.1 um apart.
 front_cell = (5.0, 6.9)
 activ_box = (0.8, 0.0, 4.2, 3.4)
-poly_box = (0.4, 4.5, 4.6, 5.5)
+poly_box = (0.4, 4.5, 4.6, 5.8)
 front_space = 1.1
 
 tile_edge = 0.3
@@ -122,11 +122,11 @@ def blocking(number, datatypes, box):
     return region.merged()
 
 
-def fill(cell, region, size, pitch_x, pitch_y):
+def fill(cell, region, size, pitch_x, pitch_y, origin=db.Point(0, 0)):
     if region.is_empty():
         return
     holder.fill_region(region, cell.cell_index(), db.Box(0, 0, um(size[0]), um(size[1])),
-                       db.Vector(um(pitch_x), 0), db.Vector(0, um(pitch_y)), db.Point(0, 0))
+                       db.Vector(um(pitch_x), 0), db.Vector(0, um(pitch_y)), origin)
 
 
 # ----------------------------------------------------------------------------
@@ -154,7 +154,8 @@ for x in range(die.left, die.right, tile):
             fill(large_cells[name], free, (metal_large[0],) * 2, metal_large[1], metal_large[1])
             placed = db.Region(holder.begin_shapes_rec_touching(layout.layer(number, fill_datatype), search))
             left = free - placed.sized(um(metal_gap))
-            fill(small_cells[name], left, (metal_small[0],) * 2, metal_small[1], metal_small[1])
+            # small squares find their own grid in each gap
+            fill(small_cells[name], left, (metal_small[0],) * 2, metal_small[1], metal_small[1], None)
 
         for name, (number, datatypes, space) in tops.items():
             free = metal_free - blocking(number, datatypes, search).sized(um(space))
