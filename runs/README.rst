@@ -36,11 +36,15 @@ timer, not a sign-off figure.
    R5   frozen RTL, placement                     placement    -0.733  -6.761    -0.703  not run  n/a 52.0% at floorplan
    R5   clock tree and hold repair                clock tree   -0.570  -7.2      +0.017  not run  n/a 56.9%
    R5   global route and repair                   global route -2.359  -55.3     -0.728  0        n/a 57.2%
+   R5   detailed route, antenna rounds, finish    GDS          -3.832  -250.8    -0.520  0        0   57.3%
+   R5E  ECO on R5's route, stopped                ECO route    -2.611  -26.3     +0.050  0        64k 57.6%, estimate before routing
    ==== ========================================= ============ ======= ========= ======= ======== === =========================
 
 Runs G2, G2D and R5 are described in route_second.rst (G2D's figures are the
 flow's extracted timing before the corner scaling of the nominal rules, and
-its DRC count is the router's). Runs P1 to P9 are described in place_repair.rst and run C1 in
+its DRC count is the router's). R5's complete sign-off runs and run R5E,
+stopped as not converging, are described in signoff_first.rst (R5E's DRC
+count is the router's violations after its fourth pass). Runs P1 to P9 are described in place_repair.rst and run C1 in
 chip_first.rst (its DRC count is the density rules only, with the core drawn
 as its abstract). Run CTS1 is described in clock_first.rst, runs CTS2, G1 and R1 in
 route_first.rst (R1 leaves 2 antenna nets). The CI test on a clean checkout of commit a521008

@@ -1,0 +1,212 @@
+=====================================================
+First complete sign-off of both levels (run R5)
+=====================================================
+
+1 Changes before the runs
+=========================
+
+Run R5's core was finished again from its clean detailed route (route.odb,
+0 DRC markers and 0 antenna nets), then streamed, given its views and set
+into the chip with the flow of commit e57ad23. The sign-off failures of the
+previous partial runs were then taken one by one. The changes are listed
+below.
+
+.. table:: Changes and their causes
+
+   ================================ ================================================ =================================================
+   Change                           Cause                                            Effect
+   ================================ ================================================ =================================================
+   testbench power-up: scan_en      chip gatesim from random starts 1 and 3: a unit  gatesim passes at both levels (10 of 10 items
+   falls 0.25 ns after rst_n        reset stage started at 1 with the core reset     each)
+                                    already 0, so the simulators cleared it only at
+                                    the first clk edge, after eq's staging
+                                    assertion had judged its random state
+   lockup latches under [[allow]]   structure: 3 latches not listed                  structure passes
+   nine [[crossing]] entries        crossings: 711 crossings without an entry        crossings passes (three reasoned entries are
+   (core), four (chip)                                                               printed as not verified)
+   scan-mode hold cut from          scan hold -3.02 ns: functional crossings into    scan hold equals functional hold (-0.46 ns,
+   registers of one clock to D      D pins, which a shift does not use               shift paths into SCD pins)
+   pins of another
+   chip irq, functional scan_out    chip setup -5.15 ns, scan_in hold -2.87 ns: the  chip slack passes (setup +0.093 ns, hold
+   and scan_in asynchronous with a  core's 4 ns of clock insertion is not in the     +0.055 ns)
+   bound; every scan-mode input at  chip's port budgets
+   the tester's 10 ns offset
+   finer chip fill                  chip density (section 2.2)                       Metal2 26.0 to 29.6%, GatPoly 14.6 to 15.0%
+                                                                                     (own measurement)
+   ================================ ================================================ =================================================
+
+2 Sign-off results
+==================
+
+2.1 Core
+--------
+
+The complete run on run R5's core (build/signoff/r5_core, 20:52 to 22:29
+with six jobs, while the ECO of section 4 ran) gave the results below.
+Four of its failures came only from open items that were stale by then
+(structure, crossings and antenna rows of signoff/pending, and the
+constrained item fixed afterwards); the recorded run (build/signoff/bbrx_core,
+``--record``) has the open items brought up to date.
+
+.. table:: Core sign-off, run R5
+
+   ============ ======== ===================================================================================
+   Check        Result   Figures
+   ============ ======== ===================================================================================
+   bench        pass     5 runs, 48 s in all
+   coverage     pass     98.95% of lines, 98.10% of branches
+   gatesim      pass     10 of 10 items: five runs on each netlist, three random starts and all ones
+   mutants      open     20 of 30 (at least 26), control 14 of 20
+   equiv        pass
+   rtl          open     tool: merged registers not paired (section 3.4)
+   drc          pass     0 markers (5,051 s); density is not checked at this level
+   lvs          pass     SRAMs as the kit's black boxes
+   antenna      pass
+   ir           pass     0.067% drop
+   slack        open     setup -3.617 ns at slow; hold -0.456 ns (both modes); recovery -0.11 ns
+   clocks       open     clock pin slew 687 ps at typical (120 pins)
+   electrical   open     230 slew, 100 capacitance and 1 fanout pins over at slow
+   power        pass     79.4 mW in the workload run
+   ============ ======== ===================================================================================
+
+2.2 Chip
+--------
+
+The chip's recorded run (build/signoff/bbrx_chip) passed 26 checks. Its
+timing is met through the core's views: setup +0.093 ns (scan, slow) and
+hold +0.055 ns (functional, fast). LVS passed, with the core taken from
+its own passing LVS; it failed only on its open item, which was stale. DRC
+failed on density alone, as listed below.
+
+.. table:: Chip density, run R5, first fill
+
+   ============ ========================================= ===========
+   Rule         Result                                    Bar
+   ============ ========================================= ===========
+   GFil.g       GatPoly 14.57% of the die                 at least 15%
+   M2.j         Metal2 26.01% of the die                  at least 35%
+   M2Fil.h      24 windows of 800 x 800 um under 25%      25%
+   M3Fil.h      2 windows                                 25%
+   M4Fil.h      2 windows                                 25%
+   ============ ========================================= ===========
+
+Over the core, Metal2 is 18.0% drawn and was 4.8% fill: the router's
+vertical Metal2 leaves few gaps wide enough for a 1 um square with its
+spacing, and the fixed 2.2 um fill grid missed most of those. Fill squares
+at the rules' 0.42 um spacing on a grid chosen per gap raised the core's
+Metal2 fill to 10.0% and the die to 29.6%, and wider poly strips took
+GatPoly to 15.0% (own measurement with KLayout on the new GDS). Metal2
+stays short of 35% by fill alone.
+
+3 Causes of the remaining misses
+================================
+
+3.1 Logic on both sides of a bank macro
+---------------------------------------
+
+The east bank macros span x = 1,540 to 2,324 um, from the channel to the
+core's edge, and block Metal2 to Metal4, so a vertical net between cells
+above and below one must run round its west end. The placer spread each
+acq CORDIC engine across bank 6's macro, and repair then buffered the
+detours. In run R5's route, 405 buffers stand more than 100 um outside the
+box of the pins they serve (618 more than 20 um), all of them wire
+repeaters. The worst setup path (-3.81 ns in the flow's timing) crosses
+twice:
+
+::
+
+   _112558_ xnor2_1  (2283.8, 665.3)  0.245 pF  3.10 ns slew  2.42 ns
+   wire15653 buf_8   (1517.3, 548.1)                          0.85 ns
+   _112559_ nand2_1  (2290.6, 464.9)
+
+The bank clocks show the same pattern: clknet_5_23_0 of bank 5's gated clock
+runs from a buffer at (2245, 1074) to registers up to y = 1,387 um, across
+banks 5 and 3, which gave the 687 ps clock pin slew. The slew and
+capacitance misses of the electrical check sit on such nets and on the
+bank request registers.
+
+3.2 Hold on shift paths
+-----------------------
+
+The hold misses (-0.456 ns at slow) are shift paths into SCD pins between
+branches of the clock tree, for example ``u_eq.u_cordic.y[18]`` to
+``u_xbar.bank_rdata[376]``; they are the same in both modes.
+
+3.3 Tied-off SRAM inputs
+------------------------
+
+One shared tie cell drives up to eight of an SRAM's BIST inputs along the
+macro's edge, with up to 1.39 ns of slew at slow against the macro's
+0.6 ns pin limit.
+
+3.4 The rtl check
+-----------------
+
+The rtl check reports 16 registers as different from the RTL. Synthesis
+merged equal registers: ``u_fe_rx.recent_valid[0]`` is kept as
+``u_fe_rx.aligned`` (same reset, clear and set), fe_rx's ``req[65]`` and
+``req[66]`` as ``req[64]``, and xbar's ``write_low_q[0]`` as
+``write_high_q[0]``. The check finds no partner for the merged names, lets
+them start anywhere, and reports every register that reads them. The
+flow's synthesis of the current RTL is byte-identical to the layout's
+netlist (``make synth-match``), equiv passes, and an induction proof of
+fe_rx alone, its RTL read as the check reads it against the flow's
+synthesis, proved all 844 points. The item is open as a tool limitation.
+
+4 The ECO trial (run R5E)
+=========================
+
+The ECO stage of commit c2e8e50 ran on route.odb with the
+finish stage's parasitics of the same wiring, at 8 threads. Its repairs
+gave, in the flow's estimate:
+
+.. table:: ECO repairs, run R5E
+
+   ======================= ============ ============
+   Figure                  Before       After repair
+   ======================= ============ ============
+   setup WNS, slow         -3.832 ns    -2.611 ns
+   setup TNS, slow         -250.8 ns    -26.3 ns
+   hold WNS, slow          -0.520 ns    +0.073 ns
+   hold WNS, fast          -0.371 ns    +0.050 ns
+   area                    57.3%        57.6%
+   ======================= ============ ============
+
+It added 424 tie cells, 239 buffers for slew and capacitance and 581 hold
+buffers, resized 303 cells and swapped pins on 138, and marked 3,214 nets
+for routing. The detailed router then routed the whole core again rather
+than those nets: 104,510 violations after its first pass, 73,366, 73,093
+and about 64,000 after the next three (43,708 Metal2 shorts among them),
+in two hours, against 62,067 to 3,817 in three passes for the original
+route. The run was stopped as not converging. Before another trial the
+stage must be made to keep the unchanged routing (the guides of the
+untouched nets, or a metal-only reroute of the touched nets as the flow
+notes describe), and be judged on a short run first.
+
+5 Own checks
+============
+
+.. table:: Own checks on run R5
+
+   ============ ======== =====================================================================
+   Check        Result   Figures
+   ============ ======== =====================================================================
+   scan-sim     pass     four chains, both capture rounds clean (routed netlist)
+   reset-sim    pass     no control output unknown after reset (routed netlist)
+   em-check     pass     worst 0.246 of the Metal1 limit, 0.019 on the vias
+   synth-match  pass     the layout's netlist is the synthesis of the current RTL
+   bank-slack   fail     return -0.825 ns at bank 2, request -0.416 ns at bank 4
+   flat-timing  fail     setup -3.814 ns, hold -0.523 ns (the core's paths)
+   ============ ======== =====================================================================
+
+6 What to fix first
+===================
+
+1. Keep each unit's logic on one side of the east bank macros (region
+   constraints for the acq engines and the bank ports, or macros moved off
+   the paths between their users), which removes the detours behind setup,
+   electrical, clock slew and per-bank slack at once.
+2. An ECO that keeps the unchanged routing, for hold, slew and the tie-offs.
+3. Metal2 density at the chip: more Metal2 fill inside the core, where the
+   router leaves room for it, or fill placed before detailed routing.
+4. Tests for the surviving mutants.
