@@ -8,22 +8,22 @@ holds the pad ring around it.
 
 ![Routed core, run R5](runs/routed.png)
 
-**Status: not signed off.** The RTL is frozen at commit 83bddc5 and the chip
-testbench passes all five runs, including the 6,400 kb/s workload and a new
-backlog run that found two front-end defects, fixed before the freeze. At
-52% starting utilization the frozen RTL gives a core of 2,319.84 x
-2,067.66 um and a chip die of 3,070 x 2,816 um (runs/README.rst section 4).
-Run R5 took the frozen RTL to a core GDS with views and a filled chip GDS
-with seal ring, and the sign-off command ran on both levels in both modes:
-the chip run ended with 23 checks passed and gatesim, crossings, lvs,
-slack and levels failed; the core run had not ended at this commit, with
-lock, design, bench, coverage, size, equiv, placement, grid, routing, lvs,
-parasitics and corners passed and structure, antenna, crossings,
-electrical and slack failed so far. Each failure is a row of
-signoff/pending with its figure; timing is not closed (core setup -3.60 ns
-at sign-off) and no ECO has run yet. Figures come from the runs named in
-the table, on the flow of commit e57ad23 and the RTL of 83bddc5
-(runs/route_second.rst sections 4 and 5).
+**Status: not signed off.** The RTL is frozen at commit 83bddc5. Run R5
+took it to a core GDS with views and a filled chip GDS with seal ring, and
+the sign-off command has run in full on both levels, in both modes, at the
+three corners. The chip passes 26 checks, its timing included (setup
++0.093 ns, hold +0.055 ns through the core's views); its DRC fails on
+Metal2 and GatPoly density. The core passes bench, coverage, gatesim,
+equiv, DRC, LVS, antenna, crossings, IR and power; setup (-3.62 ns at
+slow), hold (-0.46 ns on shift paths), clock pin slew, slew and
+capacitance, and the mutant bars are open, and the rtl check is open as a
+tool limitation. Most timing misses come from logic that the placer spread
+across the east bank macros, so that its nets detour about 1.5 mm
+(runs/signoff_first.rst section 3). An ECO trial (run R5E) was stopped when
+its reroute did not converge. Each miss is a row of signoff/pending with its
+figure. Figures come from the runs named in the table, on the flow of
+commit c2e8e50 with run R5's layout (flow of e57ad23) and the RTL of
+83bddc5; the records are runs/signoff_first.rst and runs/route_second.rst.
 
 ## Targets and measured results
 
@@ -31,20 +31,23 @@ the table, on the flow of commit e57ad23 and the RTL of 83bddc5
 |---|---|---|---|
 | Sustained PSDU throughput, 8 channels at MCS3 | at least 6,400 kb/s | 6,400 kb/s, 16 of 16 frames intact, with six sample backlogs | chip bench run workload, RTL 83bddc5 |
 | Every MCS, both depths, resets, back-pressure, FIFO overflow | frames intact or ended as specified | 5 of 5 bench runs pass | `signoff run --only bench` (build/tb_bench) |
-| Bench time | under 40 s | 35.8 s (30.2 to 37.5 s idle); 49 s under CI load with four runs | build/tb_bench, CI rehearsal |
-| Coverage | 90% of lines and branches | 98.95% lines, 98.11% branches, no exclusion | build/tb_cov_chip, build/tb_cov_core |
-| Mutants caught | 26 of 30 and 14 of 20 | 21 of 30 and 15 of 20 (chip), 20 of 30 and 14 of 20 (core) | signoff/pending |
+| Bench time | under 40 s | 48 s in the core's sign-off run, 51 s in the chip's (both under load) | `signoff run`, run R5 |
+| Coverage | 90% of lines and branches | 98.95% lines, 98.10% branches, no exclusion | `signoff run`, run R5 |
+| Mutants caught | 26 of 30 and 14 of 20 | 21 of 30 and 15 of 20 (chip), 20 of 30 and 14 of 20 (core) | `signoff run`, run R5 |
 | Bank read, grant to data | at most 4 cycles, every bank | exactly 4 cycles from the crossbar's grant, every bank and requestor | tb/unit/xbar_tb.sv, 6 runs |
-| Setup, slow corner, 5% OCV | not negative | core -3.60 ns at sign-off (345 endpoints, acq CORDIC); chip -5.15 ns (irq and scan_out budgets) | run R5, `signoff run` |
-| Hold, slow and fast | not negative | core -0.46 ns (func), -3.02 ns (scan, crossings into synchronizers); chip scan_in -2.87 ns | run R5, `signoff run` |
+| Setup, slow corner, 5% OCV | not negative | core -3.62 ns (348 endpoints, acq CORDIC across a bank macro); chip +0.093 ns | run R5, `signoff run` |
+| Hold, slow and fast | not negative | core -0.46 ns in both modes (shift paths into SCD pins); chip +0.055 ns | run R5, `signoff run` |
 | Clock tree | a planned tree from the clk pin | 14,401 sinks, 4.18 ns mean insertion, 1.52 ns spread extracted (0.66 ns at placement); bank macros 0.58 to 1.15 ns ahead of their registers | run R5, scripts/clock_tree_report.tcl |
 | Global route | no overflow | no overflow on Metal2 to Metal5 | run R5 |
-| Detailed route | no DRC marker, no antenna violation | 0 markers, 0 antenna nets after two rounds (route.odb); the GDS was made from the first result with 93 antenna nets | run R5 |
+| Detailed route | no DRC marker, no antenna violation | 0 markers, 0 antenna nets; core DRC and antenna checks pass | run R5, `signoff run` |
 | Starting utilization | 52% | 52.0% at floorplan | run R5 |
 | Scan | four chains | 4 chains of 3,670 and 3,671 flops, lockup latches at clock changes; shift and capture simulation clean on the routed netlist | run R5, `make check-floorplan`, `make scan-sim` |
 | Four-state reset simulation | no control output unknown after reset | every output known after reset, routed netlist | `make reset-sim` on run R5 |
 | Per-bank request and return slack | not negative | extracted: return -0.825 ns at bank 2, request -0.416 ns at bank 4 | run R5, `make bank-slack` |
-| Static IR drop | 2% core, 1% chip | chip pass; core not finished at this commit (run G2's core passed) | run R5, `signoff run` |
+| Static IR drop | 2% core, 1% chip | core 0.067%, chip 0.71% | run R5, `signoff run` |
+| DRC and LVS | no violation | core DRC 0, LVS pass; chip LVS pass, DRC fails on density only (Metal2 26.0% of 35%, GatPoly 14.6% of 15%) | run R5, `signoff run` |
+| Clock pin slew | at most 150 ps at typical | 687 ps on 120 pins of bank clock leaves that span the east macros | run R5, `signoff run` |
+| Electromigration | within the LEF's limits | worst 0.246 of the Metal1 limit | run R5, `make em-check` |
 | Cells | about 32,000 planned | 85,918 flat (1.34 mm2) | run R5, synth_stat.txt |
 
 ## Layout of the repository
@@ -78,26 +81,25 @@ counts as signed off.
 | `make check-floorplan` | holds the placed core to its floorplan and scan targets |
 | `make cts groute route eco finish gds views` | core partition after placement, in build/bbrx_core (`FINISH_FROM=route` finishes without the ECO) |
 | `make chip` | chip top from its floorplan to a filled GDS with seal ring, in build/bbrx_chip |
-| `make own-checks` | scan and reset simulations, per-bank slack, flat timing, electromigration |
+| `make own-checks` | scan and reset simulations, per-bank slack, flat timing, electromigration, synthesis match |
 | `signoff run signoff/bbrx_core.toml`, then `signoff/bbrx_chip.toml` | the sign-off of each level |
 
 ## Open items
 
-- Timing is not closed: the ECO stage has not completed a run (its trial on
-  run G2 was stopped by the machine's memory limit), and run R5 carries the
-  setup, hold, slew, capacitance and per-bank return misses of
-  signoff/pending. The finished core was taken from the first detailed
-  route with 93 antenna nets; the clean route.odb is not yet finished.
-- Sign-off: the core's run had not ended at this commit (gatesim, rtl,
-  mutants, clocks, power, ir and drc outstanding) and the chip's DRC and
-  mutant checks were not run on the routed chip. Crossings and the lockup
-  latches are not yet listed in the configurations.
-- At the chip, scan_in hold and the setup of irq and functional scan_out
-  miss because the core's 4 ns of clock insertion is not in the chip's port
-  budgets; gatesim fails from random starts on an equalizer assertion.
+- Timing is not closed at the core: setup -3.62 ns, hold -0.46 ns, clock
+  pin slew, slew and capacitance, and per-bank return slack. The acq engines
+  and the bank clocks straddle the east bank macros; the next floorplan must
+  keep each unit's logic on one side of them. The ECO stage routed the whole
+  core again instead of the changed nets and did not converge (run R5E).
+- Chip DRC: Metal2 density 26.0% against 35% and GatPoly 14.57% against 15%
+  (first fill); the finer fill of scripts/chip_fill.py reaches 29.6% and
+  15.0% in the project's own measurement, and its sign-off run is in
+  runs/signoff_first.rst.
+- The sign-off rtl check does not pair registers merged by synthesis and is
+  open as a tool limitation (signoff/pending); `make synth-match` stands in.
 - Mutants: 21 of 30 (chip) and 20 of 30 (core) against 26; the survivors and
   their causes are in doc/verification.rst section 6.2.
-- Bench time exceeds 40 s under CI load.
+- Bench time exceeds 40 s under load.
 - Size: about 2.7 times the planned cell count; the core is 2,068 um tall at
   52% instead of the planned 1,310 um, and the chip die grows with it.
 - The option-1 rules listed as assumed in doc/model.rst section 7 have not been
