@@ -182,20 +182,26 @@ shapes are listed below.
    Layer                 Shape                        Pitch          Space to layer
    ===================== ============================ ============== ===============
    Metal1 to Metal5      3.5 um squares               5.0 um         0.5 um
-   Metal1 to Metal5      1.0 um squares, in the rest  2.2 um         0.5 um
+   Metal1 to Metal5      1.0 um squares, in the rest  1.42 um        0.5 um
    TopMetal1, TopMetal2  5 um by 10 um                8.05 by 13.05  3.05 um
    Activ                 3.4 um squares               5.0 by 6.9     1.1 um
-   GatPoly               4.2 um by 1.0 um, 1.1 um     5.0 by 6.9     1.1 um
+   GatPoly               4.2 um by 1.3 um, 1.1 um     5.0 by 6.9     1.1 um
                          above each Activ square
    ===================== ============================ ============== ===============
 
-The shapes are on the kit's filler datatype (22) and copied flat into the top
-cell. In run C1, with the block as an abstract, fill added 4.1% of the die to
+The large squares follow one grid from the die's origin. The small squares
+take a grid of their own in each gap, so that narrow gaps between routed
+wires get fill too; squares of two gaps that touch at a corner can then come
+closer than the 0.42 um fill space, and the script drops both of such a
+pair afterwards. The shapes are on the kit's filler datatype (22) and
+copied flat into the top cell. In run C1, with the block as an abstract, fill added 4.1% of the die to
 Activ, 1.5% to GatPoly, 6.0% to 6.7% to each of Metal1 to Metal5, 4.6% to
 TopMetal1 and 11.4% to TopMetal2. Inside the block, metal fill can only be
 placed once the block's own GDS is merged. Until then the density rules
 cannot pass, because more than half of the die is the abstract, which adds
-almost no drawn shape.
+almost no drawn shape. With run R5's routed block merged, the Metal2
+density of the die is the one that fails (runs/signoff_first.rst section
+2.2): over the block, routing covers 18% and leaves few gaps for fill.
 
 7 GDS
 =====

@@ -401,6 +401,12 @@ The following is not covered by this testbench.
   register-driven resets in shift (interface 8) is not checked here either,
   because raising ``scan_en`` here would shift the stitched chains of the
   final netlist, on which the same runs must pass.
+- At power-up ``scan_en`` is high from time 0 until 0.25 ns after ``rst_n``
+  falls, before ``clk`` starts, so no clock edge sees it. Falling, it gives
+  the core reset (``held | scan_en``) an edge, and the simulator clears every
+  unit's reset stage at once, as the flip-flops' level-sensitive reset
+  would. From a random start a stage could otherwise hold 1 until the first
+  ``clk`` edge, and an assertion would judge its unit's random state.
 
 The frame-loss rules assume that every frame is longer than the reset
 series (270 to 380 us from the CH_STATE read before step 2 to the end of
@@ -602,7 +608,7 @@ is proved.
    6    ``acq_cordic``, engine 0: one bit of a       Adds at most 32 LSB to one shifted operand
         shifted operand stuck at 1                   of one of the two CORDICs. Numeric only.
    15   ``spi_regs``: restart pulse of channel 4     Differs only with ``scan_en`` high, which no
-        not held off by ``scan_en``                  run may raise (section 5).
+        not held off by ``scan_en``                  run raises while clk runs (section 5).
    18   ``xbar``: bit 17 of the equalizer's return   Bit 17 of every word that the equalizer
         register stuck at 1                          reads is a low bit of a 16-bit FFT point or
                                                      channel estimate, so the bias is at most 2
