@@ -41,42 +41,46 @@ below.
 2.1 Core
 --------
 
-The complete run on run R5's core (build/signoff/r5_core, 20:52 to 22:29
-with six jobs, while the ECO of section 4 ran) gave the results below.
-Four of its failures came only from open items that were stale by then
-(structure, crossings and antenna rows of signoff/pending, and the
-constrained item fixed afterwards); the recorded run (build/signoff/bbrx_core,
-``--record``) has the open items brought up to date.
+The recorded run on run R5's core (build/signoff/bbrx_core, ``--record``,
+22:34 to 00:30 with five jobs) ended SIGNOFF OPEN: 23 checks passed, and
+mutants, rtl, slack, clocks and electrical are open items. An earlier
+complete run on the same layout (build/signoff/r5_core, six jobs) had the
+same figures and failed in addition on structure, crossings, antenna and
+constrained, whose open items were stale or whose fix came during the run.
+Its results are listed below; runs/signoff_r5.txt holds the logs' check
+lines.
 
 .. table:: Core sign-off, run R5
 
    ============ ======== ===================================================================================
    Check        Result   Figures
    ============ ======== ===================================================================================
-   bench        pass     5 runs, 48 s in all
+   bench        pass     5 runs (48 s in all in the first run)
    coverage     pass     98.95% of lines, 98.10% of branches
    gatesim      pass     10 of 10 items: five runs on each netlist, three random starts and all ones
    mutants      open     20 of 30 (at least 26), control 14 of 20
    equiv        pass
-   rtl          open     tool: merged registers not paired (section 3.4)
-   drc          pass     0 markers (5,051 s); density is not checked at this level
+   rtl          open     1,512 registers reported different; tool: merged registers not paired (3.4)
+   drc          pass     0 markers (6,554 s); density is not checked at this level
    lvs          pass     SRAMs as the kit's black boxes
    antenna      pass
    ir           pass     0.067% drop
    slack        open     setup -3.617 ns at slow; hold -0.456 ns (both modes); recovery -0.11 ns
    clocks       open     clock pin slew 687 ps at typical (120 pins)
-   electrical   open     230 slew, 100 capacitance and 1 fanout pins over at slow
+   electrical   open     225 slew, 101 capacitance and 1 fanout pins over at slow
    power        pass     79.4 mW in the workload run
    ============ ======== ===================================================================================
 
 2.2 Chip
 --------
 
-The chip's recorded run (build/signoff/bbrx_chip) passed 26 checks. Its
-timing is met through the core's views: setup +0.093 ns (scan, slow) and
-hold +0.055 ns (functional, fast). LVS passed, with the core taken from
-its own passing LVS; it failed only on its open item, which was stale. DRC
-failed on density alone, as listed below.
+The chip's first complete run passed 26 checks. Its timing is met through
+the core's views: setup +0.093 ns (scan, slow) and hold +0.055 ns
+(functional, fast). LVS passed, with the core taken from its own passing
+LVS, and failed only on its open item, which was stale. DRC failed on
+density alone, as listed below. With the finer fill, the recorded run
+(build/signoff/bbrx_chip, ``--record``) ended SIGNOFF OPEN: 27 checks
+passed, and mutants, drc and levels are open items.
 
 .. table:: Chip density, run R5, first fill
 
@@ -95,8 +99,13 @@ vertical Metal2 leaves few gaps wide enough for a 1 um square with its
 spacing, and the fixed 2.2 um fill grid missed most of those. Fill squares
 at the rules' 0.42 um spacing on a grid chosen per gap raised the core's
 Metal2 fill to 10.0% and the die to 29.6%, and wider poly strips took
-GatPoly to 15.0% (own measurement with KLayout on the new GDS). Metal2
-stays short of 35% by fill alone.
+GatPoly to 15.0% (own measurement with KLayout on the new GDS). In the
+recorded run, GatPoly and the Metal3 and Metal4 windows passed and three
+Metal2 windows remained, but global Metal2 stays short of 35% by fill
+alone, and the new fill broke the 0.42 um fill spacing in 124 places on
+Metal2, 4 on Metal3 and 10 on Metal4: gaps that touch at a corner got fill
+grids of their own. The fill script now drops squares closer than the fill
+space after filling.
 
 3 Causes of the remaining misses
 ================================

@@ -172,5 +172,23 @@ for index in layout.layer_indexes():
         top.shapes(index).insert(shapes)
 holder.delete()
 
+# Gaps that touch at a corner get grids of their own, so squares across
+# the corner can come closer than the fill space: both are dropped.
+fill_space = 0.42
+dropped = 0
+for name, (number, _, _) in metals.items():
+    index = layout.layer(number, fill_datatype)
+    squares = db.Region(top.shapes(index))
+    squares.merged_semantics = False
+    pairs = squares.space_check(um(fill_space))
+    if pairs.is_empty():
+        continue
+    close = squares.interacting(pairs.polygons(1))
+    dropped += close.count()
+    kept = squares - close
+    top.shapes(index).clear()
+    top.shapes(index).insert(kept)
+print(f"dropped {dropped} fill squares closer than {fill_space} um")
+
 layout.write(out_file)
 print(f"filled {count} tiles of {tile_um:.0f} um in {time.time() - start:.0f} s, wrote {out_file}")
