@@ -187,10 +187,13 @@ for routing. The detailed router then routed the whole core again rather
 than those nets: 104,510 violations after its first pass, 73,366, 73,093
 and about 64,000 after the next three (43,708 Metal2 shorts among them),
 in two hours, against 62,067 to 3,817 in three passes for the original
-route. The run was stopped as not converging. Before another trial the
-stage must be made to keep the unchanged routing (the guides of the
-untouched nets, or a metal-only reroute of the touched nets as the flow
-notes describe), and be judged on a short run first.
+route. The run was stopped as not converging. A probe with the same
+commands on route.odb, with one net's wire destroyed and no other edit,
+routed it in a first pass of 3 minutes with 1 violation and the rest of
+the routing kept (build/eco_probe), so the restart comes from the ECO's
+edits (the new and resized cells, or the global router's new guides for
+their neighbours), not from a new session. The stage is to be judged on a
+small ECO first, growing the edit until the cause shows.
 
 5 Own checks
 ============
