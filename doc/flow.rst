@@ -194,7 +194,10 @@ corner-scaled parasitics and works in this order:
    in section 3.4.
 
 The finish stage reads its database (eco.odb); ``FINISH_FROM=route`` takes
-the detailed route instead.
+the detailed route instead. The stage has not completed a run: on run R5
+its detailed route restarted from every net and did not converge in two
+hours (run R5E, runs/signoff_first.rst section 4), so run R5 was finished
+from its detailed route.
 
 4 Finish
 ========
