@@ -207,8 +207,8 @@ small ECO first, growing the edit until the cause shows.
    reset-sim    pass     no control output unknown after reset (routed netlist)
    em-check     pass     worst 0.246 of the Metal1 limit, 0.019 on the vias
    synth-match  pass     the layout's netlist is the synthesis of the current RTL
-   bank-slack   fail     return -0.825 ns at bank 2, request -0.416 ns at bank 4
-   flat-timing  fail     setup -3.814 ns, hold -0.523 ns (the core's paths)
+   bank-slack   fail     return -1.946 ns at bank 4, request -0.420 ns at bank 4
+   flat-timing  fail     setup -3.832 ns, hold -0.520 ns at slow; no chip SPEF
    ============ ======== =====================================================================
 
 6 What to fix first

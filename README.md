@@ -37,13 +37,13 @@ commit c2e8e50 with run R5's layout (flow of e57ad23) and the RTL of
 | Bank read, grant to data | at most 4 cycles, every bank | exactly 4 cycles from the crossbar's grant, every bank and requestor | tb/unit/xbar_tb.sv, 6 runs |
 | Setup, slow corner, 5% OCV | not negative | core -3.62 ns (348 endpoints, acq CORDIC across a bank macro); chip +0.093 ns | run R5, `signoff run` |
 | Hold, slow and fast | not negative | core -0.46 ns in both modes (shift paths into SCD pins); chip +0.055 ns | run R5, `signoff run` |
-| Clock tree | a planned tree from the clk pin | 14,401 sinks, 4.18 ns mean insertion, 1.52 ns spread extracted (0.66 ns at placement); bank macros 0.58 to 1.15 ns ahead of their registers | run R5, scripts/clock_tree_report.tcl |
+| Clock tree | a planned tree from the clk pin | 14,401 sinks, 4.18 ns mean insertion, 1.53 ns spread extracted (0.66 ns at placement); macros 0.63 to 1.25 ns ahead of their registers | run R5, scripts/clock_tree_report.tcl |
 | Global route | no overflow | no overflow on Metal2 to Metal5 | run R5 |
 | Detailed route | no DRC marker, no antenna violation | 0 markers, 0 antenna nets; core DRC and antenna checks pass | run R5, `signoff run` |
 | Starting utilization | 52% | 52.0% at floorplan | run R5 |
 | Scan | four chains | 4 chains of 3,670 and 3,671 flops, lockup latches at clock changes; shift and capture simulation clean on the routed netlist | run R5, `make check-floorplan`, `make scan-sim` |
 | Four-state reset simulation | no control output unknown after reset | every output known after reset, routed netlist | `make reset-sim` on run R5 |
-| Per-bank request and return slack | not negative | extracted: return -0.825 ns at bank 2, request -0.416 ns at bank 4 | run R5, `make bank-slack` |
+| Per-bank request and return slack | not negative | extracted: return -1.946 ns at bank 4, request -0.420 ns at bank 4; bank 7 meets both | run R5, `make bank-slack` |
 | Static IR drop | 2% core, 1% chip | core 0.067%, chip 0.71% | run R5, `signoff run` |
 | DRC and LVS | no violation | core DRC 0, LVS pass; chip LVS pass, DRC fails on density only (Metal2 26.0% of 35%, GatPoly 14.6% of 15%) | run R5, `signoff run` |
 | Clock pin slew | at most 150 ps at typical | 687 ps on 120 pins of bank clock leaves that span the east macros | run R5, `signoff run` |
