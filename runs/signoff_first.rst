@@ -105,7 +105,9 @@ Metal2 windows remained, but global Metal2 stays short of 35% by fill
 alone, and the new fill broke the 0.42 um fill spacing in 124 places on
 Metal2, 4 on Metal3 and 10 on Metal4: gaps that touch at a corner got fill
 grids of their own. The fill script now drops squares closer than the fill
-space after filling.
+space after filling (258 squares). With that GDS, a DRC run of its own
+(build/signoff/chip_drc3, ``--only drc``) leaves only M2.j (global Metal2)
+and M2Fil.h in the same three windows; every other rule passes.
 
 3 Causes of the remaining misses
 ================================

@@ -13,7 +13,7 @@ took it to a core GDS with views and a filled chip GDS with seal ring, and
 the sign-off command has run in full on both levels, in both modes, at the
 three corners. The chip passes 26 checks, its timing included (setup
 +0.093 ns, hold +0.055 ns through the core's views); its DRC fails on
-Metal2 and GatPoly density. The core passes bench, coverage, gatesim,
+Metal2 density alone. The core passes bench, coverage, gatesim,
 equiv, DRC, LVS, antenna, crossings, IR and power; setup (-3.62 ns at
 slow), hold (-0.46 ns on shift paths), clock pin slew, slew and
 capacitance, and the mutant bars are open, and the rtl check is open as a
@@ -21,9 +21,11 @@ tool limitation. Most timing misses come from logic that the placer spread
 across the east bank macros, so that its nets detour about 1.5 mm
 (runs/signoff_first.rst section 3). An ECO trial (run R5E) was stopped when
 its reroute did not converge. Each miss is a row of signoff/pending with its
-figure. Figures come from the runs named in the table, on the flow of
-commit c2e8e50 with run R5's layout (flow of e57ad23) and the RTL of
-83bddc5; the records are runs/signoff_first.rst and runs/route_second.rst.
+figure. Figures come from the runs named in the table: run R5's layout
+(flow of commit e57ad23, RTL of 83bddc5), the sign-off settings and
+constraints of commit 34fd1a1, and the chip fill of commit ca056a4 for the
+chip's last DRC run. The records are runs/signoff_first.rst and
+runs/route_second.rst.
 
 ## Targets and measured results
 
@@ -45,7 +47,7 @@ commit c2e8e50 with run R5's layout (flow of e57ad23) and the RTL of
 | Four-state reset simulation | no control output unknown after reset | every output known after reset, routed netlist | `make reset-sim` on run R5 |
 | Per-bank request and return slack | not negative | extracted: return -1.946 ns at bank 4, request -0.420 ns at bank 4; bank 7 meets both | run R5, `make bank-slack` |
 | Static IR drop | 2% core, 1% chip | core 0.067%, chip 0.71% | run R5, `signoff run` |
-| DRC and LVS | no violation | core DRC 0, LVS pass; chip LVS pass, DRC fails on density only (Metal2 26.0% of 35%, GatPoly 14.6% of 15%) | run R5, `signoff run` |
+| DRC and LVS | no violation | core DRC 0, LVS pass; chip LVS pass, DRC fails on Metal2 density only (global below 35%, 3 windows under 25%) | run R5, `signoff run`, build/signoff/chip_drc3 |
 | Clock pin slew | at most 150 ps at typical | 687 ps on 120 pins of bank clock leaves that span the east macros | run R5, `signoff run` |
 | Electromigration | within the LEF's limits | worst 0.246 of the Metal1 limit | run R5, `make em-check` |
 | Cells | about 32,000 planned | 85,918 flat (1.34 mm2) | run R5, synth_stat.txt |
@@ -91,10 +93,10 @@ counts as signed off.
   and the bank clocks straddle the east bank macros; the next floorplan must
   keep each unit's logic on one side of them. The ECO stage routed the whole
   core again instead of the changed nets and did not converge (run R5E).
-- Chip DRC: Metal2 density 26.0% against 35% and GatPoly 14.57% against 15%
-  (first fill); the finer fill of scripts/chip_fill.py reaches 29.6% and
-  15.0% in the project's own measurement, and its sign-off run is in
-  runs/signoff_first.rst.
+- Chip DRC: global Metal2 density below 35% (26.0% with the first fill,
+  29.6% with the current one in the project's own measurement) and three
+  800 um windows over the core under 25%; every other rule passes
+  (runs/signoff_first.rst section 2.2).
 - The sign-off rtl check does not pair registers merged by synthesis and is
   open as a tool limitation (signoff/pending); `make synth-match` stands in.
 - Mutants: 21 of 30 (chip) and 20 of 30 (core) against 26; the survivors and
