@@ -207,8 +207,9 @@ files are the same on every run.
                         and 6, depth-1 frames first and depth-SF frames after
                         sample 1,300, 9 to 40 bytes, the three channel
                         settings of the MCS cases
-   aligned   2.27 ms    channels 0, 3, 5 and 7 start frames in the same sample
-                        (MCS3, MCS2, MCS1, MCS3)
+   aligned   4.30 ms    channels 0, 3, 5 and 7 start frames in the same sample
+                        (MCS3, MCS2, MCS1, MCS3), then one MCS3 frame each
+                        with a noise burst over the PSDU
    long      5.07 ms    channel 2, one 360-byte MCS3 frame, -20 ppm, 7.3 kHz
    queued    4.65 ms    channel 1, three MCS3 frames of 12, 9 and 48 bytes,
                         -6.2 kHz, +15 ppm, 30 dB
@@ -238,9 +239,13 @@ soft Viterbi decoder and descrambles. The results are given below.
    ========================== =========================================
    Run                        Result
    ========================== =========================================
-   rx_check, all 12 cases     PASS, 78 of 78 frames
-   rx_check ``--corrupt``     FAIL in 11 of 12 cases as intended
+   rx_check, all 13 cases     PASS, 85 of 85 frames checked
+   rx_check ``--corrupt``     FAIL in 12 of 13 cases as intended
    ========================== =========================================
+
+The nine frames with a noise burst over the PSDU (aligned, backlog, rates)
+are decoded with bit errors on purpose and are left out of this check. Their
+expected bytes are those of the fixed-point chain.
 
 With ``--corrupt`` the first data symbol of each case's first frame is
 reversed in time. In mcs0_d the frame still decodes, because at MCS0 and

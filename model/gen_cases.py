@@ -28,6 +28,19 @@ DEPTH_SWITCH = 1300
 RATES_MCS = (0, 0, 0, 1, 1, 2, 2, 1)
 SWITCH_MARGIN = 150
 LTF_SPREAD = 10
+RATES_BURSTS = {6: 0.0}         # noise burst in a channel's second frame, dB
+
+# Frames with a noise burst over their PSDU symbols decode with bit errors,
+# and their expected bytes are those of the fixed-point chain
+# (model/rx_chain.py). Each needs at least BURST_MIN_RATE errors per bit.
+BURST_MIN_RATE = 0.05
+
+# aligned case: a second, noisy frame on each channel. The seed was picked
+# in trial runs against hand-made mutants of the numeric units.
+BURST_START = 2800
+BURST_SNR_DB = 2.0
+BURST_SEED = 3020
+RING_BYTES = 96                 # output ring of a channel
 
 # backlog case: the bench slows clk at OVERFLOW_SAMPLE until the sample FIFO
 # overflows, inside the STF of the frames on the even channels, and briefly
@@ -35,6 +48,7 @@ LTF_SPREAD = 10
 # odd channels, which start after the overflow
 OVERFLOW_SAMPLE = 200
 BACKLOG_SAMPLES = (400, 1000, 1400)
+BACKLOG_BURST_DB = -2.0
 
 
 # ============================================================================
@@ -43,15 +57,21 @@ BACKLOG_SAMPLES = (400, 1000, 1400)
 
 
 class FramePlan:
-    def __init__(self, start, psdu, mcs, seed, depth):
+    def __init__(self, start, psdu, mcs, seed, depth, burst_db=None):
         self.start = start
         self.psdu = bytes(psdu)
         self.mcs = mcs
         self.seed = seed
         self.depth = depth
+        self.burst_db = burst_db      # SNR of extra noise over the PSDU symbols
+        self.bit_errors = None
 
     def samples(self):
         return tables.frame_samples(len(self.psdu), self.mcs, self.depth)
+
+    def psdu_span(self):
+        first = self.start + tables.PREAMBLE_LEN + tables.phr_symbols(self.depth) * tables.SYMBOL_LEN
+        return first, self.start + self.samples()
 
 
 class ChannelPlan:
@@ -72,6 +92,7 @@ class Case:
         self.channels = channels                  # list of (channel, ChannelPlan)
         self.total = max(plan.end() for _, plan in channels) + tail
         self.depth_switch = None                  # sample at which CTRL.DEPTH becomes 1
+        self.burst_seed = seed + 11               # noise bursts
 
 
 def random_psdu(rng, length):
@@ -149,6 +170,8 @@ def rates_case():
         frames = []
         for length, depth in frames_wanted:
             frame = FramePlan(start, random_psdu(rng, length), mcs, int(rng.integers(0, 4)), depth)
+            if frames:
+                frame.burst_db = RATES_BURSTS.get(chan)
             frames.append(frame)
             start += frame.samples() + int(rng.integers(40, 80))
         channels.append((chan, ChannelPlan(impairments, frames)))
@@ -171,6 +194,8 @@ def check_depth_switch(case):
 
 
 def aligned_case():
+    # Played in the stall run, where the host is stalled from about sample
+    # 1,830 to 5,190, so both frames of a channel must fit in its ring.
     rng = np.random.default_rng(3001)
     start = 150
     setups = ((0, 3, 40, 8.0e3), (3, 2, 30, -15.0e3), (5, 1, 20, 1.5e3), (7, 3, 40, 19.0e3))
@@ -179,7 +204,17 @@ def aligned_case():
         impairments = channel.Impairments(cfo_hz=cfo, snr_db=30.0)
         frame = FramePlan(start, random_psdu(rng, length), mcs, int(rng.integers(0, 4)), 0)
         channels.append((chan, ChannelPlan(impairments, [frame])))
-    return Case("aligned", "four frames starting in the same sample", 3001, channels)
+    for chan, plan in channels:
+        length = RING_BYTES - 4 - len(plan.frames[0].psdu)
+        noisy = FramePlan(BURST_START + 10 * chan, random_psdu(rng, length), 3,
+                          int(rng.integers(0, 4)), 0, burst_db=BURST_SNR_DB)
+        if noisy.start < plan.end() + 40:
+            raise ValueError("noisy frame on channel %d does not fit" % chan)
+        plan.frames.append(noisy)
+    case = Case("aligned", "four frames starting in the same sample, then four MCS3 frames "
+                "with a noise burst over the PSDU", 3001, channels)
+    case.burst_seed = BURST_SEED
+    return case
 
 
 def long_case():
@@ -245,7 +280,8 @@ def backlog_case():
             start = int(rng.integers(230, 290))
             length = int(rng.integers(4, 11))
             samples = BACKLOG_SAMPLES
-        frame = FramePlan(start, random_psdu(rng, length), 3, int(rng.integers(0, 4)), 1)
+        frame = FramePlan(start, random_psdu(rng, length), 3, int(rng.integers(0, 4)), 1,
+                          burst_db=None if chan % 2 == 0 else BACKLOG_BURST_DB)
         places = ((start + 100, start + tables.STF_LEN),
                   (start + tables.STF_LEN, start + tables.PREAMBLE_LEN),
                   (start + tables.PREAMBLE_LEN, start + tables.PREAMBLE_LEN
@@ -306,6 +342,19 @@ def build(case):
             frames, case.total, impairments, RMS_LSB, rng)
         clipped += count
 
+    # noise bursts, from a generator of their own
+    burst_rng = np.random.default_rng(case.burst_seed)
+    for chan, plan in case.channels:
+        for frame in plan.frames:
+            if frame.burst_db is None:
+                continue
+            first, last = frame.psdu_span()
+            sigma = RMS_LSB * np.sqrt(10.0 ** (-frame.burst_db / 10.0) / 2.0)
+            for line in (real, imag):
+                noise = np.round(burst_rng.standard_normal(last - first) * sigma).astype(int)
+                line[chan, first:last] = np.clip(line[chan, first:last] + noise,
+                                                 channel.ADC_MIN, channel.ADC_MAX)
+
     words = []
     for sample in range(case.total):
         for chan in range(CHANNELS):
@@ -321,11 +370,61 @@ def build(case):
         for frame in plan.frames:
             ends.append((end_cycle(chan, plan, frame), chan, frame))
     ends.sort(key=lambda item: (item[0], item[1]))
+    decoded = chain_bytes(case, words)
     expected = []
     for _, chan, frame in ends:
-        expected += [chan, len(frame.psdu) >> 8, len(frame.psdu) & 0xFF] + list(frame.psdu)
+        psdu = decoded.get((chan, frame.start), frame.psdu)
+        expected += [chan, len(psdu) >> 8, len(psdu) & 0xFF] + list(psdu)
     expected.append(END_BYTE)
     return words, expected, ends, clipped
+
+
+def chain_bytes(case, words):
+    """PSDUs of the frames with a noise burst, as the fixed-point chain decodes them.
+
+    Each channel's decoded frames must pair with its planned ones: the clean
+    frames intact, the noisy ones at their planned length with at least
+    BURST_MIN_RATE bit errors per PSDU bit.
+    """
+    if not any(f.burst_db is not None for _, plan in case.channels for f in plan.frames):
+        return {}
+
+    # imported here, because rx_chain imports this module
+    import acq
+    import rx_chain
+    chain = rx_chain.RxChain(case.channels[0][1].frames[0].depth)
+    switch = None if case.depth_switch is None else CHANNELS * case.depth_switch
+    for index, word in enumerate(words[:-1]):
+        if index == switch:
+            chain.depth = 1
+        chain.sample((word >> 20) & 7, acq.signed(word >> 10, 10), acq.signed(word, 10))
+
+    # the chain takes a timing slip at once and the chip some symbols later,
+    # so a slip makes the two disagree
+    noisy = set(chan for chan, plan in case.channels
+                for f in plan.frames if f.burst_db is not None)
+    slips = [chan for chan, _, text in chain.log if chan in noisy and text.startswith("slip")]
+    if slips:
+        raise ValueError("timing slip on channel %d in a case with a noise burst" % slips[0])
+
+    out = {}
+    for chan, plan in case.channels:
+        got = [psdu for c, psdu, error in chain.frames if c == chan and not error]
+        if len(got) != len(plan.frames):
+            raise ValueError("chain decoded %d frames on channel %d, %d planned"
+                             % (len(got), chan, len(plan.frames)))
+        for frame, psdu in zip(plan.frames, got):
+            if frame.burst_db is None:
+                if psdu != frame.psdu:
+                    raise ValueError("clean frame on channel %d decoded with errors" % chan)
+                continue
+            errors = sum(bin(a ^ b).count("1") for a, b in zip(psdu, frame.psdu))
+            if len(psdu) != len(frame.psdu) or errors < BURST_MIN_RATE * 8 * len(psdu):
+                raise ValueError("noisy frame on channel %d: %d bytes, %d bit errors"
+                                 % (chan, len(psdu), errors))
+            frame.bit_errors = errors
+            out[(chan, frame.start)] = psdu
+    return out
 
 
 def describe(case, ends, clipped):
@@ -341,9 +440,12 @@ def describe(case, ends, clipped):
     ]
     plans = dict(case.channels)
     for cycle, chan, frame in ends:
-        lines.append("%d  %6d  %3d  %5s  %6d  %4d  %9d  %s" % (
+        burst = ""
+        if frame.burst_db is not None:
+            burst = ", PSDU burst %.0f dB (%d bit errors)" % (frame.burst_db, frame.bit_errors)
+        lines.append("%d  %6d  %3d  %5s  %6d  %4d  %9d  %s%s" % (
             chan, frame.start, frame.mcs, "SF" if frame.depth else "1",
-            len(frame.psdu), frame.seed, cycle, plans[chan].impairments.describe()))
+            len(frame.psdu), frame.seed, cycle, plans[chan].impairments.describe(), burst))
     return "\n".join(lines) + "\n"
 
 

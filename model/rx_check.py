@@ -184,6 +184,17 @@ def check_case(case, directory, damage):
     decoded = []
     failures = 0
 
+    # A frame with a noise burst decodes with bit errors, and its expected
+    # bytes come from the fixed-point chain, so it is left out here.
+    plans = dict(case.channels)
+    count = {chan: 0 for chan in plans}
+    clean = []
+    for chan, psdu in expected:
+        if plans[chan].frames[count[chan]].burst_db is None:
+            clean.append((chan, psdu))
+        count[chan] += 1
+    skipped = len(expected) - len(clean)
+
     for chan, plan in case.channels:
         line = streams[chan]
         ppm = plan.impairments.ppm
@@ -191,6 +202,8 @@ def check_case(case, directory, damage):
             line = channel.sampling_offset(line, -ppm / (1.0 + ppm * 1e-6))
         line = channel.carrier_offset(line, -plan.impairments.cfo_hz)
         for frame in plan.frames:
+            if frame.burst_db is not None:
+                continue
             receiver = IdealReceiver(line[frame.start:], frame.depth)
             result = receiver.decode()
             if result is None:
@@ -205,10 +218,10 @@ def check_case(case, directory, damage):
                     case.name, chan, frame.start, wrong, len(frame.psdu)))
                 failures += 1
 
-    if sorted(decoded) != sorted(expected) and failures == 0:
+    if sorted(decoded) != sorted(clean) and failures == 0:
         print("  %s: decoded frames differ from the expected file" % case.name)
         failures += 1
-    return failures, len(expected)
+    return failures, len(clean), skipped
 
 
 def main():
@@ -223,9 +236,11 @@ def main():
     for case in gen_cases.all_cases():
         if args.names and case.name not in args.names:
             continue
-        failures, frames = check_case(case, args.cases, args.corrupt)
+        failures, frames, skipped = check_case(case, args.cases, args.corrupt)
         status = "FAIL" if failures else "PASS"
-        print("%-8s %s  %d frames, %d failed" % (case.name, status, frames, failures))
+        print("%-8s %s  %d frames, %d failed%s" % (
+            case.name, status, frames, failures,
+            ", %d with a noise burst not checked" % skipped if skipped else ""))
         total_failures += failures
 
     print("RX_CHECK %s" % ("FAIL" if total_failures else "PASS"))

@@ -35,7 +35,7 @@ runs/route_second.rst.
 | Every MCS, both depths, resets, back-pressure, FIFO overflow | frames intact or ended as specified | 5 of 5 bench runs pass | `signoff run --only bench` (build/tb_bench) |
 | Bench time | under 40 s | 48 s in the core's sign-off run, 51 s in the chip's (both under load) | `signoff run`, run R5 |
 | Coverage | 90% of lines and branches | 98.95% lines, 98.10% branches, no exclusion | `signoff run`, run R5 |
-| Mutants caught | 26 of 30 and 14 of 20 | 21 of 30 and 15 of 20 (chip), 20 of 30 and 14 of 20 (core) | `signoff run`, run R5 |
+| Mutants caught | 26 of 30 and 14 of 20 | 25 of 30 and 15 of 20 (chip), 24 of 30 and 15 of 20 (core) | `signoff run --only mutants` (build/mut_chip, build/mut_core), RTL 83bddc5 |
 | Bank read, grant to data | at most 4 cycles, every bank | exactly 4 cycles from the crossbar's grant, every bank and requestor | tb/unit/xbar_tb.sv, 6 runs |
 | Setup, slow corner, 5% OCV | not negative | core -3.62 ns (348 endpoints, acq CORDIC across a bank macro); chip +0.093 ns | run R5, `signoff run` |
 | Hold, slow and fast | not negative | core -0.46 ns in both modes (shift paths into SCD pins); chip +0.055 ns | run R5, `signoff run` |
@@ -99,7 +99,7 @@ counts as signed off.
   (runs/signoff_first.rst section 2.2).
 - The sign-off rtl check does not pair registers merged by synthesis and is
   open as a tool limitation (signoff/pending); `make synth-match` stands in.
-- Mutants: 21 of 30 (chip) and 20 of 30 (core) against 26; the survivors and
+- Mutants: 25 of 30 (chip) and 24 of 30 (core) against 26; the survivors and
   their causes are in doc/verification.rst section 6.2.
 - Bench time exceeds 40 s under load.
 - Size: about 2.7 times the planned cell count; the core is 2,068 um tall at
