@@ -59,7 +59,7 @@ STA_UNMATCHED := grep -E "\[(WARNING|ERROR) STA-[0-9]+\].*(not found|matches no|
 FLOORPLAN_TCL := flow/bbrx_core/floorplan.tcl flow/bbrx_core/pins.tcl flow/bbrx_core/pdn.tcl \
                  flow/bbrx_core/setup.tcl flow/common/util.tcl flow/common/tracks.tcl \
                  flow/common/kit.tcl flow/common/padring.tcl
-PLACE_TCL     := flow/bbrx_core/place.tcl flow/bbrx_core/scan_stitch.tcl flow/bbrx_core/setup.tcl \
+PLACE_TCL     := flow/bbrx_core/place.tcl flow/bbrx_core/regions.tcl flow/bbrx_core/scan_stitch.tcl flow/bbrx_core/setup.tcl \
                  flow/common/checks.tcl flow/common/reports.tcl flow/common/repair.tcl scripts/layout_png.py
 
 $(OUT)/floorplan.odb: $(OUT)/synth.v $(FLOORPLAN_TCL)

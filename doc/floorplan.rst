@@ -99,14 +99,49 @@ The west column starts at the core's west edge and the east column ends at
 its east edge, so each column is 784.48 um of macro and the 10 um halo on its
 inner side. Row 0 sits below a 120 um north band that holds ``fe_rx`` and
 ``host_tx`` under their pads. Rows 1 and 2 stand back to back, 20 um apart,
-since neither has pins on that side. The south band below row 3 is about 480 um.
-Channels A and B share what is left, currently 406 um each, and hold the
-bank request and read registers along the pin edges.
+since neither has pins on that side. The south band below row 3 is 380 um.
+Channels A and B share what is left, 526.3 um each (run R6), and hold the
+bank request and read registers along the pin edges. The south band was
+480 um until run R5; it was cut by 100 um so that channel B can hold the
+whole of ``acq`` (section 3.1).
 
 The two survivor macros (702.83 um x 136.97 um) stand side by side on the
 south edge, 20 um apart and centred, in MX so their pins face north towards
 the decoder. The 450 um west of them is free of macros, so the ``clk`` and
 ``rst_n`` pins enter beside free logic.
+
+3.1 Placement regions
+---------------------
+
+Global placement works inside ten placement regions, which are removed
+again before the tie cells merge and repair starts. Each region is a
+rectangle, and no two overlap. They are listed below with their sizes on
+run R6.
+
+.. table:: Placement regions
+
+   ============ ============================================ ========== =========
+   Region       Area                                         Cells      Fill
+   ============ ============================================ ========== =========
+   bank0..7     40 um strip along each bank's pin edge,      142 each   28.6%
+                10 um from the macro, over its width
+   acq          channel B from x = 800 um to the east edge,  21,997     64.1%
+                5 um clear of the strips of banks 5 and 7
+   ============ ============================================ ========== =========
+
+A bank strip holds that bank's port registers and its 64 read-data
+registers. The read data leaves the macro 5.15 to 5.46 ns after the clock
+at the slow corner, so those registers must stand at the pins. In run R5
+they were spread over up to 1,000 um, and the bank clock leaves that
+reached them had up to 0.69 ns of slew at the typical corner.
+
+Synthesis is flat, so only registers carry a unit's name. Every other cell
+takes the unit of the nearest named register, counted through nets of up
+to 16 pins, and the ``acq`` region holds all cells of that unit. In run R5
+``acq`` lay on both sides of bank 7, and its CORDIC paths ran around the
+macro and missed setup by 3.8 ns. In trial placements a second unit
+region, for ``vit`` or for ``sched``, made the global placer diverge
+(GPL-0307), so no other unit has one.
 
 4 Pins
 ======

@@ -25,7 +25,18 @@ read_sdc $func_sdc
 # ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
+source flow/bbrx_core/regions.tcl
 global_placement -density $place_density -pad_left 1 -pad_right 1 -skip_io
+
+# The regions have done their work once the units are in place. They are
+# removed before tie cells merge and repair edits the netlist, because the
+# detailed placer crashes on a group that still names a removed cell.
+foreach group [[ord::get_db_block] getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [[ord::get_db_block] getRegions] {
+  odb::dbRegion_destroy $region
+}
 
 # ----------------------------------------------------------------------------
 # Host port registers beside their pins

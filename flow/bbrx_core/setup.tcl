@@ -13,7 +13,7 @@ set site_width         0.48
 set row_height         3.78
 set macro_halo         10.0
 set north_band         120.0
-set south_band         480.0
+set south_band         380.0
 set min_channel        60.0
 set bank_master        RM_IHPSG13_1P_256x64_c2_bm_bist
 set survivor_master    RM_IHPSG13_2P_256x32_c2_bm_bist
@@ -22,6 +22,10 @@ set survivor_master    RM_IHPSG13_2P_256x32_c2_bm_bist
 # Placement
 # ----------------------------------------------------------------------------
 set place_density      0.62
+set bank_strip         40.0
+set region_gap         5.0
+set acq_x0             800.0
+set region_fanout      16
 set signal_layers      {Metal2 Metal5}
 set setup_margin       0.0
 set max_utilization    70
