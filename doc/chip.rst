@@ -170,19 +170,23 @@ device layer, which is slow at this size, so it was not used. Fill of
 neighbouring tiles is not spaced against each other, so each tile keeps its
 fill 0.3 um inside its edges. All fill lies inside the seal ring and outside
 the pads, bond pads and corner cells. Metal fill keeps its spacing from every
-shape of its own layer, inside the cells too. Activ and GatPoly fill stay 1.1 um clear of every cell outline, so they
-never meet a device layer. While the block is an abstract, its whole outline
-counts as a cell. Once its GDS is merged, its own cells and macros count
-instead, so its halos and channels can take Activ and GatPoly fill. The fill
-shapes are listed below.
+shape of its own layer, inside the cells too. Activ and GatPoly fill stay
+1.1 um clear of every cell outline, so they never meet a device layer. While
+the block is an abstract, its whole outline counts as a cell. Once its GDS is
+merged, its own cells and macros count instead, so its halos and channels can
+take Activ and GatPoly fill. The fill shapes are listed below.
 
 .. table:: Fill shapes
 
    ===================== ============================ ============== ===============
    Layer                 Shape                        Pitch          Space to layer
    ===================== ============================ ============== ===============
-   Metal1 to Metal5      3.5 um squares               5.0 um         0.5 um
-   Metal1 to Metal5      1.0 um squares, in the rest  1.42 um        0.5 um
+   Metal1, Metal3 to     3.5 um squares               5.0 um         0.5 um
+   Metal5
+   Metal1, Metal3 to     1.0 um squares, in the rest  1.42 um        0.5 um
+   Metal5
+   Metal2                pieces of the free area,     5.42 um cells  0.5 um
+                         1 um to 5 um wide
    TopMetal1, TopMetal2  5 um by 10 um                8.05 by 13.05  3.05 um
    Activ                 3.4 um squares               5.0 by 6.9     1.1 um
    GatPoly               4.2 um by 1.3 um, 1.1 um     5.0 by 6.9     1.1 um
@@ -191,17 +195,64 @@ shapes are listed below.
 
 The large squares follow one grid from the die's origin. The small squares
 take a grid of their own in each gap, so that narrow gaps between routed
-wires get fill too; squares of two gaps that touch at a corner can then come
-closer than the 0.42 um fill space, and the script drops both of such a
-pair afterwards. The shapes are on the kit's filler datatype (22) and
-copied flat into the top cell. In run C1, with the block as an abstract, fill added 4.1% of the die to
+wires get fill too.
+
+Metal2 gets cut fill, pieces of its free area, instead of squares. The
+block's Metal2 routing runs mostly upright on the 0.48 um track pitch and
+leaves narrow upright gaps, where 1 um squares at 1.42 um pitch added only
+10.8% of the block's area (own measurement on run R5's chip), and the die
+stayed below the Metal2 density limits. The free
+area of a tile, 0.5 um clear of Metal2, is cut into rows by 0.42 um bands on
+a 5.42 um grid from the die's origin. Only rows still wider than 5 um are
+cut into columns on the same grid, so that a gap between routes keeps its
+full width. An opening (shrink and grow by 0.5 um) then removes every part
+narrower than 1 um. Each piece therefore lies within a 5 um by 5 um cell,
+which is the kit's largest fill width, and open areas get 5 um squares at
+5.42 um pitch. Pieces cut by the seal ring's bevelled corners are dropped,
+since they are not rectilinear.
+
+An opening can leave two pieces closer than the 0.42 um fill space where a
+narrow neck joined them, and squares of two gaps that touch at a corner can
+come just as close. The script drops every fill shape closer than 0.42 um to
+another one or narrower than 1 um afterwards (3,179 shapes on run R5's
+chip, 3,153 of them on Metal2). The shapes are on the kit's filler datatype
+(22) and copied flat into the top cell. The fill of run R5's chip takes
+8.4 minutes on one thread and 1.5 GB.
+
+In run C1, with the block as an abstract, fill added 4.1% of the die to
 Activ, 1.5% to GatPoly, 6.0% to 6.7% to each of Metal1 to Metal5, 4.6% to
 TopMetal1 and 11.4% to TopMetal2. Inside the block, metal fill can only be
 placed once the block's own GDS is merged. Until then the density rules
 cannot pass, because more than half of the die is the abstract, which adds
-almost no drawn shape. With run R5's routed block merged, the Metal2
-density of the die is the one that fails (runs/signoff_first.rst section
-2.2): over the block, routing covers 18% and leaves few gaps for fill.
+almost no drawn shape.
+
+With run R5's routed block merged, the die has the densities listed below.
+The figures are those of the kit's density deck in two sign-off DRC runs of
+the chip, with square fill on Metal2 (build/signoff/chip_drc3) and with cut
+fill (build/fill_drc).
+
+.. table:: Global density of run R5's chip
+
+   ============ ============= ============= ==============
+   Layer        Square fill   Cut fill      Limit
+   ============ ============= ============= ==============
+   Activ        36.79%        36.79%        35% to 55%
+   GatPoly      15.01%        15.01%        at least 15%
+   Metal1       40.16%        40.16%        35% to 60%
+   Metal2       29.58%        41.99%        35% to 60%
+   Metal3       45.43%        45.43%        35% to 60%
+   Metal4       51.16%        51.16%        35% to 60%
+   Metal5       51.55%        51.55%        35% to 60%
+   TopMetal1    44.73%        44.73%        25% to 70%
+   TopMetal2    44.27%        44.27%        25% to 70%
+   ============ ============= ============= ==============
+
+With cut fill the deck finds no 800 um window outside 25% to 75% on
+Metal1 to Metal5. The sparsest Metal2 window lies over the block, at 32.3% against
+24.0% with square fill, in an own measurement on a 20 um map of the same GDS
+that reads about 1.1 points below the deck's global figures. Note that
+GatPoly lies only 0.01 points above its limit, so a change to the cell
+outlines or to the Activ and GatPoly fill needs a new check.
 
 7 GDS
 =====

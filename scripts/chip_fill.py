@@ -26,19 +26,26 @@ def um(value):
 # ----------------------------------------------------------------------------
 # Fill shapes and rules (um)
 # ----------------------------------------------------------------------------
-# name: (GDS layer, datatypes that block fill, space to them). Metal fill is
-# drawn twice, large squares first and small ones in what is left.
+# name: (GDS layer, datatypes that block fill, space to them, style).
+# Square fill is drawn twice, large squares first and small ones in what is
+# left. Metal2 takes cut fill instead, because the block's routing leaves it
+# below the density limits with squares.
 metals = {
-    "Metal1": (8, [0, 2, 4], 0.5),
-    "Metal2": (10, [0, 2, 4], 0.5),
-    "Metal3": (30, [0, 2, 4], 0.5),
-    "Metal4": (50, [0, 2, 4], 0.5),
-    "Metal5": (67, [0, 2, 4], 0.5),
+    "Metal1": (8, [0, 2, 4], 0.5, "squares"),
+    "Metal2": (10, [0, 2, 4], 0.5, "cut"),
+    "Metal3": (30, [0, 2, 4], 0.5, "squares"),
+    "Metal4": (50, [0, 2, 4], 0.5, "squares"),
+    "Metal5": (67, [0, 2, 4], 0.5, "squares"),
 }
 # square size, pitch
 metal_large = (3.5, 5.0)
 metal_small = (1.0, 1.42)
 metal_gap = 0.42
+
+# cut fill: the free area in 5 um cells, 0.42 um apart
+cut_cell = 5.0
+cut_width = 1.0
+cut_space = 0.42
 
 tops = {
     "TopMetal1": (126, [0, 2, 4], 3.05),
@@ -74,7 +81,9 @@ def pattern(name, shapes):
 
 large_cells = {}
 small_cells = {}
-for name, (number, _, _) in metals.items():
+for name, (number, _, _, style) in metals.items():
+    if style != "squares":
+        continue
     large_cells[name] = pattern(f"fill_{name}_large", [(number, (0, 0, metal_large[0], metal_large[0]))])
     small_cells[name] = pattern(f"fill_{name}_small", [(number, (0, 0, metal_small[0], metal_small[0]))])
 top_cells = {name: pattern(f"fill_{name}", [(number, (0, 0) + top_box)]) for name, (number, _, _) in tops.items()}
@@ -129,6 +138,36 @@ def fill(cell, region, size, pitch_x, pitch_y, origin=db.Point(0, 0)):
                        db.Vector(um(pitch_x), 0), db.Vector(0, um(pitch_y)), origin)
 
 
+def opened(region):
+    half = um(cut_width / 2)
+    return region.sized(-half).sized(half)
+
+
+def cut_lines(box, vertical):
+    pitch = um(cut_cell + cut_space)
+    lines = db.Region()
+    low, high = (box.left, box.right) if vertical else (box.bottom, box.top)
+    for start in range(low // pitch * pitch + um(cut_cell), high, pitch):
+        if vertical:
+            lines.insert(db.Box(start, box.bottom, start + um(cut_space), box.top))
+        else:
+            lines.insert(db.Box(box.left, start, box.right, start + um(cut_space)))
+    return lines
+
+
+def cut_fill(number, free, box):
+    # Rows of the die-wide 5 um grid first, then columns only where a piece
+    # is still too wide, so that narrow gaps between routes stay whole.
+    # Opening after each cut drops slivers under the minimum width.
+    rows = opened(free) - cut_lines(box, False)
+    # with_bbox_width needs all three arguments: given two, it takes the
+    # second as the inverse flag and keeps every piece
+    narrow = rows.with_bbox_width(0, um(cut_cell) + 1, False)
+    wide = rows.with_bbox_width(0, um(cut_cell) + 1, True)
+    pieces = opened(narrow + (wide - cut_lines(box, True))).rectilinear()
+    holder.shapes(layout.layer(number, fill_datatype)).insert(pieces)
+
+
 # ----------------------------------------------------------------------------
 # Tiles
 # ----------------------------------------------------------------------------
@@ -149,8 +188,11 @@ for x in range(die.left, die.right, tile):
         if no_metal_fill is not None:
             metal_free = area - db.Region(top.begin_shapes_rec_touching(no_metal_fill, search))
 
-        for name, (number, datatypes, space) in metals.items():
+        for name, (number, datatypes, space, style) in metals.items():
             free = metal_free - blocking(number, datatypes, search).sized(um(space))
+            if style == "cut":
+                cut_fill(number, free, box)
+                continue
             fill(large_cells[name], free, (metal_large[0],) * 2, metal_large[1], metal_large[1])
             placed = db.Region(holder.begin_shapes_rec_touching(layout.layer(number, fill_datatype), search))
             left = free - placed.sized(um(metal_gap))
@@ -172,23 +214,25 @@ for index in layout.layer_indexes():
         top.shapes(index).insert(shapes)
 holder.delete()
 
-# Gaps that touch at a corner get grids of their own, so squares across
-# the corner can come closer than the fill space: both are dropped.
+# Gaps that touch at a corner get squares of their own, and an opening can
+# leave two pieces where a narrow neck joined them, so fill can come closer
+# than the fill space or touch: both shapes are dropped.
 fill_space = 0.42
 dropped = 0
-for name, (number, _, _) in metals.items():
+for name, (number, _, _, _) in metals.items():
     index = layout.layer(number, fill_datatype)
-    squares = db.Region(top.shapes(index))
-    squares.merged_semantics = False
-    pairs = squares.space_check(um(fill_space))
-    if pairs.is_empty():
+    shapes = db.Region(top.shapes(index))
+    shapes.merged_semantics = False
+    errors = shapes.space_check(um(fill_space)).polygons(1) + shapes.width_check(um(cut_width)).polygons(1)
+    if errors.is_empty():
         continue
-    close = squares.interacting(pairs.polygons(1))
+    close = shapes.interacting(errors)
     dropped += close.count()
-    kept = squares - close
+    print(f"{name}: {close.count()} fill shapes dropped")
+    kept = shapes.not_interacting(errors)
     top.shapes(index).clear()
     top.shapes(index).insert(kept)
-print(f"dropped {dropped} fill squares closer than {fill_space} um")
+print(f"dropped {dropped} fill shapes closer than {fill_space} um or narrower than {cut_width} um")
 
 layout.write(out_file)
 print(f"filled {count} tiles of {tile_um:.0f} um in {time.time() - start:.0f} s, wrote {out_file}")
