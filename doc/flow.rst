@@ -189,15 +189,75 @@ corner-scaled parasitics and works in this order:
    cells at a margin of 0.05 ns.
 4. It locks every unchanged cell while the new and resized ones are
    legalized, and gives the cells their status back.
-5. It destroys the wires of each net whose pins changed, moved or resized
-   and routes them again, globally and in detail, with antenna repair as
-   in section 3.4.
+5. It destroys the wires of each net whose pins changed, moved or resized,
+   routes those nets globally with the capacity reductions of section 3.1,
+   and routes them in detail, with antenna repair as in section 3.4.
 
-The finish stage reads its database (eco.odb); ``FINISH_FROM=route`` takes
-the detailed route instead. The stage has not completed a run: on run R5
-its detailed route restarted from every net and did not converge in two
-hours (run R5E, runs/signoff_first.rst section 4), so run R5 was finished
-from its detailed route.
+The incremental global route is run with overflow allowed. Without that
+option the global router rips up every net that crosses an overflowing
+gcell and destroys its detailed wires as well. The detailed router keeps
+every net that still has wires fixed in its first three passes and routes
+only the others, so these unchanged nets had to be fitted in between fixed
+wiring and the route did not converge (run R5E, runs/signoff_first.rst
+section 4). The stage prints how many nets are left without wires for the
+detailed router and how many of them the ECO did not change. The second
+figure must stay close to zero.
+
+The table below compares the two attempts on run R5. Both made the same
+edits (424 tie cells, 239 buffers and 80 resized cells from slew and
+capacitance repair, 223 cells sized up and 138 pin swaps for setup, 581
+hold cells), and both destroyed the wires of 3,214 nets. The run R5E
+figures for the global route were measured by repeating its edits up to
+the global route in the run R5 ECO trial folder. The trial ran with 4
+threads, first from a copy of the script and then by ``make eco`` with the
+stage as it stands, and both sessions gave the same figures up to pass 8.
+The first was stopped in pass 13.
+
+.. table:: Incremental routes after the ECO on run R5
+
+   ======================================= =================== ==================
+   Figure                                  Run R5E             Run R5 ECO trial
+   ======================================= =================== ==================
+   Nets routed by the global router        6,559               2,302
+   Unchanged nets that lost their wires    4,112               3
+   Violations after detailed pass 0        104,510             24,773 (8 min)
+   Violations after detailed pass 2        73,093              4,162
+   Violations after detailed pass 3        not finished        798
+   Violations after detailed pass 12       stopped             217 (56 min)
+   ======================================= =================== ==================
+
+From the fourth pass on, the violations left were nearly all Metal4
+shorts, and the router cleared only a few of them in each pass, which took
+up to 13 minutes. The markers written after pass 8 place them: 261 of the
+262 Metal4 markers lie inside the outlines of the SRAMs at y = 1,089 to
+1,343 um, and 260 of them touch VSS, VDD or a macro, that is the macros'
+upright Metal4 supply pins and obstructions. The nets involved are new
+repair nets and crossbar nets to the banks. The incremental global route
+had ended with an overflow of 716 on Metal4 (2,131 on all layers). This
+suggests that, with overflow allowed, it leads some changed nets straight
+across the banks on Metal4 and that the detailed router leaves such guides
+only slowly, but the guides themselves were not inspected. The stage
+writes its markers every fourth pass as well, so that this can be seen
+while a route runs.
+
+The repairs gave the following estimates, from the extracted parasitics
+before the ECO, and from the same parasitics with the changed nets
+estimated by the resizer after it (eco_before and eco_repaired).
+
+.. table:: Slack before and after the ECO repairs (run R5 ECO trial)
+
+   ============================ ============ ============
+   Check                        Before       Repaired
+   ============================ ============ ============
+   Setup WNS, slow (ns)         -3.832       -2.611
+   Setup TNS, slow (ns)         -250.8       -26.3
+   Hold WNS, slow (ns)          -0.520       +0.073
+   Hold WNS, fast (ns)          -0.371       +0.050
+   ============================ ============ ============
+
+The finish stage reads the ECO's database (eco.odb), and
+``FINISH_FROM=route`` takes the detailed route instead. The stage has not
+yet completed a run, so run R5 was finished from its detailed route.
 
 4 Finish
 ========

@@ -210,13 +210,41 @@ dict for {name net} $touched {
 }
 puts "eco: [dict size $touched] nets to route again"
 report_stage_timing $out_dir eco_repaired
-global_route -end_incremental
+
+# capacity as at global route
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# The incremental route must accept overflow. Otherwise it rips up every net
+# that crosses an overflowing gcell and destroys its detailed wires as well,
+# and the detailed router is left with a large share of the design to route
+# again between fixed neighbours (run R5 ECO trial: 4,112 unchanged nets).
+global_route -end_incremental -allow_congestion
+
+set unrouted 0
+set beyond 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] ne "NULL" ||
+      [$net getITermCount] + [$net getBTermCount] < 2} {
+    continue
+  }
+  incr unrouted
+  if {![dict exists $touched [$net getName]]} {
+    incr beyond
+  }
+}
+puts "eco: $unrouted nets for detailed route, $beyond of them unchanged"
 
 # ----------------------------------------------------------------------------
 # Detailed route of the changed nets, antennas
 # ----------------------------------------------------------------------------
+# Markers are also written every fourth pass (eco_drc.rpt-N.rpt), so that
+# the place of a route that stalls can be seen while it still runs.
 set drc_file $out_dir/eco_drc.rpt
-set route_options [list -output_drc $drc_file -droute_end_iter $detail_rounds -verbose 1]
+set route_options [list -output_drc $drc_file -drc_report_iter_step 4 \
+  -droute_end_iter $detail_rounds -verbose 1]
+set route_start [clock seconds]
 detailed_route {*}$route_options
 
 set round 0
@@ -235,7 +263,9 @@ if {[file exists $drc_file]} {
   set markers [llength [regexp -all -inline -line {^violation type:} [exec cat $drc_file]]]
 }
 set antennas [check_antennas]
-puts "eco route: $markers DRC marker(s), $antennas antenna net(s)"
+set minutes [expr {([clock seconds] - $route_start) / 60}]
+puts "eco route: $markers DRC marker(s), $antennas antenna net(s), $round repair round(s), $minutes min"
+
 if {$markers > 0 || $antennas > 0} {
   puts "ECO FAIL: $markers DRC marker(s) in $drc_file, $antennas antenna net(s)"
   exit 1
