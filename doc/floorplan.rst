@@ -99,11 +99,11 @@ The west column starts at the core's west edge and the east column ends at
 its east edge, so each column is 784.48 um of macro and the 10 um halo on its
 inner side. Row 0 sits below a 120 um north band that holds ``fe_rx`` and
 ``host_tx`` under their pads. Rows 1 and 2 stand back to back, 20 um apart,
-since neither has pins on that side. The south band below row 3 is 380 um.
-Channels A and B share what is left, 526.3 um each (run R6), and hold the
-bank request and read registers along the pin edges. The south band was
-480 um until run R5; it was cut by 100 um so that channel B can hold the
-whole of ``acq`` (section 3.1).
+since neither has pins on that side. The south band below row 3 is 480 um.
+Channels A and B share what is left, 476.3 um each in run R5, and hold the
+bank request and read registers along the pin edges. With placement regions
+(section 3.1) the south band is 380 um and the channels 526.3 um, so that
+channel B can hold the whole of ``acq``.
 
 The two survivor macros (702.83 um x 136.97 um) stand side by side on the
 south edge, 20 um apart and centred, in MX so their pins face north towards
@@ -113,10 +113,13 @@ the decoder. The 450 um west of them is free of macros, so the ``clk`` and
 3.1 Placement regions
 ---------------------
 
-Global placement works inside ten placement regions, which are removed
-again before the tie cells merge and repair starts. Each region is a
-rectangle, and no two overlap. They are listed below with their sizes on
-run R6.
+With ``PLACE_REGIONS=1`` global placement works inside ten placement
+regions, which are removed again before the tie cells merge and repair
+starts. Each region is a rectangle, and no two overlap. They are listed
+below with their sizes on run R6. The flow leaves them out by default,
+because run R6 as a whole came out worse than run R5 (runs/route_r6.rst),
+and the variable is not part of the make dependencies, so such a run needs
+an output folder of its own.
 
 .. table:: Placement regions
 

@@ -41,6 +41,7 @@ timer, not a sign-off figure.
    R6   placement regions, south band 380 um      placement    -0.305  -6.553    -0.703  not run  n/a 52.0% at floorplan
    R6   clock tree and hold repair                clock tree   -0.872  -18.4     +0.018  not run  n/a 56.5%
    R6   global route and repair                   global route -1.696  -119.6    -1.340  0        n/a 56.9%
+   R6   detailed route (before antennas), finish  extracted    -2.341  -1,036.9  -1.590  0        0   56.9%, not kept
    ==== ========================================= ============ ======= ========= ======= ======== === =========================
 
 Run R6 is described in route_r6.rst. Runs G2, G2D and R5 are described in route_second.rst (G2D's figures are the

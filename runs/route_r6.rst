@@ -37,7 +37,43 @@ run table. Hold is the worse of the slow and fast corners.
    clock tree            -0.570       -0.872       +0.017       +0.018
    global route, before  -4.644       -8.274       -0.558       -1.644
    global route, after   -2.359       -1.696       -0.728       -1.340
+   extracted, routed     -3.832       -2.341       -0.520       -1.590
    ===================== ============ ============ ============ ============
+
+The detailed route of R6 ended with no violation after 22 passes (68
+minutes at 8 threads), and R6 was finished from that route (route_first.odb)
+for the extracted figures. Its antenna round was stopped once the extracted
+timing was known, so R6 has no GDS, views or sign-off run. Setup TNS at the
+slow corner is -1,036.9 ns against -250.8 ns on R5, and the failing
+endpoints counted by unit, from a ``report_checks`` of every failing
+endpoint on each extracted database at the slow corner
+(build/r6b/endpoints_setup.rpt and endpoints_setup_r5.rpt), are listed
+below.
+
+.. table:: Failing setup endpoints at the slow corner, extracted
+
+   ============ ====== ======
+   Unit         R5     R6
+   ============ ====== ======
+   acq          202    466
+   sched        19     267
+   xbar         46     236
+   fe_rx        0      190
+   eq           52     118
+   fft          8      56
+   vit          53     48
+   deint        6      44
+   ring_mux     1      34
+   other        91     263
+   All          478    1,722
+   ============ ====== ======
+
+R6 therefore does not replace R5. Holding ``acq`` in one place shortened its
+worst path but packed it to 73% and pushed ``sched``, the unit that talks to
+every other, into the south band, away from ``fe_rx`` and the crossbar. The
+next floorplan needs a place for every large unit, laid out by the data flow
+from ``fe_rx`` to ``host_tx``, and a placer setting that converges with
+several regions.
 
 Global placement ended with 4.45 m of half-perimeter wire against 4.08 m
 on R5, 9% more with the regions and the shorter south band. Global

@@ -25,7 +25,9 @@ read_sdc $func_sdc
 # ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
-source flow/bbrx_core/regions.tcl
+if {$place_regions} {
+  source flow/bbrx_core/regions.tcl
+}
 global_placement -density $place_density -pad_left 1 -pad_right 1 -skip_io
 
 # The regions have done their work once the units are in place. They are

@@ -13,7 +13,10 @@ set site_width         0.48
 set row_height         3.78
 set macro_halo         10.0
 set north_band         120.0
-set south_band         380.0
+# Placement regions (regions.tcl) are used only with PLACE_REGIONS=1, as in
+# run R6, which also cut the south band to give channel B room for acq.
+set place_regions      [expr {[info exists ::env(PLACE_REGIONS)] && $::env(PLACE_REGIONS)}]
+set south_band         [expr {$place_regions ? 380.0 : 480.0}]
 set min_channel        60.0
 set bank_master        RM_IHPSG13_1P_256x64_c2_bm_bist
 set survivor_master    RM_IHPSG13_2P_256x32_c2_bm_bist
