@@ -9,7 +9,7 @@ bbrx_chip,hold_slack_ns,0.054563
 bbrx_chip,max_delays_ns,50
 bbrx_chip,multicycles,9
 bbrx_chip,period_ns,7.5
-bbrx_chip,power_mw,83.6941
+bbrx_chip,power_mw,83.6942
 bbrx_chip,setup_slack_ns,0.092644
 bbrx_chip,synth_cells,44
 bbrx_chip,timed_endpoints,88

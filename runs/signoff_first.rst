@@ -109,6 +109,18 @@ space after filling (258 squares). With that GDS, a DRC run of its own
 (build/signoff/chip_drc3, ``--only drc``) leaves only M2.j (global Metal2)
 and M2Fil.h in the same three windows; every other rule passes.
 
+Metal2 fill was then drawn differently: the free Metal2, 0.5 um clear of
+every drawn shape, is cut by 0.42 um bands on a 5.42 um grid into pieces 1
+to 5 um wide, so wide gaps take 5 um squares and narrow ones strips. Global
+Metal2 rose to 41.99% and the lowest 800 um window to 32.3%, and a DRC run
+of its own on that GDS (build/fill_drc) found no violation. The chip's
+sign-off run was then repeated on run R5 with that fill
+(build/signoff/bbrx_chip, recorded): DRC, LVS and 26 other checks pass, and
+only mutants and levels stay open. That run read the testbench while
+further bench changes were being written, so its bench, gatesim and mutant
+figures (24 of 30 caught) are not those of a commit; the mutant figures of
+record are the separate runs build/mut_chip and build/mut_core.
+
 3 Causes of the remaining misses
 ================================
 

@@ -11,21 +11,25 @@ holds the pad ring around it.
 **Status: not signed off.** The RTL is frozen at commit 83bddc5. Run R5
 took it to a core GDS with views and a filled chip GDS with seal ring, and
 the sign-off command has run in full on both levels, in both modes, at the
-three corners. The chip passes 26 checks, its timing included (setup
-+0.093 ns, hold +0.055 ns through the core's views); its DRC fails on
-Metal2 density alone. The core passes bench, coverage, gatesim,
-equiv, DRC, LVS, antenna, crossings, IR and power; setup (-3.62 ns at
-slow), hold (-0.46 ns on shift paths), clock pin slew, slew and
-capacitance, and the mutant bars are open, and the rtl check is open as a
-tool limitation. Most timing misses come from logic that the placer spread
-across the east bank macros, so that its nets detour about 1.5 mm
-(runs/signoff_first.rst section 3). An ECO trial (run R5E) was stopped when
-its reroute did not converge. Each miss is a row of signoff/pending with its
-figure. Figures come from the runs named in the table: run R5's layout
-(flow of commit e57ad23, RTL of 83bddc5), the sign-off settings and
-constraints of commit 34fd1a1, and the chip fill of commit ca056a4 for the
-chip's last DRC run. The records are runs/signoff_first.rst and
-runs/route_second.rst.
+three corners. The chip passes 28 checks, DRC and LVS included, with the
+Metal2 fill of commit 689cc7d, and its timing through the core's views
+(setup +0.093 ns, hold +0.055 ns); only mutants and levels stay open. The
+core passes bench, coverage, gatesim, equiv, DRC, LVS, antenna, crossings,
+IR and power; setup (-3.62 ns at slow), hold (-0.46 ns on shift paths),
+clock pin slew, slew and capacitance, and the mutant bars are open, and the
+rtl check is open as a tool limitation. Most timing misses come from logic
+that the placer spread across the bank macros, which can only be crossed
+around their ends (runs/signoff_first.rst section 3). Run R6 held the bank
+registers and ``acq`` in placement regions: its worst setup path improved
+from -3.83 to -2.34 ns, but three times as many endpoints failed, so it
+does not replace R5 (runs/route_r6.rst). The ECO stage no longer reroutes
+untouched nets, but has not yet converged on R5. Each miss is a row of
+signoff/pending with its figure. Figures come from the runs named in the
+table: run R5's layout (flow of commit e57ad23, RTL of 83bddc5), the core's
+sign-off settings and constraints of commit 34fd1a1, the chip's sign-off
+run of this README's commit, and the benches of the commit named in each
+row. The records are runs/signoff_first.rst, runs/route_second.rst and
+runs/route_r6.rst.
 
 ## Targets and measured results
 
@@ -33,7 +37,7 @@ runs/route_second.rst.
 |---|---|---|---|
 | Sustained PSDU throughput, 8 channels at MCS3 | at least 6,400 kb/s | 6,400 kb/s, 16 of 16 frames intact, with six sample backlogs | chip bench run workload, RTL 83bddc5 |
 | Every MCS, both depths, resets, back-pressure, FIFO overflow | frames intact or ended as specified | 5 of 5 bench runs pass | `signoff run --only bench` (build/tb_bench) |
-| Bench time | under 40 s | 48 s in the core's sign-off run, 51 s in the chip's (both under load) | `signoff run`, run R5 |
+| Bench time | under 40 s | 37.4 s (core bench run, build/mut_bench), 40.8 s in the chip's sign-off run, both under load | `signoff run`, benches of commit 7e8450b |
 | Coverage | 90% of lines and branches | 98.95% lines, 98.10% branches, no exclusion | `signoff run`, run R5 |
 | Mutants caught | 26 of 30 and 14 of 20 | 25 of 30 and 15 of 20 (chip), 24 of 30 and 15 of 20 (core) | `signoff run --only mutants` (build/mut_chip, build/mut_core), RTL 83bddc5 |
 | Bank read, grant to data | at most 4 cycles, every bank | exactly 4 cycles from the crossbar's grant, every bank and requestor | tb/unit/xbar_tb.sv, 6 runs |
@@ -47,7 +51,7 @@ runs/route_second.rst.
 | Four-state reset simulation | no control output unknown after reset | every output known after reset, routed netlist | `make reset-sim` on run R5 |
 | Per-bank request and return slack | not negative | extracted: return -1.946 ns at bank 4, request -0.420 ns at bank 4; bank 7 meets both | run R5, `make bank-slack` |
 | Static IR drop | 2% core, 1% chip | core 0.067%, chip 0.71% | run R5, `signoff run` |
-| DRC and LVS | no violation | core DRC 0, LVS pass; chip LVS pass, DRC fails on Metal2 density only (global below 35%, 3 windows under 25%) | run R5, `signoff run`, build/signoff/chip_drc3 |
+| DRC and LVS | no violation | core DRC 0, LVS pass; chip DRC 0 (Metal2 41.99% of the die), LVS pass | run R5, `signoff run` (chip with the fill of commit 689cc7d) |
 | Clock pin slew | at most 150 ps at typical | 687 ps on 120 pins of bank clock leaves that span the east macros | run R5, `signoff run` |
 | Electromigration | within the LEF's limits | worst 0.246 of the Metal1 limit | run R5, `make em-check` |
 | Cells | about 32,000 planned | 85,918 flat (1.34 mm2) | run R5, synth_stat.txt |
@@ -90,18 +94,18 @@ counts as signed off.
 
 - Timing is not closed at the core: setup -3.62 ns, hold -0.46 ns, clock
   pin slew, slew and capacitance, and per-bank return slack. The acq engines
-  and the bank clocks straddle the east bank macros; the next floorplan must
-  keep each unit's logic on one side of them. The ECO stage routed the whole
-  core again instead of the changed nets and did not converge (run R5E).
-- Chip DRC: global Metal2 density below 35% (26.0% with the first fill,
-  29.6% with the current one in the project's own measurement) and three
-  800 um windows over the core under 25%; every other rule passes
-  (runs/signoff_first.rst section 2.2).
+  and the bank clocks straddle the east bank macros. Placement regions for
+  the bank registers and acq alone (run R6) moved the misses to other units;
+  the next floorplan needs a place for every large unit, and the global
+  placer diverged with more than one large region. The ECO stage now keeps
+  the untouched nets' wires, but its detailed route on R5 stalled on Metal4
+  shorts over the banks (doc/flow.rst section 3.5).
 - The sign-off rtl check does not pair registers merged by synthesis and is
   open as a tool limitation (signoff/pending); `make synth-match` stands in.
 - Mutants: 25 of 30 (chip) and 24 of 30 (core) against 26; the survivors and
   their causes are in doc/verification.rst section 6.2.
-- Bench time exceeds 40 s under load.
+- Bench time is near the 40 s aim and over it under load (40.8 s in the chip's
+  sign-off run).
 - Size: about 2.7 times the planned cell count; the core is 2,068 um tall at
   52% instead of the planned 1,310 um, and the chip die grows with it.
 - The option-1 rules listed as assumed in doc/model.rst section 7 have not been
