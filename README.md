@@ -85,6 +85,7 @@ counts as signed off.
 | `make model` | regenerates tests/cases and checks them with the ideal and the fixed-point receivers (outside CI) |
 | `make synth floorplan place` | core partition through placement, in build/bbrx_core |
 | `make check-floorplan` | holds the placed core to its floorplan and scan targets |
+| `PLACE_REGIONS=1 make place OUT=build/r6` | placement with the regions of run R6, in a folder of its own |
 | `make cts groute route eco finish gds views` | core partition after placement, in build/bbrx_core (`FINISH_FROM=route` finishes without the ECO) |
 | `make chip` | chip top from its floorplan to a filled GDS with seal ring, in build/bbrx_chip |
 | `make own-checks` | scan and reset simulations, per-bank slack, flat timing, electromigration, synthesis match |
