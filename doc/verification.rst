@@ -145,7 +145,8 @@ requirement or review finding that it covers.
               mcs2 (4,6),          host stall with a ring overflow and a      7
               queued (1)           frame dropped whole (section 3.2), four
                                    MCS3 frames decoded with bit errors
-                                   (section 4.1)
+                                   (section 4.1), framing errors ahead of
+                                   an overflow (section 3.6)
    resets     short (0-7)          channel restart and the next frame,        interface 7,
                                    ``rst_n`` alone, front-end reset alone,    L1, L2, B1
                                    all together (section 3.3)
@@ -347,6 +348,27 @@ phases of ``fe_clk``. The run covers the two faults found with it (section
 the workload run at 1,293.38 us (assertion ``queue_room`` in ``acq``), and
 on commit 15ac41d the backlog run fails at 170.26 us (``slot_channel_free``).
 
+3.6 Framing errors ahead of an overflow
+---------------------------------------
+
+The interface sets ERR_STATUS.FE_FRAMING for every ``fe_clk`` period with
+``fe_frame`` high and a tag other than 0. At the end of the ``stall`` run,
+after the final register checks and with every channel disabled, ``clk`` is
+slowed to a 100 ns period for 80 ``fe_clk`` periods, and only the third to
+fifth periods after the change carry a framing error (two of them when one
+falls on channel 0). At the 7.5 ns period at most two samples wait in the
+eight-entry FIFO, and the core takes at most one sample in eight cycles, so
+these samples still find room before the FIFO overflows behind them. A
+trial build with a probe on the FIFO, with the test at its first place
+(section 6.2), showed two entries waiting and the three samples written at
+fill levels 2, 3 and 4. ERR_STATUS must then have FIFO_OVERFLOW and
+FE_FRAMING set (it reads 0x03), and both are cleared. A FIFO that let a
+sample arriving while full overwrite its oldest entry would lose the three
+framing errors, and the run fails.
+
+The test is placed after the frames, so that the run's timing up to there is
+the same as without it (section 6.2).
+
 4 Cases
 =======
 
@@ -448,11 +470,23 @@ The following is not covered by this testbench.
   accepts either, so the chip's handling of such a frame is not checked
   further. A frame that closes intact after such a loss must be correct,
   which assumes that the loss before its LTF cannot give it wrong bytes.
+- The interface sets FE_FRAMING for every period with a framing error, but
+  a sample that finds the FIFO full can be lost before the chip reads its
+  tag. Framing errors in an overflow are therefore placed only where the
+  FIFO still has room (section 3.6), and whether the chip reports one that
+  arrives while the FIFO is full is not checked.
 - DROPS reaches 1 and FRAMES 2 at most, so the upper bits of both counters
-  are not checked. Sixteen dropped frames, which DROPS bit 4 needs, take two
-  held and two dropped frames on each of eight channels. Added to the stall
-  run, that is 1.6 to 2.2 ms more simulation, about 3 s, which the 40 s
-  bench limit does not allow at the present margin (section 6).
+  are not checked. DROPS bit 4 needs sixteen dropped frames, and each drop
+  takes a further frame of at least 1,600 samples (a one-byte MCS3 frame)
+  on a channel that already holds two frame ends. In the stall run the
+  aligned case's channels hold two only from case samples 5,040 to 5,410,
+  and channels 4 and 6 would first need a second held frame. Two drops on
+  each of channels 0, 3, 4, 5, 6 and 7 and one more on channel 1 give 14 by
+  about case sample 8,600, and the sixteenth would come near 9,100,
+  some 3,500 samples (2.6 ms) after the run's present end at about case
+  sample 5,570. At the present simulation speed that is 5 to 6 s of bench
+  time, which the 40 s limit does not allow (section 6). This estimate was
+  not run.
 - A data symbol never waits for its channel's PHR, so the scheduler's hold of
   such a symbol and the symbols that it discards after a short frame are not
   exercised. In every run the PHR was accepted at least 10,500 ``clk`` cycles
@@ -544,6 +578,16 @@ build/mut_bench`` every run passed and ``rtl_simulation_s`` was 37.4 s
 (stall run 9.0 s), with the machine under load. Runs of the same check
 with these cases and their first version gave 38.6 and 46.7 s earlier.
 
+The framing errors ahead of an overflow (section 3.6) add 0.02 ms to the
+``stall`` run, which then simulates 4.84 ms, and the five runs simulate
+21.19 ms. In ``signoff run signoff/bbrx_core.toml --only bench -j 3 --out
+build/mut2_bench`` every run passed and ``rtl_simulation_s`` was 36.9 s
+(stall run 8.6 s) with a load average of 8.7 on the machine. A run of the
+same check with the test at its first place, in the register test, gave
+47.9 s (stall run 10.6 s) at a load average of 10 to 13, where the
+unchanged ``backlog`` run also took 5.4 s against 3.4 s, so the figure
+follows the load and not the 0.02 ms.
+
 In the ``resets`` run ``host_clk`` rises after ``rst_n`` has fallen in 9 of
 the 17 pulses and ``host_valid`` is high when it falls in one, all within the
 two ``clk`` periods that interface section 7 allows. On an earlier RTL the
@@ -615,24 +659,30 @@ level has its own draw with the default seed. The draws are the same as in
 the earlier runs without those frames (``build/tb_mut_chip`` and
 ``build/tb_mut_core``, 18 and 17 minutes with ``-j 4``), whose figures the
 sign-off run R5 repeated (``build/signoff/bbrx_chip`` and
-``build/signoff/bbrx_core``). The results are given below.
+``build/signoff/bbrx_core``). A second round added the test of section
+3.6 and ran the check again with the same draws (``build/mut2_core`` and
+``build/mut2_chip``, 20 and 23 minutes with ``-j 3``, again beside
+placement and routing). The results are given below.
 
 .. table:: Mutants caught
 
-   ====== ================ ======================== ================ ================ ==========
-   Level  Draw             Equivalent or set aside  Before           Now              Needed
-   ====== ================ ======================== ================ ================ ==========
-   chip   all modules      2 proved, redrawn        21 of 30         25 of 30         26
-   chip   control logic    2 proved, 1 set aside,   15 of 20         15 of 20         14
+   ====== ================ ======================== ========= ========== ========= ========
+   Level  Draw             Equivalent or set aside  Before    Bit errors Now       Needed
+   ====== ================ ======================== ========= ========== ========= ========
+   chip   all modules      2 proved, redrawn        21 of 30  25 of 30   25 of 30  26
+   chip   control logic    2 proved, 1 set aside,   15 of 20  15 of 20   15 of 20  14
                            redrawn
-   core   all modules      none                     20 of 30         24 of 30         26
-   core   control logic    2 proved, redrawn        14 of 20         15 of 20         14
-   ====== ================ ======================== ================ ================ ==========
+   core   all modules      none                     20 of 30  24 of 30   25 of 30  26
+   core   control logic    2 proved, redrawn        14 of 20  15 of 20   15 of 20  14
+   ====== ================ ======================== ========= ========== ========= ========
 
-Both control bars are met and neither all-module bar is. The check credits
-each mutant to the first run that fails, and it starts with the shortest
-run, so the backlog run takes most of the credit. The runs that caught the
-mutants first are listed below.
+The columns give the first round, the frames with bit errors (section 4.1)
+and the second round. Both control bars are met and neither all-module bar
+is. The check credits each mutant to the first run that fails, and it
+starts with the shortest run, so the backlog run takes most of the credit.
+The runs that caught the mutants first in the second round are listed
+below. Core mutant 99, which both the ``rates`` and the ``workload`` run
+fail, was credited to the ``rates`` run before.
 
 .. table:: First run to fail, caught mutants
 
@@ -640,7 +690,7 @@ mutants first are listed below.
    Level  backlog  rates stall  resets workload
    ====== ======== ===== ====== ====== =======
    chip   29       2     7      2      0
-   core   30       1     3      5      0
+   core   30       0     4      5      1
    ====== ======== ===== ====== ====== =======
 
 The backlogs of the workload run were tried earlier in trial builds
@@ -691,16 +741,33 @@ of history. Its trial copy was caught in the ``stall`` run with 4 of the
 11 burst seeds that pass the generator's checks, and in one of three trial
 cases with four 96-byte frames at 2 to 4 dB.
 
+In the second round the survivors were read again against the interface
+and the specification, and one fell to a check made from them. Core
+mutant 22 lets a sample that finds the sample FIFO full overwrite the
+oldest entry, so the FIFO passes on newer samples in place of ones that it
+had taken. Its hand copy in a scratch folder (``build/mut2_scratch``)
+failed the test of section 3.6 with ERR_STATUS 0x01 instead of 0x03, with
+the run's own seed and with seeds 2 to 7, all of which the unchanged RTL
+passed, so the test does not rest on a seed. The check caught the mutant in
+the ``stall`` run (``build/mut2_core/mutants/runs/22.log``).
+
+The test was first placed in the register test, ahead of the frames. The
+frames of the ``stall`` run then started about 20 us later, and chip mutant
+6 survived (24 of 30 in the first run into ``build/mut2_chip``, whose
+results the second run replaced). That mutant changes only CORDIC engine 0
+of acquisition. Its catch depends on the timing of the run as well as on
+the burst seed, probably because the timing decides which engine takes the
+noisy frames' CORDIC jobs (not traced). With the test after the frames the
+run is the same as before up to there, and the hand copy of mutant 6 failed
+again (``channel 0 frame 1 byte 4: 0xcc received, 0xee expected``).
+
 No further survivor is expected to fall to a check at the pins, for the
 reasons in the tables below. The chip's five survivors are three without
 effect, one that differs only in scan shift, and one that differs only in
-timing within the specification's budget. The core's six are mutant 26,
-without effect, mutant 22, whose effect on a frame after a FIFO overflow
-the chain cannot predict, two that no legal input reaches, one that
-differs only in timing, and DROPS bit 4. The 16 dropped frames that DROPS
-bit 4 needs would take two held and two dropped frames on each of eight
-channels with the host stalled, about 1.6 to 2.2 ms more simulation
-(section 5). Even with that run the core would reach 25 of 30.
+timing within the specification's budget. The core's five are mutant 26,
+without effect, two that no legal input reaches, one that differs only in
+timing, and DROPS bit 4, whose 16 dropped frames would take about 2.6 ms
+more simulation (section 5). With that run the core would reach 26 of 30.
 
 The survivors of the chip draw are listed below. The reasons come from
 reading the RTL around each mutant and, where stated, from trial runs. None
@@ -767,21 +834,12 @@ The survivors of the core draw are listed below, on the same terms.
    4    ``sched_chan``, channel 6: ``phr_known``     Needs a data symbol that waits for its PHR,
         stuck at 1                                   which never happens (section 5).
    11   ``spi_regs``: DROPS bit 4 stuck at 0         Visible at the pins after 16 dropped frames,
-                                                     which the bench time does not allow
-                                                     (section 5).
+                                                     about 2.6 ms more simulation, which the bench
+                                                     time does not allow (section 5).
    16   ``xbar_arbiter``: rotation state updated     Changes only which requestor of one bank
         without a request                            goes first. Every request is still granted,
                                                      and the order shows at the pins only as
                                                      timing, which the interface leaves free.
-   22   ``fe_fifo``: entry written while full        The FIFO holds eight entries, one round, so
-                                                     the entry overwritten holds the same
-                                                     channel's previous sample. Only which of two
-                                                     samples that channel loses changes, in a
-                                                     register test with no channel enabled or in
-                                                     the backlog run's overflow, whose frames may
-                                                     be lost. The chain does not model the FIFO,
-                                                     so the bytes of a frame after such a loss
-                                                     cannot be predicted.
    24   ``spi_regs``: SPI select synchronizer's      Differs only if ``spi_cs_n`` falls within
         first stage never reset                      two ``clk`` periods of the core's reset
                                                      release, which interface section 7 forbids.

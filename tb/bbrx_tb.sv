@@ -914,6 +914,41 @@ module bbrx_tb;
     reg_write(REG_ERR_MASK, 8'h00);
   endtask
 
+  // FE_FRAMING is set by every period with fe_frame high and a tag other
+  // than 0, and a sample that finds the FIFO full may be lost unseen. Here
+  // the framing errors sit only in samples 3 to 5 after clk slows, which
+  // still find room in the eight-entry FIFO, because at most two entries
+  // wait when clk slows and the core pops at most one in eight cycles.
+  // The overflow that follows must not lose them.
+  task automatic framing_before_overflow();
+    longint     first;
+    logic [7:0] value;
+    logic [7:0] expected;
+    expected = 8'h01 << ERR_FIFO_OVERFLOW | 8'h01 << ERR_FE_FRAMING;
+    expect_reg(REG_ERR_STATUS, 8'h00, "ERR_STATUS before the framing errors");
+    first = u_fe.next_rise_cycle($realtime + 500.0);
+    if ((first + 1) % 8 == 0) begin
+      first++;
+    end
+    u_fe.inject_count = 3;
+    u_fe.inject_cycle = first + 1;
+    wait_until(u_fe.rise_time(first) - 2.0 * clk_period);
+    slow_half_ns = 50.0;
+    wait_until(u_fe.rise_time(first + FRAMING_SLOW_PERIODS));
+    @(posedge clk);
+    slow_half_ns = 0.0;
+    u_fe.inject_count = 1;
+    #2000.0;
+    reg_read(REG_ERR_STATUS, value);
+    $display("ERR_STATUS 0x%02h after framing errors ahead of a FIFO overflow", value);
+    if ((value & expected) !== expected) begin
+      fail($sformatf("ERR_STATUS reads 0x%02h after framing errors in samples that the FIFO took before it overflowed, expected 0x%02h",
+                     value, expected));
+    end
+    reg_write(REG_ERR_STATUS, 8'hFF);
+    expect_reg(REG_ERR_STATUS, 8'h00, "ERR_STATUS after clearing FE_FRAMING and FIFO_OVERFLOW");
+  endtask
+
   task automatic register_test();
     logic [7:0] value;
     real        offsets [0:11];
@@ -1111,6 +1146,10 @@ module bbrx_tb;
     check_errors(8'h01 << ERR_FIFO_OVERFLOW | 8'h01 << ERR_OVERRUN);
     check_states(1'b0);
     check_interrupts();
+
+    // framing errors ahead of an overflow, after the frames, with no search
+    reg_write(REG_CH_ENABLE, 8'h00);
+    framing_before_overflow();
   endtask
 
   // --------------------------------------------------------------------------

@@ -86,6 +86,11 @@ package bbrx_tb_pkg;
   localparam real        BACKLOG_PERIODS         = 5.5;
   localparam int         WORKLOAD_BACKLOGS [0:5] = '{1700, 2300, 2900, 4900, 5500, 6100};
 
+  // End of the stall run: framing errors in samples 3 to 5 of a slow phase
+  // of FRAMING_SLOW_PERIODS fe_clk periods, long enough that the core takes
+  // every sample that the FIFO held when it first filled
+  localparam int         FRAMING_SLOW_PERIODS    = 80;
+
   // Data symbols of an MCS3 PSDU (96 data bits a symbol, 6 tail bits)
   function automatic int mcs3_symbols(input int length);
     return (8 * length + 6 + 95) / 96;

@@ -29,6 +29,7 @@ module fe_driver
   longint      stream_first_cycle;
   longint      stream_end_cycle;
   longint      inject_cycle;
+  int          inject_count;
   bit          inject_all;
   int          position;
   int          errors;
@@ -51,6 +52,7 @@ module fe_driver
     stream_first_cycle = -1;
     stream_end_cycle   = -1;
     inject_cycle       = -1;
+    inject_count       = 1;
     inject_all         = 1'b0;
     position           = 0;
     errors             = 0;
@@ -183,7 +185,7 @@ module fe_driver
     end else begin
       word = noise_word(slot);
     end
-    if (n == inject_cycle || (inject_all && slot != 0)) begin
+    if ((n >= inject_cycle && n < inject_cycle + inject_count) || (inject_all && slot != 0)) begin
       word[23] = 1'b1;
     end
     return word;

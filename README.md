@@ -37,9 +37,9 @@ runs/route_r6.rst.
 |---|---|---|---|
 | Sustained PSDU throughput, 8 channels at MCS3 | at least 6,400 kb/s | 6,400 kb/s, 16 of 16 frames intact, with six sample backlogs | chip bench run workload, RTL 83bddc5 |
 | Every MCS, both depths, resets, back-pressure, FIFO overflow | frames intact or ended as specified | 5 of 5 bench runs pass | `signoff run --only bench` (build/tb_bench) |
-| Bench time | under 40 s | 37.4 s under load (earlier runs of the same benches 38.6 and 46.7 s) | `signoff run --only bench` (build/mut_bench), benches of commit 7e8450b |
+| Bench time | under 40 s | 36.9 s under load (load average 8.7); earlier benches 37.4 to 47.9 s as load varied | `signoff run --only bench` (build/mut2_bench), benches of this README's commit |
 | Coverage | 90% of lines and branches | 98.95% lines, 98.10% branches, no exclusion | `signoff run`, run R5 |
-| Mutants caught | 26 of 30 and 14 of 20 | 25 of 30 and 15 of 20 (chip), 24 of 30 and 15 of 20 (core) | `signoff run --only mutants` (build/mut_chip, build/mut_core), RTL 83bddc5 |
+| Mutants caught | 26 of 30 and 14 of 20 | 25 of 30 and 15 of 20 (chip), 25 of 30 and 15 of 20 (core) | `signoff run --only mutants` (build/mut2_chip, build/mut2_core), RTL 83bddc5, benches of this README's commit |
 | Bank read, grant to data | at most 4 cycles, every bank | exactly 4 cycles from the crossbar's grant, every bank and requestor | tb/unit/xbar_tb.sv, 6 runs |
 | Setup, slow corner, 5% OCV | not negative | core -3.62 ns (348 endpoints, acq CORDIC across a bank macro); chip +0.093 ns | run R5, `signoff run` |
 | Hold, slow and fast | not negative | core -0.46 ns in both modes (shift paths into SCD pins); chip +0.055 ns | run R5, `signoff run` |
@@ -103,10 +103,16 @@ counts as signed off.
   shorts over the banks (doc/flow.rst section 3.5).
 - The sign-off rtl check does not pair registers merged by synthesis and is
   open as a tool limitation (signoff/pending); `make synth-match` stands in.
-- Mutants: 25 of 30 (chip) and 24 of 30 (core) against 26; the survivors and
-  their causes are in doc/verification.rst section 6.2.
-- Bench time is near the 40 s aim and over it under heavier load (46.7 s in
-  one run of the benches of commit 7e8450b).
+- Mutants: 25 of 30 at both levels against 26; the survivors and their
+  causes are in doc/verification.rst section 6.2. One chip catch (mutant 6)
+  depends on the stall run's timing before its noisy frames.
+- Two interface points found by reading the RTL are not covered by the
+  bench: a sample lost to a full front-end FIFO never sets FE_FRAMING,
+  although interface section 7 says every framing-error period does, and an
+  SPI transfer in the first cycle after the SPI logic leaves reset, with a
+  very slow clk, may be ignored.
+- Bench time is near the 40 s aim and over it under heavier load (47.9 s at a
+  load average of 10 to 13).
 - Size: about 2.7 times the planned cell count; the core is 2,068 um tall at
   52% instead of the planned 1,310 um, and the chip die grows with it.
 - The option-1 rules listed as assumed in doc/model.rst section 7 have not been
