@@ -108,11 +108,11 @@ counts as signed off.
   depends on the stall run's timing before its noisy frames.
 - Two interface points found by reading the RTL are not covered by the
   bench: a sample lost to a full front-end FIFO never sets FE_FRAMING,
-  although interface section 7 says every framing-error period does, and an
+  although doc/interface.rst says every framing-error period does, and an
   SPI transfer in the first cycle after the SPI logic leaves reset, with a
-  very slow clk, may be ignored.
-- Bench time is near the 40 s aim and over it under heavier load (47.9 s at a
-  load average of 10 to 13).
+  very slow clk, may be ignored, against "handled normally" in its section 7.
+- Bench time is near the 40 s aim and over it under heavier load (47.9 s for an
+  intermediate version at a load average of 10 to 13).
 - Size: about 2.7 times the planned cell count; the core is 2,068 um tall at
   52% instead of the planned 1,310 um, and the chip die grows with it.
 - The option-1 rules listed as assumed in doc/model.rst section 7 have not been
