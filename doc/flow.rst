@@ -189,9 +189,19 @@ corner-scaled parasitics and works in this order:
    cells at a margin of 0.05 ns.
 4. It locks every unchanged cell while the new and resized ones are
    legalized, and gives the cells their status back.
-5. It destroys the wires of each net whose pins changed, moved or resized,
-   routes those nets globally with the capacity reductions of section 3.1,
-   and routes them in detail, with antenna repair as in section 3.4.
+5. It routes each net whose pins changed, moved or resized globally, with
+   overflow allowed and without capacity reductions, then in detail, with
+   antenna repair as in section 3.4.
+
+On a routed database the global router counts every existing wire as a
+blockage. It frees the tracks of a wire only when it destroys the wire
+itself, which it does for each net that it routes again. The stage
+therefore leaves the changed nets' wires in place until the incremental
+route ends, and afterwards destroys only those that the router kept (none
+in the run R5 ECO rerun). The capacity reductions of section 3.1 are set to
+zero before the incremental route starts, where the router sets up its
+capacity, because the existing wires already occupy the space that they
+keep free.
 
 The incremental global route is run with overflow allowed. Without that
 option the global router rips up every net that crosses an overflowing
@@ -203,46 +213,89 @@ section 4). The stage prints how many nets are left without wires for the
 detailed router and how many of them the ECO did not change. The second
 figure must stay close to zero.
 
-The table below compares the two attempts on run R5. Both made the same
-edits (424 tie cells, 239 buffers and 80 resized cells from slew and
-capacitance repair, 223 cells sized up and 138 pin swaps for setup, 581
-hold cells), and both destroyed the wires of 3,214 nets. The run R5E
-figures for the global route were measured by repeating its edits up to
-the global route in the run R5 ECO trial folder. The trial ran with 4
-threads, first from a copy of the script and then by ``make eco`` with the
-stage as it stands, and both sessions gave the same figures up to pass 8.
-The first was stopped in pass 13.
+In the run R5 ECO trial (build/eco_r5) the stage still destroyed the wires
+before the route and kept the reductions of section 3.1. The old wires of
+3,214 nets then stayed counted, the incremental route ended with an
+overflow of 2,131 (716 on Metal4), and the detailed router stalled on
+Metal4 shorts inside the outlines of banks 2 to 5 (y = 1,089 to
+1,343 um). After its pass 8, 261 of the 262 Metal4 markers lay there, and
+260 of them touched VSS, VDD or a macro, that is the macros' upright Metal4
+supply pins and obstructions. Those guides were not kept, because the
+trial was stopped before it wrote a database. The global route alone was
+therefore repeated on the repaired database of the same edits with the
+changed nets' wires removed, once with and once without the reductions
+(run R5 ECO route probe, build/eco_r5a). The probe routes all 3,026 nets
+without wires at once, so its figures are larger than those of the
+stage's own route. A guide counts as crossing a bank when it reaches more
+than 20 um inside the bank's outline. No guide of the detailed route
+(route.odb) does so. The guides of the stage's own route are counted from
+eco.odb, which the rerun had not yet written.
+
+.. table:: Global route of the changed nets on run R5
+
+   ==================================== ============ ============ ==========
+   Figure                               Probe, 3.1   Probe, none  Stage now
+   ==================================== ============ ============ ==========
+   Reductions                           section 3.1  none         none
+   Nets routed                          3,026        3,026        2,302
+   Overflow, all layers                 940          75           0
+   Overflow, Metal4                     325          44           0
+   Guides crossing a bank, Metal2       41           0            n/a
+   Guides crossing a bank, Metal3       16           0            n/a
+   Guides crossing a bank, Metal4       8            0            n/a
+   Nets with such guides                29           0            n/a
+   ==================================== ============ ============ ==========
+
+Seven of the 32 signal nets in the trial's Metal4 markers after pass 8 are
+among the 29 nets of the first probe. The second probe left its overflow
+of one track per gcell in 75 gcells of the central column beside banks 2
+and 3 (x = 780 to 1,450 um, y = 1,250 to 1,400 um).
+
+The table below compares the attempts on run R5. All made the same edits
+(424 tie cells, 239 buffers and 80 resized cells from slew and capacitance
+repair, 223 cells sized up and 138 pin swaps for setup, 581 hold cells)
+and changed the same 3,214 nets. The run R5E figures for the global route
+were measured by repeating its edits up to the global route in the trial
+folder. The trial ran with 4 threads, first from a copy of the script and
+then by ``make eco`` with the stage of that time, and both sessions gave
+the same figures up to pass 8. The rerun (build/eco_r5b) is ``make eco``
+with the stage as it stands, also with 4 threads, on a machine shared with
+another place-and-route run.
 
 .. table:: Incremental routes after the ECO on run R5
 
-   ======================================= =================== ==================
-   Figure                                  Run R5E             Run R5 ECO trial
-   ======================================= =================== ==================
-   Nets routed by the global router        6,559               2,302
-   Unchanged nets that lost their wires    4,112               3
-   Violations after detailed pass 0        104,510             24,773 (8 min)
-   Violations after detailed pass 2        73,093              4,162
-   Violations after detailed pass 3        not finished        798
-   Violations after detailed pass 12       stopped             217 (56 min)
-   ======================================= =================== ==================
+   ================================= ============ ============== ==============
+   Figure                            Run R5E      R5 ECO trial   R5 ECO rerun
+   ================================= ============ ============== ==============
+   Nets routed by the global router  6,559        2,302          2,302
+   Global route overflow             not noted    2,131          0
+   Unchanged nets that lost wires    4,112        3              3
+   Violations after pass 0           104,510      24,773         22,965
+   Violations after pass 2           73,093       4,162          5,417
+   Violations after pass 3           not reached  798            1,754
+   Violations after pass 7           not reached  345            586
+   Violations after pass 12          stopped      217 (56 min)   87
+   End                               stopped      stopped        running
+   ================================= ============ ============== ==============
 
-From the fourth pass on, the violations left were nearly all Metal4
-shorts, and the router cleared only a few of them in each pass, which took
-up to 13 minutes. The markers written after pass 8 place them: 261 of the
-262 Metal4 markers lie inside the outlines of the SRAMs at y = 1,089 to
-1,343 um, and 260 of them touch VSS, VDD or a macro, that is the macros'
-upright Metal4 supply pins and obstructions. The nets involved are new
-repair nets and crossbar nets to the banks. The incremental global route
-had ended with an overflow of 716 on Metal4 (2,131 on all layers). This
-suggests that, with overflow allowed, it leads some changed nets straight
-across the banks on Metal4 and that the detailed router leaves such guides
-only slowly, but the guides themselves were not inspected. The stage
-writes its markers every fourth pass as well, so that this can be seen
-while a route runs.
+In the rerun only 15 markers after pass 4, 4 after pass 8 and 2 after
+pass 12 had their centre inside a bank outline. The markers gathered at
+the pin edge of bank 2 and in the channel beside it (x = 744 to 1,076 um,
+y = 1,229 to 1,402 um after pass 8), where 213 of the changed nets have a
+pin, among them 61 buffers from slew and capacitance repair and 34 hold
+cells. After pass 12 the 87 markers left lay in a strip above the pin edge
+of bank 2 (x = 648 to 1,024 um, y = 1,341 to 1,378 um), mostly Metal2 and
+Metal3 shorts between signal nets. Pass 8 took about 20 minutes, with one
+of the four threads working on that strip for most of it. The rerun was still
+running in pass 13, 1 h 40 min after it started, when this section was
+written, so its end, its antenna rounds and its routed timing are not
+known.
 
 The repairs gave the following estimates, from the extracted parasitics
 before the ECO, and from the same parasitics with the changed nets
 estimated by the resizer after it (eco_before and eco_repaired).
+
+The rerun gave the same estimates as the trial.
 
 .. table:: Slack before and after the ECO repairs (run R5 ECO trial)
 

@@ -57,6 +57,13 @@ foreach net [$block getNets] {
   }
 }
 
+# The incremental route takes the existing wires as blockages, so the
+# changed nets are given the free tracks as they are, without the capacity
+# reductions of global route. They are set before the route starts, where
+# the router sets up its capacity.
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer 0
+}
 global_route -start_incremental
 
 # ----------------------------------------------------------------------------
@@ -202,25 +209,30 @@ foreach net [$block getNets] {
     dict set touched $name $net
   }
 }
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
 puts "eco: [dict size $touched] nets to route again"
 report_stage_timing $out_dir eco_repaired
 
-# capacity as at global route
-foreach {layer adjustment} $route_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-
+# The global router destroys the wires of the nets it routes again and
+# frees their tracks. Wires destroyed before it ends stay counted as
+# blockages, and the changed nets were then led over the banks on Metal4
+# (run R5 ECO trial: overflow 716 on Metal4).
+#
 # The incremental route must accept overflow. Otherwise it rips up every net
 # that crosses an overflowing gcell and destroys its detailed wires as well,
 # and the detailed router is left with a large share of the design to route
 # again between fixed neighbours (run R5 ECO trial: 4,112 unchanged nets).
-global_route -end_incremental -allow_congestion
+global_route -end_incremental -allow_congestion -verbose
+
+# changed nets that the global router kept, with their guides
+set kept 0
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr kept
+  }
+}
+puts "eco: $kept changed nets kept their guides"
 
 set unrouted 0
 set beyond 0
