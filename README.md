@@ -23,7 +23,8 @@ around their ends (runs/signoff_first.rst section 3). Run R6 held the bank
 registers and ``acq`` in placement regions: its worst setup path improved
 from -3.83 to -2.34 ns, but three times as many endpoints failed, so it
 does not replace R5 (runs/route_r6.rst). The ECO stage no longer reroutes
-untouched nets, but has not yet converged on R5. Each miss is a row of
+untouched nets, but has not yet converged on R5 (87 violations after 12
+passes). Each miss is a row of
 signoff/pending with its figure. Figures come from the runs named in the
 table: run R5's layout (flow of commit e57ad23, RTL of 83bddc5), the core's
 sign-off settings and constraints of commit 34fd1a1, the chip's sign-off
@@ -99,8 +100,10 @@ counts as signed off.
   the bank registers and acq alone (run R6) moved the misses to other units;
   the next floorplan needs a place for every large unit, and the global
   placer diverged with more than one large region. The ECO stage now keeps
-  the untouched nets' wires, but its detailed route on R5 stalled on Metal4
-  shorts over the banks (doc/flow.rst section 3.5).
+  the untouched nets' wires and its incremental global route ends without
+  overflow, but its detailed route on R5 was still at 87 violations after
+  12 passes (build/eco_r5b) when this README was written; about 14 minutes
+  a pass, mostly on one thread (doc/flow.rst section 3.5).
 - The sign-off rtl check does not pair registers merged by synthesis and is
   open as a tool limitation (signoff/pending); `make synth-match` stands in.
 - Mutants: 25 of 30 at both levels against 26; the survivors and their
