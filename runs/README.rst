@@ -38,6 +38,7 @@ timer, not a sign-off figure.
    R5   global route and repair                   global route -2.359  -55.3     -0.728  0        n/a 57.2%
    R5   detailed route, antenna rounds, finish    GDS          -3.832  -250.8    -0.520  0        0   57.3%
    R5E  ECO on R5's route, stopped                ECO route    -2.611  -26.3     +0.050  0        64k 57.6%, estimate before routing
+   R5E2 ECO on R5, freed tracks, running         ECO route    -2.611  -26.3     +0.050  0        87  57.6%, estimate before routing
    R6   placement regions, south band 380 um      placement    -0.305  -6.553    -0.703  not run  n/a 52.0% at floorplan
    R6   clock tree and hold repair                clock tree   -0.872  -18.4     +0.018  not run  n/a 56.5%
    R6   global route and repair                   global route -1.696  -119.6    -1.340  0        n/a 56.9%
@@ -47,7 +48,9 @@ timer, not a sign-off figure.
 Run R6 is described in route_r6.rst. Runs G2, G2D and R5 are described in route_second.rst (G2D's figures are the
 flow's extracted timing before the corner scaling of the nominal rules, and
 its DRC count is the router's). R5's complete sign-off runs and run R5E,
-stopped as not converging, are described in signoff_first.rst (R5E's DRC
+stopped as not converging, are described in signoff_first.rst, and run R5E2
+(build/eco_r5b, the router's violations after its 13th pass) in
+doc/flow.rst section 3.5 (R5E's DRC
 count is the router's violations after its fourth pass). Runs P1 to P9 are described in place_repair.rst and run C1 in
 chip_first.rst (its DRC count is the density rules only, with the core drawn
 as its abstract). Run CTS1 is described in clock_first.rst, runs CTS2, G1 and R1 in
