@@ -216,6 +216,10 @@ files are the same on every run.
    short     4.53 ms    8 channels, three MCS3 frames of 4 to 16 bytes each,
                         starts spread over 700 samples, up to 20 kHz, 40 ppm,
                         30 dB, channel 0's second frame one symbol long
+   dropped   7.21 ms    channels 0, 1 and 3 to 7 after their last frame in the
+                        stall run's other cases, 2 to 4 one-symbol frames each
+                        (MCS2 on channels 4 and 6, MCS3 elsewhere) of 1 to 11
+                        bytes, gaps of 40 to 80 samples, up to 20 kHz, 30 dB
    ========= ========== ============================================================
 
 In the MCS cases, channel 1 has 3.1 kHz of carrier offset at 40 dB, channel 4
@@ -239,8 +243,8 @@ soft Viterbi decoder and descrambles. The results are given below.
    ========================== =========================================
    Run                        Result
    ========================== =========================================
-   rx_check, all 13 cases     PASS, 85 of 85 frames checked
-   rx_check ``--corrupt``     FAIL in 12 of 13 cases as intended
+   rx_check, all 14 cases     PASS, 102 of 102 frames checked
+   rx_check ``--corrupt``     FAIL in 13 of 14 cases as intended
    ========================== =========================================
 
 The nine frames with a noise burst over the PSDU (aligned, backlog, rates)

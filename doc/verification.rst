@@ -142,9 +142,9 @@ requirement or review finding that it covers.
                                    decoded with bit errors (section 4.1)
    stall      long (2),            register test (section 3.1), four frames   L3, L1, interface
               aligned (0,3,5,7),   starting in one sample, MCS2 at depth 0,   5.2, 5.3, 6.1, 6.2,
-              mcs2 (4,6),          host stall with a ring overflow and a      7
-              queued (1)           frame dropped whole (section 3.2), four
-                                   MCS3 frames decoded with bit errors
+              mcs2 (4,6),          host stall with a ring overflow and 16     7
+              queued (1),          frames dropped whole (section 3.2), four
+              dropped (0,1,3-7)    MCS3 frames decoded with bit errors
                                    (section 4.1), framing errors ahead of
                                    an overflow (section 3.6)
    resets     short (0-7)          channel restart and the next frame,        interface 7,
@@ -222,22 +222,51 @@ the reset and is then stopped. The test then checks the following.
 ----------------------
 
 The host is stalled once the SOF of the case's longest frame (360 bytes on
-channel 2) has arrived, and released 20 us after both
-ERR_STATUS.RING_OVERFLOW and FRAME_DROPPED are seen. The queued case puts
-three MCS3 frames of 12, 9 and 48 bytes on channel 1 during the long frame.
-The first ends on air about 170 samples after the stall has begun (case
-sample 1,829 in the last run), so the third PHR finds both frame-end records
-in use and that frame must be dropped whole. If the first frame were taken
-before the stall, the run would fail for want of a dropped frame. The run
-also fails when no channel has three frames of 48 bytes or less.
+channel 2) has arrived. It is released 20 us after ERR_STATUS.RING_OVERFLOW
+and FRAME_DROPPED are both set and DROPS reads the number of frames that
+must be dropped, or once the stream has ended. The queued case puts three
+MCS3 frames of 12, 9 and 48 bytes on channel 1 during the long frame. The
+first ends on air about 170 samples after the stall has begun (case sample
+1,829 in the last run), so the third PHR finds both frame-end records in use
+and that frame must be dropped whole. If the first frame were taken before
+the stall, the run would fail for want of a dropped frame. The run also
+fails when no channel has three frames of 48 bytes or less.
+
+Every channel closes its first frame after the stall has begun, so from its
+third frame on each PHR finds both of the channel's frame-end records in use
+(interface 6.2). The dropped case adds 15 such frames, which brings DROPS to
+16 and sets its bit 4. It continues each channel after that channel's last
+frame in the other cases, from the case samples below. Channels 4 and 6
+hold only their MCS2 frame at that point, so their first frame of the
+dropped case is delivered after the stall and the later ones are dropped.
+Every frame of the dropped case is one symbol long, at MCS2 on channels 4
+and 6 as in the mcs2 case and at MCS3 elsewhere, and follows the one before
+by 40 to 80 samples. Its last PHR ends at case sample 9,132, so the stall
+lasts until about case sample 9,180. The run fails when fewer than 16
+frames follow a channel's second.
+
+.. table:: Dropped case in the stall run
+
+   ======= ============== ====== =============== ===============
+   Channel Resume sample  Frames Ends held       Frames dropped
+   ======= ============== ====== =============== ===============
+   0       5,070          2      2               2
+   1       5,950          2      2               2
+   3       5,260          2      2               2
+   4       2,990          3      1               2
+   5       5,440          2      2               2
+   6       2,720          4      1               3
+   7       5,140          2      2               2
+   ======= ============== ====== =============== ===============
 
 The long frame must end with EOF, ERR and ``host_error``, and its bytes
-before the overflow must match. Only a channel's third or later frame may be
-dropped, and frames on channels whose frames are all 48 bytes or shorter
-never end in error, because two of them fit a 96-byte ring. DROPS must equal
-the frames not delivered, FRAMES the frames delivered intact, IRQ_STATUS must
-be set for channel 2 as well, ``irq`` must be high during the stall, and
-FIFO_OVERFLOW and OVERRUN must stay 0.
+before the overflow must match. Every frame after a channel's second must
+be dropped whole and no other frame may be, and frames on channels whose
+frames are all 48 bytes or shorter never end in error, because two of them
+fit a 96-byte ring. DROPS must equal the frames not delivered, FRAMES the
+frames delivered intact, IRQ_STATUS must be set for channel 2 as well,
+``irq`` must be high during the stall, and FIFO_OVERFLOW and OVERRUN must
+stay 0.
 
 3.3 Resets
 ----------
@@ -381,8 +410,12 @@ testbench plays several cases in one run: each later case's channels that
 carry frames replace the first case's samples on those channels, moved by a
 fixed shift where needed, and its expected frames move with them. A run can
 play a subset of a case's channels (mcs2 on channels 4 and 6 in the ``stall``
-run). Two cases that put frames on one channel stop the run. ``+case=NAME``
-replaces a run's cases by one case.
+run). Two cases that put frames on one channel stop the run, except that a
+case can continue a channel from a given case sample on, after the last
+frame of the earlier case there (the dropped case in the ``stall`` run,
+section 3.2). Those samples are set in both ``model/gen_cases.py``, which
+checks them against the earlier frames' ends, and the testbench.
+``+case=NAME`` replaces a run's cases by one case.
 
 The rates case keeps one MCS on each channel (MCS0 on channels 0 to 2, MCS1
 on 3, 4 and 7, MCS2 on 5 and 6), which the CH_STATE check uses. Each MCS at
@@ -427,13 +460,13 @@ frames are listed below.
 
 The aligned case's second frames start at case sample 2,800, and each is as
 long as its channel's ring allows with the first frame still held (92 bytes
-together), because the ``stall`` run keeps the host stalled until case sample
-5,190. The generator runs the chain over every case with a burst and stops
-when a frame of such a case is not paired with its plan, when a clean frame
-is not decoded intact, when a noisy frame has fewer than one bit error in 20,
-or when the chain takes a timing slip on a channel with a burst. The chain
-applies a slip at once and the chip some symbols later, so the two decode
-differently after one. In trial cases at 0 and -3 dB, where the chain
+together), because the ``stall`` run keeps the host stalled until about case
+sample 9,180. The generator runs the chain over every case with a burst and
+stops when a frame of such a case is not paired with its plan, when a clean
+frame is not decoded intact, when a noisy frame has fewer than one bit error
+in 20, or when the chain takes a timing slip on a channel with a burst. The
+chain applies a slip at once and the chip some symbols later, so the two
+decode differently after one. In trial cases at 0 and -3 dB, where the chain
 slipped, the first byte in which the chip differed from the chain was on a
 slipped channel. Each of the four stops was seen once, on a case with a
 slip, on a frame with too few errors, with the first frame of a channel
@@ -475,18 +508,9 @@ The following is not covered by this testbench.
   tag. Framing errors in an overflow are therefore placed only where the
   FIFO still has room (section 3.6), and whether the chip reports one that
   arrives while the FIFO is full is not checked.
-- DROPS reaches 1 and FRAMES 2 at most, so the upper bits of both counters
-  are not checked. DROPS bit 4 needs sixteen dropped frames, and each drop
-  takes a further frame of at least 1,600 samples (a one-byte MCS3 frame)
-  on a channel that already holds two frame ends. In the stall run the
-  aligned case's channels hold two only from case samples 5,040 to 5,410,
-  and channels 4 and 6 would first need a second held frame. Two drops on
-  each of channels 0, 3, 4, 5, 6 and 7 and one more on channel 1 give 14 by
-  about case sample 8,600, and the sixteenth would come near 9,100,
-  some 3,500 samples (2.6 ms) after the run's present end at about case
-  sample 5,570. At the present simulation speed that is 5 to 6 s of bench
-  time, which the 40 s limit does not allow (section 6). This estimate was
-  not run.
+- FRAMES reaches 2 at most, so its upper bits are not checked. DROPS
+  reaches 16 in the ``stall`` run (section 3.2), so its bits 5 to 7 are not
+  checked.
 - A data symbol never waits for its channel's PHR, so the scheduler's hold of
   such a symbol and the symbols that it discards after a short frame are not
   exercised. In every run the PHR was accepted at least 10,500 ``clk`` cycles
@@ -588,6 +612,18 @@ same check with the test at its first place, in the register test, gave
 unchanged ``backlog`` run also took 5.4 s against 3.4 s, so the figure
 follows the load and not the 0.02 ms.
 
+The dropped case (section 3.2) keeps the host stalled until case sample
+9,184 instead of 5,190. The ``stall`` run then simulates 7.64 ms instead of
+4.84 ms, delivers 14 frames intact and one in error and drops 16 whole
+(ERR_STATUS 0x30 at the end, DROPS 16), and the five runs simulate
+23.99 ms. In ``signoff run signoff/bbrx_core.toml --only bench -j 3 --out
+build/mut3_bench`` every run passed and ``rtl_simulation_s`` was 37.9 s
+(stall run 11.5 s). The same check on the files before the change, run a
+minute later from a copy of them (``build/mut3_base_bench``), gave 33.3 s
+(stall run 7.3 s). The load average was about 3 in both. The change thus
+costs about 4.3 s of the ``stall`` run, and at the load of the second round
+(8.7) the five runs would probably pass 40 s (estimate, not run).
+
 In the ``resets`` run ``host_clk`` rises after ``rst_n`` has fallen in 9 of
 the 17 pulses and ``host_valid`` is high when it falls in one, all within the
 two ``clk`` periods that interface section 7 allows. On an earlier RTL the
@@ -662,35 +698,40 @@ sign-off run R5 repeated (``build/signoff/bbrx_chip`` and
 ``build/signoff/bbrx_core``). A second round added the test of section
 3.6 and ran the check again with the same draws (``build/mut2_core`` and
 ``build/mut2_chip``, 20 and 23 minutes with ``-j 3``, again beside
-placement and routing). The results are given below.
+placement and routing). A third round added the dropped case of section
+3.2 (``build/mut3_core`` and ``build/mut3_chip``, 19 and 24 minutes with
+``-j 3``). The results are given below.
 
 .. table:: Mutants caught
 
-   ====== ================ ======================== ========= ========== ========= ========
-   Level  Draw             Equivalent or set aside  Before    Bit errors Now       Needed
-   ====== ================ ======================== ========= ========== ========= ========
-   chip   all modules      2 proved, redrawn        21 of 30  25 of 30   25 of 30  26
-   chip   control logic    2 proved, 1 set aside,   15 of 20  15 of 20   15 of 20  14
+   ====== ================ ======================== ========= ========== ========= ========= ========
+   Level  Draw             Equivalent or set aside  Before    Bit errors Second    Now       Needed
+   ====== ================ ======================== ========= ========== ========= ========= ========
+   chip   all modules      2 proved, redrawn        21 of 30  25 of 30   25 of 30  25 of 30  26
+   chip   control logic    2 proved, 1 set aside,   15 of 20  15 of 20   15 of 20  15 of 20  14
                            redrawn
-   core   all modules      none                     20 of 30  24 of 30   25 of 30  26
-   core   control logic    2 proved, redrawn        14 of 20  15 of 20   15 of 20  14
-   ====== ================ ======================== ========= ========== ========= ========
+   core   all modules      none                     20 of 30  24 of 30   25 of 30  26 of 30  26
+   core   control logic    2 proved, redrawn        14 of 20  15 of 20   15 of 20  15 of 20  14
+   ====== ================ ======================== ========= ========== ========= ========= ========
 
-The columns give the first round, the frames with bit errors (section 4.1)
-and the second round. Both control bars are met and neither all-module bar
-is. The check credits each mutant to the first run that fails, and it
-starts with the shortest run, so the backlog run takes most of the credit.
-The runs that caught the mutants first in the second round are listed
-below. Core mutant 99, which both the ``rates`` and the ``workload`` run
-fail, was credited to the ``rates`` run before.
+The columns give the first round, the frames with bit errors (section 4.1),
+the second round and the third. Both control bars and the core's
+all-module bar are met, and the chip's all-module bar is not. The check
+credits each mutant to the first run that fails, and it starts with the
+shortest run, so the backlog run takes most of the credit. The runs that
+caught the mutants first in the third round are listed below. The
+``stall`` run is now the longest, so chip mutants 7, 20 and 109 and core
+mutant 15, which it caught first in the second round, were credited to the
+``rates`` run, and so was core mutant 99, which both the ``rates`` and the
+``workload`` run fail.
 
 .. table:: First run to fail, caught mutants
 
    ====== ======== ===== ====== ====== =======
    Level  backlog  rates stall  resets workload
    ====== ======== ===== ====== ====== =======
-   chip   29       2     7      2      0
-   core   30       0     4      5      1
+   chip   29       5     4      2      0
+   core   30       2     4      5      0
    ====== ======== ===== ====== ====== =======
 
 The backlogs of the workload run were tried earlier in trial builds
@@ -761,13 +802,27 @@ noisy frames' CORDIC jobs (not traced). With the test after the frames the
 run is the same as before up to there, and the hand copy of mutant 6 failed
 again (``channel 0 frame 1 byte 4: 0xcc received, 0xee expected``).
 
+In the third round core mutant 11, which holds bit 4 of DROPS at 0, fell
+to the dropped case (section 3.2). Its hand copy in a scratch folder
+(``build/mut3_scratch``) failed the ``stall`` run with ``DROPS reads 0 at
+the end of the stream, 16 frames were due to be dropped``, and the check
+caught the mutant with the same message
+(``build/mut3_core/mutants/runs/11.log``). Because the run now differs
+after case sample 5,190, where the host used to be released, the hand
+copies of the first two rounds (chip mutants 6, 18, 20 and 22, core
+mutants 18, 22 and 28) were run again on the new ``stall`` run before the
+check, and each failed as before, chip mutant 6 and core mutant 28 with the
+same first wrong byte. Chip mutant 15 was the other candidate. It differs
+only at a ``clk`` edge with ``scan_en`` high, where the specification
+defines a shift of the chains and no outcome of a restart, so no check was
+written for it (table below).
+
 No further survivor is expected to fall to a check at the pins, for the
 reasons in the tables below. The chip's five survivors are three without
 effect, one that differs only in scan shift, and one that differs only in
-timing within the specification's budget. The core's five are mutant 26,
-without effect, two that no legal input reaches, one that differs only in
-timing, and DROPS bit 4, whose 16 dropped frames would take about 2.6 ms
-more simulation (section 5). With that run the core would reach 26 of 30.
+timing within the specification's budget. The core's four are mutant 26,
+without effect, two that no legal input reaches, and one that differs only
+in timing.
 
 The survivors of the chip draw are listed below. The reasons come from
 reading the RTL around each mutant and, where stated, from trial runs. None
@@ -792,8 +847,16 @@ is proved.
                                                      end about 14,600 cycles later, inside the
                                                      19,200 cycles before its buffer is written
                                                      again (estimate, not measured). Timing only.
-   15   ``spi_regs``: restart pulse of channel 4     Differs only with ``scan_en`` high, which no
-        not held off by ``scan_en``                  run raises while clk runs (section 5).
+   15   ``spi_regs``: restart pulse of channel 4     Differs only at a ``clk`` edge with
+        not held off by ``scan_en``                  ``scan_en`` high, which the interface
+                                                     (section 8) defines as a shift of the chains.
+                                                     The restart then has no outcome at the pins
+                                                     that the specification gives: in the final
+                                                     netlist every flop takes its chain
+                                                     neighbour's value, and the RTL has no
+                                                     chains. Such an edge would also scramble the
+                                                     final netlist on which the same runs must
+                                                     pass. No check was written.
    25   ``vit_best``: ``stage_valid`` stuck at 1     The best state also updates outside a
                                                      search, but each search starts by reloading
                                                      it and its result is used only at the end.
@@ -833,9 +896,6 @@ The survivors of the core draw are listed below, on the same terms.
    ==== ============================================ ============================================
    4    ``sched_chan``, channel 6: ``phr_known``     Needs a data symbol that waits for its PHR,
         stuck at 1                                   which never happens (section 5).
-   11   ``spi_regs``: DROPS bit 4 stuck at 0         Visible at the pins after 16 dropped frames,
-                                                     about 2.6 ms more simulation, which the bench
-                                                     time does not allow (section 5).
    16   ``xbar_arbiter``: rotation state updated     Changes only which requestor of one bank
         without a request                            goes first. Every request is still granted,
                                                      and the order shows at the pins only as

@@ -50,6 +50,15 @@ OVERFLOW_SAMPLE = 200
 BACKLOG_SAMPLES = (400, 1000, 1400)
 BACKLOG_BURST_DB = -2.0
 
+# dropped case: continues channels of the stall run's cases while the host
+# is still stalled, so that DROPS passes 15. Channel c is taken from this
+# case from sample DROPPED_RESUME[c] on (None: not played), after the last
+# frame of the earlier case there. Channels 4 and 6 hold one frame end, so
+# their first frame here is held and the later ones are dropped whole.
+DROPPED_RESUME = (5070, 5950, None, 5260, 2990, 5440, 2720, 5140)
+DROPPED_FRAMES = (2, 2, 0, 2, 3, 2, 4, 2)
+DROPPED_MARGIN = 20
+
 
 # ============================================================================
 # Case description
@@ -195,7 +204,7 @@ def check_depth_switch(case):
 
 def aligned_case():
     # Played in the stall run, where the host is stalled from about sample
-    # 1,830 to 5,190, so both frames of a channel must fit in its ring.
+    # 1,830 to about 9,180, so both frames of a channel must fit in its ring.
     rng = np.random.default_rng(3001)
     start = 150
     setups = ((0, 3, 40, 8.0e3), (3, 2, 30, -15.0e3), (5, 1, 20, 1.5e3), (7, 3, 40, 19.0e3))
@@ -296,6 +305,45 @@ def backlog_case():
                 7001, channels, tail=SYMBOL_TAIL)
 
 
+def stall_frame_ends():
+    """Last sample of the last frame on each channel of the stall run's other cases."""
+    ends = {}
+    played = ((aligned_case(), (0, 3, 5, 7)), (queued_case(), (1,)), (mcs_case(2, 0), (4, 6)))
+    for case, channels in played:
+        for chan, plan in case.channels:
+            if chan in channels:
+                ends[chan] = max(end_cycle(chan, plan, f) // CHANNELS for f in plan.frames)
+    return ends
+
+
+def dropped_case():
+    # One-symbol frames, MCS2 on channels 4 and 6 as in the mcs2 case and
+    # MCS3 elsewhere, each as soon after the one before as the cases allow
+    rng = np.random.default_rng(8001)
+    ends = stall_frame_ends()
+    channels = []
+    for chan, resume in enumerate(DROPPED_RESUME):
+        if resume is None:
+            continue
+        if ends[chan] + DROPPED_MARGIN > resume:
+            raise ValueError("channel %d resumes at sample %d, before its last frame ends at %d"
+                             % (chan, resume, ends[chan]))
+        impairments = channel.Impairments(cfo_hz=float(rng.uniform(-20e3, 20e3)), snr_db=30.0)
+        mcs = 2 if chan in (4, 6) else 3
+        start = resume + DROPPED_MARGIN
+        frames = []
+        for _ in range(DROPPED_FRAMES[chan]):
+            length = int(rng.integers(1, 6 if mcs == 2 else 12))
+            frame = FramePlan(start, random_psdu(rng, length), mcs, int(rng.integers(0, 4)), 0)
+            if tables.data_symbols(length, mcs, 0) != 1:
+                raise ValueError("frame on channel %d longer than one symbol" % chan)
+            frames.append(frame)
+            start += frame.samples() + int(rng.integers(40, 80))
+        channels.append((chan, ChannelPlan(impairments, frames)))
+    return Case("dropped", "one-symbol frames after those of the stall run's other cases, "
+                "most of them dropped whole while the host is stalled", 8001, channels)
+
+
 def all_cases():
     cases = [workload_case()]
     for depth in (0, 1):
@@ -307,6 +355,7 @@ def all_cases():
     cases.append(queued_case())
     cases.append(short_case())
     cases.append(backlog_case())
+    cases.append(dropped_case())
     return cases
 
 

@@ -82,9 +82,10 @@ module bbrx_tb;
   // Run settings
   // --------------------------------------------------------------------------
   string       test_name;
-  string       sources [0:3];
-  int          shifts [0:3];
-  logic [7:0]  played_channels [0:3];
+  string       sources [0:7];
+  int          shifts [0:7];
+  logic [7:0]  played_channels [0:7];
+  int          resumes [0:7][0:CHANNELS-1];
   int          source_count;
   int          channel_mcs [0:CHANNELS-1];
   int          seed;
@@ -1063,20 +1064,23 @@ module bbrx_tb;
   // Host back-pressure
   // --------------------------------------------------------------------------
   // host_ready is held low from inside the case's longest frame until that
-  // channel's ring has overflowed and a frame has been dropped whole. Only
-  // a channel's third frame or a later one can find both frame-end records
-  // in use, and channels whose frames fit two to a ring lose frames only
-  // whole.
+  // channel's ring has overflowed and every frame after a channel's second
+  // has been dropped whole. Every channel closes its first frame after the
+  // stall has begun, so only its third frame or a later one can find both
+  // frame-end records in use, and each of those must. Channels whose frames
+  // fit two to a ring lose frames only whole.
   task automatic stall_test();
     int         longest;
     int         channel;
+    int         drops_due;
     bit         long_channel [0:CHANNELS-1];
     bit         queued;
     logic [7:0] value;
     real        deadline;
     real        stall_start;
-    longest = 0;
-    queued  = 1'b0;
+    longest   = 0;
+    queued    = 1'b0;
+    drops_due = 0;
     for (int c = 0; c < CHANNELS; c++) begin
       long_channel[c] = 1'b0;
     end
@@ -1096,9 +1100,16 @@ module bbrx_tb;
       if (!long_channel[c] && u_host.channel_total[c] >= 3) begin
         queued = 1'b1;
       end
+      if (u_host.channel_total[c] > 2) begin
+        drops_due += u_host.channel_total[c] - 2;
+      end
     end
     if (!queued) begin
       fail("no channel has three short frames, so FRAME_DROPPED is not exercised");
+    end
+    if (drops_due < DROPS_NEEDED) begin
+      fail($sformatf("%0d frames follow a channel's second, so DROPS bit 4 is not exercised",
+                     drops_due));
     end
     channel = u_host.frame_channel[longest];
     if (u_host.frame_length[longest] <= RING_BYTES + CHUNK_BYTES) begin
@@ -1134,6 +1145,17 @@ module bbrx_tb;
     if (irq !== 1'b1) begin
       fail("irq low with RING_OVERFLOW set and unmasked");
     end
+
+    // stall kept until every due drop
+    value = 8'h00;
+    while (value != 8'(drops_due) && !u_fe.finished) begin
+      #25000.0;
+      reg_read(REG_DROPS, value);
+    end
+    if (value != 8'(drops_due)) begin
+      fail($sformatf("DROPS reads %0d at the end of the stream, %0d frames were due to be dropped",
+                     value, drops_due));
+    end
     #20000.0;
     u_host.stall = 1'b0;
     $display("host released after %0.1f us, case sample %0d", ($realtime - stall_start) / 1000.0,
@@ -1141,6 +1163,14 @@ module bbrx_tb;
     run_to_end();
     if (u_host.outcome[longest] != OUTCOME_ERROR) begin
       fail("the frame stalled past its ring did not end in error");
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int k = 2; k < u_host.channel_total[c]; k++) begin
+        if (u_host.outcome[u_host.channel_frame[c][k]] != OUTCOME_SKIPPED) begin
+          fail($sformatf("channel %0d frame %0d was not dropped, though two frame ends were held",
+                         c, k));
+        end
+      end
     end
     check_counters(1'b1);
     check_errors(8'h01 << ERR_FIFO_OVERFLOW | 8'h01 << ERR_OVERRUN);
@@ -1511,6 +1541,9 @@ module bbrx_tb;
     if (name == "rates") begin
       return rates_mcs[channel];
     end
+    if (name == "dropped") begin
+      return (channel == 4 || channel == 6) ? 2 : 3;
+    end
     if (name.len() >= 4 && name.substr(0, 2) == "mcs") begin
       return name.substr(3, 3).atoi();
     end
@@ -1524,7 +1557,21 @@ module bbrx_tb;
     sources[source_count]         = name;
     shifts[source_count]          = shift;
     played_channels[source_count] = played;
+    for (int c = 0; c < CHANNELS; c++) begin
+      resumes[source_count][c] = 0;
+    end
     source_count++;
+  endtask
+
+  // A case that takes over channels from a case sample on, after the
+  // frames of the earlier cases there
+  task automatic add_continuation(input string name, input int resume [0:CHANNELS-1]);
+    logic [7:0] played;
+    for (int c = 0; c < CHANNELS; c++) begin
+      played[c] = resume[c] > 0;
+    end
+    add_source(name, 0, played);
+    resumes[source_count - 1] = resume;
   endtask
 
   task automatic select_run();
@@ -1573,6 +1620,7 @@ module bbrx_tb;
         add_source("aligned", 0, 8'hFF);
         add_source("mcs2", 0, 8'h50);
         add_source("queued", 0, 8'hFF);
+        add_continuation("dropped", DROPPED_RESUME);
         fe_ppm = -20.0;
       end
       "backlog": begin
@@ -1615,16 +1663,28 @@ module bbrx_tb;
 
   task automatic load_sources();
     logic [7:0] channels;
+    logic [7:0] continued;
+    int         target;
     for (int c = 0; c < CHANNELS; c++) begin
       channel_mcs[c] = -1;
     end
     for (int i = 0; i < source_count; i++) begin
-      u_host.load(sources[i], shifts[i], played_channels[i], channels);
-      u_fe.add_case(sources[i], (i == 0) ? played_channels[i] : channels, shifts[i]);
+      for (int c = 0; c < CHANNELS; c++) begin
+        continued[c] = resumes[i][c] > 0;
+      end
+      u_host.load(sources[i], shifts[i], played_channels[i], continued, channels);
+      u_fe.add_case(sources[i], (i == 0) ? played_channels[i] : channels, shifts[i], resumes[i]);
       $display("case %s on channels %08b (shifted by %0d)", sources[i], channels, shifts[i]);
       for (int c = 0; c < CHANNELS; c++) begin
-        if (channels[c]) begin
-          channel_mcs[(c + shifts[i]) % CHANNELS] = case_mcs(sources[i], c);
+        target = (c + shifts[i]) % CHANNELS;
+        if (!channels[c]) begin
+          continue;
+        end
+        // a continued channel keeps one MCS only if both cases agree
+        if (continued[target] && channel_mcs[target] != case_mcs(sources[i], c)) begin
+          channel_mcs[target] = -1;
+        end else begin
+          channel_mcs[target] = case_mcs(sources[i], c);
         end
       end
     end

@@ -9,7 +9,7 @@ package bbrx_tb_pkg;
   // Sizes
   // --------------------------------------------------------------------------
   localparam int CHANNELS        = 8;
-  localparam int FE_WORDS        = 65536;
+  localparam int FE_WORDS        = 131072;
   localparam int EXPECTED_BYTES  = 65536;
   localparam int MAX_FRAMES      = 2048;
   localparam int MAX_CHAN_FRAMES = 512;
@@ -90,6 +90,13 @@ package bbrx_tb_pkg;
   // of FRAMING_SLOW_PERIODS fe_clk periods, long enough that the core takes
   // every sample that the FIFO held when it first filled
   localparam int         FRAMING_SLOW_PERIODS    = 80;
+
+  // Stall run: the dropped case takes over channel c from case sample
+  // DROPPED_RESUME[c] on (0: not at all), after the channel's last frame
+  // in the other cases. At least DROPS_NEEDED frames must be dropped whole,
+  // so that DROPS reaches its bit 4.
+  localparam int         DROPPED_RESUME [0:7]    = '{5070, 5950, 0, 5260, 2990, 5440, 2720, 5140};
+  localparam int         DROPS_NEEDED            = 16;
 
   // Data symbols of an MCS3 PSDU (96 data bits a symbol, 6 tail bits)
   function automatic int mcs3_symbols(input int length);

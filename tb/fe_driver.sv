@@ -76,10 +76,12 @@ module fe_driver
   // Set-up from the testbench
   // --------------------------------------------------------------------------
   // A case is read into the scratch store and its channels in `channels`
-  // are copied into the stream, channel c onto channel c + shift. The
-  // channels are independent, so a case may be played on other channels
-  // and beside other cases.
-  task automatic add_case(input string name, input logic [7:0] channels, input int shift);
+  // are copied into the stream, channel c onto channel c + shift, from
+  // sample resume[c + shift] of the case on. The channels are independent,
+  // so a case may be played on other channels, beside other cases, and
+  // after another case's last frame on a channel.
+  task automatic add_case(input string name, input logic [7:0] channels, input int shift,
+                          input int resume [0:7]);
     string path;
     int    count;
     int    target;
@@ -111,8 +113,8 @@ module fe_driver
       length = count;
     end
     for (int i = 0; i < count; i++) begin
-      if (channels[i % 8]) begin
-        target = (i % 8 + shift) % 8;
+      target = (i % 8 + shift) % 8;
+      if (channels[i % 8] && i / 8 >= resume[target]) begin
         words[i - i % 8 + target] = {target == 0, 3'(target), scratch[i][19:0]};
       end
     end

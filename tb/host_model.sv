@@ -117,9 +117,10 @@ module host_model
   // --------------------------------------------------------------------------
   // A case's frames on the channels in `played` are added to those already
   // loaded, channel c moved to c + shift; the file goes into the byte store
-  // after the earlier ones.
+  // after the earlier ones. Only the channels in `continued` may already
+  // hold frames, which then come first.
   task automatic load(input string name, input int shift, input logic [7:0] played,
-                      output logic [7:0] sources);
+                      input logic [7:0] continued, output logic [7:0] sources);
     string      path;
     int         base;
     int         position;
@@ -154,7 +155,7 @@ module host_model
       end
       sources[channel] = 1'b1;
       channel          = (channel + shift) % CHANNELS;
-      if (taken[channel]) begin
+      if (taken[channel] && !continued[channel]) begin
         fail($sformatf("%s puts frames on channel %0d, which another case uses", path, channel));
         return;
       end

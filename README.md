@@ -38,9 +38,9 @@ runs/route_r6.rst.
 |---|---|---|---|
 | Sustained PSDU throughput, 8 channels at MCS3 | at least 6,400 kb/s | 6,400 kb/s, 16 of 16 frames intact, with six sample backlogs | chip bench run workload, RTL 83bddc5 |
 | Every MCS, both depths, resets, back-pressure, FIFO overflow | frames intact or ended as specified | 5 of 5 bench runs pass | `signoff run --only bench` (build/tb_bench) |
-| Bench time | under 40 s | 36.9 s under load (load average 8.7); earlier benches 37.4 to 47.9 s as load varied | `signoff run --only bench` (build/mut2_bench), benches of this README's commit |
+| Bench time | under 40 s | 37.9 s (load average about 3), 4.6 s more than before the 16 dropped frames; earlier benches 36.9 to 47.9 s as load varied | `signoff run --only bench` (build/mut3_bench), benches of this README's commit |
 | Coverage | 90% of lines and branches | 98.95% lines, 98.10% branches, no exclusion | `signoff run`, run R5 |
-| Mutants caught | 26 of 30 and 14 of 20 | 25 of 30 and 15 of 20 (chip), 25 of 30 and 15 of 20 (core) | `signoff run --only mutants` (build/mut2_chip, build/mut2_core), RTL 83bddc5, benches of this README's commit |
+| Mutants caught | 26 of 30 and 14 of 20 | 25 of 30 and 15 of 20 (chip), 26 of 30 and 15 of 20 (core) | `signoff run --only mutants` (build/mut3_chip, build/mut3_core), RTL 83bddc5, benches of this README's commit |
 | Bank read, grant to data | at most 4 cycles, every bank | exactly 4 cycles from the crossbar's grant, every bank and requestor | tb/unit/xbar_tb.sv, 6 runs |
 | Setup, slow corner, 5% OCV | not negative | core -3.62 ns (348 endpoints, acq CORDIC across a bank macro); chip +0.093 ns | run R5, `signoff run` |
 | Hold, slow and fast | not negative | core -0.46 ns in both modes (shift paths into SCD pins); chip +0.055 ns | run R5, `signoff run` |
