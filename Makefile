@@ -11,7 +11,7 @@ OPENROAD     := openroad -no_init -no_splash -exit -threads $(THREADS)
 
 export THREADS
 
-.PHONY: all model synth scan floorplan place check-floorplan check-floorplan-selftest \
+.PHONY: all model synth scan floorplan place trial-route check-floorplan check-floorplan-selftest \
         cts groute route finish gds views clock-report clock-report-selftest \
         cells-by-unit eco chip-floorplan chip-pdn chip-route chip check-chip check-chip-selftest early test test-function test-flow signoff clean
 
@@ -79,6 +79,10 @@ place: $(OUT)/placed.odb
 scan: $(OUT)/placed.odb
 	@grep "^chain" $(OUT)/scan_chains.txt
 	@grep -c "lockup" $(OUT)/scan_chains.txt | xargs echo "lockup latches:"
+
+# ten rounds of global route without repair, to compare placements
+trial-route: $(OUT)/placed.odb
+	OUT_DIR=$(OUT) $(OPENROAD) -log $(OUT)/trial_route.log flow/bbrx_core/trial_route.tcl
 
 check-floorplan: $(OUT)/placed.odb
 	ODB=$(OUT)/placed.odb $(OPENROAD) -log $(OUT)/check_floorplan.log scripts/check_floorplan.tcl

@@ -100,51 +100,68 @@ its east edge, so each column is 784.48 um of macro and the 10 um halo on its
 inner side. Row 0 sits below a 120 um north band that holds ``fe_rx`` and
 ``host_tx`` under their pads. Rows 1 and 2 stand back to back, 20 um apart,
 since neither has pins on that side. The south band below row 3 is 480 um.
-Channels A and B share what is left, 476.3 um each in run R5, and hold the
-bank request and read registers along the pin edges. With placement regions
-(section 3.1) the south band is 380 um and the channels 526.3 um, so that
-channel B can hold the whole of ``acq``.
+Channels A and B share what is left, 476.3 um each, and hold the bank
+request and read registers along the pin edges.
 
 The two survivor macros (702.83 um x 136.97 um) stand side by side on the
 south edge, 20 um apart and centred, in MX so their pins face north towards
 the decoder. The 450 um west of them is free of macros, so the ``clk`` and
 ``rst_n`` pins enter beside free logic.
 
+With ``EAST_PAIR_DROP`` set to a distance in um, banks 3 and 5 stand that
+much lower than banks 2 and 4, so channel A gains that height on the east
+side and channel B loses it. At 280 um (run R8a) the two pairs no longer
+overlap in height, and routes between the channels can pass beside either
+pair as well as through the central column. The floorplan stops when
+channel B east would be narrower than two minimum channels. The default
+is 0, the floorplan of run R5.
+
 3.1 Placement regions
 ---------------------
 
-With ``PLACE_REGIONS=1`` global placement works inside ten placement
-regions, which are removed again before the tie cells merge and repair
-starts. Each region is a rectangle, and no two overlap. They are listed
-below with their sizes on run R6. The flow leaves them out by default,
-because run R6 as a whole came out worse than run R5 (runs/route_r6.rst),
-and the variable is not part of the make dependencies, so such a run needs
-an output folder of its own.
+With ``PLACE_REGIONS=1`` global placement works inside placement regions,
+which are removed again before the tie cells merge and repair starts. The
+flow leaves them out by default, since no run with them has yet routed
+better than run R5 (runs/route_r7.rst). Each bank has a strip along its
+pin edge, and the table ``unit_regions`` in flow/bbrx_core/setup.tcl puts
+units into the areas listed below. Every area is derived from the macro
+positions, no two regions overlap, and units not in the table are placed
+outside all regions.
 
-.. table:: Placement regions
+.. table:: Placement areas
 
-   ============ ============================================ ========== =========
-   Region       Area                                         Cells      Fill
-   ============ ============================================ ========== =========
-   bank0..7     40 um strip along each bank's pin edge,      142 each   28.6%
-                10 um from the macro, over its width
-   acq          channel B from x = 800 um to the east edge,  21,997     64.1%
-                5 um clear of the strips of banks 5 and 7
-   ============ ============================================ ========== =========
+   ============ =================================================================
+   Area         Rectangle
+   ============ =================================================================
+   bank0..7     50 um strip along each bank's pin edge, 10 um from the macro
+   north        north band, above bank row 0
+   north_west   north band west of x = 1,165 um, ``north_east`` east of it
+   a_band       channel A between the bank strips, full width
+   a_west       the same, west column only, ``a_east`` east column only
+   a_central    central column from channel A to the north band
+   hub          central column between the channels
+   b_band       channel B between the bank strips, full width
+   south        above the survivor macros, over their width
+   south_west   beside the survivor macros up to bank row 3, west side
+   south_east   the same, east side
+   ============ =================================================================
 
-A bank strip holds that bank's port registers and its 64 read-data
-registers. The read data leaves the macro 5.15 to 5.46 ns after the clock
-at the slow corner, so those registers must stand at the pins. In run R5
-they were spread over up to 1,000 um, and the bank clock leaves that
-reached them had up to 0.69 ns of slew at the typical corner.
+A unit held to one area never lies on both sides of a bank row, so none
+of its own paths runs around a bank. The bank strips keep the read
+registers at the DOUT pins and the leaves of each bank's gated clock short.
+
+Each area must be one rectangle free of macros. The global placer treats a
+region of several rectangles as its bounding box and counts no macro
+inside it, so it places cells over the banks (run R7c). A cell outside
+every region is kept out of all of them, so a unit left free must find
+room outside the regions. A region filled to about a fifth made the
+placer diverge (GPL-0307).
 
 Synthesis is flat, so only registers carry a unit's name. Every other cell
 takes the unit of the nearest named register, counted through nets of up
-to 16 pins, and the ``acq`` region holds all cells of that unit. In run R5
-``acq`` lay on both sides of bank 7, and its CORDIC paths ran around the
-macro and missed setup by 3.8 ns. In trial placements a second unit
-region, for ``vit`` or for ``sched``, made the global placer diverge
-(GPL-0307), so no other unit has one.
+to 16 pins, and the rest follow any labelled neighbour. The bank port
+registers take no logic along, so the launch select and the return mux
+stay with the hub, and a cell that drives a macro pin goes with its macro.
 
 4 Pins
 ======

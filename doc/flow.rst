@@ -275,7 +275,7 @@ another place-and-route run.
    Violations after pass 3           not reached  798            1,754
    Violations after pass 7           not reached  345            586
    Violations after pass 12          stopped      217 (56 min)   87
-   End                               stopped      stopped        running
+   End                               stopped      stopped        stopped in pass 13
    ================================= ============ ============== ==============
 
 In the rerun only 15 markers after pass 4, 4 after pass 8 and 2 after
@@ -286,10 +286,10 @@ pin, among them 61 buffers from slew and capacitance repair and 34 hold
 cells. After pass 12 the 87 markers left lay in a strip above the pin edge
 of bank 2 (x = 648 to 1,024 um, y = 1,341 to 1,378 um), mostly Metal2 and
 Metal3 shorts between signal nets. Pass 8 took about 20 minutes, with one
-of the four threads working on that strip for most of it. The rerun was still
-running in pass 13, 1 h 40 min after it started, when this section was
-written, so its end, its antenna rounds and its routed timing are not
-known.
+of the four threads working on that strip for most of it. The rerun was
+stopped in pass 13, about 1 h 40 min after it started, when the machine's
+runs ended, so its end, its antenna rounds and its routed timing are not
+known. It has not been run again.
 
 The repairs gave the following estimates, from the extracted parasitics
 before the ECO, and from the same parasitics with the changed nets

@@ -43,9 +43,16 @@ timer, not a sign-off figure.
    R6   clock tree and hold repair                clock tree   -0.872  -18.4     +0.018  not run  n/a 56.5%
    R6   global route and repair                   global route -1.696  -119.6    -1.340  0        n/a 56.9%
    R6   detailed route (before antennas), finish  extracted    -2.341  -1,036.9  -1.590  0        0   56.9%, not kept
+   R7b  regions for every unit                    placement    -0.312  -6.395    -0.707  not run  n/a 52% at floorplan
+   R7b  clock tree, global route                  global route not run not run   not run 51,027   n/a stopped on overflow
+   R7d  regions for acq and the bank strips       trial route  -5.553  -1,254.3  not run 996      n/a no repair
+   R7e  regions for all units but the hub         trial route  -12.708 -2,805.2  not run 17,146   n/a no repair
+   R8a  banks 3 and 5 lowered 280 um              placement    -0.289  -4.065    -0.690  not run  n/a 52.3% after placement
+   R8a  trial route with repair                   trial route  -0.478  -2.915    not run 254      n/a R5 on the same terms: -1.703, -12.345
    ==== ========================================= ============ ======= ========= ======= ======== === =========================
 
-Run R6 is described in route_r6.rst. Runs G2, G2D and R5 are described in route_second.rst (G2D's figures are the
+Run R6 is described in route_r6.rst, runs R7b to R7g in route_r7.rst and
+run R8a in route_r8.rst. Runs G2, G2D and R5 are described in route_second.rst (G2D's figures are the
 flow's extracted timing before the corner scaling of the nominal rules, and
 its DRC count is the router's). R5's complete sign-off runs and run R5E,
 stopped as not converging, are described in signoff_first.rst, and run R5E2

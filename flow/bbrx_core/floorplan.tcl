@@ -89,11 +89,17 @@ set row_orient {R0 MX R0 MX}
 set west_x $core_margin_x
 set east_x [snap_down [expr {$core_margin_x + $core_width - $bank_width}] $site_width]
 
+# With east_pair_drop the east pair of rows 1 and 2 stands lower than the
+# west pair, so the two channels also meet beside each pair.
+if {$east_pair_drop > $channel_height - 2 * $min_channel} {
+  error "east_pair_drop $east_pair_drop leaves channel B east below [expr {2 * $min_channel}] um"
+}
 foreach inst [macros_of $block $bank_master] {
   set bank [bank_index [$inst getName]]
   set row  [expr {$bank / 2}]
   set x    [expr {$bank % 2 ? $east_x : $west_x}]
-  set y    [snap_down [expr {$row_y($row) - $core_margin_y}] $row_height]
+  set drop [expr {$bank == 3 || $bank == 5 ? $east_pair_drop : 0.0}]
+  set y    [snap_down [expr {$row_y($row) - $drop - $core_margin_y}] $row_height]
   set y    [expr {$y + $core_margin_y}]
   place_macro_at $inst $x $y [lindex $row_orient $row]
   puts "bank $bank: [$inst getName] at $x $y [lindex $row_orient $row]"

@@ -13,10 +13,8 @@ set site_width         0.48
 set row_height         3.78
 set macro_halo         10.0
 set north_band         120.0
-# Placement regions (regions.tcl) are used only with PLACE_REGIONS=1, as in
-# run R6, which also cut the south band to give channel B room for acq.
-set place_regions      [expr {[info exists ::env(PLACE_REGIONS)] && $::env(PLACE_REGIONS)}]
-set south_band         [expr {$place_regions ? 380.0 : 480.0}]
+set south_band         480.0
+set east_pair_drop     [expr {[info exists ::env(EAST_PAIR_DROP)] ? $::env(EAST_PAIR_DROP) : 0.0}]
 set min_channel        60.0
 set bank_master        RM_IHPSG13_1P_256x64_c2_bm_bist
 set survivor_master    RM_IHPSG13_2P_256x32_c2_bm_bist
@@ -25,10 +23,20 @@ set survivor_master    RM_IHPSG13_2P_256x32_c2_bm_bist
 # Placement
 # ----------------------------------------------------------------------------
 set place_density      0.62
-set bank_strip         40.0
+# Placement regions (regions.tcl) are used only with PLACE_REGIONS=1, since
+# no run with them has yet routed better than run R5.
+set place_regions      [expr {[info exists ::env(PLACE_REGIONS)] && $::env(PLACE_REGIONS)}]
+set bank_strip         50.0
 set region_gap         5.0
-set acq_x0             800.0
 set region_fanout      16
+set north_split        1165.0
+set unit_regions {
+  north      {u_fe_rx u_host_tx}
+  a_band     {u_fft u_eq u_deint}
+  b_band     {u_acq}
+  south      {u_vit u_ring_mux}
+  south_east {u_sched}
+}
 set signal_layers      {Metal2 Metal5}
 set setup_margin       0.0
 set max_utilization    70

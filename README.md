@@ -15,22 +15,24 @@ three corners. The chip passes 28 checks, DRC and LVS included, with the
 Metal2 fill of commit 689cc7d, and its timing through the core's views
 (setup +0.093 ns, hold +0.055 ns); only mutants and levels stay open. The
 core passes bench, coverage, gatesim, equiv, DRC, LVS, antenna, crossings,
-IR and power; setup (-3.62 ns at slow), hold (-0.46 ns on shift paths),
-clock pin slew, slew and capacitance, and the mutant bars are open, and the
-rtl check is open as a tool limitation. Most timing misses come from logic
-that the placer spread across the bank macros, which can only be crossed
-around their ends (runs/signoff_first.rst section 3). Run R6 held the bank
-registers and ``acq`` in placement regions: its worst setup path improved
-from -3.83 to -2.34 ns, but three times as many endpoints failed, so it
-does not replace R5 (runs/route_r6.rst). The ECO stage no longer reroutes
+IR and power, and its mutant bars are met in the check run on this README's
+benches (build/mut3_core); setup (-3.62 ns at slow), hold (-0.46 ns on shift
+paths), clock pin slew, slew and capacitance are open, and the rtl check is
+open as a tool limitation. Most timing misses come from logic that the
+placer spread across the bank macros, which can only be crossed around
+their ends (runs/signoff_first.rst section 3). Placement regions that hold
+each unit on one side of the bank rows improve placed timing but route
+worse, because all traffic between the two bank channels then shares the
+731 um gap between the middle bank rows (runs R6 and R7b to R7g,
+runs/route_r6.rst and runs/route_r7.rst). The ECO stage no longer reroutes
 untouched nets, but has not yet converged on R5 (87 violations after 12
 passes). Each miss is a row of
 signoff/pending with its figure. Figures come from the runs named in the
 table: run R5's layout (flow of commit e57ad23, RTL of 83bddc5), the core's
 sign-off settings and constraints of commit 34fd1a1, the chip's sign-off
-run of this README's commit, and the benches of the commit named in each
-row. The records are runs/signoff_first.rst, runs/route_second.rst and
-runs/route_r6.rst.
+run recorded at commit f6fa438, and the benches of the commit named in each
+row. The records are runs/signoff_first.rst, runs/route_second.rst,
+runs/route_r6.rst and runs/route_r7.rst.
 
 ## Targets and measured results
 
@@ -86,7 +88,9 @@ counts as signed off.
 | `make model` | regenerates tests/cases and checks them with the ideal and the fixed-point receivers (outside CI) |
 | `make synth floorplan place` | core partition through placement, in build/bbrx_core |
 | `make check-floorplan` | holds the placed core to its floorplan and scan targets |
-| `PLACE_REGIONS=1 make place OUT=build/r6` | placement with the regions of run R6, in a folder of its own |
+| `PLACE_REGIONS=1 make place OUT=build/r7` | placement with the bank strips and the unit regions of `unit_regions` in flow/bbrx_core/setup.tcl, in a folder of its own |
+| `EAST_PAIR_DROP=280 make place OUT=build/r8a` | the floorplan of run R8a, banks 3 and 5 lowered by 280 um, in a folder of its own |
+| `make trial-route OUT=build/r8a` | ten rounds of global route on a placed core to compare placements (`TRIAL_REPAIR=1` adds slew, capacitance and setup repair) |
 | `make cts groute route eco finish gds views` | core partition after placement, in build/bbrx_core (`FINISH_FROM=route` finishes without the ECO) |
 | `make chip` | chip top from its floorplan to a filled GDS with seal ring, in build/bbrx_chip |
 | `make own-checks` | scan and reset simulations, per-bank slack, flat timing, electromigration, synthesis match |
@@ -96,26 +100,32 @@ counts as signed off.
 
 - Timing is not closed at the core: setup -3.62 ns, hold -0.46 ns, clock
   pin slew, slew and capacitance, and per-bank return slack. The acq engines
-  and the bank clocks straddle the east bank macros. Placement regions for
-  the bank registers and acq alone (run R6) moved the misses to other units;
-  the next floorplan needs a place for every large unit, and the global
-  placer diverged with more than one large region. The ECO stage now keeps
-  the untouched nets' wires and its incremental global route ends without
-  overflow, but its detailed route on R5 was still at 87 violations after
-  12 passes (build/eco_r5b) when this README was written; about 14 minutes
-  a pass, mostly on one thread (doc/flow.rst section 3.5).
+  and the bank clocks straddle the east bank macros. Placement regions that
+  keep every unit to one side of the bank rows (runs R7b to R7g) cut the
+  placed setup miss to -0.17 ns but overflow the only gap between the two
+  bank channels, so the next floorplan must rearrange the macros (for
+  example so that the middle rows no longer stand back to back across both
+  columns), not only the placement. The global placer diverged with some
+  region tables (GPL-0307). The ECO stage keeps the untouched nets' wires
+  and its incremental global route ends without overflow, but its detailed
+  route on R5 was still at 87 violations after 12 passes (build/eco_r5b)
+  when the run was stopped; about 14 minutes a pass, mostly on one thread
+  (doc/flow.rst section 3.5).
 - The sign-off rtl check does not pair registers merged by synthesis and is
   open as a tool limitation (signoff/pending); `make synth-match` stands in.
-- Mutants: 25 of 30 at both levels against 26; the survivors and their
-  causes are in doc/verification.rst section 6.2. One chip catch (mutant 6)
-  depends on the stall run's timing before its noisy frames.
+- Mutants: 25 of 30 at the chip level against 26 (core 26 of 30, met); the
+  survivors and their causes are in doc/verification.rst section 6.2. One
+  chip catch (mutant 6) depends on the stall run's timing before its noisy
+  frames. The chip's remaining candidate (mutant 15) differs only at a clk
+  edge with scan_en high, where the specification defines no outcome.
 - Two interface points found by reading the RTL are not covered by the
   bench: a sample lost to a full front-end FIFO never sets FE_FRAMING,
   although doc/interface.rst says every framing-error period does, and an
   SPI transfer in the first cycle after the SPI logic leaves reset, with a
   very slow clk, may be ignored, against "handled normally" in its section 7.
-- Bench time is near the 40 s aim and over it under heavier load (47.9 s for an
-  intermediate version at a load average of 10 to 13).
+- Bench time is near the 40 s aim (37.9 s at a load average of about 3 with
+  the 16 dropped frames, build/mut3_bench) and over it under heavier load
+  (47.9 s for an intermediate version at a load average of 10 to 13).
 - Size: about 2.7 times the planned cell count; the core is 2,068 um tall at
   52% instead of the planned 1,310 um, and the chip die grows with it.
 - The option-1 rules listed as assumed in doc/model.rst section 7 have not been
