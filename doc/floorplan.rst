@@ -114,7 +114,9 @@ side and channel B loses it. At 280 um (run R8a) the two pairs no longer
 overlap in height, and routes between the channels can pass beside either
 pair as well as through the central column. The floorplan stops when
 channel B east would be narrower than two minimum channels. The default
-is 0, the floorplan of run R5.
+is 0, the floorplan of run R5. ``SOUTH_BAND`` sets the south band (480 um
+by default) for trials of the same kind, and the channels share what it
+frees.
 
 3.1 Placement regions
 ---------------------

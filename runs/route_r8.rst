@@ -52,7 +52,16 @@ figure of R8a comes from a few long control nets of ``acq`` without
 buffers (``u_acq.write_count[1]`` to ``u_acq.slot_start``), which the
 repair buffers.
 
-GROUTE
+The full stages then ran on R8a. The clock tree and its hold repair gave
+setup -0.886 ns (TNS -10.8 ns) and hold -0.102 ns at the fast corner,
+against -0.570 ns, -7.2 ns and +0.017 ns on R5. The global route stage
+stopped after 50 rounds with 2,769 overflows on 2,637 gcells (Metal2
+1,436, Metal4 1,030, Metal3 275) and 10.84 m of wire
+(build/r8a/groute_congestion.rpt, congestion_r8a.png). The overflow lies in
+channel B east, between banks 5 and 7, and at its mouth on the central
+column. That channel is 196 um high at a drop of 280 um and carries the
+pin edges of two banks and the cells that the placer put there, so the
+drop is too deep for the channel.
 
 3 What is not done
 ==================

@@ -13,7 +13,7 @@ set site_width         0.48
 set row_height         3.78
 set macro_halo         10.0
 set north_band         120.0
-set south_band         480.0
+set south_band         [expr {[info exists ::env(SOUTH_BAND)] ? $::env(SOUTH_BAND) : 480.0}]
 set east_pair_drop     [expr {[info exists ::env(EAST_PAIR_DROP)] ? $::env(EAST_PAIR_DROP) : 0.0}]
 set min_channel        60.0
 set bank_master        RM_IHPSG13_1P_256x64_c2_bm_bist
