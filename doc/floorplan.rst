@@ -112,7 +112,9 @@ With ``EAST_PAIR_DROP`` set to a distance in um, banks 3 and 5 stand that
 much lower than banks 2 and 4, so channel A gains that height on the east
 side and channel B loses it. At 280 um (run R8a) the two pairs no longer
 overlap in height, and routes between the channels can pass beside either
-pair as well as through the central column. The floorplan stops when
+pair as well as through the central column, but channel B east is then
+196 um high and overflows at global route. At 200 um (run R8b) the route
+has no overflow (runs/route_r8.rst). The floorplan stops when
 channel B east would be narrower than two minimum channels. The default
 is 0, the floorplan of run R5. ``SOUTH_BAND`` sets the south band (480 um
 by default) for trials of the same kind, and the channels share what it

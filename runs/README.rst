@@ -49,10 +49,14 @@ timer, not a sign-off figure.
    R7e  regions for all units but the hub         trial route  -12.708 -2,805.2  not run 17,146   n/a no repair
    R8a  banks 3 and 5 lowered 280 um              placement    -0.289  -4.065    -0.690  not run  n/a 52.3% after placement
    R8a  trial route with repair                   trial route  -0.478  -2.915    not run 254      n/a R5 on the same terms: -1.703, -12.345
+   R8a  clock tree, global route                  global route not run not run   not run 2,769    n/a stopped on overflow
+   R8b  banks 3 and 5 lowered 200 um              placement    -0.112  -2.061    -0.700  not run  n/a 52% at floorplan
+   R8b  clock tree, global route and repair       global route -2.721  -77.0     -0.783  0        n/a 57.4%
+   R8c  lowered 280 um, south band 400 um         global route not run not run   not run 55       n/a stopped on overflow
    ==== ========================================= ============ ======= ========= ======= ======== === =========================
 
 Run R6 is described in route_r6.rst, runs R7b to R7g in route_r7.rst and
-run R8a in route_r8.rst. Runs G2, G2D and R5 are described in route_second.rst (G2D's figures are the
+runs R8a to R8c in route_r8.rst. Runs G2, G2D and R5 are described in route_second.rst (G2D's figures are the
 flow's extracted timing before the corner scaling of the nominal rules, and
 its DRC count is the router's). R5's complete sign-off runs and run R5E,
 stopped as not converging, are described in signoff_first.rst, and run R5E2

@@ -65,6 +65,12 @@ build/r7g with ``make trial-route``).
    R7g   -0.149      -2.139     6.26 m   -5.185       -1,398.0     419        10.43 m
    ===== =========== ========== ======== ============ ============ ========== ========
 
+With slew, capacitance and setup repaired on the trial route's estimates
+(``TRIAL_REPAIR=1``), R7e gave -2.138 ns (TNS -18.8 ns, on a route that
+still overflowed) and R7g -2.577 ns (TNS -58.0 ns), against -1.703 ns
+(TNS -12.3 ns) for R5 (build/trial_r7e, build/trial_r7g,
+build/trial_bbrx_core).
+
 HPWL is after detailed placement, scan chains included. R7b also went
 through the clock tree and the full global route stage, which ended with
 51,027 overflows on 7,899 gcells after 50 rounds and 15.59 m of wire

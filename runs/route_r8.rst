@@ -1,6 +1,6 @@
-===========================================
-Run R8a: east pair of middle banks lowered
-===========================================
+==================================================
+Runs R8a to R8c: east pair of middle banks lowered
+==================================================
 
 1 Cause and change
 ==================
@@ -63,10 +63,49 @@ column. That channel is 196 um high at a drop of 280 um and carries the
 pin edges of two banks and the cells that the placer put there, so the
 drop is too deep for the channel.
 
+Runs R8b and R8c tried two shallower channels. R8b lowers the pair by
+200 um, so the pairs overlap by 75 um in height and channel B east is
+268 um high. R8c keeps 280 um and cuts the south band to 400 um, which
+gives each channel 40 um more (channel B east 216 um). Both went straight
+through the clock tree and the global route stage (build/r8b, build/r8c).
+
+.. table:: Global route stage, R5, R8b and R8c
+
+   ============================== ============ ============ ============
+   Figure                         R5           R8b          R8c
+   ============================== ============ ============ ============
+   Placed WNS                     -0.733 ns    -0.112 ns    -0.166 ns
+   Placed TNS                     -6.761 ns    -2.061 ns    -2.900 ns
+   HPWL after detailed placement  5.81 m       5.89 m       5.88 m
+   Clock tree, setup WNS          -0.570 ns    -0.756 ns    -1.000 ns
+   Clock tree, hold WNS (fast)    +0.017 ns    +0.020 ns    -0.055 ns
+   Global route overflow          0            0            55, stopped
+   Global route wire              10.40 m      10.61 m      n/a
+   Setup WNS after repair         -2.359 ns    -2.721 ns    n/a
+   Setup TNS after repair         -55.3 ns     -77.0 ns     n/a
+   Hold WNS (fast)                -0.728 ns    -0.783 ns    n/a
+   ============================== ============ ============ ============
+
+R8c's 55 overflows lay at the mouths of the channels beside the bank
+ends, on the edges of the central column (x = 785 to 1,562 um). R8b routed
+without overflow, but its repaired setup is 0.36 ns worse than R5's. Its
+worst paths are no longer the ``acq`` CORDIC engines (R5's worst,
+``u_acq.g_engine[0].u_cordic.z_step[3]`` to ``y_subtract``, -2.359 ns)
+but the equalizer, from ``u_eq.u_cmul.constant[7]`` to
+``u_eq.match_value[15]`` and ``u_eq.result[27]`` (-2.721 ns). ``eq``
+stretches over 1,170 um of channel A there (x from 801 to 1,973 um at the
+10th and 90th percentiles), and the global route stage's setup repair
+sizes and clones but does not buffer, so such a long path keeps its
+wire delay. Lowering a pair removes the detour of the units that straddled
+it, but it does not on its own keep a unit compact.
+
 3 What is not done
 ==================
 
-R8a has not been through detailed routing, extraction or sign-off, so it
-does not replace R5, and the flow keeps R5's floorplan by default.
-``vit``'s ACS cells still lie on both sides of bank 7 (y from 393 to
-915 um at the 10th and 90th percentiles).
+No run of this record has been through detailed routing, extraction or
+sign-off, so none replaces R5, and the flow keeps R5's floorplan by
+default. On R8a ``vit``'s ACS cells still lay on both sides of bank 7 (y
+from 393 to 915 um at the 10th and 90th percentiles). The trial route
+ranked R8a well ahead of R5, while R8b's full stage came out behind R5,
+so the trial route with repair is a coarse guide and a candidate must
+still pass the full stage.

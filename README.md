@@ -24,7 +24,9 @@ their ends (runs/signoff_first.rst section 3). Placement regions that hold
 each unit on one side of the bank rows improve placed timing but route
 worse, because all traffic between the two bank channels then shares the
 731 um gap between the middle bank rows (runs R6 and R7b to R7g,
-runs/route_r6.rst and runs/route_r7.rst). The ECO stage no longer reroutes
+runs/route_r6.rst and runs/route_r7.rst). Lowering the east pair of middle
+banks opens a second way, and the acq paths no longer lead, but no such
+run has yet routed better than R5 (runs R8a to R8c, runs/route_r8.rst). The ECO stage no longer reroutes
 untouched nets, but has not yet converged on R5 (87 violations after 12
 passes). Each miss is a row of
 signoff/pending with its figure. Figures come from the runs named in the
@@ -32,7 +34,7 @@ table: run R5's layout (flow of commit e57ad23, RTL of 83bddc5), the core's
 sign-off settings and constraints of commit 34fd1a1, the chip's sign-off
 run recorded at commit f6fa438, and the benches of the commit named in each
 row. The records are runs/signoff_first.rst, runs/route_second.rst,
-runs/route_r6.rst and runs/route_r7.rst.
+runs/route_r6.rst, runs/route_r7.rst and runs/route_r8.rst.
 
 ## Targets and measured results
 
@@ -102,15 +104,17 @@ counts as signed off.
   pin slew, slew and capacitance, and per-bank return slack. The acq engines
   and the bank clocks straddle the east bank macros. Placement regions that
   keep every unit to one side of the bank rows (runs R7b to R7g) cut the
-  placed setup miss to -0.17 ns but overflow the only gap between the two
-  bank channels, so the next floorplan must rearrange the macros (for
-  example so that the middle rows no longer stand back to back across both
-  columns), not only the placement. The global placer diverged with some
-  region tables (GPL-0307). The ECO stage keeps the untouched nets' wires
-  and its incremental global route ends without overflow, but its detailed
-  route on R5 was still at 87 violations after 12 passes (build/eco_r5b)
-  when the run was stopped; about 14 minutes a pass, mostly on one thread
-  (doc/flow.rst section 3.5).
+  placed setup miss to -0.15 ns but overflow the only gap between the two
+  bank channels. Lowering banks 3 and 5 opens a second way between the
+  channels (runs R8a to R8c): at 200 um (R8b) the acq paths no longer lead,
+  but the global route stage still ends at -2.72 ns against R5's -2.36 ns,
+  now on a long equalizer path, and at 280 um the narrowed channel
+  overflows. The next floorplan needs both: a way between the channels
+  beside the middle banks and units kept compact. The ECO stage keeps the
+  untouched nets' wires and its incremental global route ends without
+  overflow, but its detailed route on R5 was still at 87 violations after
+  12 passes (build/eco_r5b) when the run was stopped; about 14 minutes a
+  pass, mostly on one thread (doc/flow.rst section 3.5).
 - The sign-off rtl check does not pair registers merged by synthesis and is
   open as a tool limitation (signoff/pending); `make synth-match` stands in.
 - Mutants: 25 of 30 at the chip level against 26 (core 26 of 30, met); the
