@@ -71,7 +71,9 @@ core width. The current figures are listed below.
 
 The cell area still holds one tie cell for each constant pin (about 80,000
 um2). Placement later merges neighbouring ties so that each drives eight
-pins, which removes about 70,000 um2 again.
+pins, which removes about 70,000 um2 again. A tie is merged only with one
+within 60 um: in run R5, ties on both sides of the west middle bank pair
+shared nets that the router led about 1.5 mm round the banks.
 
 The plan expected about 650,000 um2 of cells and a core 1,310 um high. The
 RTL gives about 2.1 times that area, half of it in 12,200 flops, so the core

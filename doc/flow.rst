@@ -98,10 +98,55 @@ with sizing, pin swaps, cloning and load splitting, without new buffers.
 A tree net left above the kit's fanout limit of 8 is split by position
 behind buffers of its own (one net of 16 loads under a decoder clock gate
 in run R5).
+Before that repair, the SRAMs' tied-off BIST inputs get tie cells of
+their own, one for every four pins, placed at the pins (run R5's sign-off
+found these pins at 1.26 ns of slew at the typical corner against the
+macro's limit of 0.476 ns, driven by shared tie cells along the macro
+edge); tie cells left without loads are removed.
 Hold repair follows with the slow and fast corners loaded, a margin of
 0.10 ns and the scan enable freed from its case analysis, so that shift
 paths are padded as well. Cells are then legalized with one site of
 padding on each side.
+
+2.4 Long clock leaves
+---------------------
+
+The tree builder leaves some nets whose few sinks lie far apart, mostly
+under the clock gates of the acquisition channels and of the banks, whose
+registers placement spreads. Run R5 had leaf nets of 7 sinks spread over
+600 um to 1,300 um, and its sign-off found 120 register clock pins over
+the 150 ps clock slew limit at the typical corner (687 ps worst). After
+the tree is built, every clock net that has a sink among its loads and
+whose pins span more than 160 um (half perimeter) has its loads split in
+two along the longer side until each group spans at most 100 um. Each
+group that does not lie beside the driver gets an ``sg13g2_buf_8`` at its
+centre, and a group buffer more than 300 um from the driver gets
+repeaters on the straight line back to it, one every 300 um
+(flow/common/clock_split.tcl). Trunk nets without sinks are left alone,
+since their length costs delay, not sink slew. On run R5's clock tree
+database this split 317 nets with 639 buffers, and the register clock
+pins over 150 ps at the typical corner, with placement estimates, went
+from 59 to none (worst 309 ps to 114 ps; scratch trial, not a run of
+record).
+
+2.5 Wire estimates and slew during repair
+-----------------------------------------
+
+Placement, the clock tree stage and global route estimate wires with the
+platform's per-layer RC, every capacitance scaled by 1.3 (``wire_cap_scale``).
+On run R5's routed core the slow corner's extracted wire capacitance was
+1.35 times the placement estimate over all 96,192 nets, 1.17 to 1.22 for
+nets under 30 fF and 1.38 to 1.48 from 30 fF to 180 fF, so without the
+scale every stage before extraction saw too little load.
+
+Repair also keeps data slew at the slow corner under 1.0 ns
+(``repair_max_slew``, a ``set_max_transition`` applied in the flow only),
+well inside the Liberty limit of 2.5 ns. Run R5's worst sign-off path
+(-3.617 ns) lost 2.4 ns and 1.4 ns in two gates of drive 1 and 2 that drove
+0.25 pF and 0.42 pF of routed wire at 3.1 ns and 2.1 ns of slew, and
+run R8b's worst path at global route lost 1.4 ns in the same way; at
+global route those nets were still inside the Liberty limit, so repair
+left them.
 
 3 Routing
 =========

@@ -6,15 +6,18 @@ source flow/common/util.tcl
 source flow/bbrx_core/setup.tcl
 source flow/common/reports.tcl
 source flow/common/checks.tcl
+source flow/common/clock_split.tcl
+source flow/common/repair.tcl
 
 set out_dir $::env(OUT_DIR)
 
 read_corners $repair_corners
 read_db $out_dir/placed.odb
-source $platform_dir/setRC.tcl
+read_wire_rc $platform_dir/setRC.tcl $wire_cap_scale
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
 set_dont_use $dont_use_cells
 read_sdc $func_sdc
+limit_data_slew $repair_max_slew
 
 set block [ord::get_db_block]
 
@@ -129,6 +132,8 @@ foreach port [clock_ports] {
 }
 puts "clock nets split for fanout: $split"
 
+split_long_clock_nets $block $macro_clock_buffer $clock_leaf_span $clock_group_span $clock_repeat
+
 # ----------------------------------------------------------------------------
 # Constraints against the built tree
 # ----------------------------------------------------------------------------
@@ -136,6 +141,7 @@ puts "clock nets split for fanout: $split"
 # SDC is read again once the tree exists.
 set ::clock_tree_built 1
 read_sdc $func_sdc
+limit_data_slew $repair_max_slew
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_stage_timing $out_dir cts_built
@@ -147,6 +153,10 @@ report_stage_timing $out_dir cts_built
 # Clock gates hang on the tree near its root, away from their enable logic:
 # in run CTS2 one enable net of 0.17 pF had 3.2 ns of slew against the
 # Liberty limit of 2.5 ns and missed the gating check by 1.06 ns.
+puts "macro ties: [split_macro_ties $block $macro_tie_pins macro_tie] tie cells added at the macros"
+puts "macro ties: [remove_unloaded_ties $block] tie cells without loads removed"
+# the tie cells were made in the database: estimates are made again for them
+estimate_parasitics -placement
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization -sequence $setup_moves_late

@@ -5,6 +5,7 @@ source flow/common/kit.tcl
 source flow/common/util.tcl
 source flow/bbrx_core/setup.tcl
 source flow/common/reports.tcl
+source flow/common/repair.tcl
 
 set out_dir $::env(OUT_DIR)
 
@@ -67,93 +68,10 @@ foreach {layer adjustment} $route_adjustments {
 global_route -start_incremental
 
 # ----------------------------------------------------------------------------
-# Tie cells at the macros
+# Tie cells at the macros (repair.tcl)
 # ----------------------------------------------------------------------------
-# The SRAMs' unused BIST inputs are tied off. A shared tie cell drives them
-# along the macro edge with up to 1.4 ns of slew at the slow corner, over the
-# macro's 0.6 ns pin limit. Each group of $eco_macro_tie_pins pins gets a tie
-# cell of its own, put at the group's pins and legalized below.
-proc split_macro_ties {block group} {
-  set made 0
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master getType] ne "BLOCK"} {
-      continue
-    }
-    set by_master {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || ![$iterm isInputSignal]} {
-        continue
-      }
-      set driver NULL
-      foreach other [$net getITerms] {
-        if {[$other isOutputSignal]} {
-          set driver $other
-        }
-      }
-      if {$driver eq "NULL"} {
-        continue
-      }
-      set tie_master [[$driver getInst] getMaster]
-      if {![string match sg13g2_tie* [$tie_master getName]]} {
-        continue
-      }
-      set box [$iterm getBBox]
-      set x [expr {([$box xMin] + [$box xMax]) / 2}]
-      set y [expr {([$box yMin] + [$box yMax]) / 2}]
-      dict lappend by_master [$tie_master getName] [list $x $y $iterm [[$driver getMTerm] getName]]
-    }
-    dict for {tie_name pins} $by_master {
-      set pins [lsort -integer -index 0 $pins]
-      set tie_master [[ord::get_db] findMaster $tie_name]
-      for {set i 0} {$i < [llength $pins]} {incr i $group} {
-        set chunk [lrange $pins $i [expr {$i + $group - 1}]]
-        lassign [lindex $chunk 0] x y iterm port
-        set name "eco_[string range $tie_name 7 end]_[$inst getName]_$i"
-        regsub -all {[^A-Za-z0-9_]} $name _ name
-        set tie [odb::dbInst_create $block $tie_master $name]
-        set net [odb::dbNet_create $block "${name}_net"]
-        [$tie findITerm $port] connect $net
-        foreach pin $chunk {
-          set load [lindex $pin 2]
-          $load disconnect
-          $load connect $net
-        }
-        $tie setLocation $x $y
-        $tie setPlacementStatus PLACED
-        incr made
-      }
-    }
-  }
-  return $made
-}
-puts "eco: [split_macro_ties $block $eco_macro_tie_pins] tie cells added at the macros"
-# shared tie cells left without loads
-foreach inst [$block getInsts] {
-  if {![string match sg13g2_tie* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set loads 0
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL"} {
-      incr loads [expr {[llength [$net getITerms]] - 1}]
-    }
-  }
-  if {$loads == 0} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL"} {
-        $iterm disconnect
-        if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-          odb::dbNet_destroy $net
-        }
-      }
-    }
-    odb::dbInst_destroy $inst
-  }
-}
+puts "eco: [split_macro_ties $block $macro_tie_pins eco] tie cells added at the macros"
+puts "eco: [remove_unloaded_ties $block] tie cells without loads removed"
 
 # ----------------------------------------------------------------------------
 # Slew, capacitance and fanout, then setup by sizing, then hold buffers

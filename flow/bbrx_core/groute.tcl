@@ -10,11 +10,12 @@ set out_dir $::env(OUT_DIR)
 
 read_corners $repair_corners
 read_db $out_dir/cts.odb
-source $platform_dir/setRC.tcl
+read_wire_rc $platform_dir/setRC.tcl $wire_cap_scale
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
 set_dont_use $dont_use_cells
 set ::clock_tree_built 1
 read_sdc $func_sdc
+limit_data_slew $repair_max_slew
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------

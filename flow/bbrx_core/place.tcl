@@ -13,7 +13,7 @@ foreach lib [kit_libs slow_1p08V_125C] {
   read_liberty $lib
 }
 read_db $out_dir/floorplan.odb
-source $platform_dir/setRC.tcl
+read_wire_rc $platform_dir/setRC.tcl $wire_cap_scale
 set_routing_layers -signal [join $signal_layers -]
 set_dont_use $dont_use_cells
 
@@ -21,6 +21,7 @@ set_dont_use $dont_use_cells
 # Constraints
 # ----------------------------------------------------------------------------
 read_sdc $func_sdc
+limit_data_slew $repair_max_slew
 
 # ----------------------------------------------------------------------------
 # Global placement
@@ -68,7 +69,7 @@ foreach bterm [$block getBTerms] {
 # ----------------------------------------------------------------------------
 # Shared tie cells and scan chains by location
 # ----------------------------------------------------------------------------
-share_tie_cells $tie_fanout $tie_column
+share_tie_cells $tie_fanout $tie_column $tie_reach
 source flow/bbrx_core/scan_stitch.tcl
 
 # ----------------------------------------------------------------------------

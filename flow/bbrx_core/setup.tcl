@@ -14,7 +14,7 @@ set row_height         3.78
 set macro_halo         10.0
 set north_band         120.0
 set south_band         [expr {[info exists ::env(SOUTH_BAND)] ? $::env(SOUTH_BAND) : 480.0}]
-set east_pair_drop     [expr {[info exists ::env(EAST_PAIR_DROP)] ? $::env(EAST_PAIR_DROP) : 0.0}]
+set east_pair_drop     [expr {[info exists ::env(EAST_PAIR_DROP)] ? $::env(EAST_PAIR_DROP) : 200.0}]
 set min_channel        60.0
 set bank_master        RM_IHPSG13_1P_256x64_c2_bm_bist
 set survivor_master    RM_IHPSG13_2P_256x32_c2_bm_bist
@@ -37,7 +37,13 @@ set unit_regions {
   south      {u_vit u_ring_mux}
   south_east {u_sched}
 }
-set signal_layers      {Metal2 Metal5}
+# SIGNAL_TOP_LAYER (opt-in, for trials) lets signals use a higher layer,
+# such as TopMetal1, the only upright layer that crosses the banks
+set signal_layers      [list Metal2 [expr {[info exists ::env(SIGNAL_TOP_LAYER)] ? $::env(SIGNAL_TOP_LAYER) : "Metal5"}]]
+# estimates for placement, the tree and global route (util.tcl read_wire_rc)
+set wire_cap_scale     1.3
+# data slew that repair keeps to at the slow corner, in ns (limit_data_slew)
+set repair_max_slew    1.0
 set setup_margin       0.0
 set max_utilization    70
 set setup_moves_late   unbuffer,sizeup,swap,clone,split
@@ -45,6 +51,7 @@ set pin_register_ports {host_clk host_data* host_valid host_last host_error}
 set pin_register_inset 15.0
 set tie_fanout         8
 set tie_column         40.0
+set tie_reach          60.0
 
 # ----------------------------------------------------------------------------
 # Clock tree and hold repair
@@ -57,6 +64,11 @@ set cts_buffer_spacing 100.0
 set macro_clock_pins   {A_CLK B_CLK}
 set macro_clock_buffer sg13g2_buf_8
 set clock_max_fanout   8
+# clock nets with a sink whose pins span more than clock_leaf_span um are
+# split into groups of at most clock_group_span um (clock_split.tcl)
+set clock_leaf_span    160.0
+set clock_group_span   100.0
+set clock_repeat       300.0
 set hold_margin        0.10
 set hold_buffer_pct    20
 set hold_utilization   72
@@ -85,7 +97,7 @@ set detail_rounds      64
 set eco_setup_moves    sizeup,swap
 set eco_hold_margin    0.05
 # macro tie-off pins served by one tie cell
-set eco_macro_tie_pins 4
+set macro_tie_pins     4
 
 # ----------------------------------------------------------------------------
 # Finish and views

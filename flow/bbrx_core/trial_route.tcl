@@ -11,9 +11,10 @@ foreach lib [kit_libs slow_1p08V_125C] {
   read_liberty $lib
 }
 read_db $out_dir/placed.odb
-source $platform_dir/setRC.tcl
+read_wire_rc $platform_dir/setRC.tcl $wire_cap_scale
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
 read_sdc $func_sdc
+limit_data_slew $repair_max_slew
 
 # ----------------------------------------------------------------------------
 # Global route

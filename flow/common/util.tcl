@@ -131,3 +131,43 @@ proc write_corner_spefs {prefix scale} {
     write_spef ${prefix}_$corner.spef
   }
 }
+
+# ----------------------------------------------------------------------------
+# Wire estimates and the repair slew limit
+# ----------------------------------------------------------------------------
+# The platform's per-layer and per-wire RC, with every capacitance scaled by
+# cap_scale. The scale makes placement and global-route estimates agree with
+# extraction: on run R5's routed core the slow corner's extracted wire
+# capacitance was 1.35 times the placement estimate over all nets (1.17 to
+# 1.22 below 30 fF, 1.38 to 1.48 from 30 to 180 fF).
+proc read_wire_rc {path cap_scale} {
+  set file [open $path]
+  set lines [split [read $file] \n]
+  close $file
+  set commands 0
+  foreach line $lines {
+    set line [string trim $line]
+    if {![regexp {^set_(layer|wire)_rc } $line]} {
+      continue
+    }
+    if {[regexp {^(.*-capacitance\s+)(\S+)(.*)$} $line -> head value tail]} {
+      set line "$head[expr {$value * $cap_scale}]$tail"
+    }
+    eval $line
+    incr commands
+  }
+  if {$commands == 0} {
+    error "no RC settings found in $path"
+  }
+  puts "wire RC: $commands settings from $path, capacitance x $cap_scale"
+}
+
+# Repair keeps data slew under limit ns, well inside the Liberty limit of
+# 2.5 ns at the slow corner. Run R5's worst sign-off path lost 2.4 and
+# 1.4 ns in two gates of drive 1 and 2 that kept 0.25 and 0.42 pF of routed
+# wire (3.1 and 2.1 ns of slew) within the Liberty limit at global route;
+# run R8b's worst global-route path lost 1.4 ns the same way. Clock nets are
+# not repaired here.
+proc limit_data_slew {limit} {
+  set_max_transition $limit [current_design]
+}
