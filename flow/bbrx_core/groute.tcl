@@ -5,6 +5,7 @@ source flow/common/kit.tcl
 source flow/common/util.tcl
 source flow/bbrx_core/setup.tcl
 source flow/common/reports.tcl
+source flow/common/repair.tcl
 
 set out_dir $::env(OUT_DIR)
 
@@ -82,7 +83,14 @@ detailed_placement
 route_changed_or_all $out_dir $congestion_rounds
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin -sequence $setup_moves_late
+if {$grt_buffer_repair} {
+  # opt-in (GRT_BUFFER_REPAIR=1): every move, buffering too, then the
+  # buffer chains that repair strings are removed again
+  repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
+  remove_rebuffer_chains
+} else {
+  repair_timing -setup -setup_margin $setup_margin -sequence $setup_moves_late
+}
 
 # Hold is repaired with placement parasitics. With global-route parasitics
 # every hold cell reroutes its nets globally before the next is chosen, and

@@ -48,7 +48,7 @@ set channel_b1 [expr {min([lindex $bank_box(4) 1], [lindex $bank_box(5) 1]) - $m
 # Each bank's request and read-data registers stand in a strip along the
 # macro's pin edge: the read data arrives 5.15 to 5.46 ns after the clock at
 # the slow corner, which leaves no time for a route across the core.
-foreach inst [macros_of $block $bank_master] {
+foreach inst [expr {$bank_strips ? [macros_of $block $bank_master] : {}}] {
   set bank [bank_index [$inst getName]]
   lassign $bank_box($bank) x0 y0 x1 y1
   if {[$inst getOrient] eq "MX"} {
@@ -183,7 +183,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set label [dict get $region_label $inst]
-  if {[string match bank* $label]} {
+  if {[string match bank* $label] && $bank_strips} {
     set name $label
   } elseif {[info exists unit_area($label)]} {
     set name $unit_area($label)

@@ -37,6 +37,11 @@ set unit_regions {
   south      {u_vit u_ring_mux}
   south_east {u_sched}
 }
+# trials: UNIT_REGIONS replaces the table, BANK_STRIPS=0 leaves the strips out
+if {[info exists ::env(UNIT_REGIONS)]} {
+  set unit_regions $::env(UNIT_REGIONS)
+}
+set bank_strips        [expr {![info exists ::env(BANK_STRIPS)] || $::env(BANK_STRIPS)}]
 # SIGNAL_TOP_LAYER (opt-in, for trials) lets signals use a higher layer,
 # such as TopMetal1, the only upright layer that crosses the banks
 set signal_layers      [list Metal2 [expr {[info exists ::env(SIGNAL_TOP_LAYER)] ? $::env(SIGNAL_TOP_LAYER) : "Metal5"}]]
@@ -81,6 +86,10 @@ set repair_corners     {slow slow_1p08V_125C fast fast_1p32V_m40C}
 # mouths of the channels between banks still overflowed after 50 rounds.
 set route_adjustments  {Metal2 0.30 Metal3 0.25 Metal4 0.10 Metal5 0.10}
 set congestion_rounds  50
+# Setup repair at global route buffers too with GRT_BUFFER_REPAIR=1 (trial:
+# on run R9b's global route it took WNS from -1.501 to -0.862 ns and TNS
+# from -55.8 to -15.8 ns in two minutes)
+set grt_buffer_repair  [expr {[info exists ::env(GRT_BUFFER_REPAIR)] && $::env(GRT_BUFFER_REPAIR)}]
 # Slew and capacitance repair at global route keeps this share of each
 # Liberty limit free, since the final route can lengthen a net again.
 set route_slew_margin  20
