@@ -118,7 +118,8 @@ pair as well as through the central column, but channel B east is then
 196 um high and overflows at global route. At 200 um (run R8b) the route
 has no overflow (runs/route_r8.rst). The floorplan stops when
 channel B east would be narrower than two minimum channels. The default
-is 0, the floorplan of run R5. ``SOUTH_BAND`` sets the south band (480 um
+is 200 um since run R9b (runs/route_r9.rst); 0 gives the floorplan of run
+R5. ``SOUTH_BAND`` sets the south band (480 um
 by default) for trials of the same kind, and the channels share what it
 frees.
 
@@ -130,7 +131,8 @@ which are removed again before the tie cells merge and repair starts. The
 flow leaves them out by default, since no run with them has yet routed
 better than run R5 (runs/route_r7.rst). Each bank has a strip along its
 pin edge, and the table ``unit_regions`` in flow/bbrx_core/setup.tcl puts
-units into the areas listed below. Every area is derived from the macro
+units into the areas listed below. For trials, ``UNIT_REGIONS`` replaces
+that table and ``BANK_STRIPS=0`` leaves the strips out. Every area is derived from the macro
 positions, no two regions overlap, and units not in the table are placed
 outside all regions.
 

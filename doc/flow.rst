@@ -201,6 +201,14 @@ and a setup miss of 3.4 ns. Slew and capacitance are therefore repaired
 once more on the final route, and the changed nets routed incrementally.
 An incremental route that ends congested is replaced by a full route.
 
+With ``GRT_BUFFER_REPAIR=1`` the setup repair at global route uses every
+move, buffering included, and the buffer chains it strings are removed
+again. This is opt-in while it is tried: on run R9b's global route
+(build/x9c, a trial script that routed R9b's database again and repaired
+it) it took setup from -1.501 ns to -0.862 ns and TNS from -55.8 ns to
+-15.8 ns in about two minutes, for 0.1% more cell area. Run R9c is the
+full stage with it (runs/route_r9.rst).
+
 3.3 Antennas
 ------------
 
