@@ -1,6 +1,6 @@
-=====================================================
+======================================================
 Run R9: repair that sees the routed wire, short clocks
-=====================================================
+======================================================
 
 1 Causes found in run R5
 ========================
