@@ -126,8 +126,8 @@ $(OUT)/eco.odb: $(OUT)/route.odb flow/bbrx_core/eco.tcl flow/bbrx_core/extract.t
 
 eco: $(OUT)/eco.odb
 
-# FINISH_FROM=route finishes the detailed route without the ECO
-FINISH_FROM ?= eco
+# FINISH_FROM=eco finishes the ECO's database; the default finishes the detailed route
+FINISH_FROM ?= route
 
 $(OUT)/final.odb: $(OUT)/$(FINISH_FROM).odb flow/bbrx_core/finish.tcl $(STAGE_TCL)
 	FINISH_FROM=$(FINISH_FROM) OUT_DIR=$(OUT) $(OPENROAD) -log $(OUT)/finish.log flow/bbrx_core/finish.tcl

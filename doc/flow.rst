@@ -361,9 +361,21 @@ The rerun gave the same estimates as the trial.
    Hold WNS, fast (ns)          -0.371       +0.050
    ============================ ============ ============
 
-The finish stage reads the ECO's database (eco.odb), and
-``FINISH_FROM=route`` takes the detailed route instead. The stage has not
-yet completed a run, so run R5 was finished from its detailed route.
+Since run R9b the ECO's detailed route stops after 12 rounds. If markers
+are left, the wires of every net named in them are destroyed and those
+nets are routed again on their guides, up to three times. This was added
+after run R9E (``make eco`` on R9b's detailed route, build/r9e, 4 threads
+on a loaded machine): its repairs took hold from -0.795 ns (slow) and
+-0.539 ns (fast) to +0.156 ns and +0.050 ns on the resizer's estimates
+(setup unchanged at -0.669 ns, the host outputs), changed 1,237 nets and no
+unchanged one, and its detailed route reached 9 markers after pass 3 and
+kept them through pass 5, all shorts round one spot of channel A
+(x = 1,249 to 1,258 um, y = 1,346 to 1,349 um) and two on Metal5 nearby,
+at about 8 minutes a pass. The new rounds have not yet been run.
+
+The finish stage reads the detailed route (route.odb) by default, and
+``FINISH_FROM=eco`` takes the ECO's database instead. No ECO run has
+yet completed, so runs R5 and R9b were finished from their detailed routes.
 
 4 Finish
 ========

@@ -132,3 +132,41 @@ bank-slack``) gives request slack of 0.067 ns (bank 7) or more and return
 slack of -0.276 ns at bank 5 (edge 2-3), 0.238 ns or more elsewhere,
 against R5's -0.420 ns and -1.946 ns. The four-state reset simulation
 passes on the routed netlist (``make reset-sim``).
+
+5 Trials for the next run
+=========================
+
+Three trials on R9b's databases, each against a baseline on the same
+database with the same settings:
+
+.. table:: Trials on R9b
+
+   ================================ ==================== ====================
+   Trial                            Baseline             Trial
+   ================================ ==================== ====================
+   Signals up to TopMetal1, trial   -0.977 ns, -18.3 ns  -1.319 ns, -20.4 ns
+   route with repair (build/t9_*)   (Metal2 to Metal5)   (overflow markers
+                                                         10 against 202)
+   Buffering setup repair at        -1.501 ns, -55.8 ns  -0.862 ns, -15.8 ns
+   global route (build/x9c)
+   North band held to fe_rx and     -0.977 ns, -18.3 ns  -2.131 ns, -74.7 ns
+   host_tx, trial route with        (build/t9_m5)        (470 overflowing
+   repair (build/x9b)                                    gcells)
+   ================================ ==================== ====================
+
+- TopMetal1 is the only upright layer that crosses the banks (pitch 3.28
+  um, between the 4 um supply straps). Letting signals use it cut the
+  unrepaired trial from -10.4 ns to -6.3 ns and the overflow markers from
+  202 to 10, but after repair it was no better, so the flow keeps Metal2
+  to Metal5 (``SIGNAL_TOP_LAYER`` stays opt-in).
+- Setup repair with every move on global-route parasitics (build/x9c, a
+  scratch script that routed R9b's global-route database again) took two
+  minutes and added 0.1% of cell area; hold repair on the same parasitics
+  then took about 25 minutes at 4 threads and ended at +0.145 ns (slow)
+  and +0.049 ns (fast) on that route. Run R9c runs the global route stage
+  from R9b's tree with ``GRT_BUFFER_REPAIR=1``.
+- Holding the north band for ``fe_rx`` and ``host_tx`` (``PLACE_REGIONS=1``
+  with ``UNIT_REGIONS`` for the two north areas and ``BANK_STRIPS=0``)
+  was meant to keep the equalizer below bank 1; the regions filled to
+  48% and 50% because the labelling took in the logic next to both units,
+  and the trial came out worse.

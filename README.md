@@ -93,7 +93,7 @@ counts as signed off.
 | `PLACE_REGIONS=1 make place OUT=build/r7` | placement with the bank strips and the unit regions of `unit_regions` in flow/bbrx_core/setup.tcl, in a folder of its own |
 | `EAST_PAIR_DROP=280 make place OUT=build/r8a` | the floorplan of run R8a, banks 3 and 5 lowered by 280 um, in a folder of its own |
 | `make trial-route OUT=build/r8a` | ten rounds of global route on a placed core to compare placements (`TRIAL_REPAIR=1` adds slew, capacitance and setup repair) |
-| `make cts groute route eco finish gds views` | core partition after placement, in build/bbrx_core (`FINISH_FROM=route` finishes without the ECO) |
+| `make cts groute route finish gds views` | core partition after placement, in build/bbrx_core (`make eco` and `FINISH_FROM=eco` finish from the timing ECO instead) |
 | `make chip` | chip top from its floorplan to a filled GDS with seal ring, in build/bbrx_chip |
 | `make own-checks` | scan and reset simulations, per-bank slack, flat timing, electromigration, synthesis match |
 | `signoff run signoff/bbrx_core.toml`, then `signoff/bbrx_chip.toml` | the sign-off of each level |
