@@ -361,17 +361,15 @@ The rerun gave the same estimates as the trial.
    Hold WNS, fast (ns)          -0.371       +0.050
    ============================ ============ ============
 
-Since run R9b the ECO's detailed route stops after 12 rounds. If markers
-are left, the wires of every net named in them are destroyed and those
-nets are routed again on their guides, up to three times. This was added
-after run R9E (``make eco`` on R9b's detailed route, build/r9e, 4 threads
-on a loaded machine): its repairs took hold from -0.795 ns (slow) and
+Run R9E is ``make eco`` on R9b's detailed route (build/r9e, 4 threads on
+a loaded machine). Its repairs took hold from -0.795 ns (slow) and
 -0.539 ns (fast) to +0.156 ns and +0.050 ns on the resizer's estimates
-(setup unchanged at -0.669 ns, the host outputs), changed 1,237 nets and no
-unchanged one, and its detailed route reached 9 markers after pass 3 and
-kept them through pass 5, all shorts round one spot of channel A
-(x = 1,249 to 1,258 um, y = 1,346 to 1,349 um) and two on Metal5 nearby,
-at about 8 minutes a pass. The new rounds have not yet been run.
+(setup unchanged at -0.669 ns, the host outputs) and changed 1,237 nets and
+no unchanged one. Its detailed route went from 4,730 violations after
+pass 0 to 51 after pass 3, 10 after pass 4 (eight shorts round one spot of
+channel A, x = 1,249 to 1,258 um, y = 1,346 to 1,349 um, and two on
+Metal5 nearby), 9 after passes 5 and 6, at about 8 minutes a pass, and
+none after pass 7.
 
 The finish stage reads the detailed route (route.odb) by default, and
 ``FINISH_FROM=eco`` takes the ECO's database instead. No ECO run has

@@ -173,46 +173,9 @@ puts "eco: $unrouted nets for detailed route, $beyond of them unchanged"
 # the place of a route that stalls can be seen while it still runs.
 set drc_file $out_dir/eco_drc.rpt
 set route_options [list -output_drc $drc_file -drc_report_iter_step 4 \
-  -droute_end_iter $eco_detail_rounds -verbose 1]
+  -droute_end_iter $detail_rounds -verbose 1]
 set route_start [clock seconds]
 detailed_route {*}$route_options
-
-# A route that stalls on a few markers is a pin-access knot between changed
-# and unchanged nets (run R9E: 9 shorts round one spot of channel A after
-# 4 passes, about 8 minutes a pass). The wires of every net named in a
-# marker are destroyed and those nets are routed again on their guides.
-proc marker_nets {block drc_file} {
-  set nets {}
-  if {![file exists $drc_file]} {
-    return $nets
-  }
-  foreach line [split [exec cat $drc_file] \n] {
-    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
-      continue
-    }
-    foreach source [regexp -all -inline {net:\S+} $sources] {
-      set net [$block findNet [string range $source 4 end]]
-      if {$net ne "NULL" && ![$net isSpecial] && $net ni $nets} {
-        lappend nets $net
-      }
-    }
-  }
-  return $nets
-}
-for {set knot 0} {$knot < $eco_knot_rounds} {incr knot} {
-  set nets [marker_nets $block $drc_file]
-  if {[llength $nets] == 0} {
-    break
-  }
-  foreach net $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  puts "eco: knot round [expr {$knot + 1}]: [llength $nets] nets named in markers routed again"
-  detailed_route {*}$route_options
-}
 
 set round 0
 while {[check_antennas] > 0 && $round < 2} {

@@ -105,10 +105,6 @@ set detail_rounds      64
 # Sizing and pin swaps only for setup, so that few nets are routed again.
 set eco_setup_moves    sizeup,swap
 set eco_hold_margin    0.05
-# detailed route rounds of the ECO, then rounds that route again the nets
-# named in the markers left
-set eco_detail_rounds  12
-set eco_knot_rounds    3
 # macro tie-off pins served by one tie cell
 set macro_tie_pins     4
 
