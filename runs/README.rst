@@ -38,7 +38,7 @@ timer, not a sign-off figure.
    R5   global route and repair                   global route -2.359  -55.3     -0.728  0        n/a 57.2%
    R5   detailed route, antenna rounds, finish    GDS          -3.832  -250.8    -0.520  0        0   57.3%
    R5E  ECO on R5's route, stopped                ECO route    -2.611  -26.3     +0.050  0        64k 57.6%, estimate before routing
-   R5E2 ECO on R5, freed tracks, running         ECO route    -2.611  -26.3     +0.050  0        87  57.6%, estimate before routing
+   R5E2 ECO on R5, freed tracks, stopped          ECO route    -2.611  -26.3     +0.050  0        87  57.6%, estimate before routing
    R6   placement regions, south band 380 um      placement    -0.305  -6.553    -0.703  not run  n/a 52.0% at floorplan
    R6   clock tree and hold repair                clock tree   -0.872  -18.4     +0.018  not run  n/a 56.5%
    R6   global route and repair                   global route -1.696  -119.6    -1.340  0        n/a 56.9%
@@ -53,10 +53,20 @@ timer, not a sign-off figure.
    R8b  banks 3 and 5 lowered 200 um              placement    -0.112  -2.061    -0.700  not run  n/a 52% at floorplan
    R8b  clock tree, global route and repair       global route -2.721  -77.0     -0.783  0        n/a 57.4%
    R8c  lowered 280 um, south band 400 um         global route not run not run   not run 55       n/a stopped on overflow
+   R9a  R5 floorplan, flow of 1e1747b             placement    -0.257  -10.862   -0.690  not run  n/a 54% after placement
+   R9a  clock tree, global route and repair       global route -1.365  -71.4     -0.859  0        n/a 59.5%
+   R9b  lowered 200 um, flow of 1e1747b           placement    -0.211  -7.087    -0.686  not run  n/a 54% after placement
+   R9b  clock tree and hold repair                clock tree   -0.847  -11.7     -0.042  not run  n/a 59.0%
+   R9b  global route and repair                   global route -1.553  -57.3     -0.632  0        n/a 59.6%
+   R9b  detailed route, antenna rounds, finish    GDS          -0.669  -9.9      -0.795  0        0   59.7%
+   R9E  ECO on R9b's route                        ECO route    -0.669  -6.8      +0.050  0        0   estimate before routing
+   R9c  R9b's tree, GRT_BUFFER_REPAIR=1           global route -1.120  -36.3     -0.758  0        n/a
    ==== ========================================= ============ ======= ========= ======= ======== === =========================
 
-Run R6 is described in route_r6.rst, runs R7b to R7g in route_r7.rst and
-runs R8a to R8c in route_r8.rst. Runs G2, G2D and R5 are described in route_second.rst (G2D's figures are the
+Run R6 is described in route_r6.rst, runs R7b to R7g in route_r7.rst,
+runs R8a to R8c in route_r8.rst and runs R9a to R9E in route_r9.rst (R9b
+is the layout of record; its WNS at GDS is on the host outputs, which the
+flow's two-corner session reads about 1 ns low). Runs G2, G2D and R5 are described in route_second.rst (G2D's figures are the
 flow's extracted timing before the corner scaling of the nominal rules, and
 its DRC count is the router's). R5's complete sign-off runs and run R5E,
 stopped as not converging, are described in signoff_first.rst, and run R5E2
