@@ -170,3 +170,104 @@ database with the same settings:
   was meant to keep the equalizer below bank 1; the regions filled to
   48% and 50% because the labelling took in the logic next to both units,
   and the trial came out worse.
+
+6 Sign-off of R9b and R9E
+=========================
+
+R9b is the layout of record. Both levels ran ``signoff run ... --record``
+with signoff 1.6d, in both modes at the three corners. The core's first
+run (build/signoff/r9b_core_killed, from 15:56) was killed by the kernel's
+out-of-memory killer after 20 checks, while five other runs shared the
+machine; its figures for those checks are the same as the complete run's
+below. The complete core run (build/signoff/bbrx_core) was started again
+at 17:25 with fewer runs beside it.
+
+.. table:: Core sign-off, R5 and R9b
+
+   ============= ============================================ ============================================
+   Check         R5                                           R9b
+   ============= ============================================ ============================================
+   setup         -3.617 ns at slow, 348 endpoints             -0.256 ns at slow, 7 endpoints (bank 5 read
+                                                              data into ``u_xbar.bank_rdata``)
+   hold          -0.456 ns, scan shift paths into SCD pins    -0.719 ns slow, -0.547 ns fast, 131 to 257
+                                                              endpoints (acq, two long clk tree nets)
+   recovery      -0.106 ns (xbar reset tree)                  met
+   outputs       scan_out[3] -0.553 ns                        irq -0.014 ns
+   clock slew    120 pins, up to 687 ps at typical            1 pin, 152.6 ps at typical
+   electrical    225 slew, 101 capacitance, 1 fanout pins     36 slew pins (scan enable into host_tx,
+                 at slow; BIST tie-offs at every corner       4.35 ns), bank 4 A_DOUT[62] at 75.4 fF
+   ============= ============================================ ============================================
+
+The complete core run ended SIGNOFF OPEN with 24 checks passed, among
+them DRC, LVS, antenna, routing, IR (0.06% on VDD, 0.04% on VSS), power
+(81.7 mW), gatesim, equiv, coverage and mutants (26 of 30; control 15 of
+20, two of the others proved equivalent); open: slack, clocks, electrical and rtl
+(1,515 of 14,731 registers, the tool limitation of signoff/pending). The
+figures are in runs/signoff.csv and the log excerpt in runs/signoff_r9.txt.
+
+The chip run (build/signoff/bbrx_chip) passes every check but these:
+
+- slack: hold at the core's ``spi_cs_n`` pin -0.336 ns (slow), -0.310 ns
+  (typical), -0.257 ns (fast); the scan-mode ``spi_miso`` output -0.469 ns
+  at slow. R5's chip met both.
+- electrical: the ``spi_sck`` pad's core-side output at 1.362 ns of slew
+  against 1.2 ns and 540.6 fF against 511.9 fF at slow. The core's
+  ``spi_sck`` pin presents 0.534 pF in R9b's slow view, against 0.419 pF in
+  R5's: a long wire from the pin to the tree's root, which also raises the
+  SPI clock's insertion from 1.27 ns to 1.76 ns (clock report, mean
+  arrival), the likely cause of the two slack misses.
+- lvs: the check of the core inside the chip stopped with an error, since
+  the core's own sign-off had not yet passed LVS when the chip ran. Run
+  again with ``--only lvs,levels`` after the core's complete run
+  (build/signoff/chip_lvs, not recorded), every LVS item passed; levels
+  stays open, since the core's run is OPEN.
+- drc: one of the three DRC items ended with klayout killed (-9) by the
+  out-of-memory killer. A second run of DRC alone (build/signoff/chip_drc,
+  started at 17:55) was still running when this record was written, so
+  the chip's DRC result on R9b is not known.
+- mutants (25 of 30, two more proved equivalent) and levels, as for R5.
+
+Run R9E, the ECO on R9b's route (section 5 and doc/flow.rst section 3.5),
+was finished (build/r9e) and had only the slack, clocks and electrical
+checks of sign-off (``--only``, build/signoff/r9e, not recorded): hold is
+met at every corner in both modes, setup misses by -0.840 ns at slow (25
+endpoints, ``u_acq.slot_select[5]`` to ``u_acq.load_theta[5]``, which the
+flow's extraction had read at -0.945 ns), ``scan_out[2]`` by -0.047 ns,
+one clock pin is at 157.8 ps, and electrical adds one buffer at 358.4 fF
+against 300 fF to R9b's two items. The flow's own extracted figures for
+R9E are setup -0.945 ns (TNS -18.0 ns), hold +0.159 ns (slow) and +0.024
+ns (fast).
+
+Run R9c (R9b's tree, global route with ``GRT_BUFFER_REPAIR=1``, build/r9c)
+ended its global route stage at -1.120 ns (TNS -36.3 ns) and hold -0.758
+ns (fast); its detailed route was stopped at 17:24 to free memory for the
+core's sign-off, so it has no routed figures.
+
+.. table:: Own checks on run R9b
+
+   ============ ======== =====================================================================
+   Check        Result   Figures
+   ============ ======== =====================================================================
+   scan-sim     pass     four chains, both capture rounds clean (routed netlist)
+   reset-sim    pass     no control output unknown after reset (routed netlist)
+   synth-match  pass     the layout's netlist is the synthesis of the current RTL
+   bank-slack   fail     return -0.276 ns at bank 5; request +0.067 ns or more
+   flat-timing  fail     setup -0.278 ns, hold -0.795 ns at slow; 114 chip-level drivers
+                         without parasitics (clk first), chip SPEF of the sign-off run
+   em-check     pass     worst 0.197 of the Metal1 limit, 0.017 on Via4 (sign-off currents)
+   ============ ======== =====================================================================
+
+7 What to fix first
+===================
+
+1. Hold repair on global-route parasitics, or the ECO, for the acq paths
+   behind the long clk tree nets; the tree nets themselves (0.48 pF and
+   0.55 pF) should be split as the leaves are.
+2. The ``spi_sck`` input: a buffer at the pin, so that the core's pin load
+   and the SPI clock's insertion fall back, which the chip's three new
+   misses follow.
+3. The scan enable tree: repair it with ``scan_en`` freed at the clock tree
+   and global route stages, as placement does.
+4. The equalizer's cells on both sides of bank 1 and the setup repair at
+   global route with buffering (run R9c), then the ECO and a second sizing
+   round for the acq setup paths it moves.

@@ -5,27 +5,27 @@ bbrx_chip,core_area_um2,4.96821e+06
 bbrx_chip,die_area_um2,8.64512e+06
 bbrx_chip,excepted_endpoints,70
 bbrx_chip,exceptions,20
-bbrx_chip,hold_slack_ns,0.054563
+bbrx_chip,hold_slack_ns,-0.336133
 bbrx_chip,max_delays_ns,50
 bbrx_chip,multicycles,9
 bbrx_chip,period_ns,7.5
-bbrx_chip,power_mw,83.6942
-bbrx_chip,setup_slack_ns,0.092644
+bbrx_chip,power_mw,4.26253
+bbrx_chip,setup_slack_ns,-0.468734
 bbrx_chip,synth_cells,44
 bbrx_chip,timed_endpoints,88
-bbrx_chip,wire_length_um,4171.18
+bbrx_chip,wire_length_um,4162.77
 bbrx_core,bench_data_kbps,6400
-bbrx_core,cell_area_um2,1.8087e+06
+bbrx_core,cell_area_um2,1.92327e+06
 bbrx_core,core_area_um2,4.79664e+06
 bbrx_core,die_area_um2,4.8341e+06
-bbrx_core,excepted_endpoints,478
+bbrx_core,excepted_endpoints,470
 bbrx_core,exceptions,22
-bbrx_core,hold_slack_ns,-0.455775
+bbrx_core,hold_slack_ns,-0.718744
 bbrx_core,max_delays_ns,36.2
 bbrx_core,multicycles,9
 bbrx_core,period_ns,7.5
-bbrx_core,power_mw,79.4031
-bbrx_core,setup_slack_ns,-3.61704
+bbrx_core,power_mw,81.741
+bbrx_core,setup_slack_ns,-0.256234
 bbrx_core,synth_cells,85908
-bbrx_core,timed_endpoints,64662
-bbrx_core,wire_length_um,8.23265e+06
+bbrx_core,timed_endpoints,64658
+bbrx_core,wire_length_um,8.50428e+06
