@@ -118,3 +118,9 @@ output_ns = [0.0, 22.0]
 [[goal]]
 figure = "bench_data_kbps"
 min    = 6400
+
+# Die fixed at RTL freeze: 3,070 um (the north pad row) by 2,816 um (the
+# core block at 52% starting utilization, the pad ring and the seal ring)
+[[goal]]
+figure = "die_area_um2"
+max    = 8645120

@@ -3,8 +3,10 @@
 kind = "block"
 kit  = "ihp-sg13g2"
 
-# Planned size is about 32,000 cells; the ceiling is twice that, since
-# synthesis settings alone move the count by half.
+# The specification planned about 32,000 cells. The first synthesis of the
+# full RTL, with eight ACS units, gave about 86,000, which is now the planned
+# size. The setting stays at 64,000: with the size ratio of 1.5 the ceiling
+# is 96,000 cells.
 cells = 64000
 
 [limits]
@@ -70,3 +72,9 @@ name           = ["*"]
 modes          = ["scan"]
 period_ns      = 40.0
 uncertainty_ns = [0.05, 0.25]
+
+# Outline fixed at RTL freeze: the block of 2,329.44 um by 2,075.22 um that
+# 52% starting utilization gives to the frozen RTL
+[[goal]]
+figure = "die_area_um2"
+max    = 4834101
