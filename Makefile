@@ -399,3 +399,69 @@ test-flow: place check-floorplan check-floorplan-selftest early
 
 clean:
 	rm -rf $(OUT) $(CHIP) $(UNIT_OUT)
+
+# ----------------------------------------------------------------------------
+# Hand-off: views of both levels, pad and bond table
+# ----------------------------------------------------------------------------
+.PHONY: handoff pad-table pad-table-selftest
+
+CORE_VIEWS    := $(OUT)/views
+CHIP_VIEWS    := $(CHIP)/views
+HANDOFF_MODES := func scan
+PAD_TABLE     ?= $(CHIP)/pads.csv
+PAD_RUN       ?= $(CHIP)
+
+# one extraction, scaled for the slow and fast corners
+$(CHIP_VIEWS)/bbrx_chip_typ.spef: $(CHIP)/final.odb scripts/chip_spef.tcl flow/bbrx_core/setup.tcl
+	@mkdir -p $(CHIP_VIEWS)
+	ODB=$< SPEF=$(CHIP_VIEWS)/bbrx_chip $(OPENROAD) -log $(CHIP)/chip_spef.log scripts/chip_spef.tcl
+
+$(CHIP_VIEWS)/bbrx_chip.v: $(CHIP)/final.odb
+	@mkdir -p $(CHIP_VIEWS)
+	cp $(CHIP)/final.v $@
+
+$(CORE_VIEWS)/bbrx_core_pg.v: $(OUT)/final.odb scripts/power_netlist.tcl
+	@mkdir -p $(CORE_VIEWS)
+	ODB=$< NETLIST=$@ $(OPENROAD) -log $(OUT)/power_netlist.log scripts/power_netlist.tcl
+
+$(CHIP_VIEWS)/bbrx_chip_pg.v: $(CHIP)/final.odb scripts/power_netlist.tcl
+	@mkdir -p $(CHIP_VIEWS)
+	ODB=$< NETLIST=$@ $(OPENROAD) -log $(CHIP)/power_netlist.log scripts/power_netlist.tcl
+
+# Each mode's constraints with the layout's clock arrivals written in, so
+# that they need no sign-off helper; one session a mode, slow corner.
+$(CORE_VIEWS)/bbrx_core.%.sdc: constraints/bbrx_core.%.sdc $(OUT)/final.odb scripts/mode_sdc.tcl
+	@mkdir -p $(CORE_VIEWS)
+	ODB=$(OUT)/final.odb SPEF=$(OUT)/final_slow.spef SDC=$< EXTRA_LIBS= OUT_SDC=$@ \
+	  $(OPENROAD) -log $(OUT)/mode_sdc_$*.log scripts/mode_sdc.tcl
+
+$(CHIP_VIEWS)/bbrx_chip.%.sdc: constraints/bbrx_chip.%.sdc $(CHIP)/final.odb $(CHIP_VIEWS)/bbrx_chip_typ.spef \
+                               $(CORE_VIEWS)/bbrx_core.lef scripts/mode_sdc.tcl
+	ODB=$(CHIP)/final.odb SPEF=$(CHIP_VIEWS)/bbrx_chip_slow.spef SDC=$< EXTRA_LIBS=$(CORE_VIEWS)/bbrx_core_slow.lib \
+	  OUT_SDC=$@ $(OPENROAD) -log $(CHIP)/mode_sdc_$*.log scripts/mode_sdc.tcl
+
+MODE_SDCS     := $(foreach mode,$(HANDOFF_MODES),$(CORE_VIEWS)/bbrx_core.$(mode).sdc $(CHIP_VIEWS)/bbrx_chip.$(mode).sdc)
+HANDOFF_FILES := $(CHIP)/final.gds $(OUT)/final.gds \
+                 $(CORE_VIEWS)/bbrx_core.v $(CORE_VIEWS)/bbrx_core_pg.v $(CHIP_VIEWS)/bbrx_chip.v $(CHIP_VIEWS)/bbrx_chip_pg.v \
+                 $(CORE_VIEWS)/bbrx_core.lef \
+                 $(foreach corner,slow typ fast,$(CORE_VIEWS)/bbrx_core_$(corner).lib) \
+                 $(foreach corner,slow typ fast,$(CORE_VIEWS)/bbrx_core_$(corner).spef $(CHIP_VIEWS)/bbrx_chip_$(corner).spef) \
+                 $(MODE_SDCS) $(PAD_TABLE)
+
+handoff: views chip pad-table $(CORE_VIEWS)/bbrx_core_pg.v $(CHIP_VIEWS)/bbrx_chip.v $(CHIP_VIEWS)/bbrx_chip_pg.v \
+         $(CHIP_VIEWS)/bbrx_chip_typ.spef $(MODE_SDCS)
+	sha256sum $(HANDOFF_FILES) > $(CHIP)/handoff.sha256
+	@echo "HANDOFF: $(words $(HANDOFF_FILES)) files, listed in $(CHIP)/handoff.sha256"
+
+# every pad with its bond pad and TSSOP lead; fails unless the north row is in board order
+pad-table: $(CHIP)/final.odb
+	ODB=$< TABLE=$(PAD_TABLE) RUN=$(PAD_RUN) $(OPENROAD) -log $(CHIP)/pad_table.log scripts/pad_table.tcl
+
+# two north pads swapped must fail where the first of them stands
+pad-table-selftest: $(CHIP)/final.odb
+	ODB=$< OUT=$(CHIP)/pads_spoiled.odb $(OPENROAD) scripts/spoil_pads.tcl > /dev/null
+	@if ODB=$(CHIP)/pads_spoiled.odb TABLE=$(CHIP)/pads_spoiled.csv RUN=spoiled \
+	    $(OPENROAD) -log $(CHIP)/pads_spoiled.log scripts/pad_table.tcl > /dev/null; then \
+	  echo "SELFTEST FAIL: the pad table passed two swapped north pads"; exit 1; fi
+	@grep -qF "at pad 22 from the northwest corner: host_data[3] where the board has host_data[4]" $(CHIP)/pads_spoiled.log
+	@echo "SELFTEST PASS: the pad table rejected two swapped north pads"
