@@ -1,0 +1,566 @@
+=====================================
+Drohobych-BBRX integration notes
+=====================================
+
+1 Design
+========
+
+Drohobych-BBRX is delivered as one die, ``bbrx_chip``, on IHP SG13G2. It
+holds the hardened core partition ``bbrx_core`` (all logic and the ten SRAM
+macros) inside a ring of 64 pads with 70 um bond pads, the chip's supply ring
+and grid, the kit's seal ring and density fill. The die is 3,070 um by
+2,816 um. The core runs from a 1.2 V supply (VDD, VSS) and the pads from a
+3.3 V supply (IOVDD, IOVSS).
+
+Figures in this document come from run R9b, the routed layout of record,
+unless another run is named. Its databases are build/bbrx_core and
+build/bbrx_chip, and its sign-off runs are build/signoff/bbrx_core and
+build/signoff/bbrx_chip. Run R9b is not signed off (section 9).
+
+``make handoff`` builds every view of section 8 from the committed files into
+the core folder (``OUT``, build/bbrx_core by default) and the chip folder
+(``CHIP``, build/bbrx_chip), and lists them with their SHA-256 sums in
+``$(CHIP)/handoff.sha256``. It reuses the flow's targets (``views``,
+``chip``) and adds the chip's parasitics, the netlists with supply pins,
+the resolved constraints of each mode and the pad table.
+
+2 Package and pads
+==================
+
+2.1 Lead numbering
+------------------
+
+The chip is packaged in a 64-lead TSSOP with 32 leads on each side. Leads
+are numbered counterclockwise seen from the top, starting at pin 1, as is
+usual for the package. The die is bonded with its north edge facing leads 1
+to 32 and its south edge facing leads 33 to 64, so its east edge faces the
+end of the package that holds leads 1 and 64.
+
+Bond wires must not cross, so the leads follow the pads counterclockwise
+round the die. The north row carries the previous board's buses and must
+stay whole on one row of leads, which holds 32 leads for its 30 pads. The
+rule is therefore: the north row's east end (``host_ready``) is lead 3, and
+every further pad counterclockwise takes the next lead. The north row then
+takes leads 3 to 32 in the board's order, ``fe_clk`` on lead 32 and
+``host_ready`` on lead 3, and the two pads ahead of it counterclockwise, the
+east row's northern supply pair, take leads 1 and 2. The west row follows on
+leads 33 to 40, the south row on 41 to 59 and the rest of the east row on 60
+to 64.
+
+2.2 Pad table
+-------------
+
+The pads of run R9b are listed below by lead, as ``scripts/pad_table.tcl``
+wrote them to runs/pads.csv from the routed chip database. The pad position
+is the pad cell's centre measured from the die's northwest corner (x to the
+east, y to the south). The bond pad centre is given in the layout's own
+coordinates, whose origin is the die's southwest corner. All values are in
+um. Cell names are the kit's I/O cells without the ``sg13g2_`` prefix.
+
+.. table:: Pads and bond pads by lead (run R9b)
+
+   ==== ============ ===== ============ ========== ========== ======= =======
+   Lead Signal       Side  Cell         From NW, x From NW, y Bond x  Bond y
+   ==== ============ ===== ============ ========== ========== ======= =======
+   1    VSS          east  IOPadVss     2840.00    786.00     2965.00 2030.00
+   2    VDD          east  IOPadVdd     2840.00    475.00     2965.00 2341.00
+   3    host_ready   north IOPadIn      2710.00    230.00     2710.00 2711.00
+   4    host_error   north IOPadOut16mA 2630.00    230.00     2630.00 2711.00
+   5    host_last    north IOPadOut16mA 2550.00    230.00     2550.00 2711.00
+   6    host_valid   north IOPadOut16mA 2470.00    230.00     2470.00 2711.00
+   7    host_data[0] north IOPadOut16mA 2390.00    230.00     2390.00 2711.00
+   8    host_data[1] north IOPadOut16mA 2310.00    230.00     2310.00 2711.00
+   9    host_data[2] north IOPadOut16mA 2230.00    230.00     2230.00 2711.00
+   10   host_data[3] north IOPadOut16mA 2150.00    230.00     2150.00 2711.00
+   11   host_data[4] north IOPadOut16mA 2070.00    230.00     2070.00 2711.00
+   12   host_data[5] north IOPadOut16mA 1990.00    230.00     1990.00 2711.00
+   13   host_data[6] north IOPadOut16mA 1910.00    230.00     1910.00 2711.00
+   14   host_data[7] north IOPadOut16mA 1830.00    230.00     1830.00 2711.00
+   15   host_clk     north IOPadOut16mA 1750.00    230.00     1750.00 2711.00
+   16   IOVSS        north IOPadIOVss   1660.00    230.00     1660.00 2711.00
+   17   IOVDD        north IOPadIOVdd   1570.00    230.00     1570.00 2711.00
+   18   fe_data[0]   north IOPadIn      1480.00    230.00     1480.00 2711.00
+   19   fe_data[1]   north IOPadIn      1400.00    230.00     1400.00 2711.00
+   20   fe_data[2]   north IOPadIn      1320.00    230.00     1320.00 2711.00
+   21   fe_data[3]   north IOPadIn      1240.00    230.00     1240.00 2711.00
+   22   fe_data[4]   north IOPadIn      1160.00    230.00     1160.00 2711.00
+   23   fe_data[5]   north IOPadIn      1080.00    230.00     1080.00 2711.00
+   24   fe_data[6]   north IOPadIn      1000.00    230.00     1000.00 2711.00
+   25   fe_data[7]   north IOPadIn      920.00     230.00     920.00  2711.00
+   26   fe_data[8]   north IOPadIn      840.00     230.00     840.00  2711.00
+   27   fe_data[9]   north IOPadIn      760.00     230.00     760.00  2711.00
+   28   fe_tag[0]    north IOPadIn      680.00     230.00     680.00  2711.00
+   29   fe_tag[1]    north IOPadIn      600.00     230.00     600.00  2711.00
+   30   fe_tag[2]    north IOPadIn      520.00     230.00     520.00  2711.00
+   31   fe_frame     north IOPadIn      440.00     230.00     440.00  2711.00
+   32   fe_clk       north IOPadIn      360.00     230.00     360.00  2711.00
+   33   VDD          west  IOPadVdd     230.00     456.00     105.00  2360.00
+   34   VSS          west  IOPadVss     230.00     728.00     105.00  2088.00
+   35   spi_sck      west  IOPadIn      230.00     1000.00    105.00  1816.00
+   36   spi_cs_n     west  IOPadIn      230.00     1272.00    105.00  1544.00
+   37   spi_mosi     west  IOPadIn      230.00     1544.00    105.00  1272.00
+   38   spi_miso     west  IOPadOut4mA  230.00     1816.00    105.00  1000.00
+   39   IOVDD        west  IOPadIOVdd   230.00     2088.00    105.00  728.00
+   40   IOVSS        west  IOPadIOVss   230.00     2360.00    105.00  456.00
+   41   VDD          south IOPadVdd     384.00     2586.00    384.00  105.00
+   42   VSS          south IOPadVss     512.00     2586.00    512.00  105.00
+   43   rst_n        south IOPadIn      640.00     2586.00    640.00  105.00
+   44   clk          south IOPadIn      768.00     2586.00    768.00  105.00
+   45   scan_in[0]   south IOPadIn      896.00     2586.00    896.00  105.00
+   46   scan_in[1]   south IOPadIn      1023.00    2586.00    1023.00 105.00
+   47   scan_in[2]   south IOPadIn      1151.00    2586.00    1151.00 105.00
+   48   scan_in[3]   south IOPadIn      1279.00    2586.00    1279.00 105.00
+   49   scan_en      south IOPadIn      1407.00    2586.00    1407.00 105.00
+   50   IOVDD        south IOPadIOVdd   1535.00    2586.00    1535.00 105.00
+   51   IOVSS        south IOPadIOVss   1663.00    2586.00    1663.00 105.00
+   52   VDD          south IOPadVdd     1791.00    2586.00    1791.00 105.00
+   53   VSS          south IOPadVss     1919.00    2586.00    1919.00 105.00
+   54   VDD          south IOPadVdd     2047.00    2586.00    2047.00 105.00
+   55   VSS          south IOPadVss     2174.00    2586.00    2174.00 105.00
+   56   scan_out[0]  south IOPadOut4mA  2302.00    2586.00    2302.00 105.00
+   57   scan_out[1]  south IOPadOut4mA  2430.00    2586.00    2430.00 105.00
+   58   scan_out[2]  south IOPadOut4mA  2558.00    2586.00    2558.00 105.00
+   59   scan_out[3]  south IOPadOut4mA  2686.00    2586.00    2686.00 105.00
+   60   VSS          east  IOPadVss     2840.00    2341.00    2965.00 475.00
+   61   VDD          east  IOPadVdd     2840.00    2030.00    2965.00 786.00
+   62   IOVSS        east  IOPadIOVss   2840.00    1719.00    2965.00 1097.00
+   63   IOVDD        east  IOPadIOVdd   2840.00    1408.00    2965.00 1408.00
+   64   irq          east  IOPadOut4mA  2840.00    1097.00    2965.00 1719.00
+   ==== ============ ===== ============ ========== ========== ======= =======
+
+2.3 Pad table check
+-------------------
+
+``make pad-table`` reads the routed chip database and writes the table
+(``PAD_TABLE``, by default ``$(CHIP)/pads.csv``). It writes nothing and
+fails when the north row, read from the northwest corner, differs from the
+board order (``fe_clk``, ``fe_frame``, ``fe_tag[2]`` to ``fe_tag[0]``,
+``fe_data[9]`` to ``fe_data[0]``, ``IOVDD``, ``IOVSS``, ``host_clk``,
+``host_data[7]`` to ``host_data[0]``, ``host_valid``, ``host_last``,
+``host_error``, ``host_ready``). It also fails when the die has other than 64
+pads, a pad has no bond pad in front of it, a chip port is on no pad or on
+two, or the supply pads are not 6 VDD, 6 VSS, 4 IOVDD and 4 IOVSS. The board
+order is written into the script from the specification, not taken from the
+flow's pad order (flow/common/padring.tcl), so the check also catches a
+fault in that list.
+
+``make pad-table-selftest`` swaps ``host_data[3]`` and ``host_data[4]``,
+each with its bond pad, in a copy of the database (``scripts/spoil_pads.tcl``)
+and passes only when the check fails at the 22nd pad from the northwest
+corner. On run R9b the check passed (64 pads, north row on leads 3 to 32)
+and the self-test failed as required::
+
+   PAD TABLE FAIL north row differs from the board order at pad 22 from the
+   northwest corner: host_data[3] where the board has host_data[4]
+
+runs/pads.csv was written by ``scripts/pad_table.tcl`` from
+build/bbrx_chip/final.odb, as its first line says.
+
+3 Ports and timing budgets
+==========================
+
+3.1 Functional mode
+-------------------
+
+The budgets at the chip's pins are listed below, with the core's budgets
+behind the pads. Times are in ns against the reference edge, as the
+constraint files state them (constraints/bbrx_chip.func.sdc and
+constraints/bbrx_core.func.sdc). The bars that sign-off holds them to are
+the ``[[timing.port]]`` entries of signoff/bbrx_chip.limits.toml and
+signoff/bbrx_core.toml. The derivation of the core budgets from the pad
+delays is in doc/constraints.rst section 3.
+
+.. table:: Port budgets, functional mode (min, max in ns)
+
+   =============================== ===================== ============== ==============
+   Ports                           Reference             Chip           Core
+   =============================== ===================== ============== ==============
+   fe_data[9:0], both edges        fe_clk, each edge     2.0, 20.0      2.0, 21.2
+   fe_tag[2:0], fe_frame           fe_clk rising         2.0, 20.0      2.0, 21.2
+   host_data[7:0], host_valid,     host_clk rising, at   -2.0, 12.0     -2.7, 12.5
+   host_last, host_error (out)     the pin
+   host_ready                      host_clk rising       0.0, 14.0      0.0, 19.7
+   spi_cs_n, spi_mosi              spi_sck falling       0.0, 20.0      0.0, 21.2
+   spi_miso (out)                  spi_sck rising        0.0, 28.0      2.0, 33.7
+   irq (out)                       none                  15.0 bound     clk, 0.0, 5.7
+   scan_in[3:0]                    none                  7.5 bound      clk, 0.5, 2.0
+   scan_out[3:0] (out)             none                  15.0 bound     clk, 0.0, 5.7
+   rst_n                           none                  7.5 bound      7.5 bound
+   =============================== ===================== ============== ==============
+
+A bound is a ``set_max_delay`` with no hold check, for a port that the
+specification gives no timing. The host outputs change only at the ``clk``
+edge where ``host_clk`` falls and ``host_ready`` is sampled where it rises,
+which the constraints state as two multicycle paths (doc/constraints.rst
+section 4.1). ``spi_miso`` at 28 ns before the rising edge is the
+specification's 22 ns after the falling edge at 10 MHz. ``spi_cs_n`` also
+reaches a ``clk`` synchronizer, bounded to 27.5 ns at the chip and 28.7 ns
+at the core.
+
+The board is modelled by ``sg13g2_buf_8`` drivers on every chip input,
+10 pF on the host port outputs and ``host_clk`` and 5 pF on every other
+output. The core's budgets assume ``sg13g2_buf_4`` drivers, like the pads'
+``p2c`` outputs, and 60 fF on every core output. Every file sets 5% early
+and late derates on cell and net delays, and 250 ps of setup and 50 ps of
+hold uncertainty on every clock.
+
+3.2 Scan shift mode
+-------------------
+
+In scan shift (``scan_en`` held at 1) the tester drives every clock pin from
+one 25 MHz source. The budgets are listed below.
+
+.. table:: Port budgets, scan shift mode (min, max in ns)
+
+   ================================================ =========== ============ ============
+   Ports                                            Reference   Chip         Core
+   ================================================ =========== ============ ============
+   scan_in[3:0], rst_n, fe_frame, fe_tag, fe_data,  shift edge  10.0, 10.0   1.0, 10.0
+   host_ready, spi_cs_n, spi_mosi
+   scan_out[3:0], host_data, host_valid, host_last, shift edge  0.0, 10.0    0.0, 10.0
+   host_error, spi_miso, irq (out)
+   ================================================ =========== ============ ============
+
+The chip's inputs change at a fixed 10 ns offset in every 40 ns shift cycle,
+so their earliest and latest times are equal.
+
+3.3 Core pin loads
+------------------
+
+The core's largest input pin capacitances, read from its Liberty views, are
+listed below. Every other input presents at most 5.1 fF and every output
+at most 1.4 fF at every corner. The ``spi_sck`` pin's 0.534 pF at the slow
+corner loads the ``spi_sck`` pad beyond its slew and capacitance limits
+(section 9).
+
+.. table:: Core input pin capacitance (run R9b, pF)
+
+   =========== ======== ======== ========
+   Pin         Slow     Typical  Fast
+   =========== ======== ======== ========
+   spi_sck     0.5338   0.4797   0.3824
+   fe_clk      0.0897   0.0832   0.0709
+   clk         0.0283   0.0284   0.0278
+   scan_in[0]  0.0185   0.0196   0.0209
+   =========== ======== ======== ========
+
+3.4 Timing of run R9b
+---------------------
+
+The worst slack that the sign-off runs found at each level is listed below.
+The chip is timed through the core's Liberty views, so its figures leave
+out paths inside the core (doc/own_checks.rst covers flat timing).
+
+.. table:: Worst slack by level, mode and corner (run R9b, ns)
+
+   ======= ====== ============ ======== ======== ========================================
+   Level   Mode   Corner       Setup    Hold     Worst path
+   ======= ====== ============ ======== ======== ========================================
+   core    func   slow         -0.256   -0.719   setup: bank 5 read; hold: acq
+   core    func   typical      0.498    -0.609   hold: acq
+   core    func   fast         0.808    -0.547   hold: acq
+   core    scan   slow         4.990    -0.719   hold: acq
+   core    scan   typical      6.632    -0.609   hold: acq
+   core    scan   fast         7.567    -0.547   hold: acq
+   chip    func   slow         2.199    -0.336   hold: spi_cs_n into the core
+   chip    func   typical      2.379    -0.310   hold: spi_cs_n into the core
+   chip    func   fast         2.474    -0.257   hold: spi_cs_n into the core
+   chip    scan   slow         -0.469   6.992    setup: spi_miso output
+   chip    scan   typical      3.364    4.846
+   chip    scan   fast         5.485    3.187
+   ======= ====== ============ ======== ======== ========================================
+
+4 Clocks
+========
+
+The chip's clocks are listed below. Each enters on its own input pad, and
+``host_clk`` leaves on an output pad of the same type as the host data.
+
+.. table:: Clocks
+
+   ========== ============ ============ ===============================================
+   Clock      Functional   Scan shift   Source
+   ========== ============ ============ ===============================================
+   clk        7.5 ns       40 ns        pin ``clk``
+   host_clk   30 ns        160 ns       ``clk`` divided by 4 in a ``clk`` register
+   fe_clk     93.75 ns     40 ns        pin ``fe_clk``, asynchronous to ``clk``
+   spi_sck    100 ns       40 ns        pin ``spi_sck``, asynchronous to ``clk``
+   ========== ============ ============ ===============================================
+
+The core's clock trees of run R9b are listed below. The figures are late
+arrivals at the slow corner with extracted parasitics, counted from the
+core's clock pins (``scripts/clock_tree_report.tcl``,
+build/bbrx_core/final_clock.rpt).
+
+.. table:: Core clock trees (run R9b, slow corner, ns)
+
+   ======== ====== ======= ======= ====== ====== ====== ====== ===========
+   Clock    Sinks  Macros  Levels  Min    Mean   Max    Skew   Repeaters
+   ======== ====== ======= ======= ====== ====== ====== ====== ===========
+   clk      14401  12      29      3.456  3.893  5.338  1.882  7450
+   fe_clk   230    0       5       0.584  0.724  0.816  0.232  91
+   spi_sck  54     0       4       1.755  1.759  1.802  0.046  18
+   ======== ====== ======= ======= ====== ====== ====== ====== ===========
+
+The SRAM clock pins are clocked 0.08 ns to 0.97 ns ahead of the mean
+arrival at the registers that request from them and read from them, except
+bank 1, which is 0.05 ns to 0.07 ns behind. The mean
+arrival of ``clk`` at the core's registers, against which its port budgets
+count, is 3.675 ns at the slow, 2.341 ns at the typical and 1.597 ns at the
+fast corner (sign-off figures ``clock_arrival_clk_*``). ``fe_clk`` arrives
+at 0.682 ns, 0.425 ns and 0.280 ns, and ``spi_sck`` at 1.662 ns, 1.105 ns
+and 0.787 ns. The chip adds no clock buffer of its own.
+
+5 Resets
+========
+
+The resets and their minimum lengths are given in doc/interface.rst section
+7, which binds. They are repeated below for the board designer.
+
+.. table:: Resets
+
+   =============== ========== ==============================================
+   Reset           Minimum    Effect
+   =============== ========== ==============================================
+   rst_n low       200 ns     whole chip, registers to their reset values
+   CTRL.FE_RESET   500 ns     front end, all eight channels restarted
+   CH_RESTART[c]   self-timed channel c restarted
+   spi_cs_n high   100 ns     SPI transfer state
+   =============== ========== ==============================================
+
+The board must apply the chip reset in this sequence:
+
+1. ``rst_n`` is pulled low, which resets every register at once. The host
+   port follows two ``clk`` periods later, and a ``host_clk`` high phase
+   already started finishes at full width.
+2. ``rst_n`` stays low for at least 200 ns. ``spi_cs_n`` must be high from
+   100 ns before ``rst_n`` rises until at least 100 ns after it.
+3. ``rst_n`` rises. The release is synchronized to ``clk`` and ``fe_clk``,
+   so both clocks must run. The host port starts within 16 ``clk`` periods.
+   The front end and the channels leave reset only once ``fe_clk`` runs, and
+   ``STATUS.FE_BUSY`` reads 1 until then.
+
+A front-end reset (``CTRL.FE_RESET`` written 1, then 0 at least 500 ns
+later) empties both sides of the sample FIFO and restarts every channel, so
+open frames end at the host with ``host_error``. A transfer in the first
+``clk`` cycle after any reset ends is handled normally.
+
+6 Test
+======
+
+The core has full scan in four chains, from ``scan_in[n]`` to
+``scan_out[n]``, stitched by placement. In run R9b they hold 3,670, 3,671,
+3,670 and 3,671 flops (14,682 in all), with three lockup latches where a
+chain changes clock. With ``scan_en`` high every clock pin shifts at up to
+25 MHz, every synchronized reset is released, the register-driven resets
+are held inactive and every clock gate is open.
+
+Patterns must follow these rules, which ``make scan-sim`` applies
+(doc/own_checks.rst section 2):
+
+- The 26 stages of the reset synchronizers load 1, so that the core reset
+  does not clear a captured pattern.
+- The SPI block flag loads clear. Its flop (``u_spi_regs.blocked*``) stores
+  it inverted, so its Q pin loads 1.
+- The tester holds ``spi_cs_n`` low through capture, because a high
+  ``spi_cs_n`` clears the SPI frame logic.
+- A capture is one ``clk`` pulse with ``scan_en`` low and ``rst_n`` high.
+  ``scan_en`` falls and rises with every clock low, and ``fe_clk`` and
+  ``spi_sck`` stay low.
+
+On the routed netlist of run R9b the shift and capture simulation passed
+(``SCAN SIMULATION PASS``, build/r9_scan.log). The SRAM macros lie outside
+the chains and their BIST ports are held off in the core, so the pins give
+no direct test of the memories.
+
+7 Supplies and power
+====================
+
+7.1 Supplies and grid connection
+--------------------------------
+
+The supply pins are listed below.
+
+.. table:: Supplies
+
+   ====== ======= ===================================================
+   Net    Pads    Use
+   ====== ======= ===================================================
+   VDD    6       core supply, 1.2 V (1.08 V to 1.32 V at the corners)
+   VSS    6       core ground
+   IOVDD  4       pad supply, 3.3 V (3.0 V to 3.6 V at the corners)
+   IOVSS  4       pad ground
+   ====== ======= ===================================================
+
+The pad cells carry VDD, VSS, IOVDD and IOVSS round the die on abutted
+rails. The chip's VDD and VSS ring, 10 um wide on TopMetal1 and TopMetal2,
+is strapped to the rails of every pad. TopMetal2 straps, 10 um wide at
+75 um pitch (26 a net), cross the core from one side of the ring to the
+other and land by TopVia2 on the core's supply pins, which are its own
+TopMetal1 straps, 4 um wide at 50 um pitch (138 VDD and 141 VSS pin shapes
+in run R9b). doc/chip.rst sections 3 and 4 and doc/floorplan.rst section 5
+give the grids in full.
+
+7.2 Static IR drop
+------------------
+
+The specification allows 3% of the supply per rail, shared as 2% for the
+core and 1% for the chip, since the drops of the two levels add. The drops
+that the sign-off runs found are listed below (build/signoff/bbrx_core/ir
+and build/signoff/bbrx_chip/ir, at the workload's power of section 7.4).
+
+.. table:: Static IR drop by level (run R9b)
+
+   ====== ===================== ===================== ===================== =========
+   Net    Core                  Chip                  Sum                   Limit
+   ====== ===================== ===================== ===================== =========
+   VDD    0.745 mV (0.062%)     0.000 mV (0.000%)     0.745 mV (0.062%)     36 mV (3%)
+   VSS    0.526 mV (0.044%)     0.000 mV (0.000%)     0.526 mV (0.044%)     36 mV (3%)
+   ====== ===================== ===================== ===================== =========
+
+Note that the chip's figure leaves out the core's current. The chip run
+gives the core instance no power (``u_core`` at 0 W in ir/VDD.tcl), because
+the core's Liberty views carry none and the chip's configuration states none,
+so its drop comes from the 44 antenna diodes alone (about 0.01 uV). By the
+hand figure of doc/chip.rst section 4, 1.7 mV a rail for each 100 mA, the
+core's 68 mA (81.74 mW at 1.2 V) would add about 1.2 mV (0.10%) in the
+straps, for a sum near 1.9 mV (0.16%) on VDD. That is an estimate, not an
+analysis. IOVDD and IOVSS feed no logic cell and were not analysed.
+
+7.3 Electromigration
+--------------------
+
+``make em-check`` compares the sign-off run's DC currents of the core
+(build/signoff/bbrx_core/ir) with the limits of the kit's technology LEF.
+Its result on run R9b is listed below (build/r9_em.log).
+
+.. table:: DC current against the LEF limits (run R9b, core)
+
+   ========== ============= ============ ======== =======================
+   Layer      Limit         Worst        Ratio    Where
+   ========== ============= ============ ======== =======================
+   Metal1     1.0 mA/um     0.1970       0.197    VDD (88.91, 476.28)
+   Via1       0.4 mA/cut    0.0070       0.017    VDD (39.09, 476.28)
+   Via2-Via4  0.4 mA/cut    0.0070       0.017    VDD (39.80, 476.28)
+   TopVia1    1.4 mA/cut    0.0174       0.012    VDD (39.80, 476.28)
+   Metal4     2.0 mA/um     0.0004       0.000    VSS (16.09, 550.79)
+   Metal5     2.0 mA/um     0.0004       0.000    VDD (1539.80, 1843.96)
+   TopMetal1  15.0 mA/um    0.0000       0.000    VDD (1739.80, 905.00)
+   ========== ============= ============ ======== =======================
+
+The chip's grid has no current file with the core's current (section 7.2),
+so it was not checked. Each TopMetal2 strap end carries about a 52nd of the
+core's current, about 1.3 mA, far below the limit of a 10 um strap.
+
+7.4 Power
+---------
+
+Power comes from the chip testbench's workload run (``+test=workload`` of
+tb/bbrx_tb.sv, eight channels at MCS3, 5.05 ms simulated), whose activity the
+sign-off command records on each level's final netlist. It is computed at
+the typical corner (1.2 V, 25 C) in the functional mode with extracted
+parasitics. The activity comes from a run without cell delays, so glitch
+power is left out. The figures are listed below (report.json of each
+sign-off run, ``power`` check).
+
+.. table:: Power by level (run R9b, typical corner, mW)
+
+   ================== ======== ========= ========== ========= ======= ======== ====
+   Level              Total    Internal  Switching  Leakage   Clock   Macros   Pads
+   ================== ======== ========= ========== ========= ======= ======== ====
+   core (bbrx_core)   81.74    59.08     22.63      0.031     39.30   0.98     0
+   chip cells         4.263    0.520     3.742      0.000     0       0        4.263
+   chip total         86.00    59.60     26.37      0.031     39.30   0.98     4.263
+   ================== ======== ========= ========== ========= ======= ======== ====
+
+The core's power is its own run on the core instance of the same workload
+(347,775 pins annotated). The chip's run counts the pads and diodes only
+(176 pins) and gives the core nothing, so the chip total is the sum of the
+two rows. Of the pads, ``host_clk`` into its 10 pF load takes 4.12 mW.
+
+8 Views
+=======
+
+The views that ``make handoff`` delivers are listed below. ``OUT`` and
+``CHIP`` are the level folders of section 1, and ``views/`` lies in each.
+
+.. table:: Hand-off views
+
+   ==================================== ========================================== ======================================
+   View                                 Made by                                    Use
+   ==================================== ========================================== ======================================
+   ``CHIP/final.gds``                   ``make chip``: routed DEF merged with the  tape-out, chip DRC and LVS
+                                        cell layouts and the core GDS, the kit's
+                                        seal ring, then fill (scripts/chip_gds.py,
+                                        scripts/chip_fill.py)
+   ``OUT/final.gds``                    ``make gds`` (scripts/stream_gds.py)       core DRC and LVS, merged into the chip
+   ``OUT/views/bbrx_core.v``            the finish stage's netlist with the scan   gate-level simulation, equivalence,
+                                        chains, fillers left out                   timing
+   ``OUT/views/bbrx_core_pg.v``         scripts/power_netlist.tcl                  LVS, simulation with supplies
+   ``CHIP/views/bbrx_chip.v``           the chip's finish stage                    chip simulation with the core netlist
+   ``CHIP/views/bbrx_chip_pg.v``        scripts/power_netlist.tcl                  chip LVS, simulation with supplies
+   ``OUT/views/bbrx_core.lef``          ``make views``, ``write_abstract_lef``     placing the core at the chip
+                                        with each used layer blocked over the
+                                        outline and the supply pins on TopMetal1
+   ``OUT/views/bbrx_core_CORNER.lib``   ``make views``, ``write_timing_model``,    timing the chip
+                                        one OpenROAD session a corner (slow,
+                                        typ, fast), functional constraints
+   ``OUT/views/bbrx_core_CORNER.spef``  the finish stage's extraction, scaled by   flat timing of both levels
+                                        1.12 (slow) and 0.88 (fast)
+   ``CHIP/views/bbrx_chip_CORNER.spef`` scripts/chip_spef.tcl, the same rules      chip timing, flat timing
+                                        and scaling
+   ``OUT/views/bbrx_core.MODE.sdc``     scripts/mode_sdc.tcl: each committed SDC   timing the core without the sign-off
+                                        read on the routed database with slow      package
+                                        parasitics and written out resolved
+   ``CHIP/views/bbrx_chip.MODE.sdc``    the same, with the core's slow Liberty     timing the chip without the sign-off
+                                        view                                       package
+   ``CHIP/pads.csv``                    ``make pad-table`` (section 2.3)           bond diagram, board
+   ``CHIP/handoff.sha256``              ``make handoff``                           identifies the delivered set
+   ==================================== ========================================== ======================================
+
+Each Liberty corner is written in an OpenROAD session of its own. With
+several corners loaded, the fast view took the slow corner's clock-to-output,
+which hides hold misses at the chip. The views count from the core's clock
+pins (source latency 0), and ``host_clk`` is removed as a generated clock
+before they are written, since the chip defines it on its own pin.
+
+The committed constraints take their port budgets from the layout's mean
+clock arrival through the sign-off command's ``sdc.tcl``. The resolved SDC
+files hold those arrivals as reference pins of run R9b's registers instead,
+so they need no helper but are true of that layout alone and are rebuilt
+with it. The SDC that ``make views`` writes beside the core views
+(``bbrx_core.sdc``) is the one the timing model was made with, without
+``host_clk``, and is not for timing the core.
+
+Liberty views carry no power figures, so the chip's power and IR drop leave
+out the core (section 7). The chip's SPEF covers the 44 routed nets between
+the pads and the core. The bond pad nets have no wire and are not in it.
+
+``make handoff`` was run on run R9b's databases into build/h_handoff, with
+``-o`` on both levels' final databases and GDS so that no upstream stage
+was rebuilt, and with two threads. It took 3 minutes 33 seconds and at most
+1.6 GB. The three Liberty sessions took 40 s to 48 s each and the core's
+two resolved SDC files 35 s and 40 s. The chip's parasitics, the two
+netlists with supplies and the pad table took a few seconds each. The core
+LEF and all three Liberty views were identical to run R9b's own.
+
+9 Known limits
+==============
+
+- Run R9b is not signed off. The core misses setup by 0.256 ns (bank 5's
+  read hop), hold by 0.719 ns (acq registers behind two long ``clk`` tree
+  nets) and the ``irq`` output by 0.014 ns. The chip misses hold at the
+  core's ``spi_cs_n`` pin by 0.336 ns and the scan-mode ``spi_miso`` output
+  by 0.469 ns. The ``spi_sck`` pad misses its slew and load limits
+  (1.362 ns against 1.2 ns, 540.6 fF against 511.9 fF), following the core's
+  0.534 pF ``spi_sck`` input. signoff/pending lists each miss.
+- The chip's DRC on run R9b has no complete result.
+- The chip's IR drop and electromigration leave out the core's current, and
+  the IR sum of section 7.2 rests on a hand estimate. IOVDD and IOVSS are
+  not analysed.
+- The lead numbering of section 2.1 is this document's rule. No bond
+  diagram was drawn, so wire lengths and angles are not checked.
+- The SRAM macros have no test access from the pins (section 6).
+- Power leaves out glitches, and the pads' power is what their Liberty
+  views state.
+- No supply sequence is specified or analysed.
