@@ -172,21 +172,20 @@ delays is in doc/constraints.rst section 3.
 
 .. table:: Port budgets, functional mode (min, max in ns)
 
-   =============================== ===================== ============== ==============
-   Ports                           Reference             Chip           Core
-   =============================== ===================== ============== ==============
-   fe_data[9:0], both edges        fe_clk, each edge     2.0, 20.0      2.0, 21.2
-   fe_tag[2:0], fe_frame           fe_clk rising         2.0, 20.0      2.0, 21.2
-   host_data[7:0], host_valid,     host_clk rising, at   -2.0, 12.0     -2.7, 12.5
-   host_last, host_error (out)     the pin
-   host_ready                      host_clk rising       0.0, 14.0      0.0, 19.7
-   spi_cs_n, spi_mosi              spi_sck falling       0.0, 20.0      0.0, 21.2
-   spi_miso (out)                  spi_sck rising        0.0, 28.0      2.0, 33.7
-   irq (out)                       none                  15.0 bound     clk, 0.0, 5.7
-   scan_in[3:0]                    none                  7.5 bound      clk, 0.5, 2.0
-   scan_out[3:0] (out)             none                  15.0 bound     clk, 0.0, 5.7
-   rst_n                           none                  7.5 bound      7.5 bound
-   =============================== ===================== ============== ==============
+   ======================================================= ======================== ============ ==============
+   Ports                                                   Reference                Chip         Core
+   ======================================================= ======================== ============ ==============
+   fe_data[9:0]                                            fe_clk, both edges       2.0, 20.0    2.0, 21.2
+   fe_tag[2:0], fe_frame                                   fe_clk rising            2.0, 20.0    2.0, 21.2
+   host_data[7:0], host_valid, host_last, host_error (out) host_clk rising, at pin  -2.0, 12.0   -2.7, 12.5
+   host_ready                                              host_clk rising          0.0, 14.0    0.0, 19.7
+   spi_cs_n, spi_mosi                                      spi_sck falling          0.0, 20.0    0.0, 21.2
+   spi_miso (out)                                          spi_sck rising           0.0, 28.0    2.0, 33.7
+   irq (out)                                               none at the chip         15.0 bound   clk, 0.0, 5.7
+   scan_in[3:0]                                            none at the chip         7.5 bound    clk, 0.5, 2.0
+   scan_out[3:0] (out)                                     none at the chip         15.0 bound   clk, 0.0, 5.7
+   rst_n                                                   none                     7.5 bound    7.5 bound
+   ======================================================= ======================== ============ ==============
 
 A bound is a ``set_max_delay`` with no hold check, for a port that the
 specification gives no timing. The host outputs change only at the ``clk``
@@ -208,18 +207,17 @@ hold uncertainty on every clock.
 -------------------
 
 In scan shift (``scan_en`` held at 1) the tester drives every clock pin from
-one 25 MHz source. The budgets are listed below.
+one 25 MHz source. The budgets, against the ``clk`` shift edge, are listed
+below.
 
 .. table:: Port budgets, scan shift mode (min, max in ns)
 
-   ================================================ =========== ============ ============
-   Ports                                            Reference   Chip         Core
-   ================================================ =========== ============ ============
-   scan_in[3:0], rst_n, fe_frame, fe_tag, fe_data,  shift edge  10.0, 10.0   1.0, 10.0
-   host_ready, spi_cs_n, spi_mosi
-   scan_out[3:0], host_data, host_valid, host_last, shift edge  0.0, 10.0    0.0, 10.0
-   host_error, spi_miso, irq (out)
-   ================================================ =========== ============ ============
+   ============================================= ============ ============
+   Ports                                         Chip         Core
+   ============================================= ============ ============
+   every input but the clocks and ``scan_en``    10.0, 10.0   1.0, 10.0
+   every output but ``host_clk``                 0.0, 10.0    0.0, 10.0
+   ============================================= ============ ============
 
 The chip's inputs change at a fixed 10 ns offset in every 40 ns shift cycle,
 so their earliest and latest times are equal.
@@ -537,12 +535,39 @@ out the core (section 7). The chip's SPEF covers the 44 routed nets between
 the pads and the core. The bond pad nets have no wire and are not in it.
 
 ``make handoff`` was run on run R9b's databases into build/h_handoff, with
-``-o`` on both levels' final databases and GDS so that no upstream stage
-was rebuilt, and with two threads. It took 3 minutes 33 seconds and at most
-1.6 GB. The three Liberty sessions took 40 s to 48 s each and the core's
-two resolved SDC files 35 s and 40 s. The chip's parasitics, the two
-netlists with supplies and the pad table took a few seconds each. The core
-LEF and all three Liberty views were identical to run R9b's own.
+two threads. Its level folders held links to run R9b's final databases,
+DEF, GDS, netlists and SPEF, and ``-o`` kept make from rebuilding any stage
+before them, as below. It took 3 minutes 33 seconds and at most 1.6 GB. The
+three Liberty sessions took 40 s to 48 s each and the core's two resolved
+SDC files 35 s and 40 s. The chip's parasitics, the two netlists with
+supplies and the pad table took a few seconds each. The core LEF and all
+three Liberty views came out identical to run R9b's own. ::
+
+   make handoff THREADS=2 OUT=build/h_handoff/bbrx_core CHIP=build/h_handoff/bbrx_chip PAD_RUN=R9b \
+     -o build/h_handoff/bbrx_core/final.odb -o build/h_handoff/bbrx_core/final.gds \
+     -o build/h_handoff/bbrx_chip/final.odb -o build/h_handoff/bbrx_chip/final.gds
+
+The views were then read alone in OpenSTA at the slow corner, each level's
+netlist with its SPEF and resolved SDC and the chip with the core's slow
+Liberty view. The results are listed below beside the sign-off runs'.
+
+.. table:: Slow-corner slack from the hand-off views alone (run R9b, ns)
+
+   ============ ============= ============= ================ ================
+   Level, mode  Views, setup  Views, hold   Sign-off, setup  Sign-off, hold
+   ============ ============= ============= ================ ================
+   core, func   -0.278        -0.795        -0.256           -0.719
+   core, scan   4.941         -0.795        4.990            -0.719
+   chip, func   2.191         -0.339        2.199            -0.336
+   chip, scan   -0.476        6.990         -0.469           6.992
+   ============ ============= ============= ================ ================
+
+The core's views carry the flow's own extraction, scaled for the corner.
+They give the same figures as ``make flat-timing`` on run R9b (-0.278 ns and
+-0.795 ns, runs/route_r9.rst), and sign-off, which extracts again, finds
+less of a miss.
+The chip netlist also holds the bond pads, the corner cells and the I/O
+fillers, which have no Liberty model and are read as black boxes.
 
 9 Known limits
 ==============
