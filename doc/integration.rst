@@ -302,9 +302,8 @@ build/bbrx_core/final_clock.rpt).
 
 The SRAM clock pins are clocked 0.08 ns to 0.97 ns ahead of the mean
 arrival at the registers that request from them and read from them, except
-bank 1, which is 0.05 ns to 0.07 ns behind. The mean
-arrival of ``clk`` at the core's registers, against which its port budgets
-count, is 3.675 ns at the slow, 2.341 ns at the typical and 1.597 ns at the
+bank 1, which is 0.05 ns to 0.07 ns behind. The mean arrival of ``clk`` at
+the core's registers, against which its port budgets count, is 3.675 ns at the slow, 2.341 ns at the typical and 1.597 ns at the
 fast corner (sign-off figures ``clock_arrival_clk_*``). ``fe_clk`` arrives
 at 0.682 ns, 0.425 ns and 0.280 ns, and ``spi_sck`` at 1.662 ns, 1.105 ns
 and 0.787 ns. The chip adds no clock buffer of its own.
@@ -328,9 +327,10 @@ The resets and their minimum lengths are given in doc/interface.rst section
 
 The board must apply the chip reset in this sequence:
 
-1. ``rst_n`` is pulled low, which resets every register at once. The host
-   port follows two ``clk`` periods later, and a ``host_clk`` high phase
-   already started finishes at full width.
+1. ``rst_n`` is pulled low, and the core's registers are reset at once.
+   The host port takes ``rst_n`` through a ``clk`` synchronizer and follows
+   two ``clk`` periods later. A ``host_clk`` high phase that has already
+   started finishes at full width.
 2. ``rst_n`` stays low for at least 200 ns. ``spi_cs_n`` must be high from
    100 ns before ``rst_n`` rises until at least 100 ns after it.
 3. ``rst_n`` rises. The release is synchronized to ``clk`` and ``fe_clk``,
@@ -392,7 +392,8 @@ The supply pins are listed below.
 
 The pad cells carry VDD, VSS, IOVDD and IOVSS round the die on abutted
 rails. The chip's VDD and VSS ring, 10 um wide on TopMetal1 and TopMetal2,
-is strapped to the rails of every pad. TopMetal2 straps, 10 um wide at
+is strapped to those rails on TopMetal2 at every pad but the six VDD pads,
+whose own TopMetal2 covers their rail. TopMetal2 straps, 10 um wide at
 75 um pitch (26 a net), cross the core from one side of the ring to the
 other and land by TopVia2 on the core's supply pins, which are its own
 TopMetal1 straps, 4 um wide at 50 um pitch (138 VDD and 141 VSS pin shapes
@@ -422,8 +423,8 @@ the core's Liberty views carry none and the chip's configuration states none,
 so its drop comes from the 44 antenna diodes alone (about 0.01 uV). By the
 hand figure of doc/chip.rst section 4, 1.7 mV a rail for each 100 mA, the
 core's 68 mA (81.74 mW at 1.2 V) would add about 1.2 mV (0.10%) in the
-straps, for a sum near 1.9 mV (0.16%) on VDD. That is an estimate, not an
-analysis. IOVDD and IOVSS feed no logic cell and were not analysed.
+straps, for sums near 1.9 mV (0.16%) on VDD and 1.7 mV (0.14%) on VSS.
+That is an estimate, not an analysis. IOVDD and IOVSS feed no logic cell and were not analysed.
 
 7.3 Electromigration
 --------------------
@@ -463,13 +464,13 @@ sign-off run, ``power`` check).
 
 .. table:: Power by level (run R9b, typical corner, mW)
 
-   ================== ======== ========= ========== ========= ======= ======== ====
+   ================== ======== ========= ========== ========= ======= ======== ======
    Level              Total    Internal  Switching  Leakage   Clock   Macros   Pads
-   ================== ======== ========= ========== ========= ======= ======== ====
+   ================== ======== ========= ========== ========= ======= ======== ======
    core (bbrx_core)   81.74    59.08     22.63      0.031     39.30   0.98     0
    chip cells         4.263    0.520     3.742      0.000     0       0        4.263
    chip total         86.00    59.60     26.37      0.031     39.30   0.98     4.263
-   ================== ======== ========= ========== ========= ======= ======== ====
+   ================== ======== ========= ========== ========= ======= ======== ======
 
 The core's power is its own run on the core instance of the same workload
 (347,775 pins annotated). The chip's run counts the pads and diodes only
