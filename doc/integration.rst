@@ -405,33 +405,37 @@ give the grids in full.
 
 The specification allows 3% of the supply per rail, shared as 2% for the
 core and 1% for the chip, since the drops of the two levels add. The drops
-that the sign-off runs found are listed below (build/signoff/bbrx_core/ir
-and build/signoff/bbrx_chip/ir, at the workload's power of section 7.4).
+that sign-off found at the workload's power (section 7.4) are listed below.
+The core's come from its full run (build/signoff/bbrx_core/ir). The chip's
+come from a run of the power and IR checks alone on the same chip database
+(build/h_handoff/signoff_chip_ir/ir), made after the core's run, so that
+the core counts with its own run's 81.74 mW.
 
 .. table:: Static IR drop by level (run R9b)
 
-   ====== ===================== ===================== ===================== =========
-   Net    Core                  Chip                  Sum                   Limit
-   ====== ===================== ===================== ===================== =========
-   VDD    0.745 mV (0.062%)     0.000 mV (0.000%)     0.745 mV (0.062%)     36 mV (3%)
-   VSS    0.526 mV (0.044%)     0.000 mV (0.000%)     0.526 mV (0.044%)     36 mV (3%)
-   ====== ===================== ===================== ===================== =========
+   ====== =================== =================== =================== ===========
+   Net    Core                Chip                Sum                 Limit
+   ====== =================== =================== =================== ===========
+   VDD    0.745 mV (0.062%)   8.792 mV (0.733%)   9.537 mV (0.795%)   36 mV (3%)
+   VSS    0.526 mV (0.044%)   7.727 mV (0.644%)   8.253 mV (0.688%)   36 mV (3%)
+   ====== =================== =================== =================== ===========
 
-Note that the chip's figure leaves out the core's current. The chip run
-gives the core instance no power (``u_core`` at 0 W in ir/VDD.tcl), because
-the core's Liberty views carry none and the chip's configuration states none,
-so its drop comes from the 44 antenna diodes alone (about 0.01 uV). By the
-hand figure of doc/chip.rst section 4, 1.7 mV a rail for each 100 mA, the
-core's 68 mA (81.74 mW at 1.2 V) would add about 1.2 mV (0.10%) in the
-straps, for sums near 1.9 mV (0.16%) on VDD and 1.7 mV (0.14%) on VSS.
-That is an estimate, not an analysis. IOVDD and IOVSS feed no logic cell and were not analysed.
+Each level is also within its own share (24 mV for the core, 12 mV for the
+chip). The chip's worst point is reported at the core instance (1535.08 um,
+1408 um, the die's centre). Its drop is about seven times the hand figure of
+doc/chip.rst section 4, which took the core's current as drawn evenly along
+the straps. The chip's full run (build/signoff/bbrx_chip) was made before
+the core's run existed and gave the core no power (``u_core`` at 0 W in
+ir/VDD.tcl), so its 0.000 mV leaves the core's current out and is not used
+here. IOVDD and IOVSS feed no logic cell and were not analysed.
 
 7.3 Electromigration
 --------------------
 
-``make em-check`` compares the sign-off run's DC currents of the core
-(build/signoff/bbrx_core/ir) with the limits of the kit's technology LEF.
-Its result on run R9b is listed below (build/r9_em.log).
+``make em-check`` compares sign-off's DC currents with the limits of the
+kit's technology LEF. On the core's currents of run R9b
+(build/signoff/bbrx_core/ir, build/r9_em.log) it passes with the figures
+listed below.
 
 .. table:: DC current against the LEF limits (run R9b, core)
 
@@ -447,9 +451,14 @@ Its result on run R9b is listed below (build/r9_em.log).
    TopMetal1  15.0 mA/um    0.0000       0.000    VDD (1739.80, 905.00)
    ========== ============= ============ ======== =======================
 
-The chip's grid has no current file with the core's current (section 7.2),
-so it was not checked. Each TopMetal2 strap end carries about a 52nd of the
-core's current, about 1.3 mA, far below the limit of a 10 um strap.
+The same check on the chip's database and the currents of
+build/h_handoff/signoff_chip_ir (``EM_ODB``, ``EM_CURRENTS`` and ``OWN_EM``
+set to build/h_handoff) fails: 6,190 segments with current on Metal2 to
+Metal4 and TopMetal2 lie on no shape that it knows, at the via stacks
+between the channel rows and the ring and at the pads' rails. On the shapes
+that it judged, the worst are TopMetal2 at 1.365 mA/um (0.085 of its
+limit), TopMetal1 at 1.163 mA/um (0.078) and TopVia2 at 0.029, but the
+chip's electromigration is not decided (build/h_handoff/em_chip.log).
 
 7.4 Power
 ---------
@@ -472,10 +481,12 @@ sign-off run, ``power`` check).
    chip total         86.00    59.60     26.37      0.031     39.30   0.98     4.263
    ================== ======== ========= ========== ========= ======= ======== ======
 
-The core's power is its own run on the core instance of the same workload
-(347,775 pins annotated). The chip's run counts the pads and diodes only
-(176 pins) and gives the core nothing, so the chip total is the sum of the
-two rows. Of the pads, ``host_clk`` into its 10 pF load takes 4.12 mW.
+The core's row is the core's own run on its instance in the same workload
+(347,775 pins annotated, build/signoff/bbrx_core). The chip cells are the
+pads and antenna diodes (176 pins, build/signoff/bbrx_chip). The chip's run
+of build/h_handoff/signoff_chip_ir counts the core with its own run's power
+and reports the total, 86.003 mW. Of the pads, ``host_clk`` into its 10 pF
+load takes 4.12 mW.
 
 8 Views
 =======
@@ -531,8 +542,9 @@ with it. The SDC that ``make views`` writes beside the core views
 (``bbrx_core.sdc``) is the one the timing model was made with, without
 ``host_clk``, and is not for timing the core.
 
-Liberty views carry no power figures, so the chip's power and IR drop leave
-out the core (section 7). The chip's SPEF covers the 44 routed nets between
+The Liberty views carry no power figures. The chip's power and IR checks
+take the core's power from the core's own sign-off run, which must therefore
+be made first (section 7.2). The chip's SPEF covers the 44 routed nets between
 the pads and the core. The bond pad nets have no wire and are not in it.
 
 ``make handoff`` was run on run R9b's databases into build/h_handoff, with
@@ -581,9 +593,9 @@ fillers, which have no Liberty model and are read as black boxes.
   (1.362 ns against 1.2 ns, 540.6 fF against 511.9 fF), following the core's
   0.534 pF ``spi_sck`` input. signoff/pending lists each miss.
 - The chip's DRC on run R9b has no complete result.
-- The chip's IR drop and electromigration leave out the core's current, and
-  the IR sum of section 7.2 rests on a hand estimate. IOVDD and IOVSS are
-  not analysed.
+- The chip's IR drop with the core's current comes from a partial run
+  (power and IR only), and the chip's electromigration is not decided
+  (section 7.3). IOVDD and IOVSS are not analysed.
 - The lead numbering of section 2.1 is this document's rule. No bond
   diagram was drawn, so wire lengths and angles are not checked.
 - The SRAM macros have no test access from the pins (section 6).
