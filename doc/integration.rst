@@ -254,7 +254,7 @@ out paths inside the core (doc/own_checks.rst covers flat timing).
    ======= ====== ============ ======== ======== ========================================
    Level   Mode   Corner       Setup    Hold     Worst path
    ======= ====== ============ ======== ======== ========================================
-   core    func   slow         -0.256   -0.719   setup: bank 5 read; hold: acq
+   core    func   slow         -0.256   -0.719   setup bank 5 read, hold acq
    core    func   typical      0.498    -0.609   hold: acq
    core    func   fast         0.808    -0.547   hold: acq
    core    scan   slow         4.990    -0.719   hold: acq
@@ -529,8 +529,8 @@ The views that ``make handoff`` delivers are listed below. ``OUT`` and
    ==================================== ========================================== ======================================
 
 Each Liberty corner is written in an OpenROAD session of its own. With
-several corners loaded, the fast view took the slow corner's clock-to-output,
-which hides hold misses at the chip. The views count from the core's clock
+several corners loaded in one session, the fast view would take the slow
+corner's clock-to-output and hide hold misses at the chip. The views count from the core's clock
 pins (source latency 0), and ``host_clk`` is removed as a generated clock
 before they are written, since the chip defines it on its own pin.
 
@@ -579,6 +579,7 @@ The core's views carry the flow's own extraction, scaled for the corner.
 They give the same figures as ``make flat-timing`` on run R9b (-0.278 ns and
 -0.795 ns, runs/route_r9.rst), and sign-off, which extracts again, finds
 less of a miss.
+
 The chip netlist also holds the bond pads, the corner cells and the I/O
 fillers, which have no Liberty model and are read as black boxes.
 
