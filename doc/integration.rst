@@ -403,7 +403,7 @@ give the grids in full.
 7.2 Static IR drop
 ------------------
 
-The specification allows 3% of the supply per rail, shared as 2% for the
+The specification allows 3% of the supply per rail, divided as 2% for the
 core and 1% for the chip, since the drops of the two levels add. The drops
 that sign-off found at the workload's power (section 7.4) are listed below.
 The core's come from its full run (build/signoff/bbrx_core/ir). The chip's
@@ -537,7 +537,7 @@ before they are written, since the chip defines it on its own pin.
 The committed constraints take their port budgets from the layout's mean
 clock arrival through the sign-off command's ``sdc.tcl``. The resolved SDC
 files hold those arrivals as reference pins of run R9b's registers instead,
-so they need no helper but are true of that layout alone and are rebuilt
+so they stand alone but are true of that layout alone and are rebuilt
 with it. The SDC that ``make views`` writes beside the core views
 (``bbrx_core.sdc``) is the one the timing model was made with, without
 ``host_clk``, and is not for timing the core.
