@@ -537,8 +537,8 @@ before they are written, since the chip defines it on its own pin.
 The committed constraints take their port budgets from the layout's mean
 clock arrival through the sign-off command's ``sdc.tcl``. The resolved SDC
 files hold those arrivals as reference pins of run R9b's registers instead,
-so they stand alone but are true of that layout alone and are rebuilt
-with it. The SDC that ``make views`` writes beside the core views
+so they need no other file, but they hold only for that layout and are
+rebuilt with it. The SDC that ``make views`` writes beside the core views
 (``bbrx_core.sdc``) is the one the timing model was made with, without
 ``host_clk``, and is not for timing the core.
 
