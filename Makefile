@@ -94,7 +94,8 @@ check-floorplan-selftest: $(OUT)/placed.odb
 	  echo "SELFTEST FAIL: the floorplan check passed a spoiled database"; exit 1; fi
 	@grep -q "orientation R90" $(OUT)/check_spoiled.log && grep -q "pin fe_clk on the south edge" $(OUT)/check_spoiled.log \
 	  && grep -q "scan chain 1 does not reach" $(OUT)/check_spoiled.log \
-	  && grep -q "pin scan_en faces macro" $(OUT)/check_spoiled.log
+	  && grep -q "pin scan_en faces macro" $(OUT)/check_spoiled.log \
+	  && grep -q "bank register .* um from its macro pins" $(OUT)/check_spoiled.log
 	@echo "SELFTEST PASS: the floorplan check rejected the spoiled database"
 
 # ----------------------------------------------------------------------------
@@ -392,10 +393,29 @@ own-checks: scan-sim reset-sim bank-slack flat-timing em-check synth-match
 test: test-function test-flow
 
 test-function:
-	signoff run signoff/bbrx_chip.toml --only lock,design,bench,mutants
+	signoff run signoff/bbrx_chip.toml --only lock,design,bench,mutants,coverage
 	signoff run signoff/bbrx_core.toml --only lock,design,bench
 
 test-flow: place check-floorplan check-floorplan-selftest early
+
+# ----------------------------------------------------------------------------
+# Sign-off of every level from a clean checkout
+# ----------------------------------------------------------------------------
+# Both levels are built to GDS with the ECO stage, then the sign-off command
+# runs on the core (the chip's LVS reads the core's run) and on the chip,
+# one after the other because each DRC takes up to 14 GB, and the own
+# checks follow. Every part runs even after a failure; the target fails
+# when any of them failed.
+SIGNOFF_JOBS ?= 4
+
+signoff:
+	$(MAKE) FINISH_FROM=eco views chip check-chip
+	status=0; \
+	signoff run signoff/bbrx_core.toml -j $(SIGNOFF_JOBS) --record || status=1; \
+	signoff run signoff/bbrx_chip.toml -j $(SIGNOFF_JOBS) --record || status=1; \
+	$(MAKE) -k FINISH_FROM=eco own-checks || status=1; \
+	if [ $$status -ne 0 ]; then echo "SIGNOFF TARGET FAIL: see the runs above"; exit 1; fi
+	@echo "SIGNOFF TARGET PASS: both levels and the own checks"
 
 clean:
 	rm -rf $(OUT) $(CHIP) $(UNIT_OUT)

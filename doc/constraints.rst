@@ -51,6 +51,30 @@ In scan shift the tester drives every clock pin from one 25 MHz source.
 ``clk``, ``fe_clk`` and ``spi_sck`` then have a period of 40 ns and are timed
 as one synchronous group, and ``host_clk`` is again ``clk`` divided by 4.
 
+2.1 Clock tree targets
+----------------------
+
+The clock trees of the core are held to the targets below, measured by
+scripts/clock_tree_report.tcl on the routed core with extracted
+parasitics at the slow corner. Skew is the spread of late arrivals over
+the register clock pins of one clock. The SRAM clock pins are left out of
+it, because each macro is clocked deliberately ahead of its request and
+read registers (the lead below), which the read hop of 5.46 ns gains.
+
+.. table:: Clock tree targets, slow corner, extracted
+
+   ========== ============== ============== =======================================
+   Clock      Register skew  Insertion      Notes
+   ========== ============== ============== =======================================
+   clk        0.40 ns        3.0 ns         macro lead 0 ns to 0.8 ns over its
+                                            request and read registers
+   fe_clk     0.25 ns        1.0 ns         230 sinks
+   spi_sck    0.10 ns        1.5 ns         54 sinks, root buffer at the pin
+   ========== ============== ============== =======================================
+
+The input pin of each clock drives one buffer beside the pin, so that the
+pin's load stays that of a single cell.
+
 3 Port budgets
 ==============
 

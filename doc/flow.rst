@@ -42,9 +42,12 @@ The functional constraints name three clocks on input pins, ``clk``,
 ``fe_clk`` and ``spi_sck``, and each gets its own tree. ``host_clk`` is a
 generated clock on an output port and needs no tree. The kit's Liberty
 limits every net, clock nets included, to a fanout of 8, so leaf clusters
-hold at most 8 sinks within 60 um, and the trunk is rebuffered every
-100 um. A spacing of 200 um was tried once and left nets of 16 and 32
-loads under the clock gates. The tree settings are listed below.
+hold at most 8 sinks within 60 um. The trunk is rebuffered every 300 um
+with ``sg13g2_buf_16``, which drives that length of Metal4 with about
+60 ps of slew. The 100 um used up to run R9b gave the ``clk`` tree 29
+levels and 3.9 ns of insertion; on R9b's placement, 300 um gave 25
+levels and 3.40 ns, with the same spread (0.87 ns, placement estimate,
+trial t10). The tree settings are listed below.
 
 .. table:: Clock tree settings
 
@@ -52,10 +55,10 @@ loads under the clock gates. The tree settings are listed below.
    Setting                   Value                  Reason
    ========================= ====================== ==========================================
    Root buffer               sg13g2_buf_16          drives the trunk across 2.3 mm
-   Tree buffers              sg13g2_buf_4, _8       one size step below the root
+   Tree buffers              sg13g2_buf_4, _8, _16  sized by the builder
    Cluster size              8 sinks                the kit's fanout limit
    Cluster span              60 um                  keeps leaf nets short
-   Buffer spacing            100 um                 200 um broke the fanout limit
+   Buffer spacing            300 um                 fewer levels than 100 um
    Routing layers            Metal2 to Metal5       as for signals
    Non-default rule          none                   see below
    ========================= ====================== ==========================================
@@ -65,9 +68,27 @@ congestion the global router gives up such rules one net at a time and
 starts its overflow rounds again after each, which kept the first global
 route of this core running for over an hour.
 
-The tree builder balances each clock gate's subtree against the ungated
-registers with delay buffers at the root of ``clk``, which sets most of
-the insertion delay.
+Of the 14,401 ``clk`` sinks, 3,624 registers hang on the ungated tree and
+the rest lie behind 71 clock gates. The tree builder treats each gate as
+a sink of the ungated tree and builds a tree of its own below it, then
+balances the gated subtrees against the ungated registers with delay
+buffers near the root of ``clk``. Those buffers set most of the
+insertion delay: without them (``-no_insertion_delay``, trial t10m_D) the
+sinks spread over 2.11 ns, with them over 0.61 ns.
+
+Before the tree is built, every clock gate is moved to the centre of the
+sinks it drives and the placement is legalized again. Global placement
+leaves a gate beside its enable logic, so in run R9b the gates of the
+acquisition unit sat hundreds of microns from their registers and each got
+a tree of seven levels across the unit, which launched 0.5 ns ahead of
+the registers they feed and caused R9b's hold misses.
+
+After the tree is built, each clock input whose first load lies more than
+120 um from its pin gets an ``sg13g2_buf_16`` beside the pin, which then
+drives the wire to the tree. In run R9b the ``spi_sck`` pin drove about
+1 mm of wire, 0.534 pF, and the chip's pad missed its slew and load
+limits. ``clk`` already had the tree builder's first wire buffer within
+that distance.
 
 2.2 Macro clocks
 ----------------
@@ -105,7 +126,12 @@ macro's limit of 0.476 ns, driven by shared tie cells along the macro
 edge); tie cells left without loads are removed.
 Hold repair follows with the slow and fast corners loaded, a margin of
 0.10 ns and the scan enable freed from its case analysis, so that shift
-paths are padded as well. Cells are then legalized with one site of
+paths are padded as well. The scan enable is freed for every slew and
+capacitance repair too, at this stage, at global route and in the ECO, so
+that its buffer tree from the pin buffer to every SCE pin is kept within
+the Liberty limits at the slow corner. Run R9b repaired it only at
+placement, and its sign-off found 36 pins of that tree at up to 4.35 ns
+of slew. Cells are then legalized with one site of
 padding on each side.
 
 2.4 Long clock leaves
@@ -201,9 +227,9 @@ and a setup miss of 3.4 ns. Slew and capacitance are therefore repaired
 once more on the final route, and the changed nets routed incrementally.
 An incremental route that ends congested is replaced by a full route.
 
-With ``GRT_BUFFER_REPAIR=1`` the setup repair at global route uses every
-move, buffering included, and the buffer chains it strings are removed
-again. This is opt-in while it is tried: on run R9b's global route
+The setup repair at global route uses every move, buffering included,
+and the buffer chains it strings are removed again (``GRT_BUFFER_REPAIR=0``
+restores sizing alone, as in runs R5 and R9b). On run R9b's global route
 (build/x9c, a trial script that routed R9b's database again and repaired
 it) it took setup from -1.501 ns to -0.862 ns and TNS from -55.8 ns to
 -15.8 ns in about two minutes, for 0.1% more cell area. Run R9c is the

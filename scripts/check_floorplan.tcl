@@ -301,6 +301,101 @@ if {$enabled != $scan_flops} {
   fail "[expr {$scan_flops - $enabled}] scan flops have SCE off the scan_en tree"
 }
 
+# ----------------------------------------------------------------------------
+# Bank registers at their macro pins
+# ----------------------------------------------------------------------------
+# Every read register (on an A_DOUT net) and request register (driving an
+# input pin) lies within bank_register_reach um of the pins it serves, and
+# each bank has all 64 read registers and its request registers wired to
+# the macro with at most buffers between (repair buffers the mask
+# registers, which drive 32 pins each).
+proc is_buffer {inst} {
+  return [string match "sg13g2_buf_*" [[$inst getMaster] getName]]
+}
+
+proc register_behind {net} {
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set driver [net_driver_iterm $net]
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    set inst [$driver getInst]
+    if {[is_register [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    if {![is_buffer $inst]} {
+      return NULL
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return NULL
+}
+
+proc registers_ahead {net} {
+  set found {}
+  set nets [list $net]
+  for {set index 0} {$index < [llength $nets] && $index < 64} {incr index} {
+    foreach load [net_loads [lindex $nets $index]] {
+      set inst [$load getInst]
+      if {[is_register [[$inst getMaster] getName]]} {
+        lappend found $inst
+      } elseif {[is_buffer $inst]} {
+        lappend nets [[$inst findITerm X] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+set banks_seen 0
+foreach inst [macros_of $block $bank_master] {
+  incr banks_seen
+  set served {}
+  set reads 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    set point [list [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]]
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+      foreach register [registers_ahead $net] {
+        dict lappend served $register $point
+        incr reads
+      }
+    } else {
+      set register [register_behind $net]
+      if {$register ne "NULL"} {
+        dict lappend served $register $point
+      }
+    }
+  }
+  if {$reads < 64} {
+    fail "bank [$inst getName]: [expr {64 - $reads}] A_DOUT pins without a read register on their net"
+  }
+  if {[dict size $served] < 64 + $bank_request_registers} {
+    fail "bank [$inst getName]: [dict size $served] registers at its pins, expected [expr {64 + $bank_request_registers}]"
+  }
+  dict for {register points} $served {
+    set sum_x 0
+    set sum_y 0
+    foreach point $points {
+      set sum_x [expr {$sum_x + [lindex $point 0]}]
+      set sum_y [expr {$sum_y + [lindex $point 1]}]
+    }
+    set box [$register getBBox]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $sum_x / [llength $points]) \
+                        + abs(([$box yMin] + [$box yMax]) / 2 - $sum_y / [llength $points])}]
+    if {[um $distance] > $bank_register_reach} {
+      fail [format "bank register %s %.0f um from its macro pins" [$register getName] [um $distance]]
+    }
+  }
+}
+if {$banks_seen != 8} {
+  fail "$banks_seen banks of $bank_master, expected 8"
+}
+
 if {$failures > 0} {
   puts "FLOORPLAN CHECK FAIL ($failures)"
   exit 1

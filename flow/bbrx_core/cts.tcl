@@ -51,6 +51,44 @@ foreach inst [$block getInsts] {
 puts "macro clock pins taken off the tree: [expr {[llength $macro_clocks] / 2}]"
 
 # ----------------------------------------------------------------------------
+# Clock gates beside their loads
+# ----------------------------------------------------------------------------
+# Global placement leaves a gate near its enable logic, so the tree builder
+# gave each gated clock a tree of its own across the unit (run R9b: acq's
+# settle clock, 7 levels below the gate, launched 0.5 ns ahead of the
+# registers it feeds). Each gate moves to the centre of its loads, so that
+# its subtree stays local and the gate is a leaf of the main tree.
+set dbu [$block getDbUnitsPerMicron]
+set gates_moved 0
+foreach inst [$block getInsts] {
+  if {![regexp {^sg13g2_s?lgcp_} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output [$inst findITerm GCLK]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    continue
+  }
+  set loads [net_loads [$output getNet]]
+  if {[llength $loads] == 0} {
+    continue
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $loads {
+    lassign [iterm_location $iterm $dbu] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set x [expr {round($sum_x / [llength $loads] * $dbu)}]
+  set y [expr {round($sum_y / [llength $loads] * $dbu)}]
+  $inst setLocation $x $y
+  incr gates_moved
+}
+puts "clock gates moved to their loads: $gates_moved"
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+
+# ----------------------------------------------------------------------------
 # Clock trees: clk, fe_clk and spi_sck
 # ----------------------------------------------------------------------------
 # The kit's fanout limit of 8 holds on clock nets too, so leaf clusters are
@@ -135,6 +173,41 @@ puts "clock nets split for fanout: $split"
 split_long_clock_nets $block $macro_clock_buffer $clock_leaf_span $clock_group_span $clock_repeat
 
 # ----------------------------------------------------------------------------
+# Root buffers at the clock pins
+# ----------------------------------------------------------------------------
+# The tree's first buffer lies at the centre of its sinks, up to 1 mm from
+# the pin (run R9b: spi_sck drove 0.534 pF, so the chip's pad missed its
+# slew and load limits and the SPI hold checks at the chip moved). Each
+# clock input now drives one buffer beside its pin, which drives the wire.
+foreach port [clock_ports] {
+  set bterm [$block findBTerm $port]
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  set px [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $dbu}]
+  set py [expr {([$pin yMin] + [$pin yMax]) / 2.0 / $dbu}]
+  set loads [net_loads [$bterm getNet]]
+  set far 0
+  foreach iterm $loads {
+    lassign [iterm_location $iterm $dbu] x y
+    if {abs($x - $px) + abs($y - $py) > $clock_pin_reach} {
+      set far 1
+    }
+  }
+  if {!$far} {
+    continue
+  }
+  set pins {}
+  foreach iterm $loads {
+    lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  }
+  set core_box [$block getCoreArea]
+  set x [expr {min(max($px, [$core_box xMin] / double($dbu) + 5.0), [$core_box xMax] / double($dbu) - 5.0)}]
+  set y [expr {min(max($py, [$core_box yMin] / double($dbu) + 5.0), [$core_box yMax] / double($dbu) - 5.0)}]
+  insert_buffer -buffer_cell $cts_root_buffer -load_pins $pins -location [list $x $y] \
+    -buffer_name clock_pin_buffer -net_name ${port}_root
+  puts "clock pin $port: root buffer at $x $y"
+}
+
+# ----------------------------------------------------------------------------
 # Constraints against the built tree
 # ----------------------------------------------------------------------------
 # Port budgets now count from the registers' mean clock arrival, so the
@@ -157,7 +230,11 @@ puts "macro ties: [split_macro_ties $block $macro_tie_pins macro_tie] tie cells 
 puts "macro ties: [remove_unloaded_ties $block] tie cells without loads removed"
 # the tie cells were made in the database: estimates are made again for them
 estimate_parasitics -placement
+# scan_en is freed for repair, so its tree is buffered to every SCE pin
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization -sequence $setup_moves_late
 

@@ -76,10 +76,17 @@ puts "eco: [remove_unloaded_ties $block] tie cells without loads removed"
 # ----------------------------------------------------------------------------
 # Slew, capacitance and fanout, then setup by sizing, then hold buffers
 # ----------------------------------------------------------------------------
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin -sequence $eco_setup_moves
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_pct \
   -max_utilization $hold_utilization
+
+# Hold buffers load the launching side of short paths that also end long
+# ones (run R9E: setup from -0.256 to -0.840 ns in acq), so setup is sized
+# once more.
+repair_timing -setup -setup_margin $setup_margin -sequence $eco_setup_moves
 
 # Unchanged cells are locked while the new and resized ones are legalized,
 # then given back their status.

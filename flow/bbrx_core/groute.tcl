@@ -77,7 +77,10 @@ route_or_stop $out_dir [list -congestion_iterations $congestion_rounds -verbose]
 # route could not clear the local overflow that the hold cells made.
 estimate_parasitics -global_routing
 report_stage_timing $out_dir groute_unrepaired
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -global_routing
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
 route_changed_or_all $out_dir $congestion_rounds
@@ -92,12 +95,15 @@ if {$grt_buffer_repair} {
   repair_timing -setup -setup_margin $setup_margin -sequence $setup_moves_late
 }
 
-# Hold is repaired with placement parasitics. With global-route parasitics
+# Hold is repaired with placement parasitics, with scan_en free so that
+# shift paths are padded too. With global-route parasitics
 # every hold cell reroutes its nets globally before the next is chosen, and
 # run R5's first attempt spent over 40 minutes on 1,584 endpoints.
+unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_pct \
   -max_utilization $hold_utilization
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 route_or_stop $out_dir [list -congestion_iterations $congestion_rounds]
 
@@ -108,7 +114,10 @@ route_or_stop $out_dir [list -congestion_iterations $congestion_rounds]
 # the changed nets are routed again.
 estimate_parasitics -global_routing
 report_stage_timing $out_dir groute_rerouted
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -global_routing
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
 route_changed_or_all $out_dir $congestion_rounds

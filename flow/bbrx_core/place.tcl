@@ -24,6 +24,68 @@ read_sdc $func_sdc
 limit_data_slew $repair_max_slew
 
 # ----------------------------------------------------------------------------
+# Bank registers at their macro pins
+# ----------------------------------------------------------------------------
+# Each bank's request registers (address, data, mask, controls) sit at the
+# macro input pins they drive, and its read registers at the A_DOUT pins
+# they sample, one row outside the halo on the pin edge. Global placement
+# spread them along the channel, so the hop from A_DOUT (5.46 ns of
+# clock-to-data at slow) differed from bank to bank (run R9b: bank 5 missed
+# by 0.256 ns). A register that serves several pins goes to their centre.
+# They are fixed while global placement puts the rest around them: moved
+# after it, they were dropped on placed cells and legalization pushed repair
+# buffers aside (acq setup from -0.24 to -1.40 ns, run R10's first attempt).
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set pin_registers {}
+foreach inst [macros_of $block $bank_master] {
+  set box [$inst getBBox]
+  set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    if {([$pin yMin] + [$pin yMax]) / 2 < $middle} {
+      set y [expr {[$box yMin] - round(($macro_halo + $row_height) * $dbu)}]
+    } else {
+      set y [expr {[$box yMax] + round($macro_halo * $dbu)}]
+    }
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+      set registers {}
+      foreach load [net_loads $net] {
+        if {[is_register [[[$load getInst] getMaster] getName]]} {
+          lappend registers [$load getInst]
+        }
+      }
+    } else {
+      set driver [net_driver_iterm $net]
+      set registers {}
+      if {$driver ne "NULL" && [is_register [[[$driver getInst] getMaster] getName]]} {
+        set registers [list [$driver getInst]]
+      }
+    }
+    if {[llength $registers] == 1} {
+      dict lappend pin_registers [lindex $registers 0] [list $x $y]
+    }
+  }
+}
+dict for {inst points} $pin_registers {
+  set sum_x 0
+  set sum_y 0
+  foreach point $points {
+    set sum_x [expr {$sum_x + [lindex $point 0]}]
+    set sum_y [expr {$sum_y + [lindex $point 1]}]
+  }
+  set width [[$inst getMaster] getWidth]
+  $inst setLocation [expr {$sum_x / [llength $points] - $width / 2}] [expr {$sum_y / [llength $points]}]
+  $inst setPlacementStatus FIRM
+}
+puts "bank registers at their macro pins: [dict size $pin_registers]"
+
+# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 if {$place_regions} {
@@ -39,6 +101,9 @@ foreach group [[ord::get_db_block] getGroups] {
 }
 foreach region [[ord::get_db_block] getRegions] {
   odb::dbRegion_destroy $region
+}
+dict for {inst points} $pin_registers {
+  $inst setPlacementStatus PLACED
 }
 
 # ----------------------------------------------------------------------------

@@ -52,7 +52,7 @@ set repair_max_slew    1.0
 set setup_margin       0.0
 set max_utilization    70
 set setup_moves_late   unbuffer,sizeup,swap,clone,split
-set pin_register_ports {host_clk host_data* host_valid host_last host_error}
+set pin_register_ports {host_clk host_data* host_valid host_last host_error irq spi_miso}
 set pin_register_inset 15.0
 set tie_fanout         8
 set tie_column         40.0
@@ -62,10 +62,16 @@ set tie_reach          60.0
 # Clock tree and hold repair
 # ----------------------------------------------------------------------------
 set cts_root_buffer    sg13g2_buf_16
-set cts_buffers        {sg13g2_buf_4 sg13g2_buf_8}
+set cts_buffers        {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_cluster_size   8
 set cts_cluster_span   60.0
-set cts_buffer_spacing 100.0
+# Repeaters every 100 um gave run R9b's clk tree 29 levels and 3.9 ns of
+# insertion; a sg13g2_buf_16 drives 300 um of Metal4 with a slew of about
+# 60 ps. CTS_BUFFER_SPACING overrides it for trials.
+set cts_buffer_spacing [expr {[info exists ::env(CTS_BUFFER_SPACING)] ? $::env(CTS_BUFFER_SPACING) : 300.0}]
+# a clock input whose first load lies further than this gets a root
+# buffer at its pin
+set clock_pin_reach    120.0
 set macro_clock_pins   {A_CLK B_CLK}
 set macro_clock_buffer sg13g2_buf_8
 set clock_max_fanout   8
@@ -86,10 +92,10 @@ set repair_corners     {slow slow_1p08V_125C fast fast_1p32V_m40C}
 # mouths of the channels between banks still overflowed after 50 rounds.
 set route_adjustments  {Metal2 0.30 Metal3 0.25 Metal4 0.10 Metal5 0.10}
 set congestion_rounds  50
-# Setup repair at global route buffers too with GRT_BUFFER_REPAIR=1 (trial:
-# on run R9b's global route it took WNS from -1.501 to -0.862 ns and TNS
-# from -55.8 to -15.8 ns in two minutes)
-set grt_buffer_repair  [expr {[info exists ::env(GRT_BUFFER_REPAIR)] && $::env(GRT_BUFFER_REPAIR)}]
+# Setup repair at global route buffers too (trial on run R9b's global
+# route: WNS from -1.501 to -0.862 ns and TNS from -55.8 to -15.8 ns in two
+# minutes); GRT_BUFFER_REPAIR=0 restores sizing only
+set grt_buffer_repair  [expr {![info exists ::env(GRT_BUFFER_REPAIR)] || $::env(GRT_BUFFER_REPAIR)}]
 # Slew and capacitance repair at global route keeps this share of each
 # Liberty limit free, since the final route can lengthen a net again.
 set route_slew_margin  20
@@ -135,3 +141,7 @@ set scan_sync_first    {*.meta*}
 # ----------------------------------------------------------------------------
 set check_util_min     45.0
 set check_util_max     60.0
+# registers wired to a bank's input pins (address 8, data 64, mask 2,
+# write and enable), and their greatest distance from those pins in um
+set bank_request_registers 76
+set bank_register_reach    60.0

@@ -54,6 +54,11 @@ proc net_driver_iterm {net} {
   return NULL
 }
 
+# flip-flop of the kit, scan or plain
+proc is_register {master_name} {
+  return [regexp {^sg13g2_s?dfrbp} $master_name]
+}
+
 # loads of a net that count against a fanout limit: antenna diodes aside
 proc net_loads {net} {
   set loads {}
