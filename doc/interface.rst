@@ -271,6 +271,13 @@ A transfer in the first ``clk`` cycle after any reset ends is handled normally.
 8 Test mode
 ===========
 
+``scan_en`` is held low in functional use. If it is high at any edge of
+``clk``, ``fe_clk`` or ``spi_sck``, that edge shifts the chains, so the state
+of the chip, the registers and the frames in progress included, is undefined
+from then on, and so are its outputs. The chip is back in its reset state once
+``rst_n`` has been low for its minimum length with ``scan_en`` low, and every
+frame that was open at the host must then be discarded as after any ``rst_n``.
+
 With ``scan_en`` high, the four chains shift from ``scan_in`` to ``scan_out``
 at up to 25 MHz on every clock pin. Shift releases every synchronized reset,
 holds register-driven resets inactive and opens every clock gate. A capture

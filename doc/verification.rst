@@ -32,10 +32,13 @@ except in short phases at a 100 ns period that leave a backlog in the sample
 FIFO: 40 ``fe_clk`` periods in the ``stall`` run's register test (section
 3.1) and in the ``backlog`` run, and 5.5 ``fe_clk`` periods at six places
 in the ``workload`` run and three in the ``backlog`` run (section 3.5).
+The runs of section 3.7 slow it to 100 ns for eight phases of 40 ``fe_clk``
+periods (``full_framing``) and to 40 ns through a reset (``slow_reset``).
 ``fe_clk`` runs without jitter at 93.75 ns offset by -60 to +45 ppm, which
 differs between runs, and starts at a random phase. In the ``stall`` run it
 stops low inside the power-on reset and starts again 10 us after it
-(section 3.1). ``spi_sck`` runs at
+(section 3.1), and in the ``resets`` run it stops for 5 us ahead of
+``scan_en`` (section 3.3). ``spi_sck`` runs at
 10 MHz or slower (150 ns in the rates run) and only inside transfers. The
 three clocks are asynchronous to each other.
 
@@ -140,15 +143,16 @@ requirement or review finding that it covers.
                                    (section 3.4), host ready 60%,
                                    ``spi_sck`` at 150 ns, one MCS2 frame
                                    decoded with bit errors (section 4.1)
-   stall      long (2),            register test (section 3.1), four frames   L3, L1, interface
-              aligned (0,3,5,7),   starting in one sample, MCS2 at depth 0,   5.2, 5.3, 6.1, 6.2,
-              mcs2 (4,6),          host stall with a ring overflow and 16     7
-              queued (1),          frames dropped whole (section 3.2), four
-              dropped (0,1,3-7)    MCS3 frames decoded with bit errors
-                                   (section 4.1), framing errors ahead of
-                                   an overflow (section 3.6)
-   resets     short (0-7)          channel restart and the next frame,        interface 7,
-                                   ``rst_n`` alone, front-end reset alone,    L1, L2, B1
+   stall      long (2),            register test (section 3.1), ``rst_n``,    L3, L1, interface
+              aligned (0,3,5,7),   four frames starting in one sample, MCS2   5.2, 5.3, 6.1, 6.2,
+              mcs2 (4,6),          at depth 0, host stall with a ring         7
+              queued (1),          overflow and 16 frames dropped whole
+              dropped (0,1,3-7)    (section 3.2), four MCS3 frames decoded
+                                   with bit errors (section 4.1), framing
+                                   errors ahead of an overflow (section 3.6)
+   resets     short (0-7)          channel restart and the next frame,        interface 7, 8,
+                                   ``rst_n`` alone, ``scan_en`` in            L1, L2, B1
+                                   functional use, front-end reset alone,
                                    all together (section 3.3)
    backlog    backlog (0-7)        FIFO overflow in the STF of four frames,   interface 3, 5.2,
                                    sample backlogs without loss in the STF,   6.1
@@ -156,6 +160,9 @@ requirement or review finding that it covers.
                                    which are decoded with bit errors
                                    (section 4.1)
    ========== ==================== ========================================== ====================
+
+Two more runs, ``full_framing`` and ``slow_reset``, fail on the RTL and are
+not among the sign-off runs (section 3.7).
 
 Every run except ``resets`` ends with FRAMES equal to the frames delivered
 intact, DROPS equal to the frames not delivered (0 in the ``backlog`` run,
@@ -217,6 +224,13 @@ the reset and is then stopped. The test then checks the following.
   ERR_STATUS must then read FIFO_OVERFLOW (FE_FRAMING aside), ``irq`` must
   be high, and clearing the bit must drop ``irq``.
 - STATUS reads 0 with the front end running.
+
+``rst_n`` is then held low for 200 ns, and the first access after it is a
+write. The frames of the run thus start from the reset state, whatever the
+register test's dropped samples and overflow left behind. Before this reset
+was added, the number of samples that the register test dropped decided
+which of acquisition's two CORDIC engines took the samples of each channel
+(section 6.2).
 
 3.2 Host back-pressure
 ----------------------
@@ -295,22 +309,30 @@ a frame intact after the last reset. The sequence is as follows.
    (STF_THRESH and IRQ_MASK were changed before the reset), except that
    STATUS.FE_BUSY, CH_RESTART and the CH_STATE restart bits may read 1 until
    the front end leaves reset. These must clear within 10 us.
-3. An SPI write that starts before ``rst_n`` falls and ends inside the reset,
+3. ``scan_en`` in functional use. ``fe_clk`` stops for 5 us, so that the
+   sample FIFO drains, and ``scan_en`` is then high for 16 ``clk`` periods.
+   The interface (section 8) leaves the chip's state and outputs undefined
+   from then on until a reset, so the host port is not judged until
+   ``rst_n`` has been low for 200 ns and has risen again, and the frames
+   under way may be lost. ``fe_clk`` then runs again, and the first access
+   is a write, after which every register must read its reset value as in
+   step 2.
+4. An SPI write that starts before ``rst_n`` falls and ends inside the reset,
    and one wholly inside the reset, must have no effect (interface 7).
-4. Thirteen 200 ns pulses of ``rst_n`` fall 0 to 12 ``clk`` periods after the
+5. Thirteen 200 ns pulses of ``rst_n`` fall 0 to 12 ``clk`` periods after the
    last rising edge of an IRQ_MASK write that ends at a rising ``fe_clk`` edge,
    so they cover every cycle of the SPI write handshake and of a front-end
    sample transfer. Every other pulse follows one extra write so that both
    handshake parities are met. IRQ_MASK must read 0 after each, and each is
    followed by a write as the first access.
-5. Front-end reset alone. CTRL.FE_RESET is set, STATUS.FE_BUSY must read 1,
+6. Front-end reset alone. CTRL.FE_RESET is set, STATUS.FE_BUSY must read 1,
    FE_RESET is cleared, and FE_BUSY must read 0 within 10 us. Thirteen more
    pulses follow with both the setting and the clearing write ending 0 to 12
    ``clk`` periods after a rising ``fe_clk`` edge (L2). Each is the shortest
    pulse that SPI allows, about 1.75 us from the effect of one write to that of
    the next, which is above the 500 ns minimum. A chunk under way when a pulse
    acts must be cut as in step 1.
-6. All resets together. One burst sets FE_RESET, CH_ENABLE and every
+7. All resets together. One burst sets FE_RESET, CH_ENABLE and every
    CH_RESTART bit, and ``rst_n`` falls 0 to 12 ``clk`` periods after it for
    200 ns. STATUS, CH_RESTART and the CH_STATE restart bits must clear within
    10 us afterwards.
@@ -397,6 +419,54 @@ framing errors, and the run fails.
 
 The test is placed after the frames, so that the run's timing up to there is
 the same as without it (section 6.2).
+
+3.7 Listed misses
+-----------------
+
+Two runs check interface points that the RTL of commit 83bddc5 does not
+meet. They fail, so they are kept out of the five runs that ``design.json``
+gives the sign-off, because the mutant check needs every run to pass with no
+mutant on. Each is started with ``+test=NAME`` on the same bench build and
+takes under a second. The runs and their results are listed below.
+
+.. table:: Runs that fail on the RTL
+
+   ============ ============================================ ==============================
+   Run          Check                                        Result
+   ============ ============================================ ==============================
+   full_framing eight phases of 40 ``fe_clk`` periods with   fails: ERR_STATUS 0x01 after
+                ``clk`` at 100 ns and no channel enabled;    6 of 8 phases, 0x03 only where
+                phase k has one framing error 20 + k         the sample found room (phases
+                periods in, after the FIFO has filled;       1 and 2)
+                ERR_STATUS must read 0x03 after each
+                (interface 3, 5.2)
+   slow_reset   ``clk`` at 40 ns (25 MHz) through a 200 ns   fails: IRQ_MASK reads 0x00
+                ``rst_n`` pulse; the first access, a write
+                of IRQ_MASK whose ``spi_cs_n`` falls 100 ns
+                after ``rst_n`` rises, must take effect and
+                every other register must read its reset
+                value (interface 7)
+   ============ ============================================ ==============================
+
+In ``full_framing`` the phases move the framing error across one interval
+between two pops of the FIFO, which at a 100 ns ``clk`` take a sample about
+every 8.5 ``fe_clk`` periods. A sample that finds the FIFO full is not
+written (``rtl/fe_fifo.sv`` lines 47 to 51) and only toggles the overflow
+report (``rtl/fe_rx.sv`` lines 87 to 93). The framing check is made in the
+``clk`` domain on popped entries only (``rtl/fe_rx.sv`` line 292), so a
+framing error in a lost sample never reaches ERR_STATUS.
+
+In ``slow_reset`` the SPI frame logic is held clear while the block flag of
+``rtl/spi_regs.sv`` (lines 76 to 84) is set. The flag is set by the unit's
+reset and cleared one ``clk`` edge after the ``spi_cs_n`` synchronizer shows
+``spi_cs_n`` high. That reset is released through two reset synchronizers in
+series (``rtl/bbrx_core.sv`` lines 39 to 68), so the flag clears at the
+seventh ``clk`` edge after ``rst_n`` rises, and only if ``spi_cs_n`` is still
+high at the fifth. At 7.5 ns both lie within the 100 ns for which the
+interface holds ``spi_cs_n`` high. At 40 ns ``spi_cs_n`` has fallen before
+the fifth edge, so the flag stays set and the write is ignored up to the
+next rising edge of ``spi_cs_n``. From the edge count the limit lies near a
+``clk`` period of 20 ns (estimate, not swept).
 
 4 Cases
 =======
@@ -504,10 +574,13 @@ The following is not covered by this testbench.
   further. A frame that closes intact after such a loss must be correct,
   which assumes that the loss before its LTF cannot give it wrong bytes.
 - The interface sets FE_FRAMING for every period with a framing error, but
-  a sample that finds the FIFO full can be lost before the chip reads its
-  tag. Framing errors in an overflow are therefore placed only where the
-  FIFO still has room (section 3.6), and whether the chip reports one that
-  arrives while the FIFO is full is not checked.
+  a sample that finds the FIFO full is lost before the chip reads its tag.
+  The sign-off runs therefore place framing errors in an overflow only where
+  the FIFO still has room (section 3.6). The ``full_framing`` run checks the
+  other case and fails (section 3.7).
+- The first access after ``rst_n`` is made only at a 7.5 ns ``clk`` in the
+  sign-off runs. With a slower ``clk`` it is checked by the ``slow_reset``
+  run, which fails (section 3.7).
 - FRAMES reaches 2 at most, so its upper bits are not checked. DROPS
   reaches 16 in the ``stall`` run (section 3.2), so its bits 5 to 7 are not
   checked.
@@ -521,10 +594,12 @@ The following is not covered by this testbench.
   channel 5 (rates run), so the header-only error chunk that ends such a
   frame is checked on that channel alone.
 - Scan shift and capture are checked by the scan shift simulation with
-  capture (``make scan-sim``), not by this testbench. The hold of
-  register-driven resets in shift (interface 8) is not checked here either,
-  because raising ``scan_en`` here would shift the stitched chains of the
-  final netlist, on which the same runs must pass.
+  capture (``make scan-sim``), not by this testbench. The ``resets`` run
+  raises ``scan_en`` in functional use and checks only the recovery by
+  ``rst_n`` that interface section 8 defines. The hold of register-driven
+  resets in shift is not checked here, because with ``scan_en`` high every
+  edge shifts the stitched chains of the final netlist, on which the same
+  runs must pass, so no register or output has a defined value then.
 - At power-up ``scan_en`` is high from time 0 until 0.25 ns after ``rst_n``
   falls, before ``clk`` starts, so no clock edge sees it. Falling, it gives
   the core reset (``held | scan_en``) an edge, and the simulator clears every
@@ -534,7 +609,7 @@ The following is not covered by this testbench.
 
 The frame-loss rules assume that every frame is longer than the reset
 series (270 to 380 us from the CH_STATE read before step 2 to the end of
-step 6, against 1.2 ms for the shortest frame), and that a restarted frame
+step 7, against 1.2 ms for the shortest frame), and that a restarted frame
 is not fully delivered within 4 us of CH_STATE showing it. The 10 us limits
 on leaving reset are the testbench's own, since the interface gives none.
 

@@ -950,6 +950,68 @@ module bbrx_tb;
     expect_reg(REG_ERR_STATUS, 8'h00, "ERR_STATUS after clearing FE_FRAMING and FIFO_OVERFLOW");
   endtask
 
+  // --------------------------------------------------------------------------
+  // Framing errors in samples that find the FIFO full
+  // --------------------------------------------------------------------------
+  // In each slow phase the FIFO is full from about its tenth period on and
+  // takes a sample in about one period of eight, so most of the framing
+  // errors meet a full FIFO. The interface sets FE_FRAMING for every period
+  // with a framing error, and FIFO_OVERFLOW for the loss.
+  task automatic full_framing_test();
+    longint     first;
+    logic [7:0] value;
+    logic [7:0] expected;
+    int         missed;
+    expected = 8'h01 << ERR_FIFO_OVERFLOW | 8'h01 << ERR_FE_FRAMING;
+    missed   = 0;
+    expect_reg(REG_ERR_STATUS, 8'h00, "ERR_STATUS before the slow phases");
+    for (int phase = 0; phase < FULL_FRAMING_PHASES; phase++) begin
+      first = u_fe.next_rise_cycle($realtime + 500.0);
+      u_fe.inject_cycle = framing_cycle(u_fe.rise_time(first + FULL_FRAMING_AT + phase) - 1.0);
+      wait_until(u_fe.rise_time(first) - 2.0 * clk_period);
+      slow_half_ns = 50.0;
+      wait_until(u_fe.rise_time(first + FULL_SLOW_PERIODS));
+      @(posedge clk);
+      slow_half_ns = 0.0;
+      #2000.0;
+      reg_read(REG_ERR_STATUS, value);
+      $display("slow phase %0d, framing error %0d periods in: ERR_STATUS 0x%02h", phase,
+               u_fe.inject_cycle - first, value);
+      if (value !== expected) begin
+        missed++;
+      end
+      reg_write(REG_ERR_STATUS, 8'hFF);
+    end
+    if (missed > 0) begin
+      fail($sformatf("ERR_STATUS did not read 0x%02h after %0d of %0d slow phases with a framing error while the FIFO was full",
+                     expected, missed, FULL_FRAMING_PHASES));
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // First access after rst_n with a slow clk
+  // --------------------------------------------------------------------------
+  // spi_cs_n falls 100 ns after rst_n rises, the earliest the interface
+  // allows, which at this clk is within the first clk periods after the
+  // reset synchronizers release.
+  task automatic slow_reset_test();
+    @(posedge clk);
+    slow_half_ns         = SLOW_RESET_PERIOD_NS / 2.0;
+    u_host.clk_period_ns = SLOW_RESET_PERIOD_NS;
+    #(4.0 * SLOW_RESET_PERIOD_NS + random_ns(SLOW_RESET_PERIOD_NS));
+    rst_n = 1'b0;
+    reset_pulses++;
+    #(RESET_MIN_NS);
+    rst_n = 1'b1;
+    first_write_after_reset(REG_IRQ_MASK, 8'hA5);
+    wait_until(u_spi.byte_rise_ns[1] + (WRITE_EFFECT_CLKS + 1) * SLOW_RESET_PERIOD_NS);
+    @(posedge clk);
+    slow_half_ns         = 0.0;
+    u_host.clk_period_ns = clk_period;
+    check_reset_values(REG_IRQ_MASK, 8'hA5, 8'h00,
+                       $sformatf("first write after rst_n, clk at %0.1f ns", SLOW_RESET_PERIOD_NS));
+  endtask
+
   task automatic register_test();
     logic [7:0] value;
     real        offsets [0:11];
@@ -1214,6 +1276,9 @@ module bbrx_tb;
     check_reset_values(REG_CH_ENABLE, enabled, enabled, "after rst_n in traffic");
     configure_chip();
 
+    // scan_en raised in traffic, then rst_n
+    scan_in_functional_use();
+
     // a transfer that starts before the reset and ends inside it
     read_buffer[0] = 8'hFF;
     read_buffer[1] = 8'h00;
@@ -1333,6 +1398,38 @@ module bbrx_tb;
     check_errors(8'h01 << ERR_FIFO_OVERFLOW | 8'h01 << ERR_FE_FRAMING | 8'h01 << ERR_OVERRUN
                  | 8'h01 << ERR_RING_OVERFLOW);
     check_after_resets();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // scan_en in functional use
+  // --------------------------------------------------------------------------
+  // With scan_en high every clock edge shifts the chains of the final
+  // netlist, so the chip's state and its outputs are undefined until rst_n
+  // has acted. The host port is not judged from the rise of scan_en until
+  // rst_n has risen again, and every frame in flight may be lost. fe_clk
+  // stops first and the sample FIFO drains, because the RTL's assertions
+  // in acquisition stay armed in shift and would judge samples taken then.
+  task automatic scan_in_functional_use();
+    mark_reset(8'hFF, 1'b0);
+    u_fe.paused = 1'b1;
+    #(SCAN_DRAIN_NS);
+    u_host.monitoring = 1'b0;
+    u_host.seen_reset = 1'b0;
+    u_host.abandon_all();
+    @(negedge clk);
+    #(random_ns(clk_period));
+    scan_en = 1'b1;
+    #(SCAN_PULSE_CLKS * clk_period);
+    scan_en = 1'b0;
+    #(random_ns(clk_period));
+    rst_n = 1'b0;
+    reset_pulses++;
+    #(RESET_MIN_NS);
+    rst_n = 1'b1;
+    u_fe.resume_clock(random_ns(fe_period));
+    first_write_after_reset(REG_CH_ENABLE, enabled);
+    check_reset_values(REG_CH_ENABLE, enabled, enabled, "after scan_en in functional use");
+    configure_chip();
   endtask
 
   // --------------------------------------------------------------------------
@@ -1638,6 +1735,9 @@ module bbrx_tb;
         u_host.ready_percent = 80;
         fe_ppm               = -60.0;
       end
+      "full_framing", "slow_reset": begin
+        enabled = 8'h00;
+      end
       default: begin
         fail($sformatf("unknown test %s", test_name));
       end
@@ -1731,6 +1831,20 @@ module bbrx_tb;
       check_fe_clock_stopped();
       u_fe.resume_clock(random_ns(fe_period));
       register_test();
+
+      // The register test drops samples and overflows the FIFO, so the
+      // frames start from a reset to be received the same way whatever it
+      // did. Acquisition's two CORDIC engines take samples in turn, and one
+      // dropped sample after the reset puts channel 0, whose noisy frame
+      // shows a change in engine 0's arithmetic, on that engine.
+      rst_n = 1'b0;
+      reset_pulses++;
+      #(RESET_MIN_NS);
+      rst_n = 1'b1;
+      first_write_after_reset(REG_CTRL, 8'(depth) << CTRL_DEPTH);
+      wait_released("rst_n after the register test");
+      inject_framing_error();
+      expect_reg(REG_ERR_STATUS, 8'h01 << ERR_FE_FRAMING, "ERR_STATUS after the dropped sample");
     end else begin
       first_write_after_reset(REG_CTRL, 8'(depth) << CTRL_DEPTH);
       reg_read(REG_STF_THRESH, stf_reset_value);
@@ -1738,7 +1852,7 @@ module bbrx_tb;
     configure_chip();
     expect_reg(REG_CTRL, 8'(depth) << CTRL_DEPTH, "CTRL");
     expect_reg(REG_CH_ENABLE, enabled, "CH_ENABLE");
-    u_fe.start_request = 1'b1;
+    u_fe.start_request = source_count > 0;
 
     case (test_name)
       "stall": begin
@@ -1746,6 +1860,12 @@ module bbrx_tb;
       end
       "resets": begin
         resets_test();
+      end
+      "full_framing": begin
+        full_framing_test();
+      end
+      "slow_reset": begin
+        slow_reset_test();
       end
       default: begin
         if (overflow_first) begin

@@ -91,6 +91,23 @@ package bbrx_tb_pkg;
   // every sample that the FIFO held when it first filled
   localparam int         FRAMING_SLOW_PERIODS    = 80;
 
+  // full_framing run: FULL_FRAMING_PHASES slow phases of FULL_SLOW_PERIODS
+  // fe_clk periods. Phase k has one framing error FULL_FRAMING_AT + k
+  // periods in, when the FIFO has long been full, so the phases together
+  // cover one interval between two pops of the FIFO at 100 ns.
+  localparam int         FULL_FRAMING_PHASES     = 8;
+  localparam int         FULL_SLOW_PERIODS       = 40;
+  localparam int         FULL_FRAMING_AT         = 20;
+
+  // slow_reset run: clk period through rst_n and the first write after it
+  // (25 MHz, the scan shift rate on the same pad)
+  localparam real        SLOW_RESET_PERIOD_NS    = 40.0;
+
+  // resets run: clk periods with scan_en high in functional use, after
+  // fe_clk has stopped for SCAN_DRAIN_NS
+  localparam int         SCAN_PULSE_CLKS         = 16;
+  localparam real        SCAN_DRAIN_NS           = 5000.0;
+
   // Stall run: the dropped case takes over channel c from case sample
   // DROPPED_RESUME[c] on (0: not at all), after the channel's last frame
   // in the other cases. At least DROPS_NEEDED frames must be dropped whole,
