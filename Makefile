@@ -294,8 +294,33 @@ reset-sim-selftest: $(OWN_SCAN)/placed.v
 	@grep -q "RESET FAIL spi_miso is x" $(OWN_RESET)/spoiled.log
 	@echo "SELFTEST PASS: the reset simulation rejected the register without reset"
 
-bank-slack: $(OUT)/final.v
-	NETLIST=$< SPEF=$(OUT)/final_slow.spef OUT=$(OWN_BANK)/final $(STA) scripts/bank_slack.tcl
+# The chip's own extraction, made as the core's (nominal, slow and fast),
+# for the checks that time both levels flat.
+$(CHIP)/final.spef $(CHIP)/final_slow.spef $(CHIP)/final_fast.spef &: $(CHIP)/final.odb flow/bbrx_core/extract.tcl
+	ODB=$< SPEF=$(CHIP)/final $(OPENROAD) -log $(CHIP)/extract.log flow/bbrx_core/extract.tcl
+
+BANK_MODES ?= func scan
+BANK_RUN   ?= $(OUT) and $(CHIP)
+BANK_TABLE ?= runs/bank_slack.csv
+
+# The chip timed flat: setup at slow and hold at fast, one session for each
+# mode and corner. The table is written even when a bank misses.
+bank-slack: $(OUT)/final.v $(CHIP)/final.odb $(CHIP)/final_slow.spef
+	@mkdir -p $(OWN_BANK)
+	@failed=0; \
+	for mode in $(BANK_MODES); do for corner in slow fast; do \
+	  part=$(OWN_BANK)/$${mode}_$$corner; rm -rf $$part; \
+	  FLAT=1 MODE=$$mode CORNER=$$corner CORE_DIR=$(OUT) CHIP_DIR=$(CHIP) OUT=$$part \
+	    $(STA) scripts/bank_slack.tcl > $$part.log || failed=1; \
+	  grep -E "^BANK SLACK (PASS|FAIL \()" $$part.log || failed=1; \
+	  test -s $$part/bank_slack.csv || { echo "BANK SLACK FAIL no table from $$part.log"; failed=1; }; \
+	done; done; \
+	{ echo "# Worst slack (ns) per bank, chip and core timed flat with their own extractions"; \
+	  echo "# Written by make bank-slack (scripts/bank_slack.tcl) from $(BANK_RUN)"; \
+	  echo "mode,corner,check,bank,edge_0_1,edge_1_2,request,edge_2_3,edge_3_4,return"; \
+	  for mode in $(BANK_MODES); do cat $(OWN_BANK)/$${mode}_slow/bank_slack.csv $(OWN_BANK)/$${mode}_fast/bank_slack.csv; done; \
+	} > $(BANK_TABLE) 2> /dev/null; \
+	echo "table: $(BANK_TABLE)"; exit $$failed
 
 $(OWN_BANK)/placed.spef: $(OUT)/placed.odb scripts/estimate_spef.tcl
 	@mkdir -p $(OWN_BANK)
@@ -317,15 +342,25 @@ bank-slack-selftest: $(OWN_SCAN)/placed.v
 	    > $(OWN_BANK)/spoiled_names.log; then \
 	  echo "SELFTEST FAIL: the slack table passed a bank with renamed hit registers"; exit 1; fi
 	@grep -q "BANK SLACK FAIL bank 3: 1 hub registers, the other banks" $(OWN_BANK)/spoiled_names.log
-	@echo "SELFTEST PASS: the slack table rejected both spoiled inputs"
+	@if FLAT=1 CORE_DIR=$(OUT) CHIP_DIR=$(CHIP) CHIP_SPEF=$(OWN_BANK)/spoiled/none.spef OUT=$(OWN_BANK)/spoiled \
+	    $(STA) scripts/bank_slack.tcl > $(OWN_BANK)/spoiled_flat.log; then \
+	  echo "SELFTEST FAIL: the flat slack table passed without the chip SPEF"; exit 1; fi
+	@grep -q "BANK SLACK FAIL missing input" $(OWN_BANK)/spoiled_flat.log
+	@echo "SELFTEST PASS: the slack table rejected the three spoiled inputs"
 
-# the core's final netlist and SPEF, the chip's from its sign-off run
-flat-timing: $(OUT)/final.v
+FLAT_MODES   ?= func scan
+FLAT_CORNERS ?= slow typ fast
+
+# both levels' final netlists and own extractions, one session for each
+# mode and corner; every session runs before the verdict
+flat-timing: $(OUT)/final.v $(CHIP)/final.odb $(CHIP)/final_slow.spef
 	@mkdir -p $(OWN_FLAT)
-	for corner in slow fast; do \
-	  CORNER=$$corner $(STA) scripts/flat_timing.tcl > $(OWN_FLAT)/$$corner.log || { tail -5 $(OWN_FLAT)/$$corner.log; exit 1; }; \
-	  grep -E "WNS|FLAT TIMING" $(OWN_FLAT)/$$corner.log; \
-	done
+	@failed=0; \
+	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	  log=$(OWN_FLAT)/$${mode}_$$corner.log; \
+	  MODE=$$mode CORNER=$$corner CORE_DIR=$(OUT) CHIP_DIR=$(CHIP) $(STA) scripts/flat_timing.tcl > $$log || failed=1; \
+	  grep -E "without parasitics|WNS|^FLAT TIMING (PASS|FAIL \()" $$log || failed=1; \
+	done; done; exit $$failed
 
 # the placed core in the synthesized chip misses setup, and a missing SPEF stops the run
 flat-timing-selftest: $(OWN_SCAN)/placed.v $(CHIP)/synth.v $(OWN_BANK)/placed.spef

@@ -24,7 +24,7 @@ The scripts are listed below with their make targets.
    ====================== ============================= =================== ==========================
    ``scan-sim``           scripts/scan_sim.py           Verilator           placed netlist, chain list
    ``reset-sim``          scripts/reset_sim.py          Icarus Verilog      chip RTL, core netlist
-   ``bank-slack``         scripts/bank_slack.tcl        OpenSTA             core netlist and SPEF
+   ``bank-slack``         scripts/bank_slack.tcl        OpenSTA             both levels' netlists, SPEF
    ``flat-timing``        scripts/flat_timing.tcl       OpenSTA             both levels' netlists, SPEF
    ``em-check``           scripts/em_check.py           Python, OpenROAD    sign-off currents, LEF
    ``synth-match``        Makefile, flow synthesis      Yosys, cmp          RTL, the layout's netlist
@@ -248,10 +248,13 @@ host outputs are known 26.5 ns later, within the 200 ns minimum reset.
 4.1 Method
 ----------
 
-The OpenSTA script times the core netlist at the slow corner with its SPEF
-and the functional SDC, with clocks propagated. For each bank it finds the
-pipeline registers of the crossbar (doc/unit_xbar.rst section 3) and reports
-the worst setup slack of four segments:
+The OpenSTA script times the chip flat, as the flat timing check does
+(section 5): both levels' final netlists, the chip's own extraction and the
+core's under ``u_core``, and the chip SDC of one mode with clocks
+propagated. Setup is timed at the slow corner and hold at the fast one, in
+the modes ``func`` and ``scan``, each mode and corner in a session of its
+own. For each bank it finds the pipeline registers of the crossbar
+(doc/unit_xbar.rst section 3) and reports the worst slack of four segments:
 
 - edge 0 to 1: the hub registers (every requestor's ``request_q``,
   ``grant_q``, ``write_low_q`` and ``write_high_q``, and the bank's ``hit_q``
@@ -268,97 +271,192 @@ after the nets they drive, so the request registers are found as the start
 points of the paths into the macro's inputs, the read registers as the end
 points of the paths from its outputs, and the return registers as the end
 points of the paths from the read registers. Paths into a scan input
-(``SCD``) are left out, since functional mode holds the chains idle. The
-request slack is the worse of the first two segments and the return slack
-the worse of the last two. The table is written to bank_slack.txt.
+(``SCD``) are left out, since they are the chains and not the bank pipeline.
+The request slack is the worse of the first two segments and the return
+slack the worse of the last two.
+
+``make bank-slack`` writes the table to runs/bank_slack.csv, one row for
+each mode, corner and bank, with the columns below. Each session also
+leaves its own bank_slack.txt and log in build/own_bank.
+
+.. table:: Columns of runs/bank_slack.csv
+
+   ============================ ===================================================
+   Column                       Content
+   ============================ ===================================================
+   ``mode``                     ``func`` or ``scan``
+   ``corner``, ``check``        ``slow`` with ``setup``, or ``fast`` with ``hold``
+   ``bank``                     0 to 7
+   ``edge_0_1`` to ``edge_3_4`` worst slack of each segment, ns
+   ``request``, ``return``      worse of edges 0 to 2, and of edges 2 to 4, ns
+   ============================ ===================================================
+
+Without ``FLAT=1`` the script times the core alone with its own SDC, which
+the estimate after placement and the self-test use.
 
 4.2 Pass rule and negative test
 -------------------------------
 
-The check fails on a negative segment, a segment with no path, a requestor
+A session fails on a negative segment, a segment with no path, a requestor
 without request or grant registers, a bank without its macro, clock gate or
 any group of registers, a bank whose hub, request, read, select or return
 register count differs from the other banks', a loaded driver without
-parasitics, or a missing input. The verdict is ``BANK SLACK PASS``. With
-``PLACED=1`` (target ``bank-slack-estimate``) it times the placed netlist
-with ideal clocks and, if given, placement-estimated parasitics, and says
-``BANK SLACK ESTIMATE`` instead.
+parasitics (input ports that reach only their pad's pad pin aside, section
+5), or a missing input. The target fails when any session fails or leaves no
+table, and writes the table in either case. The verdict of a session is
+``BANK SLACK PASS``. With ``PLACED=1`` (target ``bank-slack-estimate``) it
+times the placed core with ideal clocks and, if given, placement-estimated
+parasitics, and says ``BANK SLACK ESTIMATE`` instead.
 
-The self-test (``make bank-slack-selftest``) runs the placed netlist with a
-0.5 ns clock, which must fail with negative slack at bank 0, and a copy with
-bank 3's ``hit_q`` renamed, which must fail on bank 3's hub register count.
+The self-test (``make bank-slack-selftest``) runs the placed core with a
+0.5 ns clock, which must fail with negative slack at bank 0, a copy with
+bank 3's ``hit_q`` renamed, which must fail on bank 3's hub register count,
+and the flat chip without the chip's SPEF, which must fail on the missing
+input.
 
 4.3 Results
 -----------
 
-The table has not been made from a routed core. The runs on run P8's
-placement are listed below. They were made from a copy of its database
+The runs are listed below. BK3 to BK6 were made on run P8's placement
 (netlist written by scripts/write_netlist.tcl, parasitics by
-scripts/estimate_spef.tcl), at the slow corner with ideal clocks.
+scripts/estimate_spef.tcl) at the slow corner with ideal clocks. BK7 to
+BK10 are the four sessions of ``make bank-slack`` on run R9b: the core's
+build/bbrx_core and the chip's final database of build/bbrx_chip, extracted
+by the make step of section 5 (build/h_chip). Each flat session took 42 to
+57 s and 1.0 GB.
 
-.. table:: Bank slack runs on run P8
+.. table:: Bank slack runs
 
    ===== ====================================== ========================================== ==========
    Run   Input                                  Result                                     Verdict
    ===== ====================================== ========================================== ==========
-   BK3   placed netlist, no wires               request 4.846 ns, return 0.864 ns at worst ESTIMATE
+   BK3   P8, placed netlist, no wires           request 4.846 ns, return 0.864 ns at worst ESTIMATE
                                                                                            PASS
-   BK4   placed netlist, estimated wires        table below                                ESTIMATE
+   BK4   P8, placed netlist, estimated wires    request 1.446 ns, return 0.011 ns at worst ESTIMATE
                                                                                            PASS
    BK5   self-test, 0.5 ns clock                bank 0 edges 0-1 at -1.742 ns              FAIL as
                                                                                            required
    BK6   self-test, bank 3 ``hit_q`` renamed    ``bank 3: 1 hub registers, the other       FAIL as
                                                 banks 7``                                  required
+   BK7   R9b flat, ``func``, setup at slow      return -0.276 ns at bank 5 (edge 2-3)      FAIL
+   BK8   R9b flat, ``func``, hold at fast       request -0.186, -0.161 and -0.093 ns at    FAIL
+                                                banks 5, 1 and 0 (edge 1-2)
+   BK9   R9b flat, ``scan``, setup at slow      32.224 ns at worst                         PASS
+   BK10  R9b flat, ``scan``, hold at fast       as BK8                                     FAIL
    ===== ====================================== ========================================== ==========
 
 Every bank has 7 hub, 76 request, 64 read, 5 select and 320 return
-registers. The estimate with wires (run BK4) is given below.
+registers in both placements. The ``func`` figures of run R9b are given
+below (runs/bank_slack.csv holds every segment, and ``scan`` as well).
 
-.. table:: Per-bank slack estimate, run BK4 (ns)
+.. table:: Per-bank slack of run R9b, ``func`` (ns)
 
-   ==== ======== ======== ======== ======== ======== ========
-   Bank Edge 0-1 Edge 1-2 Request  Edge 2-3 Edge 3-4 Return
-   ==== ======== ======== ======== ======== ======== ========
-   0    2.037    5.874    2.037    0.230    1.504    0.230
-   1    1.673    6.001    1.673    0.535    1.990    0.535
-   2    2.248    5.826    2.248    0.656    2.460    0.656
-   3    1.525    5.398    1.525    0.820    2.163    0.820
-   4    1.730    6.018    1.730    0.343    1.337    0.343
-   5    1.925    5.746    1.925    0.544    1.575    0.544
-   6    1.446    5.796    1.446    0.011    1.824    0.011
-   7    1.730    5.346    1.730    0.139    1.409    0.139
-   ==== ======== ======== ======== ======== ======== ========
+   ==== ============= ============= ============ ============
+   Bank Request setup Return setup  Request hold Return hold
+   ==== ============= ============= ============ ============
+   0    1.023         0.265         -0.093       0.138
+   1    0.756         0.455         -0.161       0.160
+   2    1.208         0.265         0.099        0.186
+   3    0.434         0.973         0.051        0.148
+   4    1.368         0.238         0.055        0.164
+   5    0.526         -0.276        -0.186       0.240
+   6    0.536         0.286         0.052        0.028
+   7    0.067         0.601         0.066        0.200
+   ==== ============= ============= ============ ============
 
-The return slack is bound by the macro's clock-to-data into the read
-register (edge 2 to 3), which leaves 11 ps at bank 6. The request slack is
-bound by the launch select and the hop to the pin edge (edge 0 to 1), and
-the path to the bank's clock gate is not the worst one in any bank. With
-ideal clocks and no hold padding yet, these figures rest on the macros'
-Liberty and the placement only.
+The setup miss at bank 5 is the macro's clock-to-data into the read
+register, ``A_DOUT[62]`` to ``u_xbar.bank_rdata[382]``, the core's own worst
+setup path. The hold misses are the macros' data and address hold at the
+fast corner (0.38 ns at ``A_DIN``), from the bank request register
+through one buffer. At bank 5 the macro's clock arrives 0.17 ns after the
+request register's, behind a clock repeater on a 0.3 pF wire, and the data
+takes 0.23 ns. In ``scan`` the request and return paths see the same clock
+tree, so hold is the same, and the 40 ns shift period leaves over 32 ns of
+setup slack.
 
 5 Flat timing
 =============
 
-The OpenSTA script reads the chip's and the core's final netlists, links the
-chip, reads the core's SPEF under ``u_core`` and the chip's SPEF at the top,
-then the chip SDC of one mode with clocks propagated. It is run once for each
-corner (``CORNER=slow``, ``CORNER=fast``) and reports WNS, TNS and the number
-of violating endpoints for setup and hold, with the five worst paths of each.
-The inputs default to build/bbrx_core/final.v, final_CORNER.spef and the same
-names in build/bbrx_chip.
+5.1 Method
+----------
 
-The check fails on negative setup or hold slack, a missing input, or a loaded
-driver without parasitics. The verdict is ``FLAT TIMING PASS``. With
+The OpenSTA script reads the chip's and the core's final netlists and links
+the chip. It reads the chip's SPEF first and then the core's under
+``u_core``, and the timer joins the two at the core's pins, so every net
+across the boundary carries the wire of both levels. Read the other way
+round, the chip's network replaces the core's part of those nets, which
+left 114 loaded drivers without parasitics in the first routed run. The
+chip SDC of one mode follows, with clocks propagated, and in ``func`` also
+constraints/bbrx_chip.flat.sdc for the crossings inside the core. The script
+reports WNS, TNS and the number of violating endpoints for setup and hold,
+with the five worst paths of each.
+
+The chip's SPEF is its own extraction, made by the make step
+``$(CHIP)/final_slow.spef`` with flow/bbrx_core/extract.tcl on the chip's
+final database, as the core's is made: one nominal extraction written as
+final.spef, and scaled copies final_slow.spef and final_fast.spef. The
+inputs default to final.v and final_CORNER.spef (final.spef at ``typ``) in
+build/bbrx_core and build/bbrx_chip, and ``CORE_DIR`` and ``CHIP_DIR`` move
+them. ``make flat-timing`` runs the modes ``func`` and ``scan`` at the
+corners ``slow``, ``typ`` and ``fast``, each in a session of its own, and
+fails after the last session if any failed.
+
+Each input port reaches its pad's ``pad`` pin through the bond pad placed on
+it, with no wire, so its net has no parasitics. A port net whose loads are
+all pad pins of I/O cells is therefore counted apart and not failed.
+
+5.2 Pass rule and negative test
+-------------------------------
+
+A session fails on negative setup or hold slack, a missing input, or a
+loaded driver without parasitics. The verdict is ``FLAT TIMING PASS``. With
 ``PLACED=1`` a level may lack its SPEF and clocks stay ideal; the verdict is
 then always ``FLAT TIMING ESTIMATE FAIL``, since such figures sign nothing
 off.
 
-The self-test (``make flat-timing-selftest``) times run P7's placed core
-inside the synthesized chip. It must fail on setup slack, which it does at
--4.380 ns (TNS -4,624.459 ns, 3,900 endpoints; hold -0.698 ns; an estimate
-with ideal clocks, estimated core wires and no chip wires, run FT1). A second
-run without the chip's SPEF must fail on the missing input. No routed level
-exists yet, so the check itself has not run.
+The self-test (``make flat-timing-selftest``) times a placed core inside the
+synthesized chip, which must fail on setup slack, and a run without the
+chip's SPEF, which must fail on the missing input. Run FT1 on run P7's
+placement failed at -4.380 ns (TNS -4,624.459 ns, 3,900 endpoints). Run FT3
+(build/h_chip/self_flat) repeated both cases with the current scripts:
+-3.866 ns of setup on the placed core and the missing SPEF, both failed as
+required.
+
+5.3 Results
+-----------
+
+Run FT2 used run R9b's core and the chip SPEF of its sign-off run. 114
+loaded drivers had no parasitics (the 26 pad input ports and the 88 pins on
+both sides of the core's boundary), and the fast corner was never reached.
+Run FT4 used the chip's own extraction, read as in section 5.1, on the same
+layout. Every loaded driver is annotated and 26 pad input ports are counted
+apart. The figures are listed below. The six sessions took 275 s together,
+each about 50 s and 1.0 GB.
+
+.. table:: Flat timing of run R9b (run FT4)
+
+   ===== ====== ========= ========= ========== ========== ===========
+   Mode  Corner Setup WNS Setup TNS Hold WNS   Hold TNS   Hold ends
+   ===== ====== ========= ========= ========== ========== ===========
+   func  slow   -0.278    -3.072    -0.795     -34.142    151
+   func  typ    1.547     0         -0.668     -39.597    224
+   func  fast   2.035     0         -0.539     -39.306    285
+   scan  slow   4.168     0         -3.276     -201.999   243
+   scan  typ    6.272     0         -2.162     -148.242   316
+   scan  fast   7.386     0         -1.478     -115.873   377
+   ===== ====== ========= ========= ========== ========== ===========
+
+In ``func`` the misses are the core's own. Setup misses by 0.278 ns in the
+equalizer (``u_eq.u_cmul.constant[7]`` to ``u_eq.match_value[15]``) and at
+bank 5's read data, and hold misses at acquisition registers behind two long
+nets of the ``clk`` tree, as in the core's own sign-off run. The ``scan``
+hold misses are the functional ``D`` paths of the synchronizers from
+``fe_clk`` into ``clk`` (``u_fe_rx.u_held_sync.meta`` first), which the
+shift mode times as one synchronous group. The core's scan SDC excludes
+these paths from hold and the chip's scan SDC does not, since it times the
+core by its Liberty view. A trial session with the core's four crossing
+exceptions added (build/h_chip/probe_scan.tcl) gave -0.795 ns at slow and
+-0.539 ns at fast, the ``func`` figures.
 
 6 DC electromigration
 =====================

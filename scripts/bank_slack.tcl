@@ -1,7 +1,6 @@
 # ============================================================================
 # bank_slack.tcl  --  per-bank request and return slack table
 # ============================================================================
-# Usage: NETLIST=final.v SPEF=final_slow.spef OUT=dir sta -exit scripts/bank_slack.tcl
 source flow/common/kit.tcl
 source scripts/annotation.tcl
 
@@ -16,10 +15,39 @@ proc env_or {name default} {
   return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
 }
 
-set netlist [env_or NETLIST ""]
 set out_dir [env_or OUT ""]
-set spef    [env_or SPEF ""]
-set sdc     [env_or SDC constraints/bbrx_core.func.sdc]
+set mode    [env_or MODE func]
+set corner  [env_or CORNER slow]
+set corners {slow slow_1p08V_125C fast fast_1p32V_m40C}
+if {![dict exists $corners $corner]} {
+  puts "BANK SLACK FAIL corner $corner is none of [dict keys $corners]"
+  exit 1
+}
+# setup at the slow corner, hold at the fast one
+set check   [expr {$corner eq "fast" ? "hold" : "setup"}]
+set delay   [expr {$check eq "hold" ? "min" : "max"}]
+
+# FLAT=1 times the core inside the chip, both levels with their own
+# extraction. Without it the core is timed alone.
+set flat    [env_or FLAT 0]
+set suffix  [dict get {slow _slow fast _fast} $corner]
+if {$flat} {
+  set core_dir [env_or CORE_DIR build/bbrx_core]
+  set chip_dir [env_or CHIP_DIR build/bbrx_chip]
+  set netlist  [env_or NETLIST $core_dir/final.v]
+  set spef     [env_or SPEF $core_dir/final$suffix.spef]
+  set chip_netlist [env_or CHIP_NETLIST $chip_dir/final.v]
+  set chip_spef    [env_or CHIP_SPEF $chip_dir/final$suffix.spef]
+  set sdc      [env_or SDC constraints/bbrx_chip.$mode.sdc]
+  set prefix   u_core/
+} else {
+  set netlist  [env_or NETLIST ""]
+  set spef     [env_or SPEF ""]
+  set chip_netlist {}
+  set chip_spef    {}
+  set sdc      [env_or SDC constraints/bbrx_core.$mode.sdc]
+  set prefix   ""
+}
 
 # PLACED=1 times a placed netlist with ideal clocks and, if given, an
 # estimated SPEF, and marks the table as an estimate.
@@ -29,11 +57,11 @@ if {$netlist eq "" || $out_dir eq ""} {
   puts "BANK SLACK FAIL NETLIST and OUT must be set"
   exit 1
 }
-if {$spef eq "" && !$placed} {
+if {($spef eq "" || ($flat && $chip_spef eq "")) && !$placed} {
   puts "BANK SLACK FAIL no SPEF given for a routed netlist"
   exit 1
 }
-foreach path [concat $netlist $spef $sdc] {
+foreach path [concat $netlist $spef $chip_netlist $chip_spef $sdc] {
   if {![file exists $path]} {
     puts "BANK SLACK FAIL missing input $path"
     exit 1
@@ -42,16 +70,24 @@ foreach path [concat $netlist $spef $sdc] {
 file mkdir $out_dir
 
 # ----------------------------------------------------------------------------
-# Design at the slow corner
+# Design at one corner
 # ----------------------------------------------------------------------------
-foreach lib [kit_libs slow_1p08V_125C] {
+foreach lib [kit_libs [dict get $corners $corner] $flat] {
   read_liberty $lib
 }
-read_verilog $netlist
-link_design bbrx_core
+if {$flat} {
+  read_levels $netlist $spef $chip_netlist $chip_spef
+  set missing [unannotated_flat]
+} else {
+  read_verilog $netlist
+  link_design bbrx_core
+  set missing {}
+  if {$spef ne ""} {
+    read_spef $spef
+    set missing [unannotated_drivers]
+  }
+}
 if {$spef ne ""} {
-  read_spef $spef
-  set missing [unannotated_drivers]
   puts "[llength $missing] loaded drivers without parasitics"
   if {[llength $missing] > 0 && !$placed} {
     fail "[llength $missing] loaded drivers have no parasitics, [lindex $missing 0] first"
@@ -62,6 +98,13 @@ if {!$placed} {
   set ::clock_tree_built 1
 }
 read_sdc $sdc
+# crossings inside the core, which the chip's own SDC leaves to its views
+if {$flat && $mode eq "func"} {
+  read_sdc constraints/bbrx_chip.flat.sdc
+}
+if {$flat && !$placed} {
+  set_propagated_clock [all_clocks]
+}
 
 # ----------------------------------------------------------------------------
 # Pipeline registers of each bank
@@ -76,8 +119,8 @@ read_sdc $sdc
 set shared {}
 array set stage {}
 array set requestor {}
-foreach cell [get_cells u_xbar.*] {
-  set plain [string map {\\ {}} [get_full_name $cell]]
+foreach cell [get_cells ${prefix}u_xbar.*] {
+  set plain [string range [string map {\\ {}} [get_full_name $cell]] [string length $prefix] end]
   if {[regexp {^u_xbar\.g_request\[(\d)\]\.request_q[\[$]} $plain -> number]} {
     lappend shared $cell
     set requestor($number,request) 1
@@ -105,8 +148,8 @@ for {set number 0} {$number < 6} {incr number} {
   }
 }
 
-# Data inputs of a group. Paths into SCD are the scan chain, which
-# functional mode holds idle, so they are left out.
+# Data inputs of a group. Paths into SCD are the scan chains, not the bank
+# pipeline, so they are left out.
 proc data_pins {cells} {
   set pins {}
   foreach pin [get_pins -quiet -of_objects $cells -filter "direction == input"] {
@@ -145,12 +188,13 @@ proc path_cells {direction group} {
   return $cells
 }
 
-# worst setup slack from one group to another, or "none"
+# worst setup or hold slack from one group to another, or "none"
 proc worst_slack {from to} {
+  global delay
   if {[llength $from] == 0 || [llength $to] == 0} {
     return none
   }
-  set paths [find_timing_paths -path_delay max -from $from -to $to -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+  set paths [find_timing_paths -path_delay $delay -from $from -to $to -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
   if {[llength $paths] == 0} {
     return none
   }
@@ -165,13 +209,14 @@ proc worst_slack {from to} {
 # Table
 # ----------------------------------------------------------------------------
 set table [open $out_dir/bank_slack.txt w]
+set rows [open $out_dir/bank_slack.csv w]
 if {$placed} {
   set note "estimate: placed, ideal clocks, [expr {$spef eq {} ? {no wires} : {estimated wires}}]"
 } else {
-  set note "[file tail $netlist], [file tail $spef]"
+  set note [join [lmap path [concat $netlist $spef $chip_netlist $chip_spef] {file tail $path}] ", "]
 }
-set header [format "%-4s %9s %9s %9s %9s %9s %9s  (ns, slow corner, %s)" \
-  bank "edge 0-1" "edge 1-2" request "edge 2-3" "edge 3-4" return $note]
+set header [format "%-4s %9s %9s %9s %9s %9s %9s  (ns, %s %s at %s, %s)" \
+  bank "edge 0-1" "edge 1-2" request "edge 2-3" "edge 3-4" return $mode $check $corner $note]
 puts $header
 puts $table $header
 
@@ -221,8 +266,10 @@ for {set bank 0} {$bank < 8} {incr bank} {
   set line [format "%-4d %9s %9s %9s %9s %9s %9s" $bank {*}$cells]
   puts $line
   puts $table $line
+  puts $rows [join [list $mode $corner $check $bank {*}$cells] ,]
 }
 close $table
+close $rows
 
 # Every bank has the same pipeline, so a bank whose register count differs
 # from the others' has lost registers to a name the search does not know.

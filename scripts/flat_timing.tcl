@@ -1,7 +1,6 @@
 # ============================================================================
 # flat_timing.tcl  --  chip and core timed flat at one corner
 # ============================================================================
-# Usage: CORNER=slow sta -exit scripts/flat_timing.tcl
 source flow/common/kit.tcl
 source scripts/annotation.tcl
 
@@ -27,14 +26,16 @@ if {![dict exists $corners $corner]} {
   puts "FLAT TIMING FAIL corner $corner is none of [dict keys $corners]"
   exit 1
 }
-# The core's final netlist and its parasitics scaled to the corner; the
-# chip's netlist and parasitics as its sign-off run wrote them (the pad
-# ring's few nets, nominal).
+# Each level's final netlist and its own extraction, scaled to the corner
+# as the flow writes it (final.spef is the nominal extraction).
 set full         [dict get $corners $corner]
-set core_netlist [env_or CORE_NETLIST build/bbrx_core/final.v]
-set core_spef    [env_or CORE_SPEF build/bbrx_core/final_$corner.spef]
-set chip_netlist [env_or CHIP_NETLIST build/signoff/bbrx_chip/layout/final.v]
-set chip_spef    [env_or CHIP_SPEF build/signoff/bbrx_chip/parasitics/$full.spef]
+set suffix       [dict get {slow _slow typ "" fast _fast} $corner]
+set core_dir     [env_or CORE_DIR build/bbrx_core]
+set chip_dir     [env_or CHIP_DIR build/bbrx_chip]
+set core_netlist [env_or CORE_NETLIST $core_dir/final.v]
+set core_spef    [env_or CORE_SPEF $core_dir/final$suffix.spef]
+set chip_netlist [env_or CHIP_NETLIST $chip_dir/final.v]
+set chip_spef    [env_or CHIP_SPEF $chip_dir/final$suffix.spef]
 set sdc          constraints/bbrx_chip.$mode.sdc
 
 # ----------------------------------------------------------------------------
@@ -57,22 +58,12 @@ foreach path [list $core_spef $chip_spef] {
   }
 }
 
-foreach lib [kit_libs [dict get $corners $corner] 1] {
+foreach lib [kit_libs $full 1] {
   read_liberty $lib
 }
-read_verilog $core_netlist
-read_verilog $chip_netlist
-link_design bbrx_chip
-
-# the core's nets are named from inside the block
-if {[file exists $core_spef]} {
-  read_spef -path u_core $core_spef
-}
-if {[file exists $chip_spef]} {
-  read_spef $chip_spef
-}
+read_levels $core_netlist $core_spef $chip_netlist $chip_spef
 if {[file exists $core_spef] || [file exists $chip_spef]} {
-  set missing [unannotated_drivers]
+  set missing [unannotated_flat]
   puts "[llength $missing] loaded drivers without parasitics"
   if {[llength $missing] > 0 && !$placed} {
     fail "[llength $missing] loaded drivers have no parasitics, [lindex $missing 0] first"
