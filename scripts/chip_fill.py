@@ -54,10 +54,13 @@ tops = {
 top_box = (5.0, 10.0)
 top_pitch = (8.05, 13.05)
 
-# One Activ square and one GatPoly strip per 5.0 x 6.9 um cell, 1.1 um apart.
+# One Activ block and one GatPoly strip per 5.0 x 6.9 um cell, 1.1 um apart.
+# The strip is 1.7 um high at the cost of 0.4 um of Activ, because with
+# 1.3 um run R9b's chip had 14.77% GatPoly against the 15% minimum (GFil.g)
+# and Activ had two points to spare.
 front_cell = (5.0, 6.9)
-activ_box = (0.8, 0.0, 4.2, 3.4)
-poly_box = (0.4, 4.5, 4.6, 5.8)
+activ_box = (0.8, 0.0, 4.2, 3.0)
+poly_box = (0.4, 4.1, 4.6, 5.8)
 front_space = 1.1
 
 tile_edge = 0.3
