@@ -1008,6 +1008,11 @@ module bbrx_tb;
     @(posedge clk);
     slow_half_ns         = 0.0;
     u_host.clk_period_ns = clk_period;
+
+    // At this clk the core falls behind the front end, so FIFO_OVERFLOW is
+    // allowed and cleared before the reset values are read.
+    #2000.0;
+    reg_write(REG_ERR_STATUS, 8'h01 << ERR_FIFO_OVERFLOW);
     check_reset_values(REG_IRQ_MASK, 8'hA5, 8'h00,
                        $sformatf("first write after rst_n, clk at %0.1f ns", SLOW_RESET_PERIOD_NS));
   endtask
