@@ -61,6 +61,9 @@ timer, not a sign-off figure.
    R9b  detailed route, antenna rounds, finish    GDS          -0.669  -9.9      -0.795  0        0   59.7%
    R9E  ECO on R9b's route                        ECO route    -0.669  -6.8      +0.050  0        0   estimate before routing
    R9c  R9b's tree, GRT_BUFFER_REPAIR=1           global route -1.120  -36.3     -0.758  0        n/a
+   R10a bank registers moved after placement      placement    -1.399  -23.934   -0.678  not run  n/a stopped, see route_r10.rst
+   R10  bank registers fixed first, flow ea221e8  placement    -0.288  -8.771    -0.690  not run  n/a 54% after placement
+   R10  gates at loads, 300 um trunk, pin buffers clock tree   -0.571  -8.6      +0.002  not run  n/a 60.0%
    ==== ========================================= ============ ======= ========= ======= ======== === =========================
 
 Run R6 is described in route_r6.rst, runs R7b to R7g in route_r7.rst,

@@ -101,6 +101,8 @@ read_sdc $sdc
 # crossings inside the core, which the chip's own SDC leaves to its views
 if {$flat && $mode eq "func"} {
   read_sdc constraints/bbrx_chip.flat.sdc
+} elseif {$flat} {
+  read_sdc constraints/bbrx_chip.flat_scan.sdc
 }
 if {$flat && !$placed} {
   set_propagated_clock [all_clocks]

@@ -78,6 +78,8 @@ read_sdc $sdc
 # crossings inside the core, which the chip's own SDC leaves to its views
 if {$mode eq "func"} {
   read_sdc constraints/bbrx_chip.flat.sdc
+} else {
+  read_sdc constraints/bbrx_chip.flat_scan.sdc
 }
 if {!$placed} {
   set_propagated_clock [all_clocks]
