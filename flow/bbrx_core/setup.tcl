@@ -90,7 +90,10 @@ set repair_corners     {slow slow_1p08V_125C fast fast_1p32V_m40C}
 # ----------------------------------------------------------------------------
 # Lighter than the usual 0.65 and 0.50 on Metal2 and Metal3: with those the
 # mouths of the channels between banks still overflowed after 50 rounds.
-set route_adjustments  {Metal2 0.30 Metal3 0.25 Metal4 0.10 Metal5 0.10}
+# Run R10's first global route, with 0.30 and 0.25, ended with 68 gcells
+# one or two tracks over (capacity 25), in the central column and at bank
+# 3's inner corner, where the bank registers now sit at the pins.
+set route_adjustments  {Metal2 0.25 Metal3 0.20 Metal4 0.10 Metal5 0.10}
 set congestion_rounds  50
 # Setup repair at global route buffers too (trial on run R9b's global
 # route: WNS from -1.501 to -0.862 ns and TNS from -55.8 to -15.8 ns in two
