@@ -425,11 +425,14 @@ own-checks: scan-sim reset-sim bank-slack flat-timing em-check synth-match
 # ----------------------------------------------------------------------------
 # The test command of the README
 # ----------------------------------------------------------------------------
-test: test-function test-flow
+# the two halves share no files, so they run side by side
+test:
+	$(MAKE) -j2 test-function test-flow
 
+# own folders, since the early runs of test-flow use the default ones
 test-function:
-	signoff run signoff/bbrx_chip.toml --only lock,design,bench,mutants,coverage
-	signoff run signoff/bbrx_core.toml --only lock,design,bench
+	signoff run signoff/bbrx_chip.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/test_chip
+	signoff run signoff/bbrx_core.toml --only lock,design,bench --out $(BUILD)/signoff/test_core
 
 test-flow: place check-floorplan check-floorplan-selftest early
 
