@@ -1,0 +1,163 @@
+====================================================
+RTL check of the core: registers merged by synthesis
+====================================================
+
+1 The check and the netlist
+===========================
+
+Sign-off's rtl check compares the core's final netlist with the RTL,
+register by register. The netlist is that of run R9b (build/bbrx_core,
+synthesized netlist synth.v, layout final.odb) and the RTL is frozen at
+commit 83bddc5. The netlist is the flow's synthesis of that RTL
+(``make synth-match`` passes, build/r9_synth_match.log) and equiv passes on
+it (run R9b), so the layout is not older than the RTL.
+
+Run R9b left the check open at 1,515 of 14,731 registers. Run R5 reported
+1,510 of 14,731 on its own netlist. The 16 registers given for R5 in the
+first sign-off record (section 3.4) and in signoff/pending are its lines marked
+``differs``; the other 1,494 were marked ``unmatched``, so the count did not
+grow under signoff 1.6d.
+
+Every run below is ``signoff run signoff/bbrx_core.toml --only
+lock,design,rtl -j 2`` with signoff 1.6d into build/h_rtl/core_rtl. Each
+took 7 to 13 minutes, and each attempt's log and points.txt are kept in
+build/h_rtl as attemptN.log and attemptN_points.txt.
+
+2 Results
+=========
+
+The attempts differ only in the ``[[retimed]]`` entries of
+signoff/bbrx_core.toml. A register without a partner is one that the check
+names in its notes as present in one design only.
+
+.. table:: rtl check, core, run R9b netlist
+
+   ======= ===================================================== ================= ============ ============ ======
+   Attempt ``[[retimed]]`` setting                               Registers failing RTL without  Netlist      Result
+                                                                                   partner      without
+                                                                                                partner
+   ======= ===================================================== ================= ============ ============ ======
+   A0      none                                                  1,515 of 14,731   276          38           open
+   A1      the 202 RTL registers without a partner, 14 entries   1,410 of 14,748   256          33           open
+   A2a     A1 and the registers that synthesis kept              error             n/a          n/a          error
+   A2      A2a without names the RTL lacks, 344 names            258 of 14,875     46           25           open
+   A3      A2 and the readers of deint's state and eq's tables   1,001 of 14,752   251          161          open
+   A4      A2 less four entries, recent_valid whole, 318 names   138 of 14,882     44           23           open
+   A5      A4 with every ACS unit's metric_step, 315 names       0 of 15,083       12           0            pass
+   Final   A5 with its reasons reworded, 10 entries              0 of 15,083       12           0            pass
+   ======= ===================================================== ================= ============ ============ ======
+
+A2a stopped with ``[[retimed]] registers: 'u_eq.match_value[15]' matches
+no register of the RTL``: names must be the RTL's. A1 showed that listing
+only the registers that lost their partner does not help, because the check
+still pairs the kept register by name. A3 listed the registers behind
+deint's recoded state and eq's re-registered tables; the check then paired
+far fewer registers. A4 dropped four entries that had no effect or made
+things worse (deint's state, row and column, the constant registers, acq's
+product low bits, eq's table indices) and listed fe_rx's recent_valid whole.
+
+A5 passed with these lines:
+
+.. code-block:: text
+
+   PASS  rtl          7 of 7 items passed, 779 s
+           note: not a full proof: 4 of 48025 compare points rest on 20000 random cycles
+                 (u_eq.acc_origin[0], u_eq.acc_origin[15], u_eq.acc_origin[1] and 1 more)
+           note: always X in the RTL's random cycles, so not compared there:
+                 u_vit.u_trace.u_low.u_macro/A_ADDR[0], ... and 75 more
+           note: nothing fails under the pending row bbrx_core:rtl in signoff 1.6d:
+                 remove the row if its fault is mended
+
+Its items are 15,079 of 15,083 next states proved, 15,028 clocks and resets
+proved, 2,872 macro inputs proved and no difference in 64 random runs of
+20,000 cycles. The 12 RTL registers still without a partner are acq's
+``wk_product_low[5:0]`` and ``dk_product[5:0]``, which synthesis removed
+and which no compared point reads.
+
+3 Causes
+========
+
+Synthesis merged registers that always hold equal values, and replaced a
+few that never leave their reset value by constants. The check did not pair
+the merged registers, let the lost ones start anywhere, and failed every
+register that reads them, directly or through other failing registers. The
+causes were found by reading the RTL with Yosys and by repeating the flow's
+generic synthesis without purging names, which shows the register that each
+lost name joined (scripts and lists in build/h_rtl/probe, not part of the
+flow).
+
+The table gives, for A0, the RTL registers without a partner in each group
+and the failing registers whose nearest cause is that group alone. The
+nearest cause was found by walking back from each failing register through
+its fan-in and through other failing registers until an unpaired register
+was met. 395 failing registers reach several groups at the same depth.
+
+.. table:: Causes in A0
+
+   ================================================================================ =========== =============
+   Cause                                                                            RTL without Failing, this
+                                                                                    partner     cause alone
+   ================================================================================ =========== =============
+   fe_rx request write and mask bits set together; recent_valid[0] equal to aligned 4           22
+   acq request data, high half equal to the low half                                64          0
+   hub write selects of requestors 0 and 2 (write_low_q kept as write_high_q)       8           256
+   FIFO binary pointer top bits, equal to the Gray top bits                         2           4
+   copied sign and carry bits in wider registers                                    22          96
+   Viterbi ACS units of mirrored butterflies                                        70          108
+   registers that never leave reset, and the rest of the lane select                15          75
+   acq tag_line array, written as one 15-bit register                               12          129
+   eq pilot table, multiplier constants and copy counts                             26          100
+   other equal registers (chunk fields, address bits, step lengths, totals)         30          310
+   acq product low bits, removed as unread                                          12          0
+   deint state machine recoded (state, row, column)                                 11          0
+   eq sine and pilot-sequence tables registered at their outputs                    0           20
+   several groups                                                                   n/a         395
+   total                                                                            276         1,515
+   ================================================================================ =========== =============
+
+Every one of the 1,515 reaches an unpaired register. In A0 the check also
+left registers of the same name unpaired on both sides: ``write_high_q``,
+deint's ``row`` and ``column`` and six bits of vit's ``lane_source``. Once
+the merged sets were listed (A5), these and the recoded deint state, the
+constant registers and eq's re-registered tables were no longer reported
+and their readers were proved, so they followed from the merged registers
+and were no separate cause. The other
+equal registers are host_tx's chunk fields, request address top bits,
+vit's step lengths, deint's job and block bits, sched's totals and acq's
+theta and lag bits. Apart from eq's two tables no register was moved: the
+flow does not retime, and scan is held off (scan_en = 0) as
+``[[inserted]]`` states.
+
+4 Setting
+=========
+
+Ten ``[[retimed]]`` entries in signoff/bbrx_core.toml list 315 RTL
+register names. Each entry lists a set of equal registers whole, the one
+that synthesis keeps too, with the reason in the entry. The final attempt
+ran the committed file (build/h_rtl/final.log) and passed as A5 did:
+7 of 7 items in 800 s, the same four points on random cycles and the same
+notes, with the 12 acq product bits again the only registers without a
+partner.
+
+With the entries in place nothing fails under the row ``bbrx_core:rtl``
+of signoff/pending, and the check itself asks for the row to be removed.
+The row's reason does not hold: signoff can serve the design with the
+documented setting, although its help says that merged registers need none.
+
+5 Not checked
+=============
+
+- The entries were not reduced one by one, so some names may not be
+  needed. A3 shows that listing more registers than the merged sets can
+  lose pairs elsewhere.
+- The four ``u_eq.acc_origin`` points rest on random cycles, and 80 input
+  pins of the survivor memory are always X in the RTL's random cycles, as
+  the check's notes say.
+- The RTL was not changed. Removing the duplicates of section 3 from the
+  RTL (one register for fe_rx's write and mask bits, ``aligned`` taken
+  from ``recent_valid[0]``, acq's request data registered once and driven
+  to both halves, and so on) would let the check pass without the entries
+  for those sets, but this was not tried.
+- The chip's rtl check passes with the current signoff (3 of 3 items,
+  build/h_rtl/chip_rtl): the chip adds no register, and the core is a
+  macro there.
