@@ -92,9 +92,15 @@ set repair_corners     {slow slow_1p08V_125C fast fast_1p32V_m40C}
 # mouths of the channels between banks still overflowed after 50 rounds.
 # Run R10's first global route, with 0.30 and 0.25, ended with 68 gcells
 # one or two tracks over (capacity 25), in the central column and at bank
-# 3's inner corner, where the bank registers now sit at the pins.
-set route_adjustments  {Metal2 0.25 Metal3 0.20 Metal4 0.10 Metal5 0.10}
-set congestion_rounds  50
+# 3's inner corner, where the bank registers now sit at the pins; its
+# second, with 0.25 and 0.20, with 16 gcells one track over, all but one
+# horizontal, in the central column between the middle bank rows.
+# ROUTE_ADJUSTMENTS and CONGESTION_ROUNDS override them for trials.
+set route_adjustments  {Metal2 0.25 Metal3 0.10 Metal4 0.10 Metal5 0.05}
+if {[info exists ::env(ROUTE_ADJUSTMENTS)]} {
+  set route_adjustments $::env(ROUTE_ADJUSTMENTS)
+}
+set congestion_rounds  [expr {[info exists ::env(CONGESTION_ROUNDS)] ? $::env(CONGESTION_ROUNDS) : 50}]
 # Setup repair at global route buffers too (trial on run R9b's global
 # route: WNS from -1.501 to -0.862 ns and TNS from -55.8 to -15.8 ns in two
 # minutes); GRT_BUFFER_REPAIR=0 restores sizing only
