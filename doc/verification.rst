@@ -226,11 +226,14 @@ the reset and is then stopped. The test then checks the following.
 - STATUS reads 0 with the front end running.
 
 ``rst_n`` is then held low for 200 ns, and the first access after it is a
-write. The frames of the run thus start from the reset state, whatever the
-register test's dropped samples and overflow left behind. Before this reset
-was added, the number of samples that the register test dropped decided
-which of acquisition's two CORDIC engines took the samples of each channel
-(section 6.2).
+write. One framing error follows, which must set FE_FRAMING and drops its
+sample, and the configuration of the run clears it. The frames thus start
+from the same state whatever the register test's dropped samples and
+overflow left behind. Acquisition gives its two CORDIC engines samples in
+turn, so the number of samples dropped since the reset decides which engine
+takes each channel's samples. The dropped sample makes that assignment the
+one under which channel 0's noisy frame shows a fault in engine 0 and
+channel 3's one in engine 1 (section 6.2).
 
 3.2 Host back-pressure
 ----------------------
@@ -590,6 +593,11 @@ The following is not covered by this testbench.
   before the channel's next symbol was even reported (measured with a probe
   bound into ``sched_chan`` in a trial build outside the repository), and
   the same holds with eight MCS3 channels whose symbols arrive together.
+- Each run meets one assignment of channels to acquisition's two CORDIC
+  engines, and the frames with bit errors see an engine only through the
+  channels that it serves. The ``stall`` run fixes its assignment after the
+  register test (section 3.1); the other runs take theirs from the samples
+  dropped since their last reset.
 - A restart between two chunks of an open frame is made on purpose only on
   channel 5 (rates run), so the header-only error chunk that ends such a
   frame is checked on that channel alone.
@@ -699,9 +707,24 @@ minute later from a copy of them (``build/mut3_base_bench``), gave 33.3 s
 costs about 4.3 s of the ``stall`` run, and at the load of the second round
 (8.7) the five runs would probably pass 40 s (estimate, not run).
 
-In the ``resets`` run ``host_clk`` rises after ``rst_n`` has fallen in 9 of
-the 17 pulses and ``host_valid`` is high when it falls in one, all within the
-two ``clk`` periods that interface section 7 allows. On an earlier RTL the
+The reset and dropped sample after the register test (section 3.1) add
+0.02 ms to the ``stall`` run, which then simulates 7.66 ms with the same
+frames. The ``scan_en`` step (section 3.3) leaves the ``resets`` run at
+4.57 ms, since that run plays its case to the end, and brings it to 18
+``rst_n`` pulses. The five runs simulate 24.01 ms. In ``signoff run
+signoff/bbrx_chip.toml --only lock,design,bench,mutants -j 2 --out
+build/h_bench/chip_mut`` every run passed and ``rtl_simulation_s`` was
+37.58 s (stall 11.8 s, workload 8.1 s, rates 7.8 s, resets 7.3 s, backlog
+2.6 s), with a load average of about 5 on the machine. The same check at the
+core level (``build/h_bench/core_mut``) gave 35.40 s at a load
+average of about 4. The runs of section 3.7, which are not part of the
+check, simulate 0.10 ms (``full_framing``) and 0.05 ms (``slow_reset``) and
+take under a second each.
+
+In the ``resets`` run ``host_clk`` rises after ``rst_n`` has fallen in 8 of
+the 17 pulses outside the ``scan_en`` step (9 before that step drew on the
+run's random numbers) and ``host_valid`` is high when it falls in one, all
+within the two ``clk`` periods that interface section 7 allows. On an earlier RTL the
 run failed on ``host_valid`` with the allowance cut to one period, so the
 check had no slack there. This was not repeated on the present RTL. With
 ``fe_clk`` stopped after the power-on reset the chip reads STATUS 0x01,
@@ -775,26 +798,29 @@ sign-off run R5 repeated (``build/signoff/bbrx_chip`` and
 ``build/mut2_chip``, 20 and 23 minutes with ``-j 3``, again beside
 placement and routing). A third round added the dropped case of section
 3.2 (``build/mut3_core`` and ``build/mut3_chip``, 19 and 24 minutes with
-``-j 3``). The results are given below.
+``-j 3``), and a fourth the reset of section 3.1 and the ``scan_en`` step of
+section 3.3 (``build/h_bench/core_mut`` and ``build/h_bench/chip_mut``, 28
+and 34 minutes with ``-j 2``). The results are given below.
 
 .. table:: Mutants caught
 
-   ====== ================ ======================== ========= ========== ========= ========= ========
-   Level  Draw             Equivalent or set aside  Before    Bit errors Second    Now       Needed
-   ====== ================ ======================== ========= ========== ========= ========= ========
-   chip   all modules      2 proved, redrawn        21 of 30  25 of 30   25 of 30  25 of 30  26
-   chip   control logic    2 proved, 1 set aside,   15 of 20  15 of 20   15 of 20  15 of 20  14
+   ====== ================ ======================== ========= ========== ========= ========= ========= ========
+   Level  Draw             Equivalent or set aside  Before    Bit errors Second    Third     Fourth    Needed
+   ====== ================ ======================== ========= ========== ========= ========= ========= ========
+   chip   all modules      2 proved, redrawn        21 of 30  25 of 30   25 of 30  25 of 30  25 of 30  26
+   chip   control logic    2 proved, 1 set aside,   15 of 20  15 of 20   15 of 20  15 of 20  15 of 20  14
                            redrawn
-   core   all modules      none                     20 of 30  24 of 30   25 of 30  26 of 30  26
-   core   control logic    2 proved, redrawn        14 of 20  15 of 20   15 of 20  15 of 20  14
-   ====== ================ ======================== ========= ========== ========= ========= ========
+   core   all modules      none                     20 of 30  24 of 30   25 of 30  26 of 30  26 of 30  26
+   core   control logic    2 proved, redrawn        14 of 20  15 of 20   15 of 20  15 of 20  15 of 20  14
+   ====== ================ ======================== ========= ========== ========= ========= ========= ========
 
-The columns give the first round, the frames with bit errors (section 4.1),
-the second round and the third. Both control bars and the core's
+The columns give the first round, the frames with bit errors (section 4.1)
+and the second to fourth rounds. In the fourth round every mutant has the
+verdict and the first failing run of the third. Both control bars and the core's
 all-module bar are met, and the chip's all-module bar is not. The check
 credits each mutant to the first run that fails, and it starts with the
 shortest run, so the backlog run takes most of the credit. The runs that
-caught the mutants first in the third round are listed below. The
+caught the mutants first in the third and fourth rounds are listed below. The
 ``stall`` run is now the longest, so chip mutants 7, 20 and 109 and core
 mutant 15, which it caught first in the second round, were credited to the
 ``rates`` run, and so was core mutant 99, which both the ``rates`` and the
@@ -888,14 +914,37 @@ copies of the first two rounds (chip mutants 6, 18, 20 and 22, core
 mutants 18, 22 and 28) were run again on the new ``stall`` run before the
 check, and each failed as before, chip mutant 6 and core mutant 28 with the
 same first wrong byte. Chip mutant 15 was the other candidate. It differs
-only at a ``clk`` edge with ``scan_en`` high, where the specification
-defines a shift of the chains and no outcome of a restart, so no check was
-written for it (table below).
+only at a ``clk`` edge with ``scan_en`` high, where the specification then
+defined a shift of the chains and no outcome of a restart, so no check was
+written for it in that round.
+
+In a fourth round the ``stall`` run was given the reset after its register
+test (section 3.1), interface section 8 was given the outcome of
+``scan_en`` in functional use, and the ``resets`` run the step that raises
+it (section 3.3). The check was run again with the same draws
+(``build/h_bench/chip_mut`` and ``build/h_bench/core_mut``, 34 and
+28 minutes with ``-j 2``). Chip mutant 6 changes only CORDIC
+engine 0 of acquisition. It was caught only by channel 0's noisy frame in
+the aligned case, and only while channel 0's samples went to that engine.
+Acquisition gives its two engines samples in turn, so which engine took a
+channel followed the number of samples that the register test had dropped,
+which is why the mutant survived the second round's first placement of the
+test of section 3.6. With the reset alone, the hand copy of chip mutant 6
+passed the ``stall`` run, and that of core mutant 18 (engine 1) failed on
+channel 0's frame instead of channel 3's. With one sample dropped after the
+reset the assignment is again that of the third round, now whatever the
+register test does, and the hand copies of chip mutants 6, 18, 20 and 22
+and core mutants 11, 18, 22 and 28 (``build/mut3_scratch``) each failed the
+``stall`` run (``build/h_bench/hand_*.stall.log``), chip mutant 6 and core
+mutants 18 and 28 with the same first wrong byte as in the check's third
+round. Chip mutant 6 was again caught in the
+``stall`` run. The step of the ``resets`` run cannot catch chip mutant 15,
+for the reason in the table below.
 
 No further survivor is expected to fall to a check at the pins, for the
 reasons in the tables below. The chip's five survivors are three without
-effect, one that differs only in scan shift, and one that differs only in
-timing within the specification's budget. The core's four are mutant 26,
+effect, one that differs only with ``scan_en`` high, and one that differs
+only in timing within the specification's budget. The core's four are mutant 26,
 without effect, two that no legal input reaches, and one that differs only
 in timing.
 
@@ -923,15 +972,14 @@ is proved.
                                                      19,200 cycles before its buffer is written
                                                      again (estimate, not measured). Timing only.
    15   ``spi_regs``: restart pulse of channel 4     Differs only at a ``clk`` edge with
-        not held off by ``scan_en``                  ``scan_en`` high, which the interface
-                                                     (section 8) defines as a shift of the chains.
-                                                     The restart then has no outcome at the pins
-                                                     that the specification gives: in the final
-                                                     netlist every flop takes its chain
-                                                     neighbour's value, and the RTL has no
-                                                     chains. Such an edge would also scramble the
-                                                     final netlist on which the same runs must
-                                                     pass. No check was written.
+        not held off by ``scan_en``                  ``scan_en`` high. The interface (section 8)
+                                                     leaves the chip's state undefined from such
+                                                     an edge until ``rst_n``, because the final
+                                                     netlist, on which the same runs must pass,
+                                                     shifts its chains there. A check at the pins
+                                                     can only see the recovery by ``rst_n``, which
+                                                     clears the mutant's restart as well (step 3
+                                                     of section 3.3).
    25   ``vit_best``: ``stage_valid`` stuck at 1     The best state also updates outside a
                                                      search, but each search starts by reloading
                                                      it and its result is used only at the end.
@@ -976,8 +1024,12 @@ The survivors of the core draw are listed below, on the same terms.
                                                      and the order shows at the pins only as
                                                      timing, which the interface leaves free.
    24   ``spi_regs``: SPI select synchronizer's      Differs only if ``spi_cs_n`` falls within
-        first stage never reset                      two ``clk`` periods of the core's reset
-                                                     release, which interface section 7 forbids.
+        first stage never reset                      two ``clk`` periods of the unit's reset
+                                                     release. At 7.5 ns interface section 7
+                                                     forbids that. With a ``clk`` slow enough
+                                                     for it (``slow_reset`` run, section 3.7)
+                                                     the RTL itself ignores the first write, so
+                                                     the mutant cannot be told from it there.
    26   ``deint_config``: block size of MCS0 at      Each job is one block, so the block size is
         depth SF                                     not used. No effect.
    92   ``sched``: channel 4 takes every             Channel 4's slot-0 equalizer jobs and its
