@@ -717,7 +717,10 @@ build/h_bench/chip_mut`` every run passed and ``rtl_simulation_s`` was
 37.58 s (stall 11.8 s, workload 8.1 s, rates 7.8 s, resets 7.3 s, backlog
 2.6 s), with a load average of about 5 on the machine. The same check at the
 core level (``build/h_bench/core_mut``) gave 35.40 s at a load
-average of about 4. The runs of section 3.7, which are not part of the
+average of about 4. A bench check alone half an hour later
+(``build/h_bench/bench_now``, ``-j 2``) gave 49.4 s, with the ``resets``
+run at 13.2 s against 7.3 s, while two placement and routing processes
+took about ten cores between them. The runs of section 3.7, which are not part of the
 check, simulate 0.10 ms (``full_framing``) and 0.05 ms (``slow_reset``) and
 take under a second each.
 
