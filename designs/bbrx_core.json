@@ -86,7 +86,9 @@
       "+test=rates",
       "+test=stall",
       "+test=resets",
-      "+test=backlog"
+      "+test=backlog",
+      "+test=full_framing",
+      "+test=slow_reset"
     ]
   },
   "spec": "doc/spec.rst",

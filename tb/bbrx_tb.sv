@@ -953,68 +953,177 @@ module bbrx_tb;
   // --------------------------------------------------------------------------
   // Framing errors in samples that find the FIFO full
   // --------------------------------------------------------------------------
-  // In each slow phase the FIFO is full from about its tenth period on and
-  // takes a sample in about one period of eight, so most of the framing
-  // errors meet a full FIFO. The interface sets FE_FRAMING for every period
-  // with a framing error, and FIFO_OVERFLOW for the loss.
+  // fe_clk pauses until the sample FIFO is empty, and clk then stays low
+  // from before fe_clk resumes until FULL_STOP_SAMPLES samples later. No
+  // sample leaves the FIFO without a clk edge. The sample of the period
+  // before the pause joins the FIFO at the first rising edge after it,
+  // when its Q half is taken, so sample n after the resume finds n
+  // waiting. fe_clk resumes at slot 6, so samples 4 to 10 carry tags
+  // other than 0.
   task automatic full_framing_test();
-    longint     first;
+    longint     pause_cycle;
+    longint     resume_cycle;
+    int         sample;
+    int         waiting;
+    int         wrong;
+    real        resume_after;
     logic [7:0] value;
     logic [7:0] expected;
-    int         missed;
-    expected = 8'h01 << ERR_FIFO_OVERFLOW | 8'h01 << ERR_FE_FRAMING;
-    missed   = 0;
-    expect_reg(REG_ERR_STATUS, 8'h00, "ERR_STATUS before the slow phases");
+    wrong = 0;
+    expect_reg(REG_ERR_STATUS, 8'h00, "ERR_STATUS before the stopped clk phases");
     for (int phase = 0; phase < FULL_FRAMING_PHASES; phase++) begin
-      first = u_fe.next_rise_cycle($realtime + 500.0);
-      u_fe.inject_cycle = framing_cycle(u_fe.rise_time(first + FULL_FRAMING_AT + phase) - 1.0);
-      wait_until(u_fe.rise_time(first) - 2.0 * clk_period);
-      slow_half_ns = 50.0;
-      wait_until(u_fe.rise_time(first + FULL_SLOW_PERIODS));
+      sample = FULL_FRAMING_FIRST + phase;
+
+      // pause after a period of slot 5 and let the FIFO drain
+      pause_cycle = u_fe.next_rise_cycle($realtime + 200.0);
+      while (pause_cycle % 8 != 5) begin
+        pause_cycle++;
+      end
+      wait_until(u_fe.rise_time(pause_cycle) + u_fe.period_ns / 4.0);
+      u_fe.paused = 1'b1;
+      #(FULL_DRAIN_NS);
+
+      // The clock process takes the length of a half period when it
+      // starts it, so the long low phase is set up before the falling
+      // edge and taken back after it.
+      resume_after = 20.0 + random_ns(u_fe.period_ns);
       @(posedge clk);
+      slow_half_ns = resume_after + (FULL_STOP_SAMPLES - 0.5) * u_fe.period_ns;
+      @(negedge clk);
       slow_half_ns = 0.0;
+      u_fe.resume_clock(resume_after);
+      resume_cycle = u_fe.cycle;
+      if (resume_cycle % 8 != 6) begin
+        fail($sformatf("fe_clk resumed at slot %0d, not 6", resume_cycle % 8));
+      end
+      u_fe.inject_cycle = resume_cycle + sample - 1;
+      @(posedge clk);
+
+      // FIFO model: the held sample and every one since the resume wait
+      waiting  = sample;
+      expected = 8'h01 << ERR_FIFO_OVERFLOW;
+      if (waiting < FE_FIFO_DEPTH) begin
+        expected |= 8'h01 << ERR_FE_FRAMING;
+      end
       #2000.0;
       reg_read(REG_ERR_STATUS, value);
-      $display("slow phase %0d, framing error %0d periods in: ERR_STATUS 0x%02h", phase,
-               u_fe.inject_cycle - first, value);
+      $display("stopped clk phase %0d: framing error in sample %0d after the resume, %0d waiting (%s): ERR_STATUS 0x%02h, expected 0x%02h",
+               phase, sample, waiting, (waiting < FE_FIFO_DEPTH) ? "stored" : "lost", value,
+               expected);
       if (value !== expected) begin
-        missed++;
+        wrong++;
       end
       reg_write(REG_ERR_STATUS, 8'hFF);
+      expect_reg(REG_ERR_STATUS, 8'h00, "ERR_STATUS after a stopped clk phase");
     end
-    if (missed > 0) begin
-      fail($sformatf("ERR_STATUS did not read 0x%02h after %0d of %0d slow phases with a framing error while the FIFO was full",
-                     expected, missed, FULL_FRAMING_PHASES));
+    if (wrong > 0) begin
+      fail($sformatf("ERR_STATUS differed from the FIFO model after %0d of %0d stopped clk phases",
+                     wrong, FULL_FRAMING_PHASES));
     end
   endtask
 
   // --------------------------------------------------------------------------
-  // First access after rst_n with a slow clk
+  // SPI access at the end of rst_n
   // --------------------------------------------------------------------------
-  // spi_cs_n falls 100 ns after rst_n rises, the earliest the interface
-  // allows, which at this clk is within the first clk periods after the
-  // reset synchronizers release.
-  task automatic slow_reset_test();
+  // rst_n rises 0.5 ns after a clk edge ahead of the first access, where
+  // the SPI logic leaves reset latest, and 0.5 ns before one ahead of the
+  // early transfers, where it leaves reset earliest.
+  task automatic set_clk_period(input real period);
     @(posedge clk);
-    slow_half_ns         = SLOW_RESET_PERIOD_NS / 2.0;
-    u_host.clk_period_ns = SLOW_RESET_PERIOD_NS;
-    #(4.0 * SLOW_RESET_PERIOD_NS + random_ns(SLOW_RESET_PERIOD_NS));
+    slow_half_ns         = (period == clk_period) ? 0.0 : period / 2.0;
+    u_host.clk_period_ns = period;
+    @(posedge clk);
+    @(posedge clk);
+  endtask
+
+  task automatic reset_at_clk_phase(input real period, input bit after_edge, output real rise);
     rst_n = 1'b0;
     reset_pulses++;
     #(RESET_MIN_NS);
-    rst_n = 1'b1;
-    first_write_after_reset(REG_IRQ_MASK, 8'hA5);
-    wait_until(u_spi.byte_rise_ns[1] + (WRITE_EFFECT_CLKS + 1) * SLOW_RESET_PERIOD_NS);
     @(posedge clk);
-    slow_half_ns         = 0.0;
-    u_host.clk_period_ns = clk_period;
+    #(after_edge ? 0.5 : period - 0.5);
+    rst_n = 1'b1;
+    rise  = $realtime;
+  endtask
 
-    // At this clk the core falls behind the front end, so FIFO_OVERFLOW is
-    // allowed and cleared before the reset values are read.
-    #2000.0;
-    reg_write(REG_ERR_STATUS, 8'h01 << ERR_FIFO_OVERFLOW);
-    check_reset_values(REG_IRQ_MASK, 8'hA5, 8'h00,
-                       $sformatf("first write after rst_n, clk at %0.1f ns", SLOW_RESET_PERIOD_NS));
+  function automatic real larger(input real a, input real b);
+    return (a > b) ? a : b;
+  endfunction
+
+  task automatic first_access_at_minimum(input real period);
+    real rise;
+    real guard;
+    reset_at_clk_phase(period, 1'b1, rise);
+    guard          = larger(SPI_RESET_GUARD_NS, SPI_RESET_GUARD_CLKS * period);
+    read_buffer[0] = 8'hA5;
+    reg_write_burst(REG_IRQ_MASK, 1, rise + guard);
+    $display("clk at %0.1f ns: first write with spi_cs_n falling %0.2f ns after rst_n rose",
+             period, u_spi.cs_fall_ns - rise);
+    if (u_spi.cs_fall_ns - rise > guard + 0.01) begin
+      fail("first write after rst_n started later than the minimum");
+    end
+    wait_until(u_spi.byte_rise_ns[1] + (WRITE_EFFECT_CLKS + 1) * period);
+  endtask
+
+  // A write whose spi_cs_n falls cs_after ns after rst_n rises must be
+  // ignored, and a write after the least spi_cs_n high time must act.
+  task automatic early_transfer(input real period, input real cs_after);
+    real rise;
+    real gap;
+    real gap_start;
+    reset_at_clk_phase(period, 1'b0, rise);
+    read_buffer[0] = 8'h5A;
+    reg_write_burst(REG_IRQ_MASK, 1, rise + cs_after);
+    cs_after       = u_spi.cs_fall_ns - rise;
+    gap            = larger(SPI_CS_GAP_NS, SPI_REOPEN_CLKS * period);
+    gap_start      = u_spi.cs_rise_ns;
+    read_buffer[0] = 8'h2A;
+    reg_write_burst(REG_ERR_MASK, 1, gap_start + gap);
+    gap            = u_spi.cs_fall_ns - gap_start;
+    wait_until(u_spi.byte_rise_ns[1] + (WRITE_EFFECT_CLKS + 1) * period);
+    reg_read_burst(REG_IRQ_MASK, 3);
+    $display("clk at %0.1f ns: write from %0.2f ns after rst_n rose, then one %0.2f ns after spi_cs_n rose: IRQ_MASK 0x%02h, ERR_MASK 0x%02h",
+             period, cs_after, gap, read_buffer[0], read_buffer[2]);
+    if (read_buffer[0] !== 8'h00) begin
+      fail($sformatf("clk at %0.1f ns: a write whose spi_cs_n fell %0.2f ns after rst_n rose set IRQ_MASK to 0x%02h",
+                     period, cs_after, read_buffer[0]));
+    end
+    if (read_buffer[2] !== 8'h2A) begin
+      fail($sformatf("clk at %0.1f ns: ERR_MASK reads 0x%02h after the write that followed an ignored one",
+                     period, read_buffer[2]));
+    end
+  endtask
+
+  task automatic slow_reset_test();
+    real periods [0:1];
+    periods[0] = SLOW_RESET_PERIOD_NS;
+    periods[1] = clk_period;
+    foreach (periods[p]) begin
+      set_clk_period(periods[p]);
+      first_access_at_minimum(periods[p]);
+      set_clk_period(clk_period);
+
+      // The core falls behind the front end at 40 ns, so FIFO_OVERFLOW is
+      // cleared before the reset values are read.
+      #2000.0;
+      if (periods[p] > clk_period) begin
+        reg_write(REG_ERR_STATUS, 8'h01 << ERR_FIFO_OVERFLOW);
+      end
+      check_reset_values(REG_IRQ_MASK, 8'hA5, 8'h00,
+                         $sformatf("first write after rst_n, clk at %0.1f ns", periods[p]));
+
+      set_clk_period(periods[p]);
+      foreach (EARLY_CS_CLKS[k]) begin
+        early_transfer(periods[p], EARLY_CS_CLKS[k] * periods[p]);
+      end
+      early_transfer(periods[p], SPI_IGNORED_CLKS * periods[p] - 0.5);
+      set_clk_period(clk_period);
+      #2000.0;
+      if (periods[p] > clk_period) begin
+        reg_write(REG_ERR_STATUS, 8'h01 << ERR_FIFO_OVERFLOW);
+      end
+      expect_reg(REG_ERR_STATUS, 8'h00, "ERR_STATUS after the early transfers");
+    end
   endtask
 
   task automatic register_test();

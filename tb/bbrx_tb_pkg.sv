@@ -91,17 +91,29 @@ package bbrx_tb_pkg;
   // every sample that the FIFO held when it first filled
   localparam int         FRAMING_SLOW_PERIODS    = 80;
 
-  // full_framing run: FULL_FRAMING_PHASES slow phases of FULL_SLOW_PERIODS
-  // fe_clk periods. Phase k has one framing error FULL_FRAMING_AT + k
-  // periods in, when the FIFO has long been full, so the phases together
-  // cover one interval between two pops of the FIFO at 100 ns.
-  localparam int         FULL_FRAMING_PHASES     = 8;
-  localparam int         FULL_SLOW_PERIODS       = 40;
-  localparam int         FULL_FRAMING_AT         = 20;
+  // full_framing run: fe_clk pauses for FULL_DRAIN_NS, so that the sample
+  // FIFO empties, and clk then stays low from before fe_clk resumes until
+  // FULL_STOP_SAMPLES samples have arrived. Phase k has one framing error
+  // in sample FULL_FRAMING_FIRST + k after the resume, which finds the
+  // FIFO full from sample FE_FIFO_DEPTH on, since the sample held over the
+  // pause arrives first.
+  localparam int         FE_FIFO_DEPTH           = 8;
+  localparam int         FULL_FRAMING_PHASES     = 6;
+  localparam int         FULL_FRAMING_FIRST      = 5;
+  localparam int         FULL_STOP_SAMPLES       = 13;
+  localparam real        FULL_DRAIN_NS           = 2000.0;
 
   // slow_reset run: clk period through rst_n and the first write after it
-  // (25 MHz, the scan shift rate on the same pad)
+  // (25 MHz, the scan shift rate on the same pad). spi_cs_n falls no
+  // earlier than SPI_RESET_GUARD_NS and SPI_RESET_GUARD_CLKS after rst_n
+  // rises; a transfer whose spi_cs_n falls within SPI_IGNORED_CLKS is
+  // ignored, and the next one needs spi_cs_n high for SPI_CS_GAP_NS and
+  // SPI_REOPEN_CLKS. The early transfers fall EARLY_CS_CLKS after rst_n.
   localparam real        SLOW_RESET_PERIOD_NS    = 40.0;
+  localparam int         SPI_RESET_GUARD_CLKS    = 8;
+  localparam int         SPI_IGNORED_CLKS        = 4;
+  localparam int         SPI_REOPEN_CLKS         = 4;
+  localparam int         EARLY_CS_CLKS [0:2]     = '{1, 2, 3};
 
   // resets run: clk periods with scan_en high in functional use, after
   // fe_clk has stopped for SCAN_DRAIN_NS
