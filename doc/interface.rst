@@ -58,9 +58,17 @@ valid from 20 ns after its launching edge until 2 ns after the next edge of
 ``fe_clk``. The chip captures I, ``fe_tag`` and ``fe_frame`` at the falling
 edge and Q at the following rising edge.
 
+A sample enters the chip's sample FIFO of eight places when its Q half is
+taken, and the core takes it from there in the ``clk`` domain. The FIFO can
+only fill while ``clk`` runs below its nominal frequency. A sample that finds
+the FIFO full is lost and sets ``ERR_STATUS.FIFO_OVERFLOW``.
+
 After a reset of the front end, the chip drops samples until the first period
-with ``fe_frame`` high. A period with ``fe_frame`` high and ``fe_tag`` not 0
-sets ``ERR_STATUS.FE_FRAMING`` and its sample is dropped.
+with ``fe_frame`` high. A stored sample from a period with ``fe_frame`` high
+and ``fe_tag`` not 0 sets ``ERR_STATUS.FE_FRAMING`` and is dropped. The
+framing of a sample lost at the full FIFO is not checked and sets only
+``FIFO_OVERFLOW``, because the framing check is made in the ``clk`` domain on
+stored samples and ``FIFO_OVERFLOW`` already reports the loss.
 
 4 Host port
 ===========
@@ -173,9 +181,10 @@ The bit reads 1 until the restart is complete.
 ``IRQ_STATUS`` bit c is set at every frame end of channel c, intact or in
 error. ``FRAMES`` counts only the intact ones.
 
-``ERR_STATUS`` bits: 0 FIFO_OVERFLOW, 1 FE_FRAMING, 2 OVERRUN (a symbol buffer
-was still busy), 3 PHR_REJECTED (HCS mismatch, rate above 3 or zero length),
-4 RING_OVERFLOW, 5 FRAME_DROPPED (section 6.2).
+``ERR_STATUS`` bits: 0 FIFO_OVERFLOW (a sample lost at the full sample FIFO,
+section 3), 1 FE_FRAMING (a framing error in a stored sample, section 3), 2
+OVERRUN (a symbol buffer was still busy), 3 PHR_REJECTED (HCS mismatch, rate
+above 3 or zero length), 4 RING_OVERFLOW, 5 FRAME_DROPPED (section 6.2).
 
 ``CH_STATE`` fields: bits 1:0 state (0 idle, 1 searching, 2 receiving the PHR,
 3 receiving the PSDU), bits 3:2 MCS of the last accepted PHR, bit 4 restart in
@@ -245,9 +254,18 @@ reset two ``clk`` periods after ``rst_n`` falls. While it is in reset,
 ``host_clk`` that had started before finishes at full width with the data
 held. A high phase can therefore still begin up to two ``clk`` periods after
 ``rst_n`` falls. The host port starts again within
-16 ``clk`` periods of ``rst_n`` rising. ``spi_cs_n`` must be high from 100 ns
-before ``rst_n`` rises until at least 100 ns after it. An SPI transfer that
-overlaps a reset is ignored up to the next rising edge of ``spi_cs_n``.
+16 ``clk`` periods of ``rst_n`` rising.
+
+``spi_cs_n`` must be high from 100 ns before ``rst_n`` rises until at least
+100 ns and 8 ``clk`` periods after it, because the reset of the SPI logic is
+released through two reset synchronizers in series and then through its
+``spi_cs_n`` synchronizer, 7 ``clk`` edges after ``rst_n`` rises. A transfer
+whose ``spi_cs_n`` falls after that time is handled normally. A transfer that
+overlaps a reset, or whose ``spi_cs_n`` falls less than 4 ``clk`` periods
+after ``rst_n`` rises, is ignored, and transfers are handled again once
+``spi_cs_n`` has been high for at least 100 ns and 4 ``clk`` periods. The
+outcome of a transfer whose ``spi_cs_n`` falls 4 to 8 ``clk`` periods after
+``rst_n`` rises is undefined.
 
 While ``CTRL.FE_RESET`` is 1 the front-end bus is ignored and the sample FIFO
 is emptied on both sides. Every channel is restarted as below, so every frame

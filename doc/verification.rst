@@ -32,13 +32,14 @@ except in short phases at a 100 ns period that leave a backlog in the sample
 FIFO: 40 ``fe_clk`` periods in the ``stall`` run's register test (section
 3.1) and in the ``backlog`` run, and 5.5 ``fe_clk`` periods at six places
 in the ``workload`` run and three in the ``backlog`` run (section 3.5).
-The runs of section 3.7 slow it to 100 ns for eight phases of 40 ``fe_clk``
-periods (``full_framing``) and to 40 ns through a reset (``slow_reset``).
+The ``full_framing`` run holds it low for about 1.2 us six times, and the
+``slow_reset`` run runs it at 40 ns through five resets (section 3.7).
 ``fe_clk`` runs without jitter at 93.75 ns offset by -60 to +45 ppm, which
 differs between runs, and starts at a random phase. In the ``stall`` run it
 stops low inside the power-on reset and starts again 10 us after it
-(section 3.1), and in the ``resets`` run it stops for 5 us ahead of
-``scan_en`` (section 3.3). ``spi_sck`` runs at
+(section 3.1), in the ``resets`` run it stops for 5 us ahead of
+``scan_en`` (section 3.3), and in the ``full_framing`` run for 2 us ahead
+of each phase (section 3.7). ``spi_sck`` runs at
 10 MHz or slower (150 ns in the rates run) and only inside transfers. The
 three clocks are asynchronous to each other.
 
@@ -128,46 +129,53 @@ requirement or review finding that it covers.
 
 .. table:: Runs
 
-   ========== ==================== ========================================== ====================
-   Run        Cases (channels)     Checks                                     Covers
-   ========== ==================== ========================================== ====================
-   workload   workload (0-7)       eight MCS3 channels, host always ready,    6,400 kb/s, O3,
-                                   every frame intact, ``FIGURE data_kbps``,  B1, power activity,
-                                   registers and CH_STATE as below, six       interface 3, 6.1
-                                   sample backlogs in the data symbols
-                                   (section 3.5)
-   rates      rates (0-7)          MCS0 and MCS1 at ``CTRL.DEPTH`` 0, then    O1, O2, interface
-                                   MCS0 to MCS2 at ``CTRL.DEPTH`` 1 after a   5.2, 6.1, 7
-                                   change in mid-run, with impairments, a
-                                   restart between two chunks of a frame
-                                   (section 3.4), host ready 60%,
-                                   ``spi_sck`` at 150 ns, one MCS2 frame
-                                   decoded with bit errors (section 4.1)
-   stall      long (2),            register test (section 3.1), ``rst_n``,    L3, L1, interface
-              aligned (0,3,5,7),   four frames starting in one sample, MCS2   5.2, 5.3, 6.1, 6.2,
-              mcs2 (4,6),          at depth 0, host stall with a ring         7
-              queued (1),          overflow and 16 frames dropped whole
-              dropped (0,1,3-7)    (section 3.2), four MCS3 frames decoded
-                                   with bit errors (section 4.1), framing
-                                   errors ahead of an overflow (section 3.6)
-   resets     short (0-7)          channel restart and the next frame,        interface 7, 8,
-                                   ``rst_n`` alone, ``scan_en`` in            L1, L2, B1
-                                   functional use, front-end reset alone,
-                                   all together (section 3.3)
-   backlog    backlog (0-7)        FIFO overflow in the STF of four frames,   interface 3, 5.2,
-                                   sample backlogs without loss in the STF,   6.1
-                                   LTF and PHR of four others (section 3.5),
-                                   which are decoded with bit errors
-                                   (section 4.1)
-   ========== ==================== ========================================== ====================
+   ============ ==================== ========================================== ====================
+   Run          Cases (channels)     Checks                                     Covers
+   ============ ==================== ========================================== ====================
+   workload     workload (0-7)       eight MCS3 channels, host always ready,    6,400 kb/s, O3,
+                                     every frame intact, ``FIGURE data_kbps``,  B1, power activity,
+                                     registers and CH_STATE as below, six       interface 3, 6.1
+                                     sample backlogs in the data symbols
+                                     (section 3.5)
+   rates        rates (0-7)          MCS0 and MCS1 at ``CTRL.DEPTH`` 0, then    O1, O2, interface
+                                     MCS0 to MCS2 at ``CTRL.DEPTH`` 1 after a   5.2, 6.1, 7
+                                     change in mid-run, with impairments, a
+                                     restart between two chunks of a frame
+                                     (section 3.4), host ready 60%,
+                                     ``spi_sck`` at 150 ns, one MCS2 frame
+                                     decoded with bit errors (section 4.1)
+   stall        long (2),            register test (section 3.1), ``rst_n``,    L3, L1, interface
+                aligned (0,3,5,7),   four frames starting in one sample, MCS2   5.2, 5.3, 6.1, 6.2,
+                mcs2 (4,6),          at depth 0, host stall with a ring         7
+                queued (1),          overflow and 16 frames dropped whole
+                dropped (0,1,3-7)    (section 3.2), four MCS3 frames decoded
+                                     with bit errors (section 4.1), framing
+                                     errors ahead of an overflow (section 3.6)
+   resets       short (0-7)          channel restart and the next frame,        interface 7, 8,
+                                     ``rst_n`` alone, ``scan_en`` in            L1, L2, B1
+                                     functional use, front-end reset alone,
+                                     all together (section 3.3)
+   backlog      backlog (0-7)        FIFO overflow in the STF of four frames,   interface 3, 5.2,
+                                     sample backlogs without loss in the STF,   6.1
+                                     LTF and PHR of four others (section 3.5),
+                                     which are decoded with bit errors
+                                     (section 4.1)
+   full_framing none                 framing errors in samples 5 to 10 after    interface 3, 5.2
+                                     the FIFO has emptied, with ``clk``
+                                     stopped; ERR_STATUS 0x03 where the
+                                     sample is stored and 0x01 where it is
+                                     lost (section 3.7)
+   slow_reset   none                 first access at 100 ns and 8 ``clk``       interface 7, L1
+                                     periods after ``rst_n`` at 40 and 7.5 ns;
+                                     writes from 1 to 4 ``clk`` periods after
+                                     ``rst_n`` ignored and the next one
+                                     handled (section 3.7)
+   ============ ==================== ========================================== ====================
 
-Two more runs, ``full_framing`` and ``slow_reset``, fail on the RTL and are
-not among the sign-off runs (section 3.7).
-
-Every run except ``resets`` ends with FRAMES equal to the frames delivered
-intact, DROPS equal to the frames not delivered (0 in the ``backlog`` run,
-whose lost frames are not dropped whole), no unexpected ERR_STATUS
-bit, an IRQ_STATUS bit for every channel that closed a frame intact or in
+Every run except ``resets``, ``full_framing`` and ``slow_reset`` ends with
+FRAMES equal to the frames delivered intact, DROPS equal to the frames not
+delivered (0 in the ``backlog`` run, whose lost frames are not dropped
+whole), no unexpected ERR_STATUS bit, an IRQ_STATUS bit for every channel that closed a frame intact or in
 error with ``irq`` high, ``irq`` high with each set IRQ_STATUS bit unmasked
 alone and low with all of them masked (ERR_MASK 0), and a clear of both
 status registers by writing ones. CH_STATE is polled every 200 us in the
@@ -405,8 +413,8 @@ on commit 15ac41d the backlog run fails at 170.26 us (``slot_channel_free``).
 3.6 Framing errors ahead of an overflow
 ---------------------------------------
 
-The interface sets ERR_STATUS.FE_FRAMING for every ``fe_clk`` period with
-``fe_frame`` high and a tag other than 0. At the end of the ``stall`` run,
+The interface sets ERR_STATUS.FE_FRAMING for every stored sample from a
+period with ``fe_frame`` high and a tag other than 0. At the end of the ``stall`` run,
 after the final register checks and with every channel disabled, ``clk`` is
 slowed to a 100 ns period for 80 ``fe_clk`` periods, and only the third to
 fifth periods after the change carry a framing error (two of them when one
@@ -423,53 +431,109 @@ framing errors, and the run fails.
 The test is placed after the frames, so that the run's timing up to there is
 the same as without it (section 6.2).
 
-3.7 Listed misses
------------------
+3.7 Framing at a full FIFO and the first access at a slow clk
+--------------------------------------------------------------
 
-Two runs check interface points that the RTL of commit 83bddc5 does not
-meet. They fail, so they are kept out of the five runs that ``design.json``
-gives the sign-off, because the mutant check needs every run to pass with no
-mutant on. Each is started with ``+test=NAME`` on the same bench build and
-takes under a second. The runs and their results are listed below.
+The ``full_framing`` and ``slow_reset`` runs were first written against an
+earlier wording of interface sections 3 and 7, and both failed on the RTL
+of commit 83bddc5. That wording set FE_FRAMING for every period with
+``fe_frame`` high and a tag other than 0, and asked ``spi_cs_n`` to be high
+for only 100 ns after ``rst_n`` rises. The outcomes are listed below.
 
-.. table:: Runs that fail on the RTL
+.. table:: Runs against the earlier wording
 
    ============ ============================================ ==============================
    Run          Check                                        Result
    ============ ============================================ ==============================
    full_framing eight phases of 40 ``fe_clk`` periods with   fails: ERR_STATUS 0x01 after
-                ``clk`` at 100 ns and no channel enabled;    6 of 8 phases, 0x03 only where
-                phase k has one framing error 20 + k         the sample found room (phases
-                periods in, after the FIFO has filled;       1 and 2)
-                ERR_STATUS must read 0x03 after each
-                (interface 3, 5.2)
-   slow_reset   ``clk`` at 40 ns (25 MHz) through a 200 ns   fails: IRQ_MASK reads 0x00
-                ``rst_n`` pulse; the first access, a write
-                of IRQ_MASK whose ``spi_cs_n`` falls 100 ns
-                after ``rst_n`` rises, must take effect and
-                every other register must read its reset
-                value (interface 7)
+                ``clk`` at 100 ns; phase k has one framing   6 of 8 phases, 0x03 only where
+                error 20 + k periods in, after the FIFO has  the sample found room (phases
+                filled; ERR_STATUS must read 0x03 after each 1 and 2)
+   slow_reset   ``clk`` at 40 ns through a 200 ns ``rst_n``  fails: IRQ_MASK reads 0x00
+                pulse; the first access, a write of IRQ_MASK
+                whose ``spi_cs_n`` falls 100 ns after
+                ``rst_n`` rises, must take effect
    ============ ============================================ ==============================
 
-In ``full_framing`` the phases move the framing error across one interval
-between two pops of the FIFO, which at a 100 ns ``clk`` take a sample about
-every 8.5 ``fe_clk`` periods. A sample that finds the FIFO full is not
-written (``rtl/fe_fifo.sv`` lines 47 to 51) and only toggles the overflow
-report (``rtl/fe_rx.sv`` lines 87 to 93). The framing check is made in the
-``clk`` domain on popped entries only (``rtl/fe_rx.sv`` line 292), so a
-framing error in a lost sample never reaches ERR_STATUS.
+A sample that finds the sample FIFO full is not written
+(``rtl/fe_fifo.sv`` lines 47 to 51) and only toggles the overflow report
+(``rtl/fe_rx.sv`` lines 87 to 93). The framing check is made in the ``clk``
+domain on popped entries only (``rtl/fe_rx.sv`` line 292), so a framing
+error in a lost sample never reaches ERR_STATUS. The SPI frame logic is held
+clear while the block flag of ``rtl/spi_regs.sv`` (lines 76 to 84) is set.
+The unit's reset sets it, and it clears one ``clk`` edge after the
+``spi_cs_n`` synchronizer shows ``spi_cs_n`` high. That reset is released
+through two reset synchronizers in series (``rtl/bbrx_core.sv`` lines 39 to
+68), so the flag clears at the seventh ``clk`` edge after ``rst_n`` rises,
+and only if ``spi_cs_n`` is still high at the fifth. At 7.5 ns both edges
+fall within 100 ns, but at 40 ns ``spi_cs_n`` had fallen before the fifth,
+and the write was ignored up to the next rising edge of ``spi_cs_n``.
 
-In ``slow_reset`` the SPI frame logic is held clear while the block flag of
-``rtl/spi_regs.sv`` (lines 76 to 84) is set. The flag is set by the unit's
-reset and cleared one ``clk`` edge after the ``spi_cs_n`` synchronizer shows
-``spi_cs_n`` high. That reset is released through two reset synchronizers in
-series (``rtl/bbrx_core.sv`` lines 39 to 68), so the flag clears at the
-seventh ``clk`` edge after ``rst_n`` rises, and only if ``spi_cs_n`` is still
-high at the fifth. At 7.5 ns both lie within the 100 ns for which the
-interface holds ``spi_cs_n`` high. At 40 ns ``spi_cs_n`` has fallen before
-the fifth edge, so the flag stays set and the write is ignored up to the
-next rising edge of ``spi_cs_n``. From the edge count the limit lies near a
-``clk`` period of 20 ns (estimate, not swept).
+In both cases the specification was wrong and was corrected, and the RTL
+stays as it is. The chip cannot read the tag of a sample that it has not
+stored, because the framing check belongs to the ``clk`` domain, and the
+loss is already reported by FIFO_OVERFLOW. The 100 ns guard ignored the depth
+of the SPI logic's reset path, which counts ``clk`` edges and so grows with
+the ``clk`` period. Interface section 3 now sets FE_FRAMING for stored
+samples only and a lost sample sets FIFO_OVERFLOW alone. Section 7 asks
+``spi_cs_n`` high until 100 ns and 8 ``clk`` periods after ``rst_n``
+rises, ignores a transfer whose ``spi_cs_n`` falls less than 4 ``clk``
+periods after it, and handles transfers again once ``spi_cs_n`` has been
+high for 100 ns and 4 ``clk`` periods. The two runs were rewritten to check
+that wording at its boundaries and are now among the sign-off runs.
+
+The ``full_framing`` run pauses ``fe_clk`` for 2 us, so that the FIFO
+empties, and then holds ``clk`` low from before ``fe_clk`` resumes until 13
+samples have arrived. No sample leaves the FIFO without a ``clk`` edge. The
+sample of the last period before the pause joins the FIFO at the first
+rising edge after it, when its Q half is taken (interface section 3), so
+sample n after the resume finds n samples waiting. In phase k the framing
+error is in sample 5 + k, and the testbench expects 0x03 where fewer than
+eight samples wait and 0x01 where eight or more do. ``fe_clk`` resumes at
+slot 6, so samples 4 to 10 all carry tags other than 0. The bench reads no
+internal signal, and the FIFO model uses only the eight places that
+interface section 3 gives.
+
+The ``slow_reset`` run makes five resets at a ``clk`` period of 40 ns and
+five at 7.5 ns. In the first, ``rst_n`` rises 0.5 ns after a ``clk`` edge,
+where the SPI logic leaves reset latest, and a write of IRQ_MASK follows
+with ``spi_cs_n`` falling exactly 100 ns and 8 ``clk`` periods after
+``rst_n`` rises (320 ns at 40 ns, 100 ns at 7.5 ns). It must take effect,
+and every other register must read its reset value. In the other four,
+``rst_n`` rises 0.5 ns before a ``clk`` edge, where the SPI logic leaves
+reset earliest. A write of IRQ_MASK with ``spi_cs_n`` falling 1, 2 or 3
+``clk`` periods, or 0.5 ns short of 4 periods, after ``rst_n`` rises must
+be ignored, and a write of ERR_MASK whose ``spi_cs_n`` falls 100 ns and 4
+``clk`` periods after the first one's rises (160 ns at 40 ns, 105 ns at
+7.5 ns with the master's own margin) must take effect. At 40 ns the core
+falls behind the front end, so FIFO_OVERFLOW is cleared before ERR_STATUS
+is read. Transfers that start 4 to 8 ``clk`` periods after ``rst_n``
+rises, whose outcome the interface leaves undefined, are not made.
+
+The results of both runs on the RTL of commit 83bddc5 are given below.
+
+.. table:: Runs against the corrected wording
+
+   ============ =========================================== ===============================
+   Run          Check                                       Result
+   ============ =========================================== ===============================
+   full_framing framing error in sample 5, 6 or 7 after the pass: 0x03, 0x03, 0x03
+                resume (5 to 7 waiting, stored)
+   full_framing framing error in sample 8, 9 or 10 (8 to 10 pass: 0x01, 0x01, 0x01
+                waiting, lost)
+   slow_reset   first write at 320 ns, ``clk`` at 40 ns     pass: IRQ_MASK 0xA5, other
+                                                            registers at reset
+   slow_reset   writes from 40, 80, 120 and 159.5 ns,       pass: IRQ_MASK 0x00, ERR_MASK
+                next write 160 ns after, ``clk`` at 40 ns   0x2A each time
+   slow_reset   first write at 100 ns, ``clk`` at 7.5 ns    pass: IRQ_MASK 0xA5, other
+                                                            registers at reset
+   slow_reset   writes from 7.5, 15, 22.5 and 29.5 ns, next pass: IRQ_MASK 0x00, ERR_MASK
+                write 105 ns after, ``clk`` at 7.5 ns       0x2A each time
+   ============ =========================================== ===============================
+
+The runs simulate 0.09 ms (``full_framing``) and 0.18 ms (``slow_reset``)
+and took 0.13 and 0.26 s alone in a build of the bench in
+``build/h_bench2/obj``.
 
 4 Cases
 =======
@@ -576,14 +640,15 @@ The following is not covered by this testbench.
   accepts either, so the chip's handling of such a frame is not checked
   further. A frame that closes intact after such a loss must be correct,
   which assumes that the loss before its LTF cannot give it wrong bytes.
-- The interface sets FE_FRAMING for every period with a framing error, but
-  a sample that finds the FIFO full is lost before the chip reads its tag.
-  The sign-off runs therefore place framing errors in an overflow only where
-  the FIFO still has room (section 3.6). The ``full_framing`` run checks the
-  other case and fails (section 3.7).
-- The first access after ``rst_n`` is made only at a 7.5 ns ``clk`` in the
-  sign-off runs. With a slower ``clk`` it is checked by the ``slow_reset``
-  run, which fails (section 3.7).
+- Whether a framing error meets a full FIFO is checked only with ``clk``
+  stopped (``full_framing`` run, section 3.7), where the FIFO state follows
+  from the pins. With ``clk`` running slow the pops are not visible at the
+  pins, so the ``stall`` run places its framing errors only where the FIFO
+  still has room (section 3.6).
+- The first access after ``rst_n`` and the transfers that start too early
+  are checked at ``clk`` periods of 40 and 7.5 ns only (``slow_reset`` run,
+  section 3.7). No transfer starts 4 to 8 ``clk`` periods after ``rst_n``
+  rises, where the interface leaves the outcome undefined.
 - FRAMES reaches 2 at most, so its upper bits are not checked. DROPS
   reaches 16 in the ``stall`` run (section 3.2), so its bits 5 to 7 are not
   checked.
