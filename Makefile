@@ -90,7 +90,7 @@ check-floorplan: $(OUT)/placed.odb
 # the check must reject a spoiled copy of the placed core
 check-floorplan-selftest: $(OUT)/placed.odb
 	ODB=$(OUT)/placed.odb OUT=$(OUT)/spoiled.odb $(OPENROAD) scripts/spoil_floorplan.tcl > /dev/null
-	@if ODB=$(OUT)/spoiled.odb $(OPENROAD) -log $(OUT)/check_spoiled.log scripts/check_floorplan.tcl > /dev/null; then \
+	@if BANK_PIN_REGISTERS=1 ODB=$(OUT)/spoiled.odb $(OPENROAD) -log $(OUT)/check_spoiled.log scripts/check_floorplan.tcl > /dev/null; then \
 	  echo "SELFTEST FAIL: the floorplan check passed a spoiled database"; exit 1; fi
 	@grep -q "orientation R90" $(OUT)/check_spoiled.log && grep -q "pin fe_clk on the south edge" $(OUT)/check_spoiled.log \
 	  && grep -q "scan chain 1 does not reach" $(OUT)/check_spoiled.log \

@@ -348,7 +348,7 @@ proc registers_ahead {net} {
 }
 
 set banks_seen 0
-foreach inst [macros_of $block $bank_master] {
+foreach inst [expr {$bank_pin_registers ? [macros_of $block $bank_master] : {}}] {
   incr banks_seen
   set served {}
   set reads 0
@@ -392,7 +392,7 @@ foreach inst [macros_of $block $bank_master] {
     }
   }
 }
-if {$banks_seen != 8} {
+if {$bank_pin_registers && $banks_seen != 8} {
   fail "$banks_seen banks of $bank_master, expected 8"
 }
 

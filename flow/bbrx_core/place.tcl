@@ -38,7 +38,7 @@ limit_data_slew $repair_max_slew
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set pin_registers {}
-foreach inst [macros_of $block $bank_master] {
+foreach inst [expr {$bank_pin_registers ? [macros_of $block $bank_master] : {}}] {
   set box [$inst getBBox]
   set middle [expr {([$box yMin] + [$box yMax]) / 2}]
   foreach iterm [$inst getITerms] {

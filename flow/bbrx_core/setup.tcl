@@ -23,6 +23,9 @@ set survivor_master    RM_IHPSG13_2P_256x32_c2_bm_bist
 # Placement
 # ----------------------------------------------------------------------------
 set place_density      0.62
+# Bank request and read registers fixed at their macro pins before global
+# placement (opt-in: run R10 overflowed at global route with them)
+set bank_pin_registers [expr {[info exists ::env(BANK_PIN_REGISTERS)] && $::env(BANK_PIN_REGISTERS)}]
 # Placement regions (regions.tcl) are used only with PLACE_REGIONS=1, since
 # no run with them has yet routed better than run R5.
 set place_regions      [expr {[info exists ::env(PLACE_REGIONS)] && $::env(PLACE_REGIONS)}]
@@ -52,7 +55,7 @@ set repair_max_slew    1.0
 set setup_margin       0.0
 set max_utilization    70
 set setup_moves_late   unbuffer,sizeup,swap,clone,split
-set pin_register_ports {host_clk host_data* host_valid host_last host_error irq spi_miso}
+set pin_register_ports {host_clk host_data* host_valid host_last host_error}
 set pin_register_inset 15.0
 set tie_fanout         8
 set tie_column         40.0
@@ -90,13 +93,13 @@ set repair_corners     {slow slow_1p08V_125C fast fast_1p32V_m40C}
 # ----------------------------------------------------------------------------
 # Lighter than the usual 0.65 and 0.50 on Metal2 and Metal3: with those the
 # mouths of the channels between banks still overflowed after 50 rounds.
-# Run R10's first global route, with 0.30 and 0.25, ended with 68 gcells
-# one or two tracks over (capacity 25), in the central column and at bank
-# 3's inner corner, where the bank registers now sit at the pins; its
-# second, with 0.25 and 0.20, with 16 gcells one track over, all but one
-# horizontal, in the central column between the middle bank rows.
+# With the bank registers at their pins (BANK_PIN_REGISTERS=1, run R10) no
+# setting routed without overflow: 0.30 and 0.25 left 68 gcells over, 0.25
+# and 0.20 left 16, 0.10 and 0.05 on Metal3 and Metal5 left 22, and 0.15
+# with 100 rounds left 20, all at the inner corner of the east bank pair
+# and in the central column beside it (runs/route_r10.rst).
 # ROUTE_ADJUSTMENTS and CONGESTION_ROUNDS override them for trials.
-set route_adjustments  {Metal2 0.25 Metal3 0.10 Metal4 0.10 Metal5 0.05}
+set route_adjustments  {Metal2 0.30 Metal3 0.25 Metal4 0.10 Metal5 0.10}
 if {[info exists ::env(ROUTE_ADJUSTMENTS)]} {
   set route_adjustments $::env(ROUTE_ADJUSTMENTS)
 }
