@@ -126,8 +126,10 @@ frees.
 3.1 Bank registers
 ------------------
 
-Each bank's request registers and read registers are placed by query at
-the macro pins they serve, before global placement. A request register
+With ``BANK_PIN_REGISTERS=1`` each bank's request registers and read
+registers are placed by query at the macro pins they serve, before global
+placement. The option is off by default, because with it run R10 did not
+route without overflow (runs/route_r10.rst). A request register
 (address, write data, mask, write and enable) goes to the input pin it
 drives, and a read register to the ``A_DOUT`` pin it samples, one row
 outside the halo on the pin edge. A register that serves several pins,
@@ -135,7 +137,10 @@ such as a mask bit that drives 32 pins, goes to their centre. The
 registers stay fixed while global placement puts the rest of the logic
 around them and are legalized with everything else afterwards. Every
 bank then has the same hop from its macro to its read registers and from
-its request registers to its macro. In run R9b global placement had
+its request registers to its macro, and in run R10 every macro was
+clocked the same 0.43 ns ahead of its registers. Global route, however,
+overflowed at the inner corner of the east bank pair, where nets from bank
+5's south-facing pins to logic in channel A all pass. In run R9b global placement had
 spread them along the channel, and bank 5's read hop missed setup by
 0.256 ns at sign-off while bank 4's ``A_DOUT[62]`` drove 75.4 fF against
 the macro's limit of 64 fF. Moved after global placement instead, they
@@ -209,9 +214,8 @@ takes the jog inside the ring channel. This moves ``scan_in[0:3]`` and
 banks 4 and 6, and ``irq`` past bank 3. The floorplan check fails on any pin
 that faces a macro.
 
-After global placement the host port's output registers, the ``host_clk``
-register and the registers that drive ``irq`` and ``spi_miso`` are moved
-15 um inside their pins. The host
+After global placement the host port's output registers and the ``host_clk``
+register are moved 15 um inside their pins on the north edge. The host
 outputs are timed against the forwarded ``host_clk``, so only the difference
 between their routes and that of ``host_clk`` counts, and registers beside
 the pins keep it small. Where placement had left them, in the middle of the
@@ -335,12 +339,13 @@ fails on any of the following.
 - A chain that does not reach its ``scan_out``, ends on a synchronizer's
   first stage, or differs in length from another by more than four flops,
   a scan flop in no chain, or an SCE pin off the ``scan_en`` tree.
-- A bank with fewer than 64 read registers on its ``A_DOUT`` nets or
-  fewer than 140 registers at its pins (buffers between are allowed), or
-  a bank register more than 60 um from the centre of the pins it serves.
+- With ``BANK_PIN_REGISTERS=1``, a bank with fewer than 64 read
+  registers on its ``A_DOUT`` nets or fewer than 140 registers at its pins
+  (buffers between are allowed), or a bank register more than 60 um from
+  the centre of the pins it serves.
 
 ``make check-floorplan-selftest`` turns a bank to R90, moves ``fe_clk`` to
 the south edge, puts ``scan_en`` in front of a macro, cuts chain 1 from its
 port and moves one bank read register to the core's corner in a copy of
-the database, and passes only when the check rejects that copy for each
-of the five.
+the database, and passes only when the check, with the bank register
+check turned on, rejects that copy for each of the five.

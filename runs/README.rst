@@ -64,9 +64,11 @@ timer, not a sign-off figure.
    R10a bank registers moved after placement      placement    -1.399  -23.934   -0.678  not run  n/a stopped, see route_r10.rst
    R10  bank registers fixed first, flow ea221e8  placement    -0.288  -8.771    -0.690  not run  n/a 54% after placement
    R10  gates at loads, 300 um trunk, pin buffers clock tree   -0.571  -8.6      +0.002  not run  n/a 60.0%
+   R10  global route, four capacity settings      global route not run not run   not run 16 to 68 n/a stopped on overflow
+   R11  R10's flow, R9b's placement, flow 50d3d50 placement    -0.211  -7.087    -0.686  not run  n/a R9b's placed.odb
    ==== ========================================= ============ ======= ========= ======= ======== === =========================
 
-Run R6 is described in route_r6.rst, runs R7b to R7g in route_r7.rst,
+Runs R10a, R10 and R11 are described in route_r10.rst. Run R6 is described in route_r6.rst, runs R7b to R7g in route_r7.rst,
 runs R8a to R8c in route_r8.rst and runs R9a to R9E in route_r9.rst (R9b
 is the layout of record; its WNS at GDS is on the host outputs, which the
 flow's two-corner session reads about 1 ns low). Runs G2, G2D and R5 are described in route_second.rst (G2D's figures are the

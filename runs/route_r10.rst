@@ -1,0 +1,135 @@
+=========================================================
+Runs R10 and R11: bank registers at the pins, clock tree
+=========================================================
+
+1 Causes found in run R9b
+=========================
+
+Run R9b's sign-off missed setup on bank 5's read hop (-0.256 ns), hold on
+acquisition registers (-0.719 ns at slow) and the chip's SPI checks. Its
+layout was read again with scratch scripts in openroad sessions on
+build/bbrx_core/final.odb and final_slow.spef:
+
+- Clock tree depth. The ``clk`` tree had 29 levels and 3.89 ns of mean
+  insertion. The trunk was rebuffered every 100 um, so a path from the pin
+  to a register passed 17 ``clkbuf`` stages, six delay buffers that the
+  builder adds to balance gated subtrees, and the two wire buffers between
+  the pin and the root (0.44 ns).
+- Gated subtrees across their units. Each of the 71 clock gates stayed
+  where global placement left it, beside its enable logic. Acquisition's
+  settle clock, for example, got a tree of seven levels below its gate and
+  launched the failing hold paths about 0.5 ns ahead of their capture
+  registers on the ungated tree.
+- The largest clock nets after extraction were subtree nets of the bank 5
+  and bank 6 clocks (0.50 pF to 0.57 pF), whose registers placement had
+  spread across the channel, away from their macros.
+- ``spi_sck`` drove about 1 mm of wire from its pin at (0, 1445) to the
+  tree's first buffer at (366, 847): 0.534 pF at the pin, which the chip's
+  pad then missed its slew and load limits on.
+- The scan enable tree was repaired only at placement, with its case
+  analysis removed; later stages repaired with ``scan_en`` held at 0, so
+  the tree that repair grew there was never judged again (36 pins at up
+  to 4.35 ns at sign-off).
+
+2 Changes
+=========
+
+In the flow of commit ea221e8 (doc/flow.rst section 2, doc/floorplan.rst
+section 3.1):
+
+- Each bank's request and read registers are placed at the macro pins they
+  serve and fixed during global placement (``BANK_PIN_REGISTERS``).
+- The ``irq`` and ``spi_miso`` registers join the host port registers
+  beside their pins.
+- Every clock gate moves to the centre of its sinks before the tree.
+- The trunk is rebuffered every 300 um with ``sg13g2_buf_16`` in the list.
+- A clock pin whose first load lies more than 120 um away gets an
+  ``sg13g2_buf_16`` beside it.
+- ``scan_en`` is freed for every slew and capacitance repair.
+- Setup repair at global route buffers too (run R9c's setting).
+- The ECO sizes setup once more after its hold repair.
+
+A first placement, R10a (build/r10a), moved the bank registers to their
+pins after global placement instead. They landed on placed cells, and
+legalization pushed repair buffers aside: placement WNS went from R9b's
+-0.211 ns to -1.399 ns (``u_acq.cordic_y[3]`` to ``u_acq.point_q[10]``, a
+``sg13g2_nand2_1`` driving 0.101 pF), so the registers are fixed before
+global placement instead.
+
+3 Run R10
+=========
+
+The figures of run R10 (build/r10) up to the clock tree are listed below
+against run R9b's, from the flow's own timer at the slow corner.
+
+.. table:: Run R10 against run R9b
+
+   ============================ ================ ================
+   Figure                       R9b              R10
+   ============================ ================ ================
+   Placement WNS, TNS           -0.211, -7.087   -0.288, -8.771
+   Bank read hop at placement   -0.027 ns        no violation
+   Clock tree WNS, TNS          -0.847, -11.7    -0.571, -8.6
+   Clock tree hold, fast        -0.042 ns        +0.002 ns
+   ``clk`` levels               29               27
+   ``clk`` mean insertion       3.906 ns         3.534 ns
+   ``clk`` spread               0.788 ns         0.862 ns
+   Macro lead over registers    -0.07 to 0.97 ns 0.429 to 0.436 ns
+   ============================ ================ ================
+
+Every bank's macro is now clocked the same 0.43 ns ahead of its request
+and read registers (scripts/clock_tree_report.tcl, cts_clock.rpt,
+placement estimates), against a spread of over 1 ns in R9b.
+
+Global route did not finish without overflow in four attempts, each of
+50 congestion rounds unless noted:
+
+.. table:: Global route of run R10
+
+   ============================================ ================= =================
+   Capacity reduction Metal2, Metal3, Metal5    Overflowing gcells Wire
+   ============================================ ================= =================
+   0.30, 0.25, 0.10 (as R9b)                    68                 10.84 m
+   0.25, 0.20, 0.10                             16                 10.74 m
+   0.25, 0.10, 0.05                             22                 10.68 m
+   0.25, 0.15, 0.10, 100 rounds (build/r10b)    20                 10.73 m
+   ============================================ ================= =================
+
+The last attempt stopped after round 75 with the router's own limit::
+
+    [WARNING GRT-0230] Congestion iterations cannot increase overflow,
+    reached the maximum number of times the total overflow can be increased.
+
+After the second attempt the overflow sat in one spot (runs/congestion_r10.png):
+the inner, north-west corner of bank 3, where the east bank pair (banks 3
+and 5, back to back) meets the central column, including gcells of zero
+capacity over the macro's edge. The nets there run from bank 5's pin edge
+in channel B to logic in channel A, for example
+``u_xbar.bank_rdata[369]`` from its read register at (2164, 870) to a
+buffer at (2005, 1162), and ``_006518_`` from (1861, 791) to (1834, 1170).
+With the registers at bank 5's south-facing pins, every such net must pass
+round the west end of the east pair, and they meet at its corner. The
+first attempt also overflowed along the central column between the
+middle bank rows.
+
+4 Run R11
+=========
+
+Run R11 (build/r11) is run R10's flow with the bank registers left to
+global placement again, the ``irq`` and ``spi_miso`` registers where
+placement puts them, and R9b's global route capacity, so its placement is
+run R9b's (build/bbrx_core/placed.odb, copied). The clock tree, pin
+buffers, ``scan_en`` repair, buffering setup repair at global route and the
+ECO changes are kept.
+
+5 Not done
+==========
+
+- The clock structure asked for (a balanced trunk to placed taps with
+  leaf trees built and balanced under each, nothing split afterwards) was
+  not built. The stock builder still makes the tree, and long leaves and
+  fanout are still split after it (R10: 328 long nets with 938 buffers and
+  41 nets over the fanout limit).
+- Bank registers at the pins need a route round the inner corner of the
+  east pair before they can be used: a keep-out for cells at that corner,
+  or the request and return logic of banks 5 and 7 kept in channel B.
