@@ -508,7 +508,12 @@ be ignored, and a write of ERR_MASK whose ``spi_cs_n`` falls 100 ns and 4
 7.5 ns with the master's own margin) must take effect. At 40 ns the core
 falls behind the front end, so FIFO_OVERFLOW is cleared before ERR_STATUS
 is read. Transfers that start 4 to 8 ``clk`` periods after ``rst_n``
-rises, whose outcome the interface leaves undefined, are not made.
+rises, whose outcome the interface leaves undefined, are not made. In a
+trial copy of the bench (``build/h_bench2/trial``), a write whose
+``spi_cs_n`` fell 202 ns (5 periods and 2 ns) after ``rst_n`` rose at a
+40 ns ``clk`` set IRQ_MASK to 0x5A and failed the check that the run makes
+on the earlier transfers, so a transfer in that window is not always
+ignored, and the interface does not say that it is.
 
 The results of both runs on the RTL of commit 83bddc5 are given below.
 
@@ -532,8 +537,11 @@ The results of both runs on the RTL of commit 83bddc5 are given below.
    ============ =========================================== ===============================
 
 The runs simulate 0.09 ms (``full_framing``) and 0.18 ms (``slow_reset``)
-and took 0.13 and 0.26 s alone in a build of the bench in
-``build/h_bench2/obj``.
+and took 0.13 and 0.25 s in ``signoff run signoff/bbrx_chip.toml --only
+lock,design,bench,mutants,coverage -j 2 --out build/h_bench2/chip``, where
+all seven runs passed. While they were written, a FIFO model that left out
+the sample held over the pause expected 0x03 for sample 8 and failed on
+that phase, which shows that the check tells the two outcomes apart.
 
 4 Cases
 =======
@@ -785,9 +793,17 @@ core level (``build/h_bench/core_mut``) gave 35.40 s at a load
 average of about 4. A bench check alone half an hour later
 (``build/h_bench/bench_now``, ``-j 2``) gave 49.4 s, with the ``resets``
 run at 13.2 s against 7.3 s, while two placement and routing processes
-took about ten cores between them. The runs of section 3.7, which are not part of the
-check, simulate 0.10 ms (``full_framing``) and 0.05 ms (``slow_reset``) and
-take under a second each.
+took about ten cores between them.
+
+With the two runs of section 3.7 the seven runs simulate 24.28 ms. In
+``signoff run signoff/bbrx_chip.toml --only
+lock,design,bench,mutants,coverage -j 2 --out build/h_bench2/chip`` every
+run passed and ``rtl_simulation_s`` was 37.99 s (stall 12.2 s, rates 7.6
+s, workload 7.5 s, resets 7.3 s, backlog 3.0 s, slow_reset 0.25 s,
+full_framing 0.13 s), with a load average of about 3.4 on the machine while
+the runs were made. The same check at the core level
+(``build/h_bench2/core``) gave 36.06 s (stall 11.3 s, slow_reset 0.29 s,
+full_framing 0.22 s) at a load average of about 2.6.
 
 In the ``resets`` run ``host_clk`` rises after ``rst_n`` has fallen in 8 of
 the 17 pulses outside the ``scan_en`` step (9 before that step drew on the
@@ -807,24 +823,32 @@ not look inside the chip.
 6.1 Coverage
 ------------
 
-The coverage check was run at both levels on commit 83bddc5 with the five
-runs (``signoff run signoff/bbrx_chip.toml --only coverage --out
+The coverage check was first run at both levels on commit 83bddc5 with the
+five runs (``signoff run signoff/bbrx_chip.toml --only coverage --out
 build/tb_cov_chip`` and the same for ``signoff/bbrx_core.toml`` into
 ``build/tb_cov_core``). Both gave the same figures, since the chip adds only
-pads to the core. No exclusion is used.
+pads to the core. It was run again at the chip level with the seven runs
+(``build/h_bench2/chip``). No exclusion is used. The figures are given
+below.
 
 .. table:: Coverage
 
-   ========= ======================== ======== ========
-   Measure   Covered                  Result   Needed
-   ========= ======================== ======== ========
-   lines     3,757 of 3,797           98.95 %  90 %
-   branches  1,501 of 1,530           98.11 %  90 %
-   ========= ======================== ======== ========
+   ========= ==================== ======================== ======== ========
+   Measure   Runs                 Covered                  Result   Needed
+   ========= ==================== ======================== ======== ========
+   lines     five (tb_cov_chip)   3,757 of 3,797           98.95 %  90 %
+   branches  five (tb_cov_chip)   1,501 of 1,530           98.11 %  90 %
+   lines     seven (h_bench2)     3,757 of 3,797           98.95 %  90 %
+   branches  seven (h_bench2)     1,503 of 1,530           98.24 %  90 %
+   ========= ==================== ======================== ======== ========
+
+The two branches gained are the else arms of ``acq_cordic.sv`` lines 174
+and 194, which only the ``resets`` run reaches, since its ``scan_en`` step
+was added (section 3.3). The runs of section 3.7 add no point of their own.
 
 MCS3 at depth SF was not reached until the backlog run received its frames
 at ``CTRL.DEPTH`` 1, which covered three more points. The 29 points left in
-``coverage/uncovered.txt`` are listed below by cause.
+``coverage/uncovered.txt`` of the first run are listed below by cause.
 
 .. table:: Points not covered
 
@@ -868,27 +892,41 @@ placement and routing). A third round added the dropped case of section
 3.2 (``build/mut3_core`` and ``build/mut3_chip``, 19 and 24 minutes with
 ``-j 3``), and a fourth the reset of section 3.1 and the ``scan_en`` step of
 section 3.3 (``build/h_bench/core_mut`` and ``build/h_bench/chip_mut``, 28
-and 34 minutes with ``-j 2``). The results are given below.
+and 34 minutes with ``-j 2``). A fifth round added the ``full_framing`` and
+``slow_reset`` runs of section 3.7 to the sign-off runs
+(``build/h_bench2/chip`` and ``build/h_bench2/core``, 35 and 27 minutes with
+``-j 2``). The results are given below.
 
 .. table:: Mutants caught
 
-   ====== ================ ======================== ========= ========== ========= ========= ========= ========
-   Level  Draw             Equivalent or set aside  Before    Bit errors Second    Third     Fourth    Needed
-   ====== ================ ======================== ========= ========== ========= ========= ========= ========
-   chip   all modules      2 proved, redrawn        21 of 30  25 of 30   25 of 30  25 of 30  25 of 30  26
-   chip   control logic    2 proved, 1 set aside,   15 of 20  15 of 20   15 of 20  15 of 20  15 of 20  14
+   ====== ================ ======================== ========= ========== ========= ========= ========= ========= ========
+   Level  Draw             Equivalent or set aside  Before    Bit errors Second    Third     Fourth    Fifth     Needed
+   ====== ================ ======================== ========= ========== ========= ========= ========= ========= ========
+   chip   all modules      2 proved, redrawn        21 of 30  25 of 30   25 of 30  25 of 30  25 of 30  25 of 30  26
+   chip   control logic    2 proved, 1 set aside,   15 of 20  15 of 20   15 of 20  15 of 20  15 of 20  15 of 20  14
                            redrawn
-   core   all modules      none                     20 of 30  24 of 30   25 of 30  26 of 30  26 of 30  26
-   core   control logic    2 proved, redrawn        14 of 20  15 of 20   15 of 20  15 of 20  15 of 20  14
-   ====== ================ ======================== ========= ========== ========= ========= ========= ========
+   core   all modules      none                     20 of 30  24 of 30   25 of 30  26 of 30  26 of 30  27 of 30  26
+   core   control logic    2 proved, redrawn        14 of 20  15 of 20   15 of 20  15 of 20  15 of 20  15 of 20  14
+   ====== ================ ======================== ========= ========== ========= ========= ========= ========= ========
 
 The columns give the first round, the frames with bit errors (section 4.1)
-and the second to fourth rounds. In the fourth round every mutant has the
+and the second to fifth rounds. In the fifth round core mutant 24 fell to
+the ``slow_reset`` run. Its first stage of the ``spi_cs_n`` synchronizer is
+clocked through the reset, so it holds ``spi_cs_n`` high from the fourth
+``clk`` edge after ``rst_n`` rises, and the block flag clears one edge
+early. The write whose ``spi_cs_n`` falls 0.5 ns short of 4 periods after
+``rst_n`` rises, between the fourth and fifth edges, was then taken at a
+40 ns ``clk`` (``IRQ_MASK 0x5a``, ``build/h_bench2/core/mutants/runs/24.log``).
+The writes 1 to 3 periods after ``rst_n`` fall before the fourth edge and do
+not tell the mutant apart. Every other verdict of both draws is that of the
+fourth round. In the fourth round every mutant has the
 verdict and the first failing run of the third. Both control bars and the core's
 all-module bar are met, and the chip's all-module bar is not. The check
 credits each mutant to the first run that fails, and it starts with the
 shortest run, so the backlog run takes most of the credit. The runs that
-caught the mutants first in the third and fourth rounds are listed below. The
+caught the mutants first in the third and fourth rounds are listed below,
+and those of the fifth round, in which the two short runs of section 3.7
+come first and take part of the backlog run's credit, after them. The
 ``stall`` run is now the longest, so chip mutants 7, 20 and 109 and core
 mutant 15, which it caught first in the second round, were credited to the
 ``rates`` run, and so was core mutant 99, which both the ``rates`` and the
@@ -896,12 +934,14 @@ mutant 15, which it caught first in the second round, were credited to the
 
 .. table:: First run to fail, caught mutants
 
-   ====== ======== ===== ====== ====== =======
-   Level  backlog  rates stall  resets workload
-   ====== ======== ===== ====== ====== =======
-   chip   29       5     4      2      0
-   core   30       2     4      5      0
-   ====== ======== ===== ====== ====== =======
+   ====== ======== ===== ====== ====== ======== ============ ==========
+   Level  backlog  rates stall  resets workload full_framing slow_reset
+   ====== ======== ===== ====== ====== ======== ============ ==========
+   chip   29       5     4      2      0        not run      not run
+   core   30       2     4      5      0        not run      not run
+   chip 5 22       5     4      2      0        6            1
+   core 5 28       7     4      0      0        2            1
+   ====== ======== ===== ====== ====== ======== ============ ==========
 
 The backlogs of the workload run were tried earlier in trial builds
 against chip mutant 91 and core mutant 93, which depend on bank contention
@@ -1012,9 +1052,9 @@ for the reason in the table below.
 No further survivor is expected to fall to a check at the pins, for the
 reasons in the tables below. The chip's five survivors are three without
 effect, one that differs only with ``scan_en`` high, and one that differs
-only in timing within the specification's budget. The core's four are mutant 26,
-without effect, two that no legal input reaches, and one that differs only
-in timing.
+only in timing within the specification's budget. The core's three are
+mutant 26, without effect, mutant 4, which no legal input reaches, and
+mutant 16, which differs only in timing.
 
 The survivors of the chip draw are listed below. The reasons come from
 reading the RTL around each mutant and, where stated, from trial runs. None
@@ -1091,13 +1131,6 @@ The survivors of the core draw are listed below, on the same terms.
         without a request                            goes first. Every request is still granted,
                                                      and the order shows at the pins only as
                                                      timing, which the interface leaves free.
-   24   ``spi_regs``: SPI select synchronizer's      Differs only if ``spi_cs_n`` falls within
-        first stage never reset                      two ``clk`` periods of the unit's reset
-                                                     release. At 7.5 ns interface section 7
-                                                     forbids that. With a ``clk`` slow enough
-                                                     for it (``slow_reset`` run, section 3.7)
-                                                     the RTL itself ignores the first write, so
-                                                     the mutant cannot be told from it there.
    26   ``deint_config``: block size of MCS0 at      Each job is one block, so the block size is
         depth SF                                     not used. No effect.
    92   ``sched``: channel 4 takes every             Channel 4's slot-0 equalizer jobs and its
