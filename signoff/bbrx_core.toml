@@ -316,7 +316,7 @@ reason = "read data, written in clk within six clk cycles (45 ns) of the read to
 [[crossing]]
 scheme = "other"
 from   = ["u_spi_regs.blocked"]
-reason = "clk-domain flag in the SPI frame clear: it is set only by the core reset and cleared only while spi_cs_n is seen high, so its release never ends the frame clear while spi_cs_n is low (the frame logic is already held clear by spi_cs_n)"
+reason = "clk-domain flag in the SPI frame clear: it is set only by the core reset and cleared only while the synchronized spi_cs_n is high, so for transfers that keep to interface section 7 (spi_cs_n high until 100 ns and 8 clk periods after rst_n rises) its release never ends the frame clear while spi_cs_n is low (the frame logic is already held clear by spi_cs_n); a transfer whose spi_cs_n falls 4 to 8 clk periods after rst_n rises can meet the release mid-frame, and section 7 leaves its outcome undefined"
 
 [[crossing]]
 scheme = "other"
