@@ -122,6 +122,39 @@ run R9b's (build/bbrx_core/placed.odb, copied). The clock tree, pin
 buffers, ``scan_en`` repair, buffering setup repair at global route and the
 ECO changes are kept.
 
+4.1 Up to global route
+----------------------
+
+The figures of run R11 up to global route are listed below against run
+R9b's, from the flow's own timer at the slow corner with the estimates of
+each stage.
+
+.. table:: Run R11 against run R9b
+
+   ============================ ================ ================
+   Figure                       R9b              R11
+   ============================ ================ ================
+   Clock tree WNS, TNS          -0.847, -11.7    -0.436, -7.0
+   Clock tree hold, slow, fast  +0.071, -0.042   +0.024, -0.116
+   ``clk`` levels               29               25
+   ``clk`` mean insertion       3.906 ns         3.398 ns
+   ``clk`` spread               0.788 ns         0.873 ns
+   ``fe_clk`` spread            0.231 ns         0.194 ns
+   Macro lead over registers    -0.07 to 0.97 ns -0.05 to 0.57 ns
+   Global route WNS, TNS        -1.553, -57.3    -0.904, -32.8
+   Global route hold, fast      -0.632 ns        -1.029 ns
+   Cells and macros             59.6%            60.8%
+   ============================ ================ ================
+
+The setup repair at global route, with buffering, took WNS from -3.133 ns
+to -0.630 ns (889 endpoints to 45), and 317 hold buffers followed. The
+full route after them cost hold again: -1.029 ns at the fast corner on
+bank 5's request registers, launched from acquisition registers
+(``u_acq.g_engine[1].u_cordic.y_shift[8]`` to
+``u_xbar.g_bank[5].u_bank_port.bank_req_q[54]``). With the registers
+left to placement, bank 5's gate moved to the centre of registers spread
+over the channel, and its subtree reaches them late.
+
 5 Not done
 ==========
 
