@@ -400,8 +400,8 @@ em-check-selftest: $(EM_ODB)
 	@echo "SELFTEST PASS: the EM check rejected the scaled and the broken currents"
 
 # The layout's netlist must be what the flow's synthesis makes of the
-# current RTL; with equiv (final against synthesis) this stands in for the
-# sign-off rtl check, which does not pair registers merged by synthesis.
+# current RTL; with equiv (final against synthesis) this ties the layout
+# to the RTL in a minute.
 OWN_SYNTH    := $(BUILD)/own_synth
 
 synth-match: $(OUT)/synth.v

@@ -502,17 +502,17 @@ TopMetal1. 111,033 segments inside cell pins carry 0.063 mA at most.
 7 Synthesis match
 =================
 
-The sign-off rtl check compares the final netlist with the RTL register by
-register. It does not pair registers that synthesis merged into one of
-another name (run R5: ``u_fe_rx.recent_valid[0]`` is kept as
-``u_fe_rx.aligned``, two of fe_rx's request bits as ``req[64]``), and then
-reports every register that reads them as different. Until that is
-settled, ``make synth-match`` stands in: it synthesizes the current RTL with
-the flow's script into build/own_synth and requires the result to equal the
-layout's synthesized netlist byte for byte. With the sign-off equiv check
-(final netlist against that synthesis) passing, the layout then carries
-the current RTL as far as the flow's synthesis is correct. The verdict is
-``SYNTH MATCH PASS``.
+``make synth-match`` synthesizes the current RTL with the flow's script
+into build/own_synth and requires the result to equal the layout's
+synthesized netlist byte for byte. With the sign-off equiv check (final
+netlist against that synthesis) passing, the layout then carries the
+current RTL as far as the flow's synthesis is correct. The verdict is
+``SYNTH MATCH PASS``. It was written to stand in for the sign-off rtl
+check, which failed on registers that synthesis had merged. That check now
+passes on the same netlist, once the merged sets are listed under
+``[[retimed]]`` in signoff/bbrx_core.toml (runs/rtl_check.rst), and the
+synthesis match is kept as a quick check that the layout is the current
+RTL.
 
 The self-test (``make synth-match-selftest``) changes the first
 ``sg13g2_nand2_1`` of the netlist into ``sg13g2_nor2_1``, which must fail.
