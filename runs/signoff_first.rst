@@ -165,7 +165,8 @@ macro's edge, with up to 1.39 ns of slew at slow against the macro's
 3.4 The rtl check
 -----------------
 
-The rtl check reports 16 registers as different from the RTL. Synthesis
+The rtl check reports 1,510 of 14,731 registers as failing (16 marked
+different and 1,494 without a partner in its log). Synthesis
 merged equal registers: ``u_fe_rx.recent_valid[0]`` is kept as
 ``u_fe_rx.aligned`` (same reset, clear and set), fe_rx's ``req[65]`` and
 ``req[66]`` as ``req[64]``, and xbar's ``write_low_q[0]`` as
@@ -174,7 +175,10 @@ them start anywhere, and reports every register that reads them. The
 flow's synthesis of the current RTL is byte-identical to the layout's
 netlist (``make synth-match``), equiv passes, and an induction proof of
 fe_rx alone, its RTL read as the check reads it against the flow's
-synthesis, proved all 844 points. The item is open as a tool limitation.
+synthesis, proved all 844 points. The item was carried as a tool
+limitation. A later reading (runs/rtl_check.rst) found that the check pairs
+merged registers once each set is listed whole under ``[[retimed]]``, and
+it then passes on the same netlist.
 
 4 The ECO trial (run R5E)
 =========================
