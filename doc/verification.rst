@@ -1049,6 +1049,43 @@ round. Chip mutant 6 was again caught in the
 ``stall`` run. The step of the ``resets`` run cannot catch chip mutant 15,
 for the reason in the table below.
 
+In a sixth look chip mutants 2, 5, 25 and 30 were read again against the
+interface and the specification, for any effect on outputs, register
+reads, the timing of host bytes and interrupts, the state after a reset of
+a given length, and the stated throughput. Each was put by hand into a copy
+of its RTL file (``build/h_mut/hand*``, with a second reset synchronizer
+module for the decoder in the copy of mutant 30), and the seven runs were
+repeated on trial builds that hash, in every ``clk`` cycle, the decoder's
+outputs to the scheduler, the rings and the crossbar, and the host, SPI and
+interrupt pins (``build/h_mut/probe_*.log``). These trial builds reach
+inside the design and are not part of the bench. Their results are listed
+below.
+
+.. table:: Hand copies of chip survivors against the RTL, seven runs
+
+   ==== ============================================ ============================================
+   No.  Change seen in the copy                      Decoder outputs and pins
+   ==== ============================================ ============================================
+   2    buffer contents differ in the five runs      same in every cycle of every run
+        that decode frames
+   5    longest FFT job 1,884 cycles (RTL 981), and  timing of host bytes differs in the five
+        up to 893 bank requests without a job in     runs that decode frames, and every run
+        the 13.8 us after an ``rst_n``               passes
+   25   best state differs between searches, and     same in every cycle of every run
+        the traceback start states are the same
+   30   decoder out of reset one cycle before the    same in every cycle of every run
+        scheduler at each ``rst_n``
+   ==== ============================================ ============================================
+
+None of the four changes a behaviour that the interface defines, so no
+check was added for them, and the reasons in the table below were brought
+up to date. The check was then run once more on commit 87a356b with the
+bench unchanged (``signoff run signoff/bbrx_chip.toml --only
+lock,design,bench,mutants -j 2 --out build/h_mut/chip``, 34 minutes). Every
+mutant of both chip draws had the verdict of the fifth round, so the chip
+stays at 25 of 30 in all modules, one short of the bar, and 15 of 20 in
+control logic, with 37.2 s of bench time.
+
 No further survivor is expected to fall to a check at the pins, for the
 reasons in the tables below. The chip's five survivors are three without
 effect, one that differs only with ``scan_en`` high, and one that differs
@@ -1066,19 +1103,24 @@ is proved.
    No.  Mutant                                       Reason
    ==== ============================================ ============================================
    2    ``vit_out``: bit 28 of the buffer not        A block's pending count is a multiple of 4
-        preloaded with the pending bits              and at most 28 (blocks of 12, 24, 48 or 96
-                                                     steps, overlap 64), so bit 28 never holds a
-                                                     pending bit, and its stale value is pushed
-                                                     above the released bits. No effect.
+        preloaded with the pending bits              and at most 28, because PSDU blocks have 12,
+                                                     24, 48 or 96 steps with an overlap of 64 and
+                                                     the PHR and last blocks are terminated. Bit
+                                                     28 never holds a pending bit, and its stale
+                                                     value is pushed above the released bits,
+                                                     where no byte is taken. No effect.
    5    ``fft``: next value of ``issuing``           The FFT issues a slot every other cycle, so
-        inverted                                     a job takes about twice its 910 cycles.
-                                                     That is within the 2,000 cycles per channel
-                                                     and symbol that each engine has
-                                                     (specification section 1). With eight
-                                                     symbols arriving together the last job would
-                                                     end about 14,600 cycles later, inside the
-                                                     19,200 cycles before its buffer is written
-                                                     again (estimate, not measured). Timing only.
+        inverted                                     a job takes 1,816 to 1,884 cycles instead of
+                                                     930 to 981 (hand copy). That is within the
+                                                     2,000 cycles per channel and symbol of each
+                                                     engine (specification section 1), and eight
+                                                     such jobs take 15,072 of the 19,200 cycles
+                                                     before a buffer is written again. After each
+                                                     ``rst_n`` it also reads and writes buffer 0
+                                                     of bank 0 without a job, and no bank content
+                                                     is relied on across that reset. The
+                                                     interface gives no delivery latency. Timing
+                                                     only.
    15   ``spi_regs``: restart pulse of channel 4     Differs only at a ``clk`` edge with
         not held off by ``scan_en``                  ``scan_en`` high. The interface (section 8)
                                                      leaves the chip's state undefined from such
@@ -1089,15 +1131,19 @@ is proved.
                                                      clears the mutant's restart as well (step 3
                                                      of section 3.3).
    25   ``vit_best``: ``stage_valid`` stuck at 1     The best state also updates outside a
-                                                     search, but each search starts by reloading
-                                                     it and its result is used only at the end.
-                                                     The check proved this mutant equivalent on
-                                                     an earlier RTL; here its proof did not
-                                                     finish. The frames with bit errors did not
-                                                     catch it either.
-   30   ``reset_sync`` of the decoder: first stage   The decoder leaves reset one cycle early,
-        never reset                                  with no job, and the scheduler's own release
-                                                     comes later. No effect.
+                                                     search, where it is not used, and each
+                                                     search starts by reloading it. The one
+                                                     extra compare before the traceback takes its
+                                                     start state is group 0 again, because eight
+                                                     rotations bring the metric buffer back to
+                                                     it, and an equal or larger value never
+                                                     replaces the best. No effect. The check
+                                                     proved it equivalent on an earlier RTL, and
+                                                     its proof did not finish on this one.
+   30   ``reset_sync`` of the decoder: first stage   The decoder leaves reset one ``clk`` cycle
+        never reset                                  before the scheduler, for any reset length.
+                                                     In that cycle every input comes from units
+                                                     still in reset, so it stays idle. No effect.
    90   ``vit_soft``: tail word loaded on every      The tail is read only at a count of 2, and
         push                                         every push that brings the count to 2
                                                      writes it in both versions. No effect.
