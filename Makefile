@@ -442,15 +442,18 @@ test-flow: place check-floorplan check-floorplan-selftest early
 # Both levels are built to GDS with the ECO stage, then the sign-off command
 # runs on the core (the chip's LVS reads the core's run) and on the chip,
 # one after the other because each DRC takes up to 14 GB, and the own
-# checks follow. Every part runs even after a failure; the target fails
-# when any of them failed.
+# checks follow. Every part runs even after a failure. The target fails
+# unless both verdicts are SIGNOFF PASS (OPEN exits 0 as well) and every
+# own check passed.
 SIGNOFF_JOBS ?= 4
 
 signoff:
 	$(MAKE) FINISH_FROM=eco views chip check-chip
 	status=0; \
-	signoff run signoff/bbrx_core.toml -j $(SIGNOFF_JOBS) --record || status=1; \
-	signoff run signoff/bbrx_chip.toml -j $(SIGNOFF_JOBS) --record || status=1; \
+	for level in bbrx_core bbrx_chip; do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --record 2>&1 | tee $(BUILD)/signoff_$$level.log; \
+	  grep -q "^SIGNOFF PASS" $(BUILD)/signoff_$$level.log || status=1; \
+	done; \
 	$(MAKE) -k FINISH_FROM=eco own-checks || status=1; \
 	if [ $$status -ne 0 ]; then echo "SIGNOFF TARGET FAIL: see the runs above"; exit 1; fi
 	@echo "SIGNOFF TARGET PASS: both levels and the own checks"
