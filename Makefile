@@ -447,15 +447,17 @@ test-flow: place check-floorplan check-floorplan-selftest early
 # own check passed.
 SIGNOFF_JOBS ?= 4
 
+# The sign-off runs stand on a line without $(MAKE), so that make -n only
+# prints them.
 signoff:
 	$(MAKE) FINISH_FROM=eco views chip check-chip
-	status=0; \
+	@rm -f $(BUILD)/signoff_failed
 	for level in bbrx_core bbrx_chip; do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --record 2>&1 | tee $(BUILD)/signoff_$$level.log; \
-	  grep -q "^SIGNOFF PASS" $(BUILD)/signoff_$$level.log || status=1; \
-	done; \
-	$(MAKE) -k FINISH_FROM=eco own-checks || status=1; \
-	if [ $$status -ne 0 ]; then echo "SIGNOFF TARGET FAIL: see the runs above"; exit 1; fi
+	  grep -q "^SIGNOFF PASS" $(BUILD)/signoff_$$level.log || touch $(BUILD)/signoff_failed; \
+	done
+	$(MAKE) -k FINISH_FROM=eco own-checks || touch $(BUILD)/signoff_failed
+	@if [ -e $(BUILD)/signoff_failed ]; then echo "SIGNOFF TARGET FAIL: see the runs above"; exit 1; fi
 	@echo "SIGNOFF TARGET PASS: both levels and the own checks"
 
 clean:
