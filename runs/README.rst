@@ -68,6 +68,7 @@ timer, not a sign-off figure.
    R11  R10's flow, R9b's placement, flow 50d3d50 placement    -0.211  -7.087    -0.686  not run  n/a R9b's placed.odb
    R11  clock tree and hold repair                clock tree   -0.436  -7.0      -0.116  not run  n/a 60.0%
    R11  global route, buffering repair            global route -0.904  -32.8     -1.029  0        n/a 60.8%
+   R11  detailed route and finish                 GDS          -0.660  -14.5     -0.790  0        0   60.8%, 8.52 m of wire
    ==== ========================================= ============ ======= ========= ======= ======== === =========================
 
 Runs R10a, R10 and R11 are described in route_r10.rst. Run R6 is described in route_r6.rst, runs R7b to R7g in route_r7.rst,

@@ -155,6 +155,41 @@ bank 5's request registers, launched from acquisition registers
 left to placement, bank 5's gate moved to the centre of registers spread
 over the channel, and its subtree reaches them late.
 
+4.2 Detailed route and extraction
+---------------------------------
+
+Detailed route (12 threads, 54 minutes) ended with no DRC marker and no
+antenna violation after one repair round, on 8.52 m of wire (R9b 8.50 m).
+The finish stage's extracted timing and clock report are listed below.
+
+.. table:: Run R11 after extraction, flow's timer
+
+   ============================ ================ ================
+   Figure                       R9b              R11
+   ============================ ================ ================
+   Setup WNS, TNS, slow         -0.669, -9.9     -0.660, -14.5
+   Hold, slow and fast          -0.795, -0.539   -0.790, -0.588
+   ``clk`` mean insertion       3.893 ns         3.236 ns
+   ``clk`` spread, extracted    1.882 ns         2.184 ns
+   ``fe_clk`` spread            0.232 ns         0.183 ns
+   ``spi_sck`` insertion        1.759 ns         1.363 ns
+   Cells and macros             59.7%            60.8%
+   ============================ ================ ================
+
+R9b's worst setup figure is on the host outputs, which the flow's
+two-corner session reads low; R11's is on bank 5 itself. Bank 5's macro
+clock arrives at 4.236 ns, 0.53 ns after its read registers (the other
+banks from 0.57 ns ahead to 0.23 ns behind), and sets both the worst
+setup path (``A_DOUT`` into ``u_xbar.bank_rdata[370]``, -0.660 ns) and the
+worst hold paths (request registers into the macro and acquisition into
+the request registers, -0.790 ns). The bank's gate moved to the centre of
+its registers, which placement spread over the channel, and the macro's
+clock buffer stands beside the gate, so the buffer drives the long wire
+to the macro pin. It is also the latest sink of ``clk`` (4.912 ns) and
+most of the extracted spread. The next tree should keep the macro's
+buffer at the macro pin, or place the gate between the macro and its
+registers.
+
 5 Not done
 ==========
 
