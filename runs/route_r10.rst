@@ -190,6 +190,38 @@ most of the extracted spread. The next tree should keep the macro's
 buffer at the macro pin, or place the gate between the macro and its
 registers.
 
+4.3 Sign-off timing checks
+--------------------------
+
+Only the slack, clocks and electrical checks of sign-off have run on R11
+(runs/signoff_r11.txt). Their results are listed below against run R9b's
+complete runs.
+
+.. table:: Run R11 against run R9b, sign-off
+
+   ================================ ================================ ================================
+   Check                            R9b                              R11
+   ================================ ================================ ================================
+   Core setup, slow                 -0.256 ns, 7 endpoints, bank 5   -0.640 ns, 66 endpoints, bank 5
+   Core ``irq`` output              -0.014 ns                        -0.165 ns
+   Core hold, slow and fast         -0.719 ns, -0.547 ns (acq)       -0.736 ns, -0.643 ns (bank 5)
+   Core clock pin slew, typical     1 pin at 152.6 ps                pass
+   Core electrical                  36 slew pins (scan enable tree), 2 SRAM input pins at 0.69 ns
+                                    1 SRAM output at 75.4 fF         and 0.63 ns against 0.60 ns
+   Chip hold at ``spi_cs_n``        -0.336 ns                        +0.645 ns slow, +0.032 ns fast
+   Chip scan ``spi_miso`` output    -0.469 ns                        +0.290 ns
+   Chip electrical                  ``spi_sck`` pad slew and load    pass
+   Per-bank slack, flat             worst -0.276 ns                  worst -0.660 ns (bank 5)
+   ================================ ================================ ================================
+
+The root buffer at the ``spi_sck`` pin closed every chip miss, and the
+scan enable tree, repaired with ``scan_en`` free at every stage, no longer
+misses its slew limit. The clock pin slew check passes. Setup and hold are
+worse, and both now sit at bank 5, whose macro clock is late (section
+4.2). The per-bank table (runs/bank_slack.csv) shows the macro leads
+spread over 1.1 ns, against 0.43 ns everywhere in run R10, whose
+registers stood at the pins.
+
 5 Not done
 ==========
 
@@ -201,3 +233,7 @@ registers.
 - Bank registers at the pins need a route round the inner corner of the
   east pair before they can be used: a keep-out for cells at that corner,
   or the request and return logic of banks 5 and 7 kept in channel B.
+- The ECO stage was not run on R11, nor the sign-off checks other than
+  slack, clocks and electrical. The next run should place each macro's
+  clock buffer at the macro's clock pin, or keep bank gates beside their
+  macros, before any ECO.
