@@ -15,10 +15,15 @@ runs/signoff.csv, SIGNOFF OPEN on the core with 24 checks passed. This
 commit's flow makes run R11, which is R9b's placement with a reworked clock
 tree stage (gates at their loads, trunk rebuffered every 300 um, a root
 buffer at each far clock pin), the scan enable repaired at every stage and
-buffering setup repair at global route (runs/route_r10.rst). R11 routed
-without overflow and has had only the timing checks of sign-off
-(slack, clocks and electrical, runs/signoff_r11.txt): the chip's SPI misses and pad limits, the core's clock pin slew and the scan enable tree's slew now pass, while the core misses setup by 0.640 ns and hold by 0.736 ns, both at bank 5, whose macro clock arrives 0.53 ns after its registers. The full sign-off of R11, its ECO and `make signoff`
-from a clean checkout have not been run.
+buffering setup repair at global route (runs/route_r10.rst). R11 ran with
+the flow of commit 50d3d50, which later commits leave unchanged, so this
+commit rebuilds it with `make`. R11 routed without overflow and has had
+only the timing checks of sign-off (slack, clocks and electrical,
+runs/signoff_r11.txt). The chip's SPI misses and pad limits, the core's
+clock pin slew and the scan enable tree's slew now pass, while the core
+misses setup by 0.640 ns and hold by 0.736 ns, both at bank 5, whose
+macro clock arrives 0.53 ns after its registers. The full sign-off of
+R11, its ECO and `make signoff` from a clean checkout have not been run.
 
 Closed since R9b: the rtl check passes with the merged registers listed
 under `[[retimed]]` (runs/rtl_check.rst); the chip's DRC passes with the
@@ -52,8 +57,8 @@ and runs/route_second.rst (R5), and runs/route_r6.rst to runs/route_r8.rst
 | Global route | no overflow | R11: no overflow on Metal2 to Metal5; R10 (bank registers at the pins): 16 to 68 gcells over in four attempts | runs R11, R10 |
 | Detailed route | no DRC marker, no antenna violation | R11: 0 markers, 0 antenna nets, 8.52 m (R9b 8.50 m) | run R11 (router); sign-off DRC and antenna below (R9b) |
 | Starting utilization | 52% | 52.0% at floorplan (60.8% of cells and macros at GDS) | run R11 |
-| Scan | four chains | 4 chains of 3,670 and 3,671 flops, lockup latches at clock changes; shift and capture simulation clean on the routed netlist | run R9b, `make check-floorplan`, `make scan-sim` |
-| Four-state reset simulation | no control output unknown after reset | every output known after reset, routed netlist | `make reset-sim` on run R9b |
+| Scan | four chains | 4 chains of 3,670 and 3,671 flops, lockup latches at clock changes; shift and capture simulation clean on the routed netlist | run R11, `make check-floorplan`, `make scan-sim` |
+| Four-state reset simulation | no control output unknown after reset | every output known after reset, routed netlist | `make reset-sim` on run R11 |
 | Per-bank request and return slack | not negative | chip and core timed flat with their own extractions: R11 return setup -0.660 ns at bank 5 (-0.203 and -0.159 ns at banks 4 and 2), request hold -0.420 ns at bank 5 (runs/bank_slack.csv); R9b return -0.276 ns, request hold -0.186 ns | runs R11 and R9b, `make bank-slack` |
 | Static IR drop | 3% in all, 2% core and 1% chip | VDD: core 0.062%, chip 0.733% with the core's 81.74 mW, 0.795% in all; VSS 0.688% in all (doc/integration.rst) | run R9b, `signoff run --only power,ir` on the chip after the core's run |
 | DRC and LVS | no violation | core DRC and LVS pass; chip LVS pass once the core had run (build/signoff/chip_lvs); chip DRC 0 violations with the reworked fill (GatPoly 15.36% against 15%) | run R9b, `signoff run`; chip DRC `signoff run --only drc` on R9b's chip refilled (build/h_chip/drc) |
