@@ -32,7 +32,10 @@ timing and the per-bank slack table now time the chip's own extraction
 with the core's; the two interface points that the RTL did not meet were
 found to be errors of the specification, which is corrected, and the runs
 that check them pass (doc/verification.rst section 3.7); CI runs coverage
-and took 19.6 min in a rehearsal on commit 50d3d50. Bank registers placed
+and took 19.6 min and 20.3 min in rehearsals on commits 50d3d50 and
+cc6d9c9 (clean clone, empty HOME; the second beside a chip DRC and an IR
+run; later commits change only documents, run records and pending
+rows). Bank registers placed
 at their macro pins (run R10) gave every bank the same macro lead but
 overflowed at global route in four attempts, so that option is off.
 
