@@ -193,8 +193,9 @@ registers.
 4.3 Sign-off timing checks
 --------------------------
 
-Only the slack, clocks and electrical checks of sign-off have run on R11
-(runs/signoff_r11.txt). Their results are listed below against run R9b's
+Only the slack, clocks, electrical, power and IR checks of sign-off have
+run on R11 (runs/signoff_r11.txt, build/signoff/r11_core_ir for power and
+IR). Their results are listed below against run R9b's
 complete runs.
 
 .. table:: Run R11 against run R9b, sign-off
@@ -212,11 +213,16 @@ complete runs.
    Chip scan ``spi_miso`` output    -0.469 ns                        +0.290 ns
    Chip electrical                  ``spi_sck`` pad slew and load    pass
    Per-bank slack, flat             worst -0.276 ns                  worst -0.660 ns (bank 5)
+   Core power, workload, typical    81.74 mW                         93.19 mW
+   Core IR drop, VDD and VSS        0.062%, 0.044%                   0.060%, 0.044%
+   Electromigration (em-check)      0.197 of the Metal1 limit        0.208 of the Metal1 limit
    ================================ ================================ ================================
 
 The root buffer at the ``spi_sck`` pin closed every chip miss, and the
 scan enable tree, repaired with ``scan_en`` free at every stage, no longer
-misses its slew limit. The clock pin slew check passes. Setup and hold are
+misses its slew limit. The core draws 11.4 mW more at the typical corner,
+not analysed yet; the ``sg13g2_buf_16`` trunk and root buffers and the
+extra repair buffers are the likely share. The clock pin slew check passes. Setup and hold are
 worse, and both now sit at bank 5, whose macro clock is late (section
 4.2). The per-bank table (runs/bank_slack.csv) shows the macro leads
 spread over 1.1 ns, against 0.43 ns everywhere in run R10, whose
