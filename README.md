@@ -64,7 +64,7 @@ and runs/route_second.rst (R5), and runs/route_r6.rst to runs/route_r8.rst
 | Four-state reset simulation | no control output unknown after reset | every output known after reset, routed netlist | `make reset-sim` on run R11 |
 | Per-bank request and return slack | not negative | chip and core timed flat with their own extractions: R11 return setup -0.660 ns at bank 5 (-0.203 and -0.159 ns at banks 4 and 2), request hold -0.420 ns at bank 5 (runs/bank_slack.csv); R9b return -0.276 ns, request hold -0.186 ns | runs R11 and R9b, `make bank-slack` |
 | Static IR drop | 3% in all, 2% core and 1% chip | R11 core 0.060% (VDD), 0.044% (VSS). R9b VDD: core 0.062%, chip 0.733% with the core's 81.74 mW, 0.795% in all; VSS 0.688% in all (doc/integration.rst) | R11 `signoff run --only power,ir`; R9b, chip run after the core's |
-| DRC and LVS | no violation | core DRC and LVS pass; chip LVS pass once the core had run (build/signoff/chip_lvs); chip DRC 0 violations with the reworked fill (GatPoly 15.36% against 15%) | run R9b, `signoff run`; chip DRC `signoff run --only drc` on R9b's chip refilled (build/h_chip/drc) |
+| DRC and LVS | no violation | core DRC and LVS pass; chip LVS pass once the core had run (build/signoff/chip_lvs); chip DRC 0 violations with the reworked fill on R9b's chip (GatPoly 15.36% against 15%); R11's chip DRC had not finished at this commit | run R9b, `signoff run`; chip DRC `signoff run --only drc` on R9b's chip refilled (build/h_chip/drc) |
 | Clock pin slew | at most 150 ps at typical | R11 pass; R9b 152.6 ps on one pin (R5: 687 ps on 120 pins) | R11 `signoff run --only slack,clocks,electrical`; R9b |
 | Electromigration | within the LEF's limits | R11: worst 0.208 of the Metal1 limit (R9b 0.197); chip not decided | run R11, `make em-check` with the currents of build/signoff/r11_core_ir |
 | Cells | about 32,000 planned | 85,918 flat (1.34 mm2) | run R5, synth_stat.txt |
