@@ -161,3 +161,58 @@ documented setting, although its help says that merged registers need none.
 - The chip's rtl check passes with the current signoff (3 of 3 items,
   build/h_rtl/chip_rtl): the chip adds no register, and the core is a
   macro there.
+
+6 Run R12's netlist
+===================
+
+The complete core sign-off of run R12 (build/signoff/bbrx_core, same
+signoff 1.6d, same ``[[retimed]]`` entries) failed the check: 63 of
+14,896 registers, 62 of them unmatched (deint's ``block_start``,
+``row_start``, ``source``, ``row`` and ``column``; eq's ``pilot_signs``,
+``sine_low_held`` and ``copy_final``), ``u_eq.issue_done`` reported as
+different, and 64 more undecided (acq's ``theta_fine`` and others). The
+check names deint's ``row`` and ``column`` and eq's ``sine_low`` both as
+RTL registers without a partner and as netlist registers without a
+partner. These are the groups that A0 showed as recoded or re-registered
+(section 3) and that paired without entries from A5 on.
+
+Runs on this machine, one check at a time, ``signoff run ... --only rtl
+-j 1``:
+
+.. table:: rtl check on the two layouts of the same synthesis netlist
+
+   ====================== ================================= ============ ==========================================
+   Netlist                Run folder                        Time         Result
+   ====================== ================================= ============ ==========================================
+   R12 final.odb          build/signoff/rtl_r12             637 s        63 fail, 64 undecided; points.txt equal
+                                                                         to the complete run's
+   R9b final.odb          build/signoff/rtl_r9b_again       803 s        pass, 7 of 7 items, as in section 4
+   ====================== ================================= ============ ==========================================
+
+Both layouts come from the same synthesis netlist (build/r12/synth.v and
+build/r9b_core/synth.v are byte for byte equal), and sign-off's equiv
+check passes on both. A probe (build/h_rtl/probe_r12, Python, not part of
+the flow) compared the two final netlists register by register: for each
+of the 14,682 registers of both, the cells of its D input's cone, back to
+registers and ports, with buffers and delay cells passed through and drive
+strengths ignored, and the registers and ports that the cone starts from.
+The cones are equal for all 14,682 registers (r9b_vs_r12.out), and every
+register's clock traces through buffers to the same gate or port in both.
+The probe was seen to fail once: with one ``sg13g2_nor2`` in deint's
+next-state logic of R12 changed to ``sg13g2_nand2`` it lists the 26
+registers whose cones read that gate (r12_vs_spoiled.out).
+
+The layouts differ in buffers, delay cells, drive strengths, swapped
+inputs of symmetric gates, scan chain order and clock tree, none of which
+changes a register's next state with ``scan_en`` low. The check's verdict
+therefore changes with the layout while the function does not: on R12 it
+reports a difference at ``u_eq.issue_done`` that equiv and the R9b run
+rule out. This is the reason of the pending row ``bbrx_core:rtl``, which
+starts with 'tool:'. Standing in: ``make synth-match`` (the flow's
+synthesis of the RTL equals the layout's synthesis netlist) with equiv
+passing on the final layout.
+
+Not done: the check was not run on R12's netlist with the registers of
+these groups added to ``[[retimed]]``; A3 showed that listing deint's state
+loses pairs elsewhere, and the entries would only name registers that
+synthesis did not merge.
