@@ -291,16 +291,33 @@ corner-scaled parasitics and works in this order:
    each four pins, put at the pins and legalized (run R5: one shared tie
    cell drove them with up to 1.39 ns of slew at the slow corner, against
    the macro's 0.6 ns pin limit); tie cells left without loads are removed.
-3. It moves the register of an output port whose setup slack is under
-   0.10 ns towards its pin (below).
-4. It repairs slew, capacitance and fanout with the 20% margins of global
-   route, then setup by sizing and pin swaps alone, then hold with delay
-   cells at a margin of 0.05 ns.
-5. It locks every unchanged cell while the new and resized ones are
+3. It puts a buffer at each macro input pin whose slew at slow exceeds
+   0.45 ns and whose driver stands 100 um or more away (below).
+4. It sizes up the clock buffers of port registers that see ``clk`` late
+   (below).
+5. It repairs slew, capacitance and fanout with the 20% margins of global
+   route, then setup by sizing and pin swaps alone with a margin of
+   0.05 ns.
+6. It cuts the long single wires of paths that still miss setup with
+   repeaters, and keeps them only where the path gains (below).
+7. It repairs hold with delay cells at a margin of 0.05 ns, then setup by
+   sizing once more.
+8. It locks every unchanged cell while the new and resized ones are
    legalized, and gives the cells their status back.
-6. It routes each net whose pins changed, moved or resized globally, with
+9. It routes each net whose pins changed, moved or resized globally, with
    overflow allowed and without capacity reductions, then in detail, with
-   antenna repair as in section 3.4.
+   antenna repair as in section 3.4. It stops before it destroys any wire
+   when more than 5,000 nets changed (477 in run R12F); a trial start that
+   overwrote its record of the start state counted 102,567.
+
+Every net is first given its placement estimate (with the wire capacitance
+scale of section 2.5), and the extraction then replaces the estimate on
+the nets that it holds. A net that the ECO splits, creates or reconnects
+loses its extracted parasitics and is estimated again as it changes.
+Until run R12E the session read the extraction alone, so the new nets had
+no wire at all: repair sized their drivers against pin loads, and a
+``sg13g2_buf_1`` that it inserted into acq's datapath took sign-off setup
+from -0.342 to -0.615 ns.
 
 The constraints are read again once the extracted parasitics are in,
 because the port budgets count from a register at the mean clock arrival
@@ -308,21 +325,35 @@ that the SDC picks as it is read. Read before the parasitics, it picked
 one 0.35 ns above the extracted mean, and run R11's ``irq`` met by
 0.185 ns in the flow and missed by 0.165 ns at sign-off.
 
-An output register far from its pin is moved towards it. ``irq``'s
-register stood 2.5 mm from its pin on the east edge, behind four buffers,
-and a repeated wire of that length takes most of the port's 1.8 ns. The
-register goes beside the load of its own clock branch that lies nearest
-the pin (the registers beside ``irq``'s pin are all behind clock gates)
-and is clocked from that load's net, which must have room under the
-fanout limit. The buffers between register and port are removed, except
-those that also drive other loads (a scan input), which are fed again
-through repeaters from the register. The register's input wire takes the
-length, inside a full cycle, with repeaters on its way round the macros.
-The edited nets have no extracted parasitics in the session, so these
-repeaters are placed by rule, one every 350 um, rather than by repair.
-A register that already stands within 350 um of its pin stays: the host
-port's registers stand at their pins, and the flow's two-corner session
-reads their outputs against ``host_clk`` about 0.4 ns low.
+A macro input at the end of a long wire takes its slew from the wire
+rather than from its driver: bank 4's ``A_DIN[22]`` stood 860 um from its
+repeater in run R12 and reached 0.635 ns at slow against the macro's
+0.595 ns. Repair puts its buffer next to the driver and leaves the wire
+(a trial on R12's database gave the new net 788 um of wire), so the ECO
+puts a ``sg13g2_buf_4`` at the pin itself, 12 um out from the macro edge.
+The long wire then ends on a standard-cell input, whose limit is 2.5 ns,
+and the pin is driven over a few microns. The buffer adds delay to a
+request path, where hold, not setup, is short.
+
+Sizing cannot shorten a wire. ``irq`` runs 2.5 mm from its register to
+its pin over ``sg13g2_buf_16`` repeaters, one of them driving 371 fF
+(-0.010 ns at sign-off on R12 and R12F). For each path that still misses
+after sizing, every wire from a driver to a single load that is longer
+than 450 um on its way round the macros gets a repeater for every 450 um
+beyond the first, placed on that way. The path's endpoint is timed again:
+the repeaters stay where it gains at least 5 ps and are taken out by hand
+otherwise. The new wires carry placement estimates, and a wire given back
+loses its extracted parasitics, so the step is kept to paths that miss; a
+trial over every path within 0.10 ns of setup on R12F's database made
+``irq`` 0.1 ns worse.
+
+Run R12E also moved the register of an output port that missed setup
+towards its pin (``irq``, 2.5 mm away behind four buffers, -0.010 ns). The
+moved register was clocked from the nearest net of its own clock branch,
+which put its clock 1.0 ns ahead of the mean (port skew item), and it
+dragged its scan enable, reset and scan data wires along, which left 25
+pins over their slew limits. The step was taken out; the port is sized
+like any other path.
 
 A register at a port must see ``clk`` within 0.5 ns of the registers'
 mean arrival (sign-off's port skew item). Run R12's host port registers

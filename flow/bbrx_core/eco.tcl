@@ -12,7 +12,7 @@ set out_dir $::env(OUT_DIR)
 
 read_corners $repair_corners
 read_db $out_dir/route.odb
-source $platform_dir/setRC.tcl
+read_wire_rc $platform_dir/setRC.tcl $wire_cap_scale
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
 set_dont_use $dont_use_cells
 set ::clock_tree_built 1
@@ -27,6 +27,14 @@ set block [ord::get_db_block]
 # Extracted in a session of its own: extraction drops the router's patches
 # from the database in memory, and the router then stops on the bent wires
 # left at the pins (DRT-1010).
+#
+# Every net is first given its placement estimate, and the extraction then
+# replaces the estimate on the nets it holds. The nets that the ECO splits,
+# creates or reconnects lose their extracted parasitics and are estimated
+# again as they change. Without the estimate they had none, and repair sized
+# their drivers against pin loads alone (run R12E: a sg13g2_buf_1 inserted
+# into acq's datapath took setup from -0.342 to -0.615 ns at sign-off).
+estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $out_dir/route_$corner.spef
 }
@@ -51,11 +59,11 @@ proc net_signature {net} {
   }
   return [lsort $pins]
 }
-set before {}
+set start_cells {}
 set status {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  dict set before $name [list [[$inst getMaster] getName] [$inst getLocation]]
+  dict set start_cells $name [list [[$inst getMaster] getName] [$inst getLocation]]
   dict set status $name [$inst getPlacementStatus]
 }
 set signatures {}
@@ -81,203 +89,58 @@ puts "eco: [split_macro_ties $block $macro_tie_pins eco] tie cells added at the 
 puts "eco: [remove_unloaded_ties $block] tie cells without loads removed"
 
 # ----------------------------------------------------------------------------
-# Output registers at their pins
+# Macro input pins at the end of long wires
 # ----------------------------------------------------------------------------
-# A port that still misses setup after sizing is driven over a long wire
-# from its register (run R11: irq, 2.5 mm from its register to the east
-# edge through four buffers, -0.165 ns at sign-off), and a repeated wire of
-# that length takes most of the port's budget. Its register is moved
-# towards the pin, beside the load of its own clock branch that comes
-# nearest the pin (the registers beside irq's pin are all gated), and
-# clocked from that load's net. The buffers between register and port go,
-# and the register's input wire takes the length,
-# inside a full cycle, with repeaters on its way round the macros. The
-# edited nets keep no extracted parasitics, so the repeaters are placed by
-# rule rather than by repair.
-set port_margin 0.10
-set port_repeat 350.0
-set port_reach  1200.0
+# A macro input at the end of a long wire gets its slew from the wire, not
+# from its driver (run R12: bank 4's A_DIN[22], 850 um from its repeater,
+# 0.635 ns against the macro's 0.595 ns at slow). Repair puts its buffer
+# next to the driver and leaves the wire; a buffer at the pin takes the
+# wire's slew on a standard-cell input (2.5 ns limit) and drives the pin
+# over a few microns. It adds delay to a request path, which has hold to
+# spare rather than setup.
 set dbu [$block getDbUnitsPerMicron]
-set obstacles [macro_obstacles $block 10.0 30.0]
-set core_box [$block getCoreArea]
-set core [list [expr {[$core_box xMin] / double($dbu) + 5.0}] [expr {[$core_box yMin] / double($dbu) + 5.0}] \
-               [expr {[$core_box xMax] / double($dbu) - 5.0}] [expr {[$core_box yMax] / double($dbu) - 5.0}]]
-
-proc clock_branch {net} {
-  for {set level 0} {$level < 64} {incr level} {
+set clock_nets {}
+foreach clock_port [clock_ports] {
+  foreach {net depth} [clock_tree_nets $block $clock_port] {
+    dict set clock_nets [$net getName] 1
+  }
+}
+set pin_buffers 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$iterm isOutputSignal] ||
+        [dict exists $clock_nets [$net getName]]} {
+      continue
+    }
+    set name "[$inst getName]/[[$iterm getMTerm] getName]"
+    set pin [get_pins $name]
+    if {[get_property $pin slew_max] <= $eco_macro_pin_slew} {
+      continue
+    }
     set driver [net_driver_iterm $net]
     if {$driver eq "NULL"} {
-      return [$net getName]
+      continue
     }
-    set inst [$driver getInst]
-    if {[regexp {lgcp} [[$inst getMaster] getName]]} {
-      return [$inst getName]
+    lassign [iterm_location $driver $dbu] dx dy
+    lassign [iterm_location $iterm $dbu] lx ly
+    set reach [expr {abs($dx - $lx) + abs($dy - $ly)}]
+    if {$reach < $eco_macro_pin_reach} {
+      puts [format "eco: %s at %.3f ns slew, its driver %.0f um away, left to repair" $name [get_property $pin slew_max] $reach]
+      continue
     }
-    set input [$inst findITerm A]
-    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
-      return [$inst getName]
-    }
-    set net [$input getNet]
+    set slew [get_property $pin slew_max]
+    insert_buffer -buffer_cell $eco_macro_pin_buffer -load_pins [list $pin] -location [list $lx $ly] \
+      -buffer_name macro_pin_buffer -net_name macro_pin_net
+    incr pin_buffers
+    puts [format "eco: %s at %.3f ns slew, %.0f um from its driver: buffer at the pin, %.3f ns now" \
+      $name $slew $reach [get_property $pin slew_max]]
   }
-  return ""
 }
-
-set moved_registers 0
-foreach port [get_ports -quiet * -filter "direction == output"] {
-  set name [get_full_name $port]
-  set bterm [$block findBTerm $name]
-  set driver [net_driver_iterm [$bterm getNet]]
-  if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
-    continue
-  }
-  set slack [get_property [get_pins "[[$driver getInst] getName]/A"] slack_max]
-  if {$slack eq "" || $slack >= $port_margin} {
-    continue
-  }
-
-  # the chain back to the register; buffers with other loads (a scan
-  # input, say) are kept for those loads
-  set chain {}
-  set keep 0
-  set register ""
-  set front [[$driver getInst] findITerm A]
-  while {[$front getNet] ne "NULL"} {
-    set source [net_driver_iterm [$front getNet]]
-    if {$source eq "NULL"} {
-      break
-    }
-    set inst [$source getInst]
-    if {[is_register [[$inst getMaster] getName]]} {
-      set register $inst
-      break
-    }
-    if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
-      break
-    }
-    if {[llength [net_loads [$front getNet]]] > 1} {
-      set keep 1
-    }
-    if {!$keep} {
-      lappend chain $inst
-    }
-    set front [$inst findITerm A]
-  }
-  if {$register eq ""} {
-    puts [format "eco: port %s at %.3f ns has no register of its own" $name $slack]
-    continue
-  }
-
-  # A register already beside its pin stays. The host port's registers
-  # stand at their pins and are timed against host_clk, which this
-  # two-corner session reads low (run R12: -0.45 ns here, while sign-off
-  # passed them on run R11).
-  set box [[lindex [$bterm getBPins] 0] getBBox]
-  lassign [$register getLocation] rx ry
-  set reach [expr {(abs($rx - ([$box xMin] + [$box xMax]) / 2) + abs($ry - ([$box yMin] + [$box yMax]) / 2)) / double($dbu)}]
-  if {$reach < $port_repeat} {
-    puts [format "eco: port %s at %.3f ns, its register %.0f um from the pin, stays" $name $slack $reach]
-    continue
-  }
-
-  # the net of the register's clock branch with room for a load that comes
-  # nearest the pin; the register goes beside that load
-  set clock_pin [$register findITerm CLK]
-  set branch [clock_branch [$clock_pin getNet]]
-  set box [[lindex [$bterm getBPins] 0] getBBox]
-  set px [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core_box xMin] + 15 * $dbu), [$core_box xMax] - 15 * $dbu)}]
-  set py [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core_box yMin] + 15 * $dbu), [$core_box yMax] - 15 * $dbu)}]
-  set best ""
-  set best_distance 0
-  foreach clock_port [clock_ports] {
-    foreach {net depth} [clock_tree_nets $block $clock_port] {
-      if {[$net getBTerms] ne "" || [llength [net_loads $net]] >= $clock_max_fanout} {
-        continue
-      }
-      foreach iterm [concat [list [net_driver_iterm $net]] [net_loads $net]] {
-        if {$iterm eq "NULL"} {
-          continue
-        }
-        lassign [[$iterm getInst] getLocation] x y
-        set distance [expr {abs($x - $px) + abs($y - $py)}]
-        if {$distance <= $port_reach * $dbu && ($best eq "" || $distance < $best_distance)
-            && [clock_branch $net] eq $branch} {
-          set best $net
-          set best_distance $distance
-          set best_location [list $x $y]
-        }
-      }
-    }
-  }
-  if {$best eq ""} {
-    puts [format "eco: port %s at %.3f ns: no net of clock branch %s within %.0f um of the pin" $name $slack $branch $port_reach]
-    continue
-  }
-
-  # the port buffer onto the register's output, the buffers between them
-  # out, and any other load of that output on repeaters from the pin
-  set port_input [[$driver getInst] findITerm A]
-  set output [$register findITerm Q]
-  $port_input disconnect
-  foreach inst $chain {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      $iterm disconnect
-      if {$net ne "NULL" && [$net getITermCount] + [$net getBTermCount] == 0} {
-        odb::dbNet_destroy $net
-      }
-    }
-    odb::dbInst_destroy $inst
-  }
-  set others [net_loads [$output getNet]]
-  odb::dbITerm_connect $port_input [$output getNet]
-  set pin_x $px
-  set pin_y $py
-  lassign $best_location px py
-  $register setLocation $px $py
-  $register setPlacementStatus PLACED
-  $clock_pin disconnect
-  odb::dbITerm_connect $clock_pin $best
-  foreach load [concat [list $port_input] $others] {
-    lassign [iterm_location $load $dbu] lx ly
-    set path [path_round_macros [expr {double($px) / $dbu}] [expr {double($py) / $dbu}] $lx $ly $obstacles $core]
-    set distance [path_length $path]
-    set steps [expr {int(ceil($distance / $port_repeat)) - 1}]
-    if {$load ne $port_input} {
-      set steps [expr {max(1, $steps)}]
-    }
-    for {set step $steps} {$step >= 1} {incr step -1} {
-      set location [path_point $path [expr {$distance * $step / ($steps + 1)}]]
-      insert_buffer -buffer_cell $macro_clock_buffer \
-        -load_pins [list [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]] -location $location \
-        -buffer_name port_repeater -net_name port_repeat
-      set load [[[net_driver_iterm [$load getNet]] getInst] findITerm A]
-    }
-  }
-
-  # repeaters on the input wire, on its way round the macros
-  set data_pin [$register findITerm D]
-  set source [net_driver_iterm [$data_pin getNet]]
-  set added 0
-  if {$source ne "NULL"} {
-    lassign [iterm_location $source $dbu] sx sy
-    set path [path_round_macros [expr {double($px) / $dbu}] [expr {double($py) / $dbu}] $sx $sy $obstacles $core]
-    set distance [path_length $path]
-    set steps [expr {int(ceil($distance / $port_repeat)) - 1}]
-    set load $data_pin
-    for {set step 1} {$step <= $steps} {incr step} {
-      set location [path_point $path [expr {$distance * $step / ($steps + 1)}]]
-      insert_buffer -buffer_cell $macro_clock_buffer \
-        -load_pins [list [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]] -location $location \
-        -buffer_name port_repeater -net_name port_repeat
-      set load [[[net_driver_iterm [$load getNet]] getInst] findITerm A]
-      incr added
-    }
-  }
-  incr moved_registers
-  puts [format "eco: port %s at %.3f ns: register %s moved to %.0f um from the pin, %d buffers removed, %d other loads led back, clocked from %s, %d repeaters on its input" \
-    $name $slack [$register getName] [expr {double($best_distance) / $dbu}] [llength $chain] [llength $others] [$best getName] $added]
-}
-puts "eco: $moved_registers output registers moved to their pins"
+puts "eco: $pin_buffers buffers at macro input pins"
 
 # ----------------------------------------------------------------------------
 # Port registers' clock
@@ -356,7 +219,149 @@ puts "eco: $resized_clock_buffers clock buffers sized up for port registers"
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin $setup_margin -sequence $eco_setup_moves
+repair_timing -setup -setup_margin $eco_setup_margin -sequence $eco_setup_moves
+
+# Sizing estimates the nets of the cells it resizes again from placement,
+# which reads long, detoured wires short: run R12G's ECO sized the last
+# buffer of bank 7's read hop (net of 0.36 pF extracted) and met its path,
+# which missed by 0.081 ns once extracted again, and with the extraction
+# read again after one sizing round bank 2's read hop stood at -0.235 ns
+# (run R12H, stopped). So the extraction is read again after each round,
+# which gives the nets that kept their names their extracted parasitics
+# back (a split net keeps its whole old wire, on the safe side), and setup
+# is sized again on it, eco_setup_rounds times.
+proc read_extraction {out_dir} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $out_dir/route_$corner.spef
+  }
+}
+# setup misses outside host_clk, whose outputs this two-corner session
+# reads low (section Output port registers, doc/flow.rst 3.5)
+proc setup_misses {} {
+  set count 0
+  set worst 0.0
+  foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0] {
+    set clock [get_property $path endpoint_clock]
+    if {$clock ne "" && [get_full_name $clock] eq "host_clk"} {
+      continue
+    }
+    incr count
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return [format "%d endpoints, worst %.3f ns" $count $worst]
+}
+for {set round 1} {$round <= $eco_setup_rounds} {incr round} {
+  read_extraction $out_dir
+  puts "eco: sizing round $round on the extraction: setup misses outside host_clk [setup_misses]"
+  repair_timing -setup -setup_margin $eco_setup_margin -sequence $eco_setup_moves
+}
+read_extraction $out_dir
+puts "eco: after sizing, on the extraction: setup misses outside host_clk [setup_misses]"
+report_stage_timing $out_dir eco_sized
+
+# ----------------------------------------------------------------------------
+# Long wires on paths short of setup
+# ----------------------------------------------------------------------------
+# Sizing cannot shorten a wire. A path that still misses setup after sizing
+# runs over single wires of about a millimetre between repeaters (run
+# R12F: irq, -0.010 ns, through a 371 fF wire between two sg13g2_buf_16;
+# bank 7's A_DOUT[57] into u_xbar.bank_rdata[505], -0.042 ns at sign-off,
+# through a 364 fF wire). Each such wire of a path that still misses, from
+# a driver to its one load, is cut by repeaters on its way round the
+# macros, one for each eco_wire_repeat um beyond the first. The repeaters
+# stay only where the path's endpoint gains; the new wires carry placement
+# estimates, and a wire given back loses its extracted parasitics, so the
+# step is kept to the paths that miss (a trial over all paths within
+# 0.10 ns of setup on R12F's database made irq 0.1 ns worse).
+set obstacles [macro_obstacles $block 10.0 30.0]
+set core_box [$block getCoreArea]
+set core [list [expr {[$core_box xMin] / double($dbu) + 5.0}] [expr {[$core_box yMin] / double($dbu) + 5.0}] \
+               [expr {[$core_box xMax] / double($dbu) - 5.0}] [expr {[$core_box yMax] / double($dbu) - 5.0}]]
+set long_wires {}
+foreach path [find_timing_paths -path_delay max -group_path_count $eco_wire_paths -endpoint_path_count 1 \
+                -slack_max 0.0] {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || [dict exists $long_wires [get_full_name $net]]} {
+      continue
+    }
+    set db_net [$block findNet [get_full_name $net]]
+    if {$db_net eq "NULL" || [dict exists $clock_nets [$db_net getName]]} {
+      continue
+    }
+    set loads [net_loads $db_net]
+    if {[llength $loads] != 1 || [$db_net getBTermCount] > 0} {
+      continue
+    }
+    set driver [net_driver_iterm $db_net]
+    lassign [iterm_location $driver $dbu] dx dy
+    lassign [iterm_location [lindex $loads 0] $dbu] lx ly
+    set route [path_round_macros $dx $dy $lx $ly $obstacles $core]
+    set distance [path_length $route]
+    set steps [expr {int(ceil($distance / $eco_wire_repeat)) - 1}]
+    if {$steps < 1} {
+      continue
+    }
+    dict set long_wires [get_full_name $net] [list [lindex $loads 0] $route $distance $steps [get_property $path endpoint]]
+  }
+}
+proc endpoint_slack {endpoint} {
+  set paths [find_timing_paths -path_delay max -to $endpoint]
+  if {[llength $paths] == 0} {
+    return 1e9
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+set long_wire_repeaters 0
+set long_wires_kept 0
+dict for {name entry} $long_wires {
+  lassign $entry load route distance steps endpoint
+  set slack_before [endpoint_slack $endpoint]
+  set added {}
+  set front $load
+  for {set step $steps} {$step >= 1} {incr step -1} {
+    set location [path_point $route [expr {$distance * $step / ($steps + 1)}]]
+    insert_buffer -buffer_cell $macro_clock_buffer \
+      -load_pins [list [get_pins "[[$front getInst] getName]/[[$front getMTerm] getName]"]] -location $location \
+      -buffer_name long_wire_repeater -net_name long_wire
+    set repeater [[net_driver_iterm [$front getNet]] getInst]
+    lappend added [$repeater getName]
+    set front [$repeater findITerm A]
+  }
+  set slack_after [endpoint_slack $endpoint]
+  if {$slack_after < $slack_before + $eco_wire_gain} {
+    # taken out by hand, which leaves the incremental route only the nets
+    # that changed
+    set source_net [[[$block findInst [lindex $added end]] findITerm A] getNet]
+    $load disconnect
+    foreach repeater $added {
+      set inst [$block findInst $repeater]
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        $iterm disconnect
+        if {$net ne "NULL" && $net ne $source_net && ![$net isSpecial] &&
+            [$net getITermCount] + [$net getBTermCount] == 0} {
+          odb::dbNet_destroy $net
+        }
+      }
+      odb::dbInst_destroy $inst
+    }
+    odb::dbITerm_connect $load $source_net
+    puts [format "eco: net %s, %.0f um round the macros: %d repeaters give %.3f ns against %.3f ns, taken out" \
+      $name $distance $steps $slack_after $slack_before]
+  } else {
+    incr long_wire_repeaters $steps
+    incr long_wires_kept
+    puts [format "eco: net %s, %.0f um round the macros: %d repeaters, endpoint %.3f ns to %.3f ns" \
+      $name $distance $steps $slack_before $slack_after]
+  }
+}
+puts "eco: $long_wire_repeaters repeaters kept on $long_wires_kept of [dict size $long_wires] long wires"
+
 
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_pct \
   -max_utilization $hold_utilization
@@ -364,15 +369,15 @@ repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buff
 # Hold buffers load the launching side of short paths that also end long
 # ones (run R9E: setup from -0.256 to -0.840 ns in acq), so setup is sized
 # once more.
-repair_timing -setup -setup_margin $setup_margin -sequence $eco_setup_moves
+repair_timing -setup -setup_margin $eco_setup_margin -sequence $eco_setup_moves
 
 # Unchanged cells are locked while the new, moved and resized ones are
 # legalized, then given back their status.
 set locked 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $status $name] eq "PLACED" &&
-      [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+  if {[dict exists $start_cells $name] && [dict get $status $name] eq "PLACED" &&
+      [dict get $start_cells $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
     $inst setPlacementStatus LOCKED
     incr locked
   }
@@ -393,8 +398,8 @@ check_placement
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name] ||
-      [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+  if {![dict exists $start_cells $name] ||
+      [dict get $start_cells $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} {
@@ -413,6 +418,12 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: [dict size $touched] nets to route again"
+# an edit that renames or rewires the design at large stops the stage before
+# any wire is destroyed
+if {[dict size $touched] > $eco_max_changed_nets} {
+  puts "ECO FAIL: [dict size $touched] changed nets, more than $eco_max_changed_nets"
+  exit 1
+}
 report_stage_timing $out_dir eco_repaired
 
 # The global router destroys the wires of the nets it routes again and

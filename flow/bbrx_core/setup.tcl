@@ -123,6 +123,25 @@ set detail_rounds      64
 # Sizing and pin swaps only for setup, so that few nets are routed again.
 set eco_setup_moves    sizeup,swap
 set eco_hold_margin    0.05
+# macro inputs over this slew at slow (ns; the SRAM's limit is 0.595) with
+# a driver further than the reach (um) get a buffer at the pin (eco.tcl)
+set eco_macro_pin_slew   0.45
+set eco_macro_pin_reach  100.0
+set eco_macro_pin_buffer sg13g2_buf_4
+# long single wires on paths that still miss setup after sizing, among the
+# worst eco_wire_paths paths, get a repeater each eco_wire_repeat um; kept
+# where the endpoint gains eco_wire_gain ns (eco.tcl)
+set eco_wire_paths   200
+set eco_wire_repeat  450.0
+set eco_wire_gain    0.005
+# setup margin of the ECO's sizing: paths that the flow's extraction puts
+# just above zero may miss on sign-off's own extraction
+set eco_setup_margin 0.05
+# sizing rounds, each on the extraction read again (eco.tcl)
+set eco_setup_rounds 3
+# the ECO stops when more nets than this changed (run R12F: 477; a trial
+# start that overwrote its record of the start state counted 102,567)
+set eco_max_changed_nets 5000
 # macro tie-off pins served by one tie cell
 set macro_tie_pins     4
 
