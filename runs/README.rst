@@ -73,9 +73,12 @@ timer, not a sign-off figure.
    R12  global route, clock nets first            global route -1.000  -25.3     -0.231  0        n/a 60.8%
    R12  detailed route and finish                 GDS          -0.456  -8.2      -0.196  0        0   60.9%, 8.55 m, 1 antenna
    R12E ECO on R12, flow cfcc151                  GDS          -0.778  -17.5     +0.050  0        0   60.9%, 24 slew pins
+   R12F ECO, estimates under the extraction       GDS          -0.374  -3.9      -0.005  0        0   60.9%, no slew pin
+   R12G R12F, margin, long wires                  GDS          -0.355  -3.7      -0.005  0        0   60.9%, no slew pin
+   R12I ECO, sizing on the extraction, e37e84e    GDS          -0.355  -3.6      -0.006  0        0   60.9%, no slew pin
    ==== ========================================= ============ ======= ========= ======= ======== === =========================
 
-Runs R10a, R10 and R11 are described in route_r10.rst, runs R12 and R12E in route_r12.rst. Run R6 is described in route_r6.rst, runs R7b to R7g in route_r7.rst,
+Runs R10a, R10 and R11 are described in route_r10.rst, runs R12 and R12E to R12I in route_r12.rst (the WNS of R12F, R12G and R12I at GDS is on the host outputs, which the flow's two-corner session reads low; their worst other setup figure is a func-mode scan input path, -0.107 to -0.111 ns, that sign-off passes, and sign-off passes setup and hold on R12I). Run R6 is described in route_r6.rst, runs R7b to R7g in route_r7.rst,
 runs R8a to R8c in route_r8.rst and runs R9a to R9E in route_r9.rst (R9b
 is the layout of record; its WNS at GDS is on the host outputs, which the
 flow's two-corner session reads about 1 ns low). Runs G2, G2D and R5 are described in route_second.rst (G2D's figures are the

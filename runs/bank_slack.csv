@@ -1,35 +1,35 @@
 # Worst slack (ns) per bank, chip and core timed flat with their own extractions
-# Written by make bank-slack (scripts/bank_slack.tcl) from run R12
+# Written by make bank-slack (scripts/bank_slack.tcl) from build/r12i and build/r12i_chip
 mode,corner,check,bank,edge_0_1,edge_1_2,request,edge_2_3,edge_3_4,return
-func,slow,setup,0,1.758,5.474,1.758,0.065,1.515,0.065
-func,slow,setup,1,1.385,5.558,1.385,0.723,0.687,0.687
-func,slow,setup,2,1.911,5.563,1.911,-0.363,1.559,-0.363
-func,slow,setup,3,1.111,5.155,1.111,1.280,1.090,1.090
-func,slow,setup,4,1.265,4.810,1.265,-0.130,0.895,-0.130
-func,slow,setup,5,1.233,5.112,1.233,-0.245,0.611,-0.245
-func,slow,setup,6,0.906,4.307,0.906,0.075,0.327,0.075
-func,slow,setup,7,0.207,5.089,0.207,-0.130,1.370,-0.130
-func,fast,hold,0,0.379,0.001,0.001,1.745,0.157,0.157
-func,fast,hold,1,0.299,-0.058,-0.058,1.714,0.138,0.138
-func,fast,hold,2,0.228,-0.007,-0.007,1.606,0.203,0.203
-func,fast,hold,3,0.277,0.005,0.005,1.607,0.123,0.123
-func,fast,hold,4,0.355,-0.053,-0.053,1.742,0.149,0.149
-func,fast,hold,5,0.425,-0.073,-0.073,1.400,0.167,0.167
-func,fast,hold,6,0.334,-0.063,-0.063,1.726,0.091,0.091
-func,fast,hold,7,0.326,-0.030,-0.030,1.640,0.120,0.120
-scan,slow,setup,0,34.258,37.974,34.258,32.565,34.015,32.565
-scan,slow,setup,1,33.885,38.058,33.885,33.223,33.187,33.187
-scan,slow,setup,2,34.411,38.063,34.411,32.137,34.059,32.137
-scan,slow,setup,3,33.611,37.655,33.611,33.780,33.590,33.590
-scan,slow,setup,4,33.765,37.310,33.765,32.370,33.395,32.370
-scan,slow,setup,5,33.733,37.612,33.733,32.255,33.111,32.255
-scan,slow,setup,6,33.406,36.807,33.406,32.575,32.827,32.575
-scan,slow,setup,7,32.707,37.589,32.707,32.370,33.870,32.370
-scan,fast,hold,0,0.379,0.001,0.001,1.745,0.157,0.157
-scan,fast,hold,1,0.299,-0.058,-0.058,1.714,0.138,0.138
-scan,fast,hold,2,0.228,-0.007,-0.007,1.606,0.203,0.203
-scan,fast,hold,3,0.277,0.005,0.005,1.607,0.123,0.123
-scan,fast,hold,4,0.355,-0.053,-0.053,1.742,0.149,0.149
-scan,fast,hold,5,0.425,-0.073,-0.073,1.400,0.167,0.167
-scan,fast,hold,6,0.334,-0.063,-0.063,1.726,0.091,0.091
-scan,fast,hold,7,0.326,-0.030,-0.030,1.640,0.120,0.120
+func,slow,setup,0,1.751,5.471,1.751,0.066,1.517,0.066
+func,slow,setup,1,1.368,5.558,1.368,0.721,0.749,0.721
+func,slow,setup,2,1.896,5.564,1.896,0.039,1.561,0.039
+func,slow,setup,3,1.093,5.154,1.093,1.280,1.093,1.093
+func,slow,setup,4,1.266,4.835,1.266,0.004,0.901,0.004
+func,slow,setup,5,1.226,5.128,1.226,0.039,0.610,0.039
+func,slow,setup,6,0.942,4.305,0.942,0.097,0.323,0.097
+func,slow,setup,7,0.195,5.092,0.195,0.183,1.370,0.183
+func,fast,hold,0,0.384,0.056,0.056,1.745,0.156,0.156
+func,fast,hold,1,0.298,0.054,0.054,1.715,0.138,0.138
+func,fast,hold,2,0.234,0.060,0.060,1.607,0.200,0.200
+func,fast,hold,3,0.262,0.056,0.056,1.606,0.123,0.123
+func,fast,hold,4,0.355,0.081,0.081,1.742,0.148,0.148
+func,fast,hold,5,0.423,0.054,0.054,1.400,0.166,0.166
+func,fast,hold,6,0.337,0.055,0.055,1.725,0.090,0.090
+func,fast,hold,7,0.332,0.052,0.052,1.640,0.119,0.119
+scan,slow,setup,0,34.251,37.971,34.251,32.566,34.017,32.566
+scan,slow,setup,1,33.869,38.058,33.869,33.221,33.249,33.221
+scan,slow,setup,2,34.396,38.064,34.396,32.539,34.061,32.539
+scan,slow,setup,3,33.594,37.654,33.594,33.780,33.593,33.593
+scan,slow,setup,4,33.766,37.335,33.766,32.504,33.401,32.504
+scan,slow,setup,5,33.726,37.628,33.726,32.539,33.110,32.539
+scan,slow,setup,6,33.442,36.805,33.442,32.597,32.823,32.597
+scan,slow,setup,7,32.695,37.592,32.695,32.683,33.870,32.683
+scan,fast,hold,0,0.384,0.056,0.056,1.745,0.156,0.156
+scan,fast,hold,1,0.298,0.054,0.054,1.715,0.138,0.138
+scan,fast,hold,2,0.234,0.060,0.060,1.607,0.200,0.200
+scan,fast,hold,3,0.262,0.056,0.056,1.606,0.123,0.123
+scan,fast,hold,4,0.355,0.081,0.081,1.742,0.148,0.148
+scan,fast,hold,5,0.423,0.054,0.054,1.400,0.167,0.167
+scan,fast,hold,6,0.337,0.055,0.055,1.725,0.090,0.090
+scan,fast,hold,7,0.332,0.052,0.052,1.640,0.119,0.119

@@ -226,16 +226,101 @@ netlist that both runs came from; the cause inside the check was not
 analysed. em-check on R12's IR currents passes (0.192 of the Metal1
 limit), and so do scan-sim and reset-sim on R12's routed netlist.
 
-7 Not done
+7 Runs R12F to R12I: the ECO on estimated and extracted wires
+==============================================================
+
+Each run is the ECO stage on R12's routed database (route.odb and its
+extraction copied into its own folder), then finish, GDS and views, and
+sign-off's timing checks with a trial settings file that names the run's
+files (``signoff run ... --only slack,clocks,electrical``). R12H was stopped
+after its sizing; its log gave the cause that R12I addresses.
+
+.. table:: ECO runs on R12, flow changes and results
+
+   ===== ================================================= ============================================= ==================================================
+   Run   ECO as changed for the run                        ECO's work                                    Sign-off timing (slow, func)
+   ===== ================================================= ============================================= ==================================================
+   R12E  extraction alone; irq register moved              457 nets routed again, 21 min                 setup -0.615 ns (27), 25 slew and 3 load pins,
+                                                                                                         irq register 1.0 ns early (port skew)
+   R12F  placement estimate under the extraction; no       9 macro pin buffers, 48 cells sized, 104      setup -0.042 ns (2: bank 7 read hop), irq
+         register move; buffers at long macro inputs       hold buffers; 477 nets, 8 min                 -0.010 ns; hold, clocks, electrical pass
+   R12G  R12F, sizing margin 0.05 ns, repeaters on long    71 cells sized, 1 repeater kept (irq), 1      setup -0.060 ns (1: bank 7 read hop); irq,
+         wires of missing paths                            taken out; 523 nets, 10 min                   hold, clocks, electrical pass
+   R12H  R12G, extraction read again after sizing          stopped: after one sizing round the           not run
+                                                           extraction put bank 2's read hop at -0.235 ns
+   R12I  R12G, three sizing rounds, the extraction read    sizing rounds: 5 misses (worst -0.235 ns),    see below
+         again before each                                 2 (-0.026), 2 (-0.010), 1 (irq, -0.010);
+                                                           1 repeater kept (irq); 528 nets, 10 min
+   ===== ================================================= ============================================= ==================================================
+
+Three causes, each read from the runs above:
+
+- In R12E the edited nets had no parasitics in the session at all.
+  Estimating every net from placement and then reading the extraction
+  over it (R12F) leaves the extraction on the nets it holds and gives a
+  new or reconnected net its placement estimate (a probe on R12's database:
+  a buffer inserted at bank 4's ``A_DIN[22]`` gave its two nets 0.14 and
+  0.10 pF instead of none).
+- Sizing estimates the nets of the cells it resizes again from placement.
+  Long read-hop wires detour round the macros and extract at up to 1.9
+  times their placement estimate (bank 4's ``A_DIN[22]`` net: 0.15 pF
+  estimated, 0.29 pF extracted), so a sized path looked met while it was
+  not: bank 7's read hop missed by 0.042 ns in R12F and 0.060 ns in R12G
+  at sign-off, and R12H found bank 2's at -0.235 ns once the extraction
+  was read again. R12I reads the extraction again after each sizing round.
+- Sizing cannot shorten a wire: ``irq`` stayed at -0.010 ns after every
+  sizing. One repeater on its 887 um wire gave +0.020 ns in the ECO's
+  session (R12G, R12I).
+
+A trial start of R12G counted 102,567 changed nets, because the new step
+overwrote the variable that held the start state; the stage now stops
+before destroying any wire when more than 5,000 nets changed, which caught
+the second start.
+
+8 Run R12I
 ==========
 
-- The ECO must repair against the parasitics of the nets that it edits,
-  and give every input of a moved register repeaters, before it can close
-  R12's residue (setup -0.342 ns on the read hops of banks 2, 4, 5 and 7,
-  hold -0.175 ns at bank 6's macro inputs, two SRAM input slews, the host
-  port skew and one antenna net).
-- The clock structure is still the stock builder's, now with its long
-  leaves led round the macros; the extracted spread is 1.49 ns against the
+Run R12I (build/r12i) is the ECO stage of commit e37e84e on R12's routed
+database, then ``make finish gds views`` with ``FINISH_FROM=eco`` and the
+chip on its views (build/r12i_chip). The ECO put 9 buffers at macro input
+pins, sized 9 clock buffers of the host port registers, inserted 15
+buffers for slew and fanout, sized 77 cells in four rounds, kept one
+repeater on ``irq``'s wire, inserted 103 hold buffers and routed 528 nets
+again (518 changed) to 0 DRC markers and 0 antenna nets in 10 minutes,
+with one antenna round.
+
+.. table:: Sign-off timing, runs R12 and R12I (slow corner for setup, all corners for hold, both modes)
+
+   ========================== ============================ ============================
+   Item                       R12                          R12I
+   ========================== ============================ ============================
+   Core setup                 -0.342 ns, 24 endpoints      +0.024 ns
+   Core ``irq`` output        -0.010 ns                    met
+   Core hold                  -0.175 ns slow, -0.051 fast  +0.042 ns
+   Core electrical            2 SRAM input slew pins       pass (19 of 19)
+   Core clocks                port skew 0.525 ns           pass (22 of 22)
+   Chip setup, hold           +0.328 ns, +0.095 ns         +0.379 ns, +0.093 ns
+   Chip clocks, electrical    pass                         pass
+   ========================== ============================ ============================
+
+The R12I figures come from build/signoff/r12i_core_t and r12i_chip_t
+(``--only slack,clocks,electrical`` with settings files that name the
+run's files). The clock report of the final database (build/r12i/
+final_clock.rpt) gives ``clk`` 28 levels, 3.19 ns mean insertion and a
+spread of 1.50 ns, and every bank macro 0.02 to 0.47 ns ahead of its
+registers, as in R12: the ECO does not touch the tree beyond the host
+port registers' nine buffers.
+
+The rtl check on R12I's netlist (build/signoff/rtl_r12i, 606 s) fails the
+same 63 registers as on R12 (runs/rtl_check.rst section 6).
+
+9 Not done
+==========
+
+- The clock structure is still the stock builder's, with its long leaves
+  led round the macros; the extracted spread is 1.50 ns against the
   0.40 ns target.
-- The chip's complete sign-off, its DRC on R12's chip, and ``make
-  signoff`` from a clean checkout were not run.
+- The ECO's evaluation of a repeater compares an estimate with an
+  extraction; the one repeater taken out in R12I gave its source net a
+  placement estimate for the rest of the session.
+- ``make signoff`` from a clean checkout was not run.
