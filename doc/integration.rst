@@ -12,10 +12,19 @@ and grid, the kit's seal ring and density fill. The die is 3,070 um by
 2,816 um. The core runs from a 1.2 V supply (VDD, VSS) and the pads from a
 3.3 V supply (IOVDD, IOVSS).
 
-Figures in this document come from run R9b, the routed layout of record,
-unless another run is named. Its databases are build/bbrx_core and
-build/bbrx_chip, and its sign-off runs are build/signoff/bbrx_core and
-build/signoff/bbrx_chip. Run R9b is not signed off (section 9).
+Figures in this document come from run R12I, the routed layout of record,
+unless another run is named. Its databases are build/r12i (core) and
+build/r12i_chip (chip), to which build/bbrx_core and build/bbrx_chip
+point. Its timing sign-off runs, which made the slack, clocks and
+electrical checks alone, are build/signoff/r12i_core_t and
+build/signoff/r12i_chip_t. Run R12I is not signed off (section 9).
+
+The complete sign-off of the chip and the core's power, IR drop and
+electromigration figures do not exist yet for run R12I. Sections 7.2 (IR
+drop), 7.3 (electromigration) and 7.4 (power) and the hand-off run of
+section 8 therefore still quote run R9b, whose databases are build/r9b_core
+and build/r9b_chip. The build and sign-off folders that those sections
+name held run R9b's databases and runs when the figures were taken.
 
 ``make handoff`` builds every view of section 8 from the committed files into
 the core folder (``OUT``, build/bbrx_core by default) and the chip folder
@@ -50,14 +59,15 @@ to 64.
 2.2 Pad table
 -------------
 
-The pads of run R9b are listed below by lead, as ``scripts/pad_table.tcl``
-wrote them to runs/pads.csv from the routed chip database. The pad position
-is the pad cell's centre measured from the die's northwest corner (x to the
-east, y to the south). The bond pad centre is given in the layout's own
-coordinates, whose origin is the die's southwest corner. All values are in
-um. Cell names are the kit's I/O cells without the ``sg13g2_`` prefix.
+The pads of run R12I are listed below by lead, as ``scripts/pad_table.tcl``
+wrote them to build/h_int/pads.csv from the routed chip database
+(build/r12i_chip/final.odb). The pad position is the pad cell's centre
+measured from the die's northwest corner (x to the east, y to the south).
+The bond pad centre is given in the layout's own coordinates, whose origin
+is the die's southwest corner. All values are in um. Cell names are the
+kit's I/O cells without the ``sg13g2_`` prefix.
 
-.. table:: Pads and bond pads by lead (run R9b)
+.. table:: Pads and bond pads by lead (run R12I)
 
    ==== ============ ===== ============ ========== ========== ======= =======
    Lead Signal       Side  Cell         From NW, x From NW, y Bond x  Bond y
@@ -147,14 +157,29 @@ fault in that list.
 ``make pad-table-selftest`` swaps ``host_data[3]`` and ``host_data[4]``,
 each with its bond pad, in a copy of the database (``scripts/spoil_pads.tcl``)
 and passes only when the check fails at the 22nd pad from the northwest
-corner. On run R9b the check passed (64 pads, north row on leads 3 to 32)
-and the self-test failed as required::
+corner. On run R12I the check passed (64 pads, north row on leads 3 to 32)
+and the self-test failed as required, as on run R9b::
 
    PAD TABLE FAIL north row differs from the board order at pad 22 from the
    northwest corner: host_data[3] where the board has host_data[4]
 
-runs/pads.csv was written by ``scripts/pad_table.tcl`` from
-build/bbrx_chip/final.odb, as its first line says.
+Both targets read build/r12i_chip/final.odb through a folder of links
+(build/h_int/chip), so that their logs and the spoiled copy were written
+outside the chip folder, and ``-o`` on the chip's stages kept make from
+rebuilding any of them. The table was made with two threads by the
+command below. ::
+
+   make pad-table THREADS=2 CHIP=build/h_int/chip PAD_TABLE=build/h_int/pads.csv PAD_RUN=R12I \
+     -o build/h_int/chip/final.odb -o build/h_int/chip/route.odb -o build/h_int/chip/pdn.odb \
+     -o build/h_int/chip/floorplan.odb -o build/h_int/chip/synth.v
+
+The 64 rows of run R12I's table were compared field by field (lead,
+signal, side, pad instance, cell, pad position and bond pad centre) with
+run R9b's table, runs/pads.csv, which ``scripts/pad_table.tcl`` wrote from
+R9b's chip database. They are identical, so no pad or bond pad has moved
+since run R9b. The die is 3,070 um by 2,816 um in both runs
+(build/r12i_chip/die_um.txt). runs/pads.csv still carries run R9b's name
+in its first line.
 
 3 Ports and timing budgets
 ==========================
@@ -225,48 +250,60 @@ so their earliest and latest times are equal.
 3.3 Core pin loads
 ------------------
 
-The core's largest input pin capacitances, read from its Liberty views, are
-listed below. Every other input presents at most 5.1 fF and every output
-at most 1.4 fF at every corner. The ``spi_sck`` pin's 0.534 pF at the slow
-corner loads the ``spi_sck`` pad beyond its slew and capacitance limits
-(section 9).
+The core's largest input pin capacitances, read from its Liberty views of
+run R12I (build/r12i/views/bbrx_core_CORNER.lib), are listed below. Every
+other input presents at most 4.9 fF and every output at most 1.6 fF at
+every corner.
 
-.. table:: Core input pin capacitance (run R9b, pF)
+.. table:: Core input pin capacitance (run R12I, pF)
 
    =========== ======== ======== ========
    Pin         Slow     Typical  Fast
    =========== ======== ======== ========
-   spi_sck     0.5338   0.4797   0.3824
-   fe_clk      0.0897   0.0832   0.0709
-   clk         0.0283   0.0284   0.0278
-   scan_in[0]  0.0185   0.0196   0.0209
+   fe_clk      0.0228   0.0235   0.0240
+   spi_sck     0.0193   0.0203   0.0215
+   clk         0.0192   0.0202   0.0214
+   spi_cs_n    0.0048   0.0049   0.0050
    =========== ======== ======== ========
 
-3.4 Timing of run R9b
----------------------
+In run R9b the ``spi_sck`` pin presented 0.534 pF at the slow corner, which
+loaded the ``spi_sck`` pad beyond its slew and capacitance limits. In run
+R12I no pin of the chip is over its slew or capacitance limit, and the
+chip's electrical check passes (build/signoff/r12i_chip_t).
 
-The worst slack that the sign-off runs found at each level is listed below.
-The chip is timed through the core's Liberty views, so its figures leave
-out paths inside the core (doc/own_checks.rst covers flat timing).
+3.4 Timing of run R12I
+----------------------
 
-.. table:: Worst slack by level, mode and corner (run R9b, ns)
+The worst slack that the timing sign-off runs of run R12I found at each
+level is listed below (report.json and timing/MODE/CORNER/setup.rpt and
+hold.rpt of build/signoff/r12i_core_t and build/signoff/r12i_chip_t). Both
+runs passed their slack, clocks and electrical checks. The chip is timed
+through the core's Liberty views, so its figures leave out paths inside
+the core (doc/own_checks.rst covers flat timing).
 
-   ======= ====== ============ ======== ======== ========================================
-   Level   Mode   Corner       Setup    Hold     Worst path
-   ======= ====== ============ ======== ======== ========================================
-   core    func   slow         -0.256   -0.719   setup bank 5 read, hold acq
-   core    func   typical      0.498    -0.609   hold: acq
-   core    func   fast         0.808    -0.547   hold: acq
-   core    scan   slow         4.990    -0.719   hold: acq
-   core    scan   typical      6.632    -0.609   hold: acq
-   core    scan   fast         7.567    -0.547   hold: acq
-   chip    func   slow         2.199    -0.336   hold: spi_cs_n into the core
-   chip    func   typical      2.379    -0.310   hold: spi_cs_n into the core
-   chip    func   fast         2.474    -0.257   hold: spi_cs_n into the core
-   chip    scan   slow         -0.469   6.992    setup: spi_miso output
-   chip    scan   typical      3.364    4.846
-   chip    scan   fast         5.485    3.187
-   ======= ====== ============ ======== ======== ========================================
+.. table:: Worst slack by level, mode and corner (run R12I, ns)
+
+   ======= ====== ============ ======== ======== ========================================================
+   Level   Mode   Corner       Setup    Hold     Worst paths
+   ======= ====== ============ ======== ======== ========================================================
+   core    func   slow         0.024    0.139    setup: bank 4 read, hold: survivor address
+   core    func   typical      0.601    0.075    setup: irq output, hold: survivor address
+   core    func   fast         0.886    0.042    setup: irq output, hold: survivor address
+   core    scan   slow         5.158    0.139    setup: scan_in[0] into fe_rx, hold: survivor address
+   core    scan   typical      6.765    0.075    setup: scan_in[0] into fe_rx, hold: survivor address
+   core    scan   fast         7.665    0.042    setup: scan_in[0] into fe_rx, hold: survivor address
+   chip    func   slow         2.002    0.542    setup: host_data[2] output, hold: spi_cs_n into the core
+   chip    func   typical      2.272    0.260    setup: host_data[2] output, hold: spi_cs_n into the core
+   chip    func   fast         2.412    0.093    setup: host_data[2] output, hold: spi_cs_n into the core
+   chip    scan   slow         0.379    7.602    setup: spi_miso output, hold: scan_in[2] into the core
+   chip    scan   typical      3.902    4.610    setup: spi_miso output, hold: host_valid output
+   chip    scan   fast         5.811    3.060    setup: spi_miso output, hold: host_valid output
+   ======= ====== ============ ======== ======== ========================================================
+
+The bank 4 path runs from the macro's data output to its read register
+(``u_xbar.bank_rdata[278]``). The survivor address path runs from the
+traceback's write address register (``u_vit.u_trace.u_high.write_addr[5]``)
+to the address pins of the survivor macro ``u_vit.u_trace.u_low.u_macro``.
 
 4 Clocks
 ========
@@ -285,28 +322,32 @@ The chip's clocks are listed below. Each enters on its own input pad, and
    spi_sck    100 ns       40 ns        pin ``spi_sck``, asynchronous to ``clk``
    ========== ============ ============ ===============================================
 
-The core's clock trees of run R9b are listed below. The figures are late
+The core's clock trees of run R12I are listed below. The figures are late
 arrivals at the slow corner with extracted parasitics, counted from the
 core's clock pins (``scripts/clock_tree_report.tcl``,
-build/bbrx_core/final_clock.rpt).
+build/r12i/final_clock.rpt).
 
-.. table:: Core clock trees (run R9b, slow corner, ns)
+.. table:: Core clock trees (run R12I, slow corner, ns)
 
    ======== ====== ======= ======= ====== ====== ====== ====== ===========
    Clock    Sinks  Macros  Levels  Min    Mean   Max    Skew   Repeaters
    ======== ====== ======= ======= ====== ====== ====== ====== ===========
-   clk      14401  12      29      3.456  3.893  5.338  1.882  7450
-   fe_clk   230    0       5       0.584  0.724  0.816  0.232  91
-   spi_sck  54     0       4       1.755  1.759  1.802  0.046  18
+   clk      14401  12      28      2.720  3.191  4.216  1.496  6723
+   fe_clk   230    0       5       0.586  0.717  0.769  0.184  85
+   spi_sck  54     0       9       1.335  1.340  1.383  0.048  23
    ======== ====== ======= ======= ====== ====== ====== ====== ===========
 
-The SRAM clock pins are clocked 0.08 ns to 0.97 ns ahead of the mean
-arrival at the registers that request from them and read from them, except
-bank 1, which is 0.05 ns to 0.07 ns behind. The mean arrival of ``clk`` at
-the core's registers, against which its port budgets count, is 3.675 ns at the slow, 2.341 ns at the typical and 1.597 ns at the
-fast corner (sign-off figures ``clock_arrival_clk_*``). ``fe_clk`` arrives
-at 0.682 ns, 0.425 ns and 0.280 ns, and ``spi_sck`` at 1.662 ns, 1.105 ns
-and 0.787 ns. The chip adds no clock buffer of its own.
+Every SRAM clock pin is clocked ahead of the mean arrival at the registers
+that request from it and read from it, by 0.02 ns (bank 5's readers) to
+0.61 ns (the survivor macro ``u_vit.u_trace.u_low.u_macro``). The mean
+arrival of ``clk`` at the core's registers, against which its port budgets
+count, is 3.008 ns at the slow, 1.939 ns at the typical and 1.343 ns at the
+fast corner (sign-off figures ``clock_arrival_clk_*`` of
+build/signoff/r12i_core_t). ``fe_clk`` arrives at 0.672 ns, 0.433 ns and
+0.296 ns, and ``spi_sck`` at 1.265 ns, 0.810 ns and 0.554 ns. The chip adds
+no clock buffer of its own. Besides the core, its netlist holds only the
+pad ring (pads, bond pads, corner cells and I/O fillers) and 44 antenna
+diodes (build/r12i_chip/final.v).
 
 5 Resets
 ========
@@ -343,13 +384,21 @@ later) empties both sides of the sample FIFO and restarts every channel, so
 open frames end at the host with ``host_error``. A transfer in the first
 ``clk`` cycle after any reset ends is handled normally.
 
+The four-state reset simulation (``make reset-sim``, doc/own_checks.rst
+section 3) passed on the routed netlist of run R12I (build/r12i/final.v,
+log build/signoff/r12i_own.out). With ``rst_n`` low for 200 ns from time
+zero, every control output was known 26.5 ns after time zero or earlier,
+none was unknown from 16 ``clk`` periods after ``rst_n`` rose, and the SPI
+read of ``ID`` returned 0xB8.
+
 6 Test
 ======
 
 The core has full scan in four chains, from ``scan_in[n]`` to
-``scan_out[n]``, stitched by placement. In run R9b they hold 3,670, 3,671,
-3,670 and 3,671 flops (14,682 in all), with three lockup latches where a
-chain changes clock. With ``scan_en`` high every clock pin shifts at up to
+``scan_out[n]``, stitched by placement. In run R12I they hold 3,670,
+3,671, 3,670 and 3,671 flops (14,682 in all), with three lockup latches
+where a chain changes clock (build/r12i/scan_chains.txt, the same chains as
+in run R9b). With ``scan_en`` high every clock pin shifts at up to
 25 MHz, every synchronized reset is released, the register-driven resets
 are held inactive and every clock gate is open.
 
@@ -366,8 +415,11 @@ Patterns must follow these rules, which ``make scan-sim`` applies
   ``scan_en`` falls and rises with every clock low, and ``fe_clk`` and
   ``spi_sck`` stay low.
 
-On the routed netlist of run R9b the shift and capture simulation passed
-(``SCAN SIMULATION PASS``, build/r9_scan.log). The SRAM macros lie outside
+On the routed netlist of run R12I (build/r12i/final.v, with
+build/r12i/scan_chains.txt) the shift and capture simulation passed
+(``SCAN SIMULATION PASS``, log build/signoff/r12i_own.out). All 14,682
+flops matched the chain model at every step of both rounds, and no
+``scan_out`` bit differed from it on any chain. The SRAM macros lie outside
 the chains and their BIST ports are held off in the core, so the pins give
 no direct test of the memories.
 
@@ -397,8 +449,8 @@ whose own TopMetal2 covers their rail. TopMetal2 straps, 10 um wide at
 75 um pitch (26 a net), cross the core from one side of the ring to the
 other and land by TopVia2 on the core's supply pins, which are its own
 TopMetal1 straps, 4 um wide at 50 um pitch (138 VDD and 141 VSS pin shapes
-in run R9b). doc/chip.rst sections 3 and 4 and doc/floorplan.rst section 5
-give the grids in full.
+in run R12I, build/r12i/views/bbrx_core.lef, as in run R9b). doc/chip.rst
+sections 3 and 4 and doc/floorplan.rst section 5 give the grids in full.
 
 7.2 Static IR drop
 ------------------
@@ -609,17 +661,28 @@ fillers, which have no Liberty model and are read as black boxes.
 9 Known limits
 ==============
 
-- Run R9b is not signed off. The core misses setup by 0.256 ns (bank 5's
-  read hop), hold by 0.719 ns (acq registers behind two long ``clk`` tree
-  nets) and the ``irq`` output by 0.014 ns. The chip misses hold at the
-  core's ``spi_cs_n`` pin by 0.336 ns and the scan-mode ``spi_miso`` output
-  by 0.469 ns. The ``spi_sck`` pad misses its slew and load limits
-  (1.362 ns against 1.2 ns, 540.6 fF against 511.9 fF), following the core's
-  0.534 pF ``spi_sck`` input. signoff/pending lists each miss.
-- The chip's DRC on run R9b has no complete result.
-- The chip's IR drop with the core's current comes from a partial run
-  (power and IR only), and so does the chip's electromigration (section
-  7.3). IOVDD and IOVSS are not analysed.
+- Run R12I is not signed off. Its timing sign-off runs pass setup, hold,
+  clocks and electrical at both levels (section 3.4), with worst slack of
+  0.024 ns (setup) and 0.042 ns (hold) at the core and 0.379 ns and
+  0.093 ns at the chip (build/signoff/r12i_core_t,
+  build/signoff/r12i_chip_t). The chip's complete sign-off, with its DRC
+  and LVS, and the core's power, IR drop and electromigration figures have
+  no result on run R12I yet, so sections 7.2 to 7.4 quote run R9b.
+  signoff/pending lists each open item.
+- The core's rtl check stays open on a ``tool:`` row of signoff/pending.
+  The check passes on run R9b's layout and fails 63 of 14,896 registers on
+  run R12I's, although both layouts come from the same synthesis netlist
+  (runs/rtl_check.rst section 6). ``make synth-match`` stands in and passes
+  on run R12I (build/signoff/r12i_own.out).
+- Flat timing of both levels (``make flat-timing``, build/own_flat) misses
+  hold by 6 ps at the fast corner on run R12I. The path is a scan shift
+  path from ``u_vit.u_trace.trace_column[31]`` into the ``SCD`` pin of
+  ``u_host_tx.end_hw[18]`` (-0.006 ns), found by the functional and the
+  scan session alike. Setup and the other corners pass, and sign-off's own
+  hold check on the core passes (0.042 ns).
+- On run R9b the chip's IR drop with the core's current came from a partial
+  run (power and IR only), and so did the chip's electromigration (sections
+  7.2 and 7.3). IOVDD and IOVSS are not analysed.
 - The lead numbering of section 2.1 is this document's rule. No bond
   diagram was drawn, so wire lengths and angles are not checked.
 - The SRAM macros have no test access from the pins (section 6).
