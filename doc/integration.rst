@@ -19,12 +19,10 @@ point. Its timing sign-off runs, which made the slack, clocks and
 electrical checks alone, are build/signoff/r12i_core_t and
 build/signoff/r12i_chip_t. Run R12I is not signed off (section 9).
 
-The complete sign-off of the chip and the core's power, IR drop and
-electromigration figures do not exist yet for run R12I. Sections 7.2 (IR
-drop), 7.3 (electromigration) and 7.4 (power) and the hand-off run of
-section 8 therefore still quote run R9b, whose databases are build/r9b_core
-and build/r9b_chip. The build and sign-off folders that those sections
-name held run R9b's databases and runs when the figures were taken.
+The complete sign-off runs of run R12I are build/signoff/bbrx_core and
+build/signoff/bbrx_chip, which give sections 7.2 to 7.4 their figures. The
+hand-off run of section 8 still quotes run R9b, whose databases are
+build/r9b_core and build/r9b_chip.
 
 ``make handoff`` builds every view of section 8 from the committed files into
 the core folder (``OUT``, build/bbrx_core by default) and the chip folder
@@ -458,49 +456,46 @@ sections 3 and 4 and doc/floorplan.rst section 5 give the grids in full.
 The specification allows 3% of the supply per rail, divided as 2% for the
 core and 1% for the chip, since the drops of the two levels add. The drops
 that sign-off found at the workload's power (section 7.4) are listed below.
-The core's come from its full run (build/signoff/bbrx_core/ir). The chip's
-come from a run of the power and IR checks alone on the same chip database
-(build/h_handoff/signoff_chip_ir/ir), made after the core's run, so that
-the core counts with its own run's 81.74 mW.
+They come from the complete runs of run R12I, the core's first
+(build/signoff/bbrx_core/ir) and the chip's after it
+(build/signoff/bbrx_chip/ir), so that the chip counts the core with its
+own run's 93.41 mW.
 
-.. table:: Static IR drop by level (run R9b)
+.. table:: Static IR drop by level (run R12I)
 
    ====== =================== =================== =================== ===========
    Net    Core                Chip                Sum                 Limit
    ====== =================== =================== =================== ===========
-   VDD    0.745 mV (0.062%)   8.792 mV (0.733%)   9.537 mV (0.795%)   36 mV (3%)
-   VSS    0.526 mV (0.044%)   7.727 mV (0.644%)   8.253 mV (0.688%)   36 mV (3%)
+   VDD    0.671 mV (0.056%)   10.047 mV (0.837%)  10.718 mV (0.893%)  36 mV (3%)
+   VSS    0.534 mV (0.045%)   8.830 mV (0.736%)   9.364 mV (0.780%)   36 mV (3%)
    ====== =================== =================== =================== ===========
 
 Each level is also within its own share (24 mV for the core, 12 mV for the
 chip). The chip's worst point is reported at the core instance (1535.08 um,
 1408 um, the die's centre). Its drop is about seven times the hand figure of
 doc/chip.rst section 4, which took the core's current as drawn evenly along
-the straps. The chip's full run (build/signoff/bbrx_chip) was made before
-the core's run existed and gave the core no power (``u_core`` at 0 W in
-ir/VDD.tcl), so its 0.000 mV leaves the core's current out and is not used
-here. IOVDD and IOVSS feed no logic cell and were not analysed.
+the straps. IOVDD and IOVSS feed no logic cell and were not analysed.
 
 7.3 Electromigration
 --------------------
 
 ``make em-check`` compares sign-off's DC currents with the limits of the
-kit's technology LEF. On the core's currents of run R9b
-(build/signoff/bbrx_core/ir, build/r9_em.log) it passes with the figures
-listed below.
+kit's technology LEF. On the core's currents of run R12I
+(build/signoff/bbrx_core/ir, log build/signoff/r12i_em.out) it passes with
+the figures listed below.
 
-.. table:: DC current against the LEF limits (run R9b, core)
+.. table:: DC current against the LEF limits (run R12I, core)
 
    ========== ============= ============ ======== =======================
    Layer      Limit         Worst        Ratio    Where
    ========== ============= ============ ======== =======================
-   Metal1     1.0 mA/um     0.1970       0.197    VDD (88.91, 476.28)
-   Via1       0.4 mA/cut    0.0070       0.017    VDD (39.09, 476.28)
-   Via2-Via4  0.4 mA/cut    0.0070       0.017    VDD (39.80, 476.28)
-   TopVia1    1.4 mA/cut    0.0174       0.012    VDD (39.80, 476.28)
-   Metal4     2.0 mA/um     0.0004       0.000    VSS (16.09, 550.79)
+   Metal1     1.0 mA/um     0.1953       0.195    VDD (538.12, 627.48)
+   Via1       0.4 mA/cut    0.0067       0.017    VDD (439.77, 1074.03)
+   Via2-Via4  0.4 mA/cut    0.0067       0.017    VDD (439.80, 1073.52)
+   TopVia1    1.4 mA/cut    0.0166       0.012    VDD (439.80, 1073.52)
+   Metal4     2.0 mA/um     0.0004       0.000    VSS (16.09, 1148.03)
    Metal5     2.0 mA/um     0.0004       0.000    VDD (1539.80, 1843.96)
-   TopMetal1  15.0 mA/um    0.0000       0.000    VDD (1739.80, 905.00)
+   TopMetal1  15.0 mA/um    0.0000       0.000    VDD (1639.80, 25.00)
    ========== ============= ============ ======== =======================
 
 ``make em-check-chip`` runs the check on the chip's database. There it also
@@ -508,32 +503,27 @@ judges the pads' supply rails, the bond pads, the chip's own supply pins
 (which the IR run turns into stripes) and the metal of the via arrays. A
 segment that spans two abutting shapes takes the narrower width. The check
 fails when the database is not among the inputs of the sign-off run that
-made the currents. On run R9b's chip (build/bbrx_chip/final.odb, the
-database of both chip runs named here) all 83,162 segments are judged, and
-none lies on an unknown shape. The currents come from the partial chip run
-that gives the core its 81.74 mW (build/h_handoff/signoff_chip_ir, set as
-``EM_CHIP_RUN``, log build/h_em/em_check_chip_loaded.out). The chip passes
-with the figures listed below.
+made the currents. On run R12I's chip (build/r12i_chip/final.odb, with the
+currents of its complete run build/signoff/bbrx_chip, log
+build/signoff/r12i_em_chip.out) all 83,162 segments are judged, and none
+lies on an unknown shape. The chip passes with the figures listed below.
 
-.. table:: DC current against the LEF limits (run R9b, chip)
+.. table:: DC current against the LEF limits (run R12I, chip)
 
    ========== ============= ============ ======== =======================
    Layer      Limit         Worst        Ratio    Where
    ========== ============= ============ ======== =======================
-   TopMetal2  16.0 mA/um    1.3649       0.085    VDD (2738.88, 2443.49)
-   TopMetal1  15.0 mA/um    1.1630       0.078    VDD (2738.88, 2374.78)
-   Metal3     2.0 mA/um     0.1469       0.073    VDD (2761.00, 475.00)
-   Metal4     2.0 mA/um     0.1470       0.073    VDD (2782.10, 475.00)
-   Metal5     2.0 mA/um     0.1469       0.073    VDD (2781.00, 475.00)
-   TopVia2    10.0 mA/cut   0.2929       0.029    VDD (2738.88, 2438.10)
-   Metal1     1.0 mA/um     0.0072       0.007    VDD (333.87, 359.10)
-   Metal2     2.0 mA/um     0.0123       0.006    VDD (2928.50, 2341.00)
+   TopMetal2  16.0 mA/um    1.5594       0.097    VDD (2738.88, 2443.49)
+   TopMetal1  15.0 mA/um    1.3290       0.089    VDD (2738.88, 2374.78)
+   Metal3     2.0 mA/um     0.1678       0.084    VDD (2761.00, 475.00)
+   Metal4     2.0 mA/um     0.1679       0.084    VDD (2782.10, 475.00)
+   Metal5     2.0 mA/um     0.1678       0.084    VDD (2781.00, 475.00)
+   TopVia2    10.0 mA/cut   0.3347       0.033    VDD (2738.88, 2438.10)
+   Metal1     1.0 mA/um     0.0082       0.008    VDD (333.87, 359.10)
+   Metal2     2.0 mA/um     0.0141       0.007    VDD (2928.50, 2341.00)
    ========== ============= ============ ======== =======================
 
-The cut layers Via1 to TopVia1 stay below 0.001 of their limits. The
-complete chip run (build/signoff/bbrx_chip) gave the core no power, and its
-currents reach 1.8e-7 of the Metal1 limit at most, so they say nothing about
-the core's supply.
+The cut layers Via1 to TopVia1 stay below 0.001 of their limits.
 
 7.4 Power
 ---------
@@ -546,22 +536,21 @@ parasitics. The activity comes from a run without cell delays, so glitch
 power is left out. The figures are listed below (report.json of each
 sign-off run, ``power`` check).
 
-.. table:: Power by level (run R9b, typical corner, mW)
+.. table:: Power by level (run R12I, typical corner, mW)
 
    ================== ======== ========= ========== ========= ======= ======== ======
    Level              Total    Internal  Switching  Leakage   Clock   Macros   Pads
    ================== ======== ========= ========== ========= ======= ======== ======
-   core (bbrx_core)   81.74    59.08     22.63      0.031     39.30   0.98     0
-   chip cells         4.263    0.520     3.742      0.000     0       0        4.263
-   chip total         86.00    59.60     26.37      0.031     39.30   0.98     4.263
+   core (bbrx_core)   93.41    69.42     23.95      0.033     50.81   0.98     0
+   chip cells         4.260    0.520     3.740      0.000     0       0        4.260
+   chip total         97.67    69.94     27.69      0.033     50.81   0.98     4.260
    ================== ======== ========= ========== ========= ======= ======== ======
 
-The core's row is the core's own run on its instance in the same workload
-(347,775 pins annotated, build/signoff/bbrx_core). The chip cells are the
-pads and antenna diodes (176 pins, build/signoff/bbrx_chip). The chip's run
-of build/h_handoff/signoff_chip_ir counts the core with its own run's power
-and reports the total, 86.003 mW. Of the pads, ``host_clk`` into its 10 pF
-load takes 4.12 mW.
+The core's row is the core's own complete run on its instance in the same
+workload (347,870 pins annotated, build/signoff/bbrx_core). The chip cells
+are the pads and antenna diodes (176 pins, build/signoff/bbrx_chip). The
+chip's complete run counts the core with its own run's power and reports
+the total, 97.67 mW.
 
 8 Views
 =======
@@ -665,9 +654,9 @@ fillers, which have no Liberty model and are read as black boxes.
   clocks and electrical at both levels (section 3.4), with worst slack of
   0.024 ns (setup) and 0.042 ns (hold) at the core and 0.379 ns and
   0.093 ns at the chip (build/signoff/r12i_core_t,
-  build/signoff/r12i_chip_t). The chip's complete sign-off, with its DRC
-  and LVS, and the core's power, IR drop and electromigration figures have
-  no result on run R12I yet, so sections 7.2 to 7.4 quote run R9b.
+  build/signoff/r12i_chip_t). The core's complete run says SIGNOFF OPEN
+  with 28 checks passed and rtl open; the chip's says SIGNOFF OPEN with 28
+  passed, DRC and LVS among them, and mutants and levels open.
   signoff/pending lists each open item.
 - The core's rtl check stays open on a ``tool:`` row of signoff/pending.
   The check passes on run R9b's layout and fails 63 of 14,896 registers on
@@ -680,9 +669,7 @@ fillers, which have no Liberty model and are read as black boxes.
   ``u_host_tx.end_hw[18]`` (-0.006 ns), found by the functional and the
   scan session alike. Setup and the other corners pass, and sign-off's own
   hold check on the core passes (0.042 ns).
-- On run R9b the chip's IR drop with the core's current came from a partial
-  run (power and IR only), and so did the chip's electromigration (sections
-  7.2 and 7.3). IOVDD and IOVSS are not analysed.
+- IOVDD and IOVSS are not analysed for IR drop.
 - The lead numbering of section 2.1 is this document's rule. No bond
   diagram was drawn, so wire lengths and angles are not checked.
 - The SRAM macros have no test access from the pins (section 6).

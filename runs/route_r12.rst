@@ -314,6 +314,42 @@ port registers' nine buffers.
 The rtl check on R12I's netlist (build/signoff/rtl_r12i, 606 s) fails the
 same 63 registers as on R12 (runs/rtl_check.rst section 6).
 
+The complete core sign-off of R12I (``signoff run signoff/bbrx_core.toml
+-j 5 --record``, build/signoff/bbrx_core, 1 h 38 min) gives SIGNOFF OPEN
+with 28 checks passed and only rtl open, on its 'tool:' row::
+
+   PASS  slack        42 of 42 items passed, 450 s
+   PASS  clocks       22 of 22 items passed, 688 s
+   PASS  lvs          11 of 11 items passed, 1027 s
+   PASS  power        5 of 5 items passed, 3574 s
+   PASS  ir           2 of 2 items passed, 4609 s
+   PASS  drc          3 of 3 items passed, 5000 s
+   OPEN  rtl          5 of 6 items passed, 5499 s
+   PASS  mutants      2 of 2 items passed, 5875 s
+   SIGNOFF OPEN bbrx_core (not signed off): 28 passed; open: rtl
+
+Power is 93.41 mW at typical with the workload's activity (50.81 mW of it
+clock), and the IR drop 0.671 mV (0.056%) on VDD and 0.534 mV (0.045%) on
+VSS. ``make em-check`` on those currents passes, at 0.195 of the Metal1
+limit (build/signoff/r12i_em.out). Of the own checks, scan-sim, reset-sim,
+bank-slack and synth-match pass, and flat-timing misses hold by 6 ps at
+fast on one scan shift path (build/signoff/r12i_own.out).
+
+The complete chip sign-off of R12I (``signoff run signoff/bbrx_chip.toml
+-j 4 --record``, build/signoff/bbrx_chip, 48 minutes, started once the core's run had ended)
+gives SIGNOFF OPEN with 28 checks passed, open on mutants (25 of 30) and
+levels (the core's run says OPEN). DRC (863 rules with density, 0
+markers), LVS, slack (+0.379 ns, +0.093 ns), clocks, electrical, power
+(97.67 mW, the core's 93.41 mW with it) and IR (10.047 mV, 0.837% on VDD;
+8.830 mV, 0.736% on VSS) pass. ``make em-check-chip`` on its currents
+passes at 0.097 of the TopMetal2 limit (build/signoff/r12i_em_chip.out).
+
+A first complete chip run, started once the core's power, IR and DRC had
+finished but before its run had written its report, stopped LVS with
+"nothing shows that this macro is clean" and would have timed the core
+block at no power; it was stopped and started again after the core's run
+ended.
+
 9 Not done
 ==========
 

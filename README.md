@@ -46,7 +46,17 @@ flat-timing fails by 6 ps: one scan shift path in func mode,
 `u_vit.u_trace.trace_column[31]` into `u_host_tx.end_hw[18]`'s scan
 input, holds -0.006 ns at fast with the flow's own extraction, where
 sign-off's hold on the core passes with +0.042 ns. `make em-check` on
-the core's IR currents passes (0.195 of the Metal1 limit).
+the core's IR currents passes (0.195 of the Metal1 limit), and `make
+em-check-chip` on the chip's (0.097 of the TopMetal2 limit).
+
+R12I's complete chip sign-off (`signoff run signoff/bbrx_chip.toml -j 4
+--record`, build/signoff/bbrx_chip, after the core's run) gives SIGNOFF
+OPEN with 28 checks passed, open on mutants (25 of 30 against 26) and
+levels (the core's run says OPEN). The chip's DRC completes inside a
+complete run for the first time (in R9b's, KLayout was killed with signal
+9), with 863 rules and density and 0 markers. LVS, slack (+0.379 ns setup,
++0.093 ns hold), clocks, electrical, power (97.67 mW with the core's
+93.41 mW) and IR (0.837% on VDD) pass too.
 
 No `make signoff` run from a clean checkout has been made. R12I was built
 stage by stage: R11's placement (8 threads), R12's tree and global route,
@@ -79,12 +89,12 @@ runs/route_r6.rst to runs/route_r8.rst (floorplan trials).
 | Scan | four chains | 4 chains of 3,670 and 3,671 flops, lockup latches at clock changes; shift and capture simulation clean on the routed netlist | run R12I, `make check-floorplan`, `make scan-sim` |
 | Four-state reset simulation | no control output unknown after reset | every output known after reset, routed netlist | `make reset-sim` on run R12I |
 | Per-bank request and return slack | not negative | chip and core timed flat with their own extractions, R12I: every bank non-negative, worst return setup +0.004 ns (bank 4), worst request hold +0.052 ns (bank 7), both modes (runs/bank_slack.csv); R12: return -0.363 ns, request hold -0.073 ns | run R12I, `make bank-slack` |
-| Static IR drop | 3% in all, 2% core and 1% chip | R12I core 0.671 mV (0.056%) on VDD, 0.534 mV (0.045%) on VSS; chip: complete run on R12I not finished at this commit. R9b VDD: core 0.062%, chip 0.733% with the core's 81.74 mW, 0.795% in all (doc/integration.rst) | R12I complete core run (build/signoff/bbrx_core); chip: running |
-| DRC and LVS | no violation | R12I core DRC (862 rules, 0 markers) and LVS (315,305 instances) pass; chip: complete run on R12I not finished at this commit | R12I complete core run; chip: running |
+| Static IR drop | 3% in all, 2% core and 1% chip | R12I: VDD core 0.671 mV (0.056%), chip 10.047 mV (0.837%) with the core's 93.41 mW, 10.72 mV (0.893%) in all; VSS 0.534 mV, 8.830 mV, 0.780% in all (doc/integration.rst section 7.2) | R12I complete runs (build/signoff/bbrx_core, then build/signoff/bbrx_chip) |
+| DRC and LVS | no violation | R12I: core DRC (862 rules, 0 markers) and LVS (315,305 instances) pass; chip DRC (863 rules with density, 0 markers) and LVS pass | R12I complete runs |
 | Clock pin slew | at most 150 ps at typical | R12I passes (clocks check, 22 of 22 items); R9b 152.6 ps on one pin | R12I complete core run |
-| Electromigration | within the LEF's limits | core R12I: worst 0.195 of the Metal1 limit; chip: not yet run on R12I | `make em-check` with the currents of R12I's complete run (build/signoff/bbrx_core); chip: running |
+| Electromigration | within the LEF's limits | R12I core: worst 0.195 of the Metal1 limit; chip: 0.097 of the TopMetal2 limit, all 83,162 segments judged | `make em-check` and `make em-check-chip` with the currents of R12I's complete runs (build/signoff/r12i_em.out, r12i_em_chip.out) |
 | Cells | about 32,000 planned | 85,918 flat (1.34 mm2) | run R5, synth_stat.txt |
-| Power, workload, typical corner | none given | R12I core 93.41 mW (50.81 mW clock, 0.98 mW macros); chip: complete run on R12I not finished at this commit. R9b core 81.74 mW, chip 86.0 mW | R12I complete core run; activity of the chip bench's workload run |
+| Power, workload, typical corner | none given | R12I: core 93.41 mW (50.81 mW clock, 0.98 mW macros), pads 4.26 mW, chip 97.67 mW. R9b: core 81.74 mW, chip 86.0 mW | R12I complete runs; activity of the chip bench's workload run |
 
 ## Layout of the repository
 
@@ -137,9 +147,9 @@ counts as signed off.
   with 'tool:'; `make synth-match` with equiv passing stands in. Because of
   it the core's complete run cannot say SIGNOFF PASS, and the chip's levels
   check stays open.
-- flat-timing misses by 6 ps at fast on one scan shift path in func mode
-  (the ECO's hold margin of 0.05 ns in its own session did not survive the
-  reroute of its clock nets).
+- flat-timing misses by 6 ps at fast on one scan shift path in func mode.
+  The ECO's session met it with its 0.05 ns hold margin; why the final
+  extraction reads it 0.056 ns lower was not analysed.
 - The clock structure is still the stock tree builder's, with long leaves
   and fanout split after it, led round the macros. The extracted register
   spread is 1.50 ns against the 0.40 ns target of doc/constraints.rst
@@ -149,8 +159,7 @@ counts as signed off.
   read hops are closed by the ECO's sizing instead (worst return slack
   +0.004 ns).
 - No `make signoff` run from a clean checkout has been made; R12I was
-  built stage by stage on R12's databases. The chip's complete sign-off on R12I
-  was still running at this commit.
+  built stage by stage on R12's databases.
 - Chip mutants: 25 of 30 against 26. The five survivors have no effect at
   the pins that the specification defines (doc/verification.rst section
   6.2), so no bench check can catch them.
