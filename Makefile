@@ -13,7 +13,7 @@ export THREADS
 
 .PHONY: all model synth scan floorplan place trial-route check-floorplan check-floorplan-selftest \
         cts groute route finish gds views clock-report clock-report-selftest \
-        cells-by-unit eco chip-floorplan chip-pdn chip-route chip chip-picture check-chip check-chip-selftest early test test-function test-flow signoff clean
+        cells-by-unit eco eco-hold chip-floorplan chip-pdn chip-route chip chip-picture check-chip check-chip-selftest early test test-function test-flow signoff clean
 
 all: place
 
@@ -127,7 +127,16 @@ $(OUT)/eco.odb: $(OUT)/route.odb flow/bbrx_core/eco.tcl flow/bbrx_core/extract.t
 
 eco: $(OUT)/eco.odb
 
-# FINISH_FROM=eco finishes the ECO's database; the default finishes the detailed route
+# The hold pass reads the ECO's database with its own extraction and repairs
+# only hold (eco.tcl)
+$(OUT)/eco_hold.odb: $(OUT)/eco.odb flow/bbrx_core/eco.tcl flow/bbrx_core/extract.tcl flow/bbrx_core/setup.tcl
+	ODB=$< SPEF=$(OUT)/eco $(OPENROAD) -log $(OUT)/extract_eco.log flow/bbrx_core/extract.tcl
+	ECO_PASS=hold OUT_DIR=$(OUT) $(OPENROAD) -log $(OUT)/eco_hold.log flow/bbrx_core/eco.tcl
+
+eco-hold: $(OUT)/eco_hold.odb
+
+# FINISH_FROM=eco_hold finishes the ECO's hold pass, FINISH_FROM=eco the ECO's
+# first pass; the default finishes the detailed route
 FINISH_FROM ?= route
 
 $(OUT)/final.odb: $(OUT)/$(FINISH_FROM).odb flow/bbrx_core/finish.tcl $(STAGE_TCL)
@@ -494,13 +503,13 @@ SIGNOFF_JOBS ?= 4
 # The sign-off runs stand on a line without $(MAKE), so that make -n only
 # prints them.
 signoff:
-	$(MAKE) FINISH_FROM=eco views chip check-chip
+	$(MAKE) FINISH_FROM=eco_hold views chip check-chip
 	@rm -f $(BUILD)/signoff_failed
 	for level in bbrx_core bbrx_chip; do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --record 2>&1 | tee $(BUILD)/signoff_$$level.log; \
 	  grep -q "^SIGNOFF PASS" $(BUILD)/signoff_$$level.log || touch $(BUILD)/signoff_failed; \
 	done
-	$(MAKE) -k FINISH_FROM=eco own-checks || touch $(BUILD)/signoff_failed
+	$(MAKE) -k FINISH_FROM=eco_hold own-checks || touch $(BUILD)/signoff_failed
 	@if [ -e $(BUILD)/signoff_failed ]; then echo "SIGNOFF TARGET FAIL: see the runs above"; exit 1; fi
 	@echo "SIGNOFF TARGET PASS: both levels and the own checks"
 

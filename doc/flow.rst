@@ -487,9 +487,46 @@ channel A, x = 1,249 to 1,258 um, y = 1,346 to 1,349 um, and two on
 Metal5 nearby), 9 after passes 5 and 6, at about 8 minutes a pass, and
 none after pass 7.
 
-The finish stage reads the detailed route (route.odb) by default, and
-``FINISH_FROM=eco`` takes the ECO's database instead. No ECO run has
-yet completed, so runs R5 and R9b were finished from their detailed routes.
+The finish stage reads the detailed route (route.odb) by default.
+``FINISH_FROM=eco`` takes the ECO's database (runs R12F to R12I), and
+``FINISH_FROM=eco_hold`` the hold pass's of section 3.6 (run R12J and
+``make signoff``). Runs R5 and R9b were finished from their detailed
+routes.
+
+3.6 Hold pass
+-------------
+
+``make eco-hold`` extracts the ECO's database (eco.odb) in a session of its
+own and runs eco.tcl again with ``ECO_PASS=hold``, which reads eco.odb
+with that extraction and writes eco_hold.odb. It takes step 1 of section
+3.5, skips steps 2 to 6 and repairs hold in its own way. Every endpoint whose hold slack at fast
+on the extraction is under 0.05 ns, and whose setup slack at slow is at
+least 1.0 ns, gets an ``sg13g2_dlygate4sd1_1`` at its pin. The extraction
+is read again before each of up to three rounds. Steps 8 and 9 then
+legalize and route the changed nets as in the full pass.
+
+The pass exists because ``repair_timing -hold`` estimates the nets of the
+paths that it visits again and then judges the paths on those estimates.
+Run R12I's ECO session reported hold at fast of +0.050 ns after its
+repair. On the extraction of its result, the scan hop from
+``u_vit.u_trace.trace_column[31]`` to the SCD pin of
+``u_host_tx.end_hw[18]`` read -0.006 ns at fast, the same as on the
+extraction before the ECO, and no cell on that path had changed. The flat
+timing check failed on that hop (the sign-off command's complete run on
+R12I put it at +0.047 ns in scan mode at fast, with its own extraction). A first try of the hold pass with ``repair_timing -hold``
+on R12I's ECO database inserted nothing and reported the hop at
++0.020 ns. That try was stopped and the delay cells replaced it.
+
+Run R12J is the hold pass on R12I's ECO database (8 threads). It found six
+endpoints under the margin: three scan hops into SCD pins (-0.006,
++0.010 and +0.011 ns), two traceback SRAM address pins (``A_ADDR[5]``,
++0.019 and +0.045 ns) and acq's ``queue_mode[2][1]`` SCD pin (+0.046 ns).
+Each had at least 6.0 ns of setup at slow. Six delay cells brought every
+endpoint to 0.05 ns or more in one round. Twelve nets were routed again,
+the detailed route ended with 0 markers after its first optimization pass
+(9 minutes), and the antenna check found none. The finished database reads
+hold at fast of +0.051 ns and at slow of +0.118 ns on the flow's extraction
+(build/r12j/final_summary.rpt).
 
 4 Finish
 ========
@@ -557,11 +594,23 @@ files are listed below.
    bbrx_core_CORNER.spef        extracted parasitics of each corner
    bbrx_core.v                  final netlist without fill cells
    bbrx_core.sdc                functional constraints as read after the tree
+   views_CORNER.sdc             the constraints each model was written from
    ============================ ===============================================
 
-The models count from the block's clock pins. The clock ports get a zero
-input transition in place of the constraints' driving cell, because the
-chip times its pad driver itself. The supply pins of the abstract stay on
+The models count from the block's clock pins, and the chip times its pad
+driver in front of each clock pin itself. Each session therefore reads a
+copy of the functional constraints (views_CORNER.sdc, kept beside the
+views) in which the driving cell is set on the data inputs alone
+(``all_inputs -no_clocks``), and gives the clock ports a zero input
+transition. Until run R12I the views read the constraints as they were.
+``set_input_transition`` did not replace the driving cell there, so every
+arc from a clock pin also counted an ``sg13g2_buf_4``. Written without it
+from R12I's database, the fast model's arcs from ``clk`` were 15 to 20 ps
+shorter (for example 0.956 ns against 0.939 ns, and 0.232 ns against
+0.212 ns). A model that counts the buffer makes output arcs longer than
+the block is, so the chip reads its hold at the block's outputs too well.
+The stage fails if the constraints have no ``set_driving_cell`` on
+``[all_inputs]`` to change. The supply pins of the abstract stay on
 the block's TopMetal1 straps, where the chip grid lands.
 
 6 Clock tree report

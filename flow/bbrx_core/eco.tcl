@@ -10,8 +10,24 @@ source flow/common/clock_split.tcl
 
 set out_dir $::env(OUT_DIR)
 
+# Two passes. The full pass (ECO_PASS=full, the default) repairs the
+# detailed route (route.odb into eco.odb). The hold pass (ECO_PASS=hold)
+# reads the full pass's database with that database's own extraction and
+# only repairs hold (eco.odb into eco_hold.odb): the full pass left a scan
+# hop at -0.006 ns of hold on the flow's extraction of its result while it
+# read +0.050 ns in its own session (run R12I,
+# u_vit.u_trace.trace_column[31] into u_host_tx.end_hw[18] SCD at fast).
+set pass   [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : "full"}]
+if {![dict exists {full {} hold {}} $pass]} {
+  puts "ECO FAIL: ECO_PASS $pass is neither full nor hold"
+  exit 1
+}
+set source [dict get {full route hold eco} $pass]
+set target [dict get {full eco hold eco_hold} $pass]
+set full   [expr {$pass eq "full"}]
+
 read_corners $repair_corners
-read_db $out_dir/route.odb
+read_db $out_dir/$source.odb
 read_wire_rc $platform_dir/setRC.tcl $wire_cap_scale
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
 set_dont_use $dont_use_cells
@@ -36,7 +52,7 @@ set block [ord::get_db_block]
 # into acq's datapath took setup from -0.342 to -0.615 ns at sign-off).
 estimate_parasitics -placement
 foreach corner {slow fast} {
-  read_spef -corner $corner $out_dir/route_$corner.spef
+  read_spef -corner $corner $out_dir/${source}_$corner.spef
 }
 
 # Port budgets count from a register at the mean clock arrival, which the
@@ -44,7 +60,7 @@ foreach corner {slow fast} {
 # above the extracted mean (run R11's irq met by 0.185 ns here and missed
 # by 0.165 ns at sign-off). The SDC is read again on the extraction.
 read_sdc $func_sdc
-report_stage_timing $out_dir eco_before
+report_stage_timing $out_dir ${target}_before
 
 # ----------------------------------------------------------------------------
 # Start state
@@ -82,294 +98,355 @@ foreach {layer adjustment} $route_adjustments {
 }
 global_route -start_incremental
 
-# ----------------------------------------------------------------------------
-# Tie cells at the macros (repair.tcl)
-# ----------------------------------------------------------------------------
-puts "eco: [split_macro_ties $block $macro_tie_pins eco] tie cells added at the macros"
-puts "eco: [remove_unloaded_ties $block] tie cells without loads removed"
-
-# ----------------------------------------------------------------------------
-# Macro input pins at the end of long wires
-# ----------------------------------------------------------------------------
-# A macro input at the end of a long wire gets its slew from the wire, not
-# from its driver (run R12: bank 4's A_DIN[22], 850 um from its repeater,
-# 0.635 ns against the macro's 0.595 ns at slow). Repair puts its buffer
-# next to the driver and leaves the wire; a buffer at the pin takes the
-# wire's slew on a standard-cell input (2.5 ns limit) and drives the pin
-# over a few microns. It adds delay to a request path, which has hold to
-# spare rather than setup.
 set dbu [$block getDbUnitsPerMicron]
-set clock_nets {}
-foreach clock_port [clock_ports] {
-  foreach {net depth} [clock_tree_nets $block $clock_port] {
-    dict set clock_nets [$net getName] 1
-  }
-}
-set pin_buffers 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [$iterm isOutputSignal] ||
-        [dict exists $clock_nets [$net getName]]} {
-      continue
-    }
-    set name "[$inst getName]/[[$iterm getMTerm] getName]"
-    set pin [get_pins $name]
-    if {[get_property $pin slew_max] <= $eco_macro_pin_slew} {
-      continue
-    }
-    set driver [net_driver_iterm $net]
-    if {$driver eq "NULL"} {
-      continue
-    }
-    lassign [iterm_location $driver $dbu] dx dy
-    lassign [iterm_location $iterm $dbu] lx ly
-    set reach [expr {abs($dx - $lx) + abs($dy - $ly)}]
-    if {$reach < $eco_macro_pin_reach} {
-      puts [format "eco: %s at %.3f ns slew, its driver %.0f um away, left to repair" $name [get_property $pin slew_max] $reach]
-      continue
-    }
-    set slew [get_property $pin slew_max]
-    insert_buffer -buffer_cell $eco_macro_pin_buffer -load_pins [list $pin] -location [list $lx $ly] \
-      -buffer_name macro_pin_buffer -net_name macro_pin_net
-    incr pin_buffers
-    puts [format "eco: %s at %.3f ns slew, %.0f um from its driver: buffer at the pin, %.3f ns now" \
-      $name $slew $reach [get_property $pin slew_max]]
-  }
-}
-puts "eco: $pin_buffers buffers at macro input pins"
-
-# ----------------------------------------------------------------------------
-# Port registers' clock
-# ----------------------------------------------------------------------------
-# A register at a port must see clk within 0.5 ns of the registers' mean
-# arrival (run R12: the host port's registers 0.525 ns late, behind four
-# sg13g2_buf_8 repeaters ahead of their gate). The smaller buffers on such
-# a register's clock path are sized up to sg13g2_buf_16.
-set port_skew 0.45
-set clock_sinks {}
-foreach {net depth} [clock_tree_nets $block clk] {
-  foreach iterm [net_loads $net] {
-    if {[is_register [[[$iterm getInst] getMaster] getName]]} {
-      lappend clock_sinks [$iterm getInst]
-    }
-  }
-}
-proc clock_arrival {inst} {
-  set pin [get_pins "[$inst getName]/CLK"]
-  return [expr {min([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
-}
-set total 0.0
-foreach inst $clock_sinks {
-  set total [expr {$total + [clock_arrival $inst]}]
-}
-set mean_arrival [expr {$total / [llength $clock_sinks]}]
-
-set port_registers {}
-foreach port [get_ports -quiet * -filter "direction == output"] {
-  set front [net_driver_iterm [[$block findBTerm [get_full_name $port]] getNet]]
-  while {$front ne "NULL" && ![is_register [[[$front getInst] getMaster] getName]] &&
-         [regexp {^sg13g2_buf_} [[[$front getInst] getMaster] getName]]} {
-    set front [net_driver_iterm [[[$front getInst] findITerm A] getNet]]
-  }
-  if {$front ne "NULL" && [is_register [[[$front getInst] getMaster] getName]]} {
-    dict set port_registers [[$front getInst] getName] [$front getInst]
-  }
-}
-set resized_clock_buffers 0
-dict for {name inst} $port_registers {
-  if {$inst ni $clock_sinks} {
-    continue
-  }
-  set late [expr {[clock_arrival $inst] - $mean_arrival}]
-  if {$late <= $port_skew} {
-    continue
-  }
-  set net [[$inst findITerm CLK] getNet]
-  while {$net ne "NULL"} {
-    set driver [net_driver_iterm $net]
-    if {$driver eq "NULL"} {
-      break
-    }
-    set buffer [$driver getInst]
-    if {[regexp {^sg13g2_buf_(2|4|8)$} [[$buffer getMaster] getName]]} {
-      $buffer swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
-      incr resized_clock_buffers
-    }
-    set input [$buffer findITerm A]
-    if {$input eq "NULL"} {
-      set input [$buffer findITerm CLK]
-    }
-    if {$input eq "NULL"} {
-      break
-    }
-    set net [$input getNet]
-  }
-  puts [format "eco: port register %s %.3f ns after the mean clk arrival, %.3f ns now" \
-    $name $late [expr {[clock_arrival $inst] - $mean_arrival}]]
-}
-puts "eco: $resized_clock_buffers clock buffers sized up for port registers"
-
-# ----------------------------------------------------------------------------
-# Slew, capacitance and fanout, then setup by sizing, then hold buffers
-# ----------------------------------------------------------------------------
-unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
-set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin $eco_setup_margin -sequence $eco_setup_moves
-
-# Sizing estimates the nets of the cells it resizes again from placement,
-# which reads long, detoured wires short: run R12G's ECO sized the last
-# buffer of bank 7's read hop (net of 0.36 pF extracted) and met its path,
-# which missed by 0.081 ns once extracted again, and with the extraction
-# read again after one sizing round bank 2's read hop stood at -0.235 ns
-# (run R12H, stopped). So the extraction is read again after each round,
-# which gives the nets that kept their names their extracted parasitics
-# back (a split net keeps its whole old wire, on the safe side), and setup
-# is sized again on it, eco_setup_rounds times.
 proc read_extraction {out_dir} {
   foreach corner {slow fast} {
-    read_spef -corner $corner $out_dir/route_$corner.spef
+    read_spef -corner $corner $out_dir/${::source}_$corner.spef
   }
 }
-# setup misses outside host_clk, whose outputs this two-corner session
-# reads low (section Output port registers, doc/flow.rst 3.5)
-proc setup_misses {} {
-  set count 0
-  set worst 0.0
-  foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0] {
-    set clock [get_property $path endpoint_clock]
-    if {$clock ne "" && [get_full_name $clock] eq "host_clk"} {
-      continue
-    }
-    incr count
-    set worst [expr {min($worst, [get_property $path slack])}]
-  }
-  return [format "%d endpoints, worst %.3f ns" $count $worst]
-}
-for {set round 1} {$round <= $eco_setup_rounds} {incr round} {
-  read_extraction $out_dir
-  puts "eco: sizing round $round on the extraction: setup misses outside host_clk [setup_misses]"
-  repair_timing -setup -setup_margin $eco_setup_margin -sequence $eco_setup_moves
-}
-read_extraction $out_dir
-puts "eco: after sizing, on the extraction: setup misses outside host_clk [setup_misses]"
-report_stage_timing $out_dir eco_sized
 
-# ----------------------------------------------------------------------------
-# Long wires on paths short of setup
-# ----------------------------------------------------------------------------
-# Sizing cannot shorten a wire. A path that still misses setup after sizing
-# runs over single wires of about a millimetre between repeaters (run
-# R12F: irq, -0.010 ns, through a 371 fF wire between two sg13g2_buf_16;
-# bank 7's A_DOUT[57] into u_xbar.bank_rdata[505], -0.042 ns at sign-off,
-# through a 364 fF wire). Each such wire of a path that still misses, from
-# a driver to its one load, is cut by repeaters on its way round the
-# macros, one for each eco_wire_repeat um beyond the first. The repeaters
-# stay only where the path's endpoint gains; the new wires carry placement
-# estimates, and a wire given back loses its extracted parasitics, so the
-# step is kept to the paths that miss (a trial over all paths within
-# 0.10 ns of setup on R12F's database made irq 0.1 ns worse).
-set obstacles [macro_obstacles $block 10.0 30.0]
-set core_box [$block getCoreArea]
-set core [list [expr {[$core_box xMin] / double($dbu) + 5.0}] [expr {[$core_box yMin] / double($dbu) + 5.0}] \
-               [expr {[$core_box xMax] / double($dbu) - 5.0}] [expr {[$core_box yMax] / double($dbu) - 5.0}]]
-set long_wires {}
-foreach path [find_timing_paths -path_delay max -group_path_count $eco_wire_paths -endpoint_path_count 1 \
-                -slack_max 0.0] {
-  foreach point [get_property $path points] {
-    set pin [get_property $point pin]
-    if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} {
-      continue
+# ties, macro pins, port registers, slew and setup: the full pass only
+if {$full} {
+  # ----------------------------------------------------------------------------
+  # Tie cells at the macros (repair.tcl)
+  # ----------------------------------------------------------------------------
+  puts "eco: [split_macro_ties $block $macro_tie_pins eco] tie cells added at the macros"
+  puts "eco: [remove_unloaded_ties $block] tie cells without loads removed"
+
+  # ----------------------------------------------------------------------------
+  # Macro input pins at the end of long wires
+  # ----------------------------------------------------------------------------
+  # A macro input at the end of a long wire gets its slew from the wire, not
+  # from its driver (run R12: bank 4's A_DIN[22], 850 um from its repeater,
+  # 0.635 ns against the macro's 0.595 ns at slow). Repair puts its buffer
+  # next to the driver and leaves the wire; a buffer at the pin takes the
+  # wire's slew on a standard-cell input (2.5 ns limit) and drives the pin
+  # over a few microns. It adds delay to a request path, which has hold to
+  # spare rather than setup.
+  set clock_nets {}
+  foreach clock_port [clock_ports] {
+    foreach {net depth} [clock_tree_nets $block $clock_port] {
+      dict set clock_nets [$net getName] 1
     }
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net eq "" || [dict exists $long_wires [get_full_name $net]]} {
-      continue
-    }
-    set db_net [$block findNet [get_full_name $net]]
-    if {$db_net eq "NULL" || [dict exists $clock_nets [$db_net getName]]} {
-      continue
-    }
-    set loads [net_loads $db_net]
-    if {[llength $loads] != 1 || [$db_net getBTermCount] > 0} {
-      continue
-    }
-    set driver [net_driver_iterm $db_net]
-    lassign [iterm_location $driver $dbu] dx dy
-    lassign [iterm_location [lindex $loads 0] $dbu] lx ly
-    set route [path_round_macros $dx $dy $lx $ly $obstacles $core]
-    set distance [path_length $route]
-    set steps [expr {int(ceil($distance / $eco_wire_repeat)) - 1}]
-    if {$steps < 1} {
-      continue
-    }
-    dict set long_wires [get_full_name $net] [list [lindex $loads 0] $route $distance $steps [get_property $path endpoint]]
   }
-}
-proc endpoint_slack {endpoint} {
-  set paths [find_timing_paths -path_delay max -to $endpoint]
-  if {[llength $paths] == 0} {
-    return 1e9
-  }
-  return [get_property [lindex $paths 0] slack]
-}
-set long_wire_repeaters 0
-set long_wires_kept 0
-dict for {name entry} $long_wires {
-  lassign $entry load route distance steps endpoint
-  set slack_before [endpoint_slack $endpoint]
-  set added {}
-  set front $load
-  for {set step $steps} {$step >= 1} {incr step -1} {
-    set location [path_point $route [expr {$distance * $step / ($steps + 1)}]]
-    insert_buffer -buffer_cell $macro_clock_buffer \
-      -load_pins [list [get_pins "[[$front getInst] getName]/[[$front getMTerm] getName]"]] -location $location \
-      -buffer_name long_wire_repeater -net_name long_wire
-    set repeater [[net_driver_iterm [$front getNet]] getInst]
-    lappend added [$repeater getName]
-    set front [$repeater findITerm A]
-  }
-  set slack_after [endpoint_slack $endpoint]
-  if {$slack_after < $slack_before + $eco_wire_gain} {
-    # taken out by hand, which leaves the incremental route only the nets
-    # that changed
-    set source_net [[[$block findInst [lindex $added end]] findITerm A] getNet]
-    $load disconnect
-    foreach repeater $added {
-      set inst [$block findInst $repeater]
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        $iterm disconnect
-        if {$net ne "NULL" && $net ne $source_net && ![$net isSpecial] &&
-            [$net getITermCount] + [$net getBTermCount] == 0} {
-          odb::dbNet_destroy $net
-        }
+  set pin_buffers 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$iterm isOutputSignal] ||
+          [dict exists $clock_nets [$net getName]]} {
+        continue
       }
-      odb::dbInst_destroy $inst
+      set name "[$inst getName]/[[$iterm getMTerm] getName]"
+      set pin [get_pins $name]
+      if {[get_property $pin slew_max] <= $eco_macro_pin_slew} {
+        continue
+      }
+      set driver [net_driver_iterm $net]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      lassign [iterm_location $driver $dbu] dx dy
+      lassign [iterm_location $iterm $dbu] lx ly
+      set reach [expr {abs($dx - $lx) + abs($dy - $ly)}]
+      if {$reach < $eco_macro_pin_reach} {
+        puts [format "eco: %s at %.3f ns slew, its driver %.0f um away, left to repair" $name [get_property $pin slew_max] $reach]
+        continue
+      }
+      set slew [get_property $pin slew_max]
+      insert_buffer -buffer_cell $eco_macro_pin_buffer -load_pins [list $pin] -location [list $lx $ly] \
+        -buffer_name macro_pin_buffer -net_name macro_pin_net
+      incr pin_buffers
+      puts [format "eco: %s at %.3f ns slew, %.0f um from its driver: buffer at the pin, %.3f ns now" \
+        $name $slew $reach [get_property $pin slew_max]]
     }
-    odb::dbITerm_connect $load $source_net
-    puts [format "eco: net %s, %.0f um round the macros: %d repeaters give %.3f ns against %.3f ns, taken out" \
-      $name $distance $steps $slack_after $slack_before]
-  } else {
-    incr long_wire_repeaters $steps
-    incr long_wires_kept
-    puts [format "eco: net %s, %.0f um round the macros: %d repeaters, endpoint %.3f ns to %.3f ns" \
-      $name $distance $steps $slack_before $slack_after]
   }
+  puts "eco: $pin_buffers buffers at macro input pins"
+
+  # ----------------------------------------------------------------------------
+  # Port registers' clock
+  # ----------------------------------------------------------------------------
+  # A register at a port must see clk within 0.5 ns of the registers' mean
+  # arrival (run R12: the host port's registers 0.525 ns late, behind four
+  # sg13g2_buf_8 repeaters ahead of their gate). The smaller buffers on such
+  # a register's clock path are sized up to sg13g2_buf_16.
+  set port_skew 0.45
+  set clock_sinks {}
+  foreach {net depth} [clock_tree_nets $block clk] {
+    foreach iterm [net_loads $net] {
+      if {[is_register [[[$iterm getInst] getMaster] getName]]} {
+        lappend clock_sinks [$iterm getInst]
+      }
+    }
+  }
+  proc clock_arrival {inst} {
+    set pin [get_pins "[$inst getName]/CLK"]
+    return [expr {min([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+  }
+  set total 0.0
+  foreach inst $clock_sinks {
+    set total [expr {$total + [clock_arrival $inst]}]
+  }
+  set mean_arrival [expr {$total / [llength $clock_sinks]}]
+
+  set port_registers {}
+  foreach port [get_ports -quiet * -filter "direction == output"] {
+    set front [net_driver_iterm [[$block findBTerm [get_full_name $port]] getNet]]
+    while {$front ne "NULL" && ![is_register [[[$front getInst] getMaster] getName]] &&
+           [regexp {^sg13g2_buf_} [[[$front getInst] getMaster] getName]]} {
+      set front [net_driver_iterm [[[$front getInst] findITerm A] getNet]]
+    }
+    if {$front ne "NULL" && [is_register [[[$front getInst] getMaster] getName]]} {
+      dict set port_registers [[$front getInst] getName] [$front getInst]
+    }
+  }
+  set resized_clock_buffers 0
+  dict for {name inst} $port_registers {
+    if {$inst ni $clock_sinks} {
+      continue
+    }
+    set late [expr {[clock_arrival $inst] - $mean_arrival}]
+    if {$late <= $port_skew} {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+      set driver [net_driver_iterm $net]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set buffer [$driver getInst]
+      if {[regexp {^sg13g2_buf_(2|4|8)$} [[$buffer getMaster] getName]]} {
+        $buffer swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
+        incr resized_clock_buffers
+      }
+      set input [$buffer findITerm A]
+      if {$input eq "NULL"} {
+        set input [$buffer findITerm CLK]
+      }
+      if {$input eq "NULL"} {
+        break
+      }
+      set net [$input getNet]
+    }
+    puts [format "eco: port register %s %.3f ns after the mean clk arrival, %.3f ns now" \
+      $name $late [expr {[clock_arrival $inst] - $mean_arrival}]]
+  }
+  puts "eco: $resized_clock_buffers clock buffers sized up for port registers"
+
+  # ----------------------------------------------------------------------------
+  # Slew, capacitance and fanout, then setup by sizing, then hold buffers
+  # ----------------------------------------------------------------------------
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+  set_case_analysis 0 [get_ports scan_en]
+  repair_timing -setup -setup_margin $eco_setup_margin -sequence $eco_setup_moves
+
+  # Sizing estimates the nets of the cells it resizes again from placement,
+  # which reads long, detoured wires short: run R12G's ECO sized the last
+  # buffer of bank 7's read hop (net of 0.36 pF extracted) and met its path,
+  # which missed by 0.081 ns once extracted again, and with the extraction
+  # read again after one sizing round bank 2's read hop stood at -0.235 ns
+  # (run R12H, stopped). So the extraction is read again after each round,
+  # which gives the nets that kept their names their extracted parasitics
+  # back (a split net keeps its whole old wire, on the safe side), and setup
+  # is sized again on it, eco_setup_rounds times.
+  # setup misses outside host_clk, whose outputs this two-corner session
+  # reads low (section Output port registers, doc/flow.rst 3.5)
+  proc setup_misses {} {
+    set count 0
+    set worst 0.0
+    foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0] {
+      set clock [get_property $path endpoint_clock]
+      if {$clock ne "" && [get_full_name $clock] eq "host_clk"} {
+        continue
+      }
+      incr count
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+    return [format "%d endpoints, worst %.3f ns" $count $worst]
+  }
+  for {set round 1} {$round <= $eco_setup_rounds} {incr round} {
+    read_extraction $out_dir
+    puts "eco: sizing round $round on the extraction: setup misses outside host_clk [setup_misses]"
+    repair_timing -setup -setup_margin $eco_setup_margin -sequence $eco_setup_moves
+  }
+  read_extraction $out_dir
+  puts "eco: after sizing, on the extraction: setup misses outside host_clk [setup_misses]"
+  report_stage_timing $out_dir ${target}_sized
+
+  # ----------------------------------------------------------------------------
+  # Long wires on paths short of setup
+  # ----------------------------------------------------------------------------
+  # Sizing cannot shorten a wire. A path that still misses setup after sizing
+  # runs over single wires of about a millimetre between repeaters (run
+  # R12F: irq, -0.010 ns, through a 371 fF wire between two sg13g2_buf_16;
+  # bank 7's A_DOUT[57] into u_xbar.bank_rdata[505], -0.042 ns at sign-off,
+  # through a 364 fF wire). Each such wire of a path that still misses, from
+  # a driver to its one load, is cut by repeaters on its way round the
+  # macros, one for each eco_wire_repeat um beyond the first. The repeaters
+  # stay only where the path's endpoint gains; the new wires carry placement
+  # estimates, and a wire given back loses its extracted parasitics, so the
+  # step is kept to the paths that miss (a trial over all paths within
+  # 0.10 ns of setup on R12F's database made irq 0.1 ns worse).
+  set obstacles [macro_obstacles $block 10.0 30.0]
+  set core_box [$block getCoreArea]
+  set core [list [expr {[$core_box xMin] / double($dbu) + 5.0}] [expr {[$core_box yMin] / double($dbu) + 5.0}] \
+                 [expr {[$core_box xMax] / double($dbu) - 5.0}] [expr {[$core_box yMax] / double($dbu) - 5.0}]]
+  set long_wires {}
+  foreach path [find_timing_paths -path_delay max -group_path_count $eco_wire_paths -endpoint_path_count 1 \
+                  -slack_max 0.0] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} {
+        continue
+      }
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq "" || [dict exists $long_wires [get_full_name $net]]} {
+        continue
+      }
+      set db_net [$block findNet [get_full_name $net]]
+      if {$db_net eq "NULL" || [dict exists $clock_nets [$db_net getName]]} {
+        continue
+      }
+      set loads [net_loads $db_net]
+      if {[llength $loads] != 1 || [$db_net getBTermCount] > 0} {
+        continue
+      }
+      set driver [net_driver_iterm $db_net]
+      lassign [iterm_location $driver $dbu] dx dy
+      lassign [iterm_location [lindex $loads 0] $dbu] lx ly
+      set route [path_round_macros $dx $dy $lx $ly $obstacles $core]
+      set distance [path_length $route]
+      set steps [expr {int(ceil($distance / $eco_wire_repeat)) - 1}]
+      if {$steps < 1} {
+        continue
+      }
+      dict set long_wires [get_full_name $net] [list [lindex $loads 0] $route $distance $steps [get_property $path endpoint]]
+    }
+  }
+  proc endpoint_slack {endpoint} {
+    set paths [find_timing_paths -path_delay max -to $endpoint]
+    if {[llength $paths] == 0} {
+      return 1e9
+    }
+    return [get_property [lindex $paths 0] slack]
+  }
+  set long_wire_repeaters 0
+  set long_wires_kept 0
+  dict for {name entry} $long_wires {
+    lassign $entry load route distance steps endpoint
+    set slack_before [endpoint_slack $endpoint]
+    set added {}
+    set front $load
+    for {set step $steps} {$step >= 1} {incr step -1} {
+      set location [path_point $route [expr {$distance * $step / ($steps + 1)}]]
+      insert_buffer -buffer_cell $macro_clock_buffer \
+        -load_pins [list [get_pins "[[$front getInst] getName]/[[$front getMTerm] getName]"]] -location $location \
+        -buffer_name long_wire_repeater -net_name long_wire
+      set repeater [[net_driver_iterm [$front getNet]] getInst]
+      lappend added [$repeater getName]
+      set front [$repeater findITerm A]
+    }
+    set slack_after [endpoint_slack $endpoint]
+    if {$slack_after < $slack_before + $eco_wire_gain} {
+      # taken out by hand, which leaves the incremental route only the nets
+      # that changed
+      set source_net [[[$block findInst [lindex $added end]] findITerm A] getNet]
+      $load disconnect
+      foreach repeater $added {
+        set inst [$block findInst $repeater]
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          $iterm disconnect
+          if {$net ne "NULL" && $net ne $source_net && ![$net isSpecial] &&
+              [$net getITermCount] + [$net getBTermCount] == 0} {
+            odb::dbNet_destroy $net
+          }
+        }
+        odb::dbInst_destroy $inst
+      }
+      odb::dbITerm_connect $load $source_net
+      puts [format "eco: net %s, %.0f um round the macros: %d repeaters give %.3f ns against %.3f ns, taken out" \
+        $name $distance $steps $slack_after $slack_before]
+    } else {
+      incr long_wire_repeaters $steps
+      incr long_wires_kept
+      puts [format "eco: net %s, %.0f um round the macros: %d repeaters, endpoint %.3f ns to %.3f ns" \
+        $name $distance $steps $slack_before $slack_after]
+    }
+  }
+  puts "eco: $long_wire_repeaters repeaters kept on $long_wires_kept of [dict size $long_wires] long wires"
 }
-puts "eco: $long_wire_repeaters repeaters kept on $long_wires_kept of [dict size $long_wires] long wires"
 
+if {$full} {
+  repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_pct \
+    -max_utilization $hold_utilization
 
-repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_pct \
-  -max_utilization $hold_utilization
-
-# Hold buffers load the launching side of short paths that also end long
-# ones (run R9E: setup from -0.256 to -0.840 ns in acq), so setup is sized
-# once more.
-repair_timing -setup -setup_margin $eco_setup_margin -sequence $eco_setup_moves
+  # Hold buffers load the launching side of short paths that also end long
+  # ones (run R9E: setup from -0.256 to -0.840 ns in acq), so setup is sized
+  # once more.
+  repair_timing -setup -setup_margin $eco_setup_margin -sequence $eco_setup_moves
+} else {
+  # ----------------------------------------------------------------------------
+  # Hold pass: delay cells at the endpoints
+  # ----------------------------------------------------------------------------
+  # repair_timing -hold estimates the nets of the paths it visits again and
+  # then judges them on the estimate: on run R12I's ECO database it inserted
+  # nothing and reported the scan hop above at +0.020 ns, which the
+  # extraction reads at -0.006 ns. Here each endpoint under the margin on
+  # the extraction gets a delay cell at its pin, where setup has room, and
+  # the extraction is read again before each round.
+  proc hold_shortfalls {margin} {
+    set shortfalls {}
+    foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 1000 -endpoint_path_count 1 \
+                    -slack_max $margin] {
+      lappend shortfalls [get_property $path endpoint] [get_property $path slack]
+    }
+    return $shortfalls
+  }
+  proc setup_slack_at {pin} {
+    set paths [find_timing_paths -path_delay max -scenes slow -to $pin]
+    return [expr {[llength $paths] == 0 ? 1e9 : [get_property [lindex $paths 0] slack]}]
+  }
+  set delay_cells 0
+  set skipped {}
+  for {set round 1} {$round <= $eco_hold_rounds} {incr round} {
+    read_extraction $out_dir
+    set shortfalls [hold_shortfalls $eco_hold_margin]
+    puts "eco: hold round $round on the extraction: [expr {[llength $shortfalls] / 2}] endpoints under $eco_hold_margin ns at fast"
+    set inserted 0
+    foreach {pin slack} $shortfalls {
+      set name [get_full_name $pin]
+      if {[dict exists $skipped $name]} {
+        continue
+      }
+      set setup [setup_slack_at $pin]
+      if {$setup < $eco_hold_setup_room} {
+        puts [format "eco: %s at %.3f ns of hold has %.3f ns of setup at slow, left" $name $slack $setup]
+        dict set skipped $name 1
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      lassign [iterm_location $iterm $dbu] x y
+      insert_buffer -buffer_cell $eco_hold_cell -load_pins [list $pin] -location [list $x $y] \
+        -buffer_name hold_delay -net_name hold_delay_net
+      incr inserted
+      puts [format "eco: %s at %.3f ns of hold, %.3f ns of setup at slow: %s at the pin" \
+        $name $slack $setup $eco_hold_cell]
+    }
+    incr delay_cells $inserted
+    if {$inserted == 0} {
+      break
+    }
+  }
+  read_extraction $out_dir
+  puts "eco: $delay_cells delay cells; hold endpoints under $eco_hold_margin ns at fast now:\
+    [expr {[llength [hold_shortfalls $eco_hold_margin]] / 2}], under 0: [expr {[llength [hold_shortfalls 0.0]] / 2}]"
+}
 
 # Unchanged cells are locked while the new, moved and resized ones are
 # legalized, then given back their status.
@@ -424,7 +501,7 @@ if {[dict size $touched] > $eco_max_changed_nets} {
   puts "ECO FAIL: [dict size $touched] changed nets, more than $eco_max_changed_nets"
   exit 1
 }
-report_stage_timing $out_dir eco_repaired
+report_stage_timing $out_dir ${target}_repaired
 
 # The global router destroys the wires of the nets it routes again and
 # frees their tracks. Wires destroyed before it ends stay counted as
@@ -467,7 +544,7 @@ puts "eco: $unrouted nets for detailed route, $beyond of them unchanged"
 # ----------------------------------------------------------------------------
 # Markers are also written every fourth pass (eco_drc.rpt-N.rpt), so that
 # the place of a route that stalls can be seen while it still runs.
-set drc_file $out_dir/eco_drc.rpt
+set drc_file $out_dir/${target}_drc.rpt
 set route_options [list -output_drc $drc_file -drc_report_iter_step 4 \
   -droute_end_iter $detail_rounds -verbose 1]
 # The incremental routes accept overflow, and the guides that they mark as
@@ -504,9 +581,9 @@ while {[check_antennas] > 0 && $round < 2} {
   detailed_route {*}$route_options
   incr round
 }
-check_antennas -report_file $out_dir/eco_antennas.rpt
+check_antennas -report_file $out_dir/${target}_antennas.rpt
 global_connect
-write_db $out_dir/eco.odb
+write_db $out_dir/$target.odb
 
 set markers 0
 if {[file exists $drc_file]} {

@@ -123,6 +123,11 @@ set detail_rounds      64
 # Sizing and pin swaps only for setup, so that few nets are routed again.
 set eco_setup_moves    sizeup,swap
 set eco_hold_margin    0.05
+# the hold pass (eco.tcl): a delay cell at each endpoint under the margin
+# whose setup at slow has this room (ns), in up to eco_hold_rounds rounds
+set eco_hold_cell       sg13g2_dlygate4sd1_1
+set eco_hold_setup_room 1.0
+set eco_hold_rounds     3
 # macro inputs over this slew at slow (ns; the SRAM's limit is 0.595) with
 # a driver further than the reach (um) get a buffer at the pin (eco.tcl)
 set eco_macro_pin_slew   0.45

@@ -18,7 +18,24 @@ foreach lib [kit_libs [dict get $signoff_corners $corner]] {
 }
 read_db $out_dir/final.odb
 set ::clock_tree_built 1
-read_sdc $func_sdc
+
+# The model counts a clock port's driving cell into every arc that starts
+# at that port, and the chip times the pad driver in front of the pin
+# itself, so the views read the SDC with the driving cell on data inputs
+# only.
+set sdc_file [open $func_sdc]
+set sdc_text [read $sdc_file]
+close $sdc_file
+set views_sdc_text [regsub -line {^(set_driving_cell .*)\[all_inputs\]$} $sdc_text {\1[all_inputs -no_clocks]}]
+if {$views_sdc_text eq $sdc_text} {
+  puts "VIEWS FAIL: no set_driving_cell on all_inputs in $func_sdc"
+  exit 1
+}
+set views_sdc $views_dir/views_$corner.sdc
+set sdc_file [open $views_sdc w]
+puts -nonewline $sdc_file $views_sdc_text
+close $sdc_file
+read_sdc $views_sdc
 set_propagated_clock [all_clocks]
 set spef [expr {$corner eq "typ" ? "final.spef" : "final_$corner.spef"}]
 read_spef $out_dir/$spef
