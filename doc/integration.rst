@@ -12,17 +12,24 @@ and grid, the kit's seal ring and density fill. The die is 3,070 um by
 2,816 um. The core runs from a 1.2 V supply (VDD, VSS) and the pads from a
 3.3 V supply (IOVDD, IOVSS).
 
-Figures in this document come from run R12I, the routed layout of record,
-unless another run is named. Its databases are build/r12i (core) and
-build/r12i_chip (chip), to which build/bbrx_core and build/bbrx_chip
-point. Its timing sign-off runs, which made the slack, clocks and
-electrical checks alone, are build/signoff/r12i_core_t and
-build/signoff/r12i_chip_t. Run R12I is not signed off (section 9).
+Figures in this document come from run R12J, the routed layout of record,
+unless another run is named. Run R12J is run R12I's ECO database
+(build/r12i/eco.odb) with the hold pass of doc/flow.rst section 3.6 on top
+(``make eco-hold``, six ``sg13g2_dlygate4sd1_1`` delay cells), finished
+with ``make OUT=build/r12j FINISH_FROM=eco_hold THREADS=8 finish gds
+views``. Its databases are build/r12j (core) and build/r12j_chip (chip), to
+which build/bbrx_core and build/bbrx_chip point. The core's abstract came
+out byte-identical to run R12I's, so the chip reuses run R12I's chip
+floorplan, route and finish, and only its GDS was merged again with run
+R12J's core GDS. The timing sign-off runs of run R12J, which made the
+slack, clocks and electrical checks alone, are build/signoff/r12j_core_t
+and build/signoff/r12j_chip_t. Run R12J is not signed off (section 9).
 
-The complete sign-off runs of run R12I are build/signoff/bbrx_core and
-build/signoff/bbrx_chip, which give sections 7.2 to 7.4 their figures. The
-hand-off run of section 8 still quotes run R9b, whose databases are
-build/r9b_core and build/r9b_chip.
+Sections 7.2 to 7.4 (IR drop, electromigration and power) still quote the
+complete sign-off runs of run R12I, whose reports are kept in
+build/signoff/r12i_core_full and build/signoff/r12i_chip_full, until the
+complete runs of run R12J are recorded. Those are made in
+build/signoff/bbrx_core and build/signoff/bbrx_chip.
 
 ``make handoff`` builds every view of section 8 from the committed files into
 the core folder (``OUT``, build/bbrx_core by default) and the chip folder
@@ -179,6 +186,12 @@ since run R9b. The die is 3,070 um by 2,816 um in both runs
 (build/r12i_chip/die_um.txt). runs/pads.csv still carries run R9b's name
 in its first line.
 
+Run R12J's chip database is run R12I's, so its pads have not moved either.
+The hand-off run of run R12J (section 8) passed the check and wrote the
+table again to build/r12j_chip/pads.csv, whose 64 rows are identical to
+runs/pads.csv. That run gave no ``PAD_RUN``, so the file's first line names
+the chip folder instead of a run.
+
 3 Ports and timing budgets
 ==========================
 
@@ -249,11 +262,11 @@ so their earliest and latest times are equal.
 ------------------
 
 The core's largest input pin capacitances, read from its Liberty views of
-run R12I (build/r12i/views/bbrx_core_CORNER.lib), are listed below. Every
+run R12J (build/r12j/views/bbrx_core_CORNER.lib), are listed below. Every
 other input presents at most 4.9 fF and every output at most 1.6 fF at
-every corner.
+every corner. Each pin reads the same as in run R12I's views.
 
-.. table:: Core input pin capacitance (run R12I, pF)
+.. table:: Core input pin capacitance (run R12J, pF)
 
    =========== ======== ======== ========
    Pin         Slow     Typical  Fast
@@ -265,43 +278,60 @@ every corner.
    =========== ======== ======== ========
 
 In run R9b the ``spi_sck`` pin presented 0.534 pF at the slow corner, which
-loaded the ``spi_sck`` pad beyond its slew and capacitance limits. In run
-R12I no pin of the chip is over its slew or capacitance limit, and the
-chip's electrical check passes (build/signoff/r12i_chip_t).
+loaded the ``spi_sck`` pad beyond its slew and capacitance limits. In runs
+R12I and R12J no pin of the chip is over its slew or capacitance limit, and
+the chip's electrical check passes (build/signoff/r12j_chip_t, 19 of 19
+items).
 
-3.4 Timing of run R12I
+3.4 Timing of run R12J
 ----------------------
 
-The worst slack that the timing sign-off runs of run R12I found at each
-level is listed below (report.json and timing/MODE/CORNER/setup.rpt and
-hold.rpt of build/signoff/r12i_core_t and build/signoff/r12i_chip_t). Both
-runs passed their slack, clocks and electrical checks. The chip is timed
-through the core's Liberty views, so its figures leave out paths inside
-the core (doc/own_checks.rst covers flat timing).
+The worst slack that the timing sign-off runs of run R12J found at each
+level is listed below (report.json and timing/MODE/CORNER/sta.tsv,
+setup.rpt and hold.rpt of build/signoff/r12j_core_t and
+build/signoff/r12j_chip_t). Both runs passed their slack, clocks and
+electrical checks (core 42, 22 and 19 items, chip 24, 2 and 19). The chip
+is timed through the core's Liberty views, so its figures leave out paths
+inside the core (doc/own_checks.rst covers flat timing).
 
-.. table:: Worst slack by level, mode and corner (run R12I, ns)
+.. table:: Worst slack by level, mode and corner (run R12J, ns)
 
    ======= ====== ============ ======== ======== ========================================================
    Level   Mode   Corner       Setup    Hold     Worst paths
    ======= ====== ============ ======== ======== ========================================================
-   core    func   slow         0.024    0.139    setup: bank 4 read, hold: survivor address
-   core    func   typical      0.601    0.075    setup: irq output, hold: survivor address
-   core    func   fast         0.886    0.042    setup: irq output, hold: survivor address
-   core    scan   slow         5.158    0.139    setup: scan_in[0] into fe_rx, hold: survivor address
-   core    scan   typical      6.765    0.075    setup: scan_in[0] into fe_rx, hold: survivor address
-   core    scan   fast         7.665    0.042    setup: scan_in[0] into fe_rx, hold: survivor address
-   chip    func   slow         2.002    0.542    setup: host_data[2] output, hold: spi_cs_n into the core
-   chip    func   typical      2.272    0.260    setup: host_data[2] output, hold: spi_cs_n into the core
-   chip    func   fast         2.412    0.093    setup: host_data[2] output, hold: spi_cs_n into the core
-   chip    scan   slow         0.379    7.602    setup: spi_miso output, hold: scan_in[2] into the core
-   chip    scan   typical      3.902    4.610    setup: spi_miso output, hold: host_valid output
-   chip    scan   fast         5.811    3.060    setup: spi_miso output, hold: host_valid output
+   core    func   slow         0.024    0.144    setup: bank 4 read, hold: bank 7 request
+   core    func   typical      0.601    0.096    setup: irq output, hold: bank 7 request
+   core    func   fast         0.886    0.050    setup: irq output, hold: bank 7 scan hop
+   core    scan   slow         5.158    0.144    setup: scan_in[0] into fe_rx, hold: bank 7 request
+   core    scan   typical      6.765    0.096    setup: scan_in[0] into fe_rx, hold: bank 7 request
+   core    scan   fast         7.665    0.050    setup: scan_in[0] into fe_rx, hold: bank 7 scan hop
+   chip    func   slow         2.007    0.586    setup: host_data[2] output, hold: spi_cs_n into the core
+   chip    func   typical      2.275    0.287    setup: host_data[2] output, hold: spi_cs_n into the core
+   chip    func   fast         2.414    0.110    setup: host_data[2] output, hold: spi_cs_n into the core
+   chip    scan   slow         0.426    7.657    setup: spi_miso output, hold: host_valid output
+   chip    scan   typical      3.930    4.578    setup: spi_miso output, hold: host_valid output
+   chip    scan   fast         5.828    3.041    setup: spi_miso output, hold: host_valid output
    ======= ====== ============ ======== ======== ========================================================
 
 The bank 4 path runs from the macro's data output to its read register
-(``u_xbar.bank_rdata[278]``). The survivor address path runs from the
-traceback's write address register (``u_vit.u_trace.u_high.write_addr[5]``)
-to the address pins of the survivor macro ``u_vit.u_trace.u_low.u_macro``.
+(``u_xbar.bank_rdata[278]``). The bank 7 request path runs from a request
+register (``u_xbar.g_bank[7].u_bank_port.bank_req_q[24]``) to the
+macro's data pin ``A_DIN[24]`` (``A_DIN[47]`` at the typical corner), and
+the bank 7 scan hop from ``bank_req_q[71]`` to the ``SCD`` pin of
+``bank_req_q[70]``. The functional mode reports that hop too, because
+holding ``scan_en`` low does not remove the hold check at a scan flop's
+``SCD`` pin.
+
+The hold pass lifted run R12I's worst hold paths at the core. The survivor
+address path from ``u_vit.u_trace.u_high.write_addr[5]`` to ``A_ADDR[5]``
+of ``u_vit.u_trace.u_low.u_macro`` went from 0.042 ns to 0.136 ns at the
+fast corner, and the scan hop from ``u_vit.u_trace.trace_column[31]`` to
+``u_host_tx.end_hw[18]`` from 0.047 ns to 0.187 ns (functional mode).
+Setup at the core did not change. At the chip, setup gained 0.047 ns and
+hold 0.017 ns against run R12I (0.379 ns and 0.093 ns), because the core's
+views no longer count a driving cell on the clock ports (section 8). In
+scan mode at the slow corner, hold at ``scan_in[2]`` into the core
+(7.657 ns) is within 1 ps of the ``host_valid`` output.
 
 4 Clocks
 ========
@@ -320,12 +350,13 @@ The chip's clocks are listed below. Each enters on its own input pad, and
    spi_sck    100 ns       40 ns        pin ``spi_sck``, asynchronous to ``clk``
    ========== ============ ============ ===============================================
 
-The core's clock trees of run R12I are listed below. The figures are late
+The core's clock trees of run R12J are listed below. The figures are late
 arrivals at the slow corner with extracted parasitics, counted from the
 core's clock pins (``scripts/clock_tree_report.tcl``,
-build/r12i/final_clock.rpt).
+build/r12j/final_clock.rpt). The hold pass changed no clock net, and every
+figure is the same as in run R12I.
 
-.. table:: Core clock trees (run R12I, slow corner, ns)
+.. table:: Core clock trees (run R12J, slow corner, ns)
 
    ======== ====== ======= ======= ====== ====== ====== ====== ===========
    Clock    Sinks  Macros  Levels  Min    Mean   Max    Skew   Repeaters
@@ -341,11 +372,11 @@ that request from it and read from it, by 0.02 ns (bank 5's readers) to
 arrival of ``clk`` at the core's registers, against which its port budgets
 count, is 3.008 ns at the slow, 1.939 ns at the typical and 1.343 ns at the
 fast corner (sign-off figures ``clock_arrival_clk_*`` of
-build/signoff/r12i_core_t). ``fe_clk`` arrives at 0.672 ns, 0.433 ns and
+build/signoff/r12j_core_t). ``fe_clk`` arrives at 0.672 ns, 0.433 ns and
 0.296 ns, and ``spi_sck`` at 1.265 ns, 0.810 ns and 0.554 ns. The chip adds
 no clock buffer of its own. Besides the core, its netlist holds only the
 pad ring (pads, bond pads, corner cells and I/O fillers) and 44 antenna
-diodes (build/r12i_chip/final.v).
+diodes (build/r12j_chip/final.v, the same file as run R12I's).
 
 5 Resets
 ========
@@ -383,20 +414,20 @@ open frames end at the host with ``host_error``. A transfer in the first
 ``clk`` cycle after any reset ends is handled normally.
 
 The four-state reset simulation (``make reset-sim``, doc/own_checks.rst
-section 3) passed on the routed netlist of run R12I (build/r12i/final.v,
-log build/signoff/r12i_own.out). With ``rst_n`` low for 200 ns from time
-zero, every control output was known 26.5 ns after time zero or earlier,
-none was unknown from 16 ``clk`` periods after ``rst_n`` rose, and the SPI
-read of ``ID`` returned 0xB8.
+section 3) passed on the routed netlist of run R12J (build/r12j/final.v,
+log build/signoff/r12j_own.out), as it had on run R12I. With ``rst_n`` low
+for 200 ns from time zero, every control output was known 26.5 ns after
+time zero or earlier, none was unknown from 16 ``clk`` periods after
+``rst_n`` rose, and the SPI read of ``ID`` returned 0xB8.
 
 6 Test
 ======
 
 The core has full scan in four chains, from ``scan_in[n]`` to
-``scan_out[n]``, stitched by placement. In run R12I they hold 3,670,
+``scan_out[n]``, stitched by placement. In run R12J they hold 3,670,
 3,671, 3,670 and 3,671 flops (14,682 in all), with three lockup latches
-where a chain changes clock (build/r12i/scan_chains.txt, the same chains as
-in run R9b). With ``scan_en`` high every clock pin shifts at up to
+where a chain changes clock (build/r12j/scan_chains.txt, the same chains as
+in runs R9b and R12I). With ``scan_en`` high every clock pin shifts at up to
 25 MHz, every synchronized reset is released, the register-driven resets
 are held inactive and every clock gate is open.
 
@@ -413,13 +444,13 @@ Patterns must follow these rules, which ``make scan-sim`` applies
   ``scan_en`` falls and rises with every clock low, and ``fe_clk`` and
   ``spi_sck`` stay low.
 
-On the routed netlist of run R12I (build/r12i/final.v, with
-build/r12i/scan_chains.txt) the shift and capture simulation passed
-(``SCAN SIMULATION PASS``, log build/signoff/r12i_own.out). All 14,682
-flops matched the chain model at every step of both rounds, and no
-``scan_out`` bit differed from it on any chain. The SRAM macros lie outside
-the chains and their BIST ports are held off in the core, so the pins give
-no direct test of the memories.
+On the routed netlist of run R12J (build/r12j/final.v, with
+build/r12j/scan_chains.txt) the shift and capture simulation passed
+(``SCAN SIMULATION PASS``, log build/signoff/r12j_own.out), as it had on
+run R12I. All 14,682 flops matched the chain model at every step of both
+rounds, and no ``scan_out`` bit differed from it on any chain. The SRAM
+macros lie outside the chains and their BIST ports are held off in the
+core, so the pins give no direct test of the memories.
 
 7 Supplies and power
 ====================
@@ -447,8 +478,9 @@ whose own TopMetal2 covers their rail. TopMetal2 straps, 10 um wide at
 75 um pitch (26 a net), cross the core from one side of the ring to the
 other and land by TopVia2 on the core's supply pins, which are its own
 TopMetal1 straps, 4 um wide at 50 um pitch (138 VDD and 141 VSS pin shapes
-in run R12I, build/r12i/views/bbrx_core.lef, as in run R9b). doc/chip.rst
-sections 3 and 4 and doc/floorplan.rst section 5 give the grids in full.
+in run R12J, build/r12j/views/bbrx_core.lef, the same file as run R12I's
+and the same pins as run R9b's). doc/chip.rst sections 3 and 4 and
+doc/floorplan.rst section 5 give the grids in full.
 
 7.2 Static IR drop
 ------------------
@@ -456,10 +488,11 @@ sections 3 and 4 and doc/floorplan.rst section 5 give the grids in full.
 The specification allows 3% of the supply per rail, divided as 2% for the
 core and 1% for the chip, since the drops of the two levels add. The drops
 that sign-off found at the workload's power (section 7.4) are listed below.
-They come from the complete runs of run R12I, the core's first
-(build/signoff/bbrx_core/ir) and the chip's after it
-(build/signoff/bbrx_chip/ir), so that the chip counts the core with its
-own run's 93.41 mW.
+They come from the complete runs of run R12I, the core's first and the
+chip's after it, so that the chip counts the core with its own run's
+93.41 mW. Both runs were made in build/signoff/bbrx_core and
+build/signoff/bbrx_chip and are kept, with their ``ir`` folders, in
+build/signoff/r12i_core_full and build/signoff/r12i_chip_full.
 
 .. table:: Static IR drop by level (run R12I)
 
@@ -480,9 +513,10 @@ the straps. IOVDD and IOVSS feed no logic cell and were not analysed.
 --------------------
 
 ``make em-check`` compares sign-off's DC currents with the limits of the
-kit's technology LEF. On the core's currents of run R12I
-(build/signoff/bbrx_core/ir, log build/signoff/r12i_em.out) it passes with
-the figures listed below.
+kit's technology LEF. On the core's currents of run R12I (read from
+build/signoff/bbrx_core/ir while it held that run, now
+build/signoff/r12i_core_full/ir, log build/signoff/r12i_em.out) it passes
+with the figures listed below.
 
 .. table:: DC current against the LEF limits (run R12I, core)
 
@@ -504,9 +538,10 @@ judges the pads' supply rails, the bond pads, the chip's own supply pins
 segment that spans two abutting shapes takes the narrower width. The check
 fails when the database is not among the inputs of the sign-off run that
 made the currents. On run R12I's chip (build/r12i_chip/final.odb, with the
-currents of its complete run build/signoff/bbrx_chip, log
-build/signoff/r12i_em_chip.out) all 83,162 segments are judged, and none
-lies on an unknown shape. The chip passes with the figures listed below.
+currents of its complete run, read from build/signoff/bbrx_chip and now
+kept in build/signoff/r12i_chip_full, log build/signoff/r12i_em_chip.out)
+all 83,162 segments are judged, and none lies on an unknown shape. The
+chip passes with the figures listed below.
 
 .. table:: DC current against the LEF limits (run R12I, chip)
 
@@ -547,10 +582,10 @@ sign-off run, ``power`` check).
    ================== ======== ========= ========== ========= ======= ======== ======
 
 The core's row is the core's own complete run on its instance in the same
-workload (347,870 pins annotated, build/signoff/bbrx_core). The chip cells
-are the pads and antenna diodes (176 pins, build/signoff/bbrx_chip). The
-chip's complete run counts the core with its own run's power and reports
-the total, 97.67 mW.
+workload (347,870 pins annotated, build/signoff/r12i_core_full). The chip
+cells are the pads and antenna diodes (176 pins,
+build/signoff/r12i_chip_full). The chip's complete run counts the core with
+its own run's power and reports the total, 97.67 mW.
 
 8 Views
 =======
@@ -579,6 +614,7 @@ The views that ``make handoff`` delivers are listed below. ``OUT`` and
    ``OUT/views/bbrx_core_CORNER.lib``   ``make views``, ``write_timing_model``,    timing the chip
                                         one OpenROAD session a corner (slow,
                                         typ, fast), functional constraints
+                                        without the clock ports' driving cell
    ``OUT/views/bbrx_core_CORNER.spef``  the finish stage's extraction, scaled by   flat timing of both levels
                                         1.12 (slow) and 0.88 (fast)
    ``CHIP/views/bbrx_chip_CORNER.spef`` scripts/chip_spef.tcl, the same rules      chip timing, flat timing
@@ -594,55 +630,95 @@ The views that ``make handoff`` delivers are listed below. ``OUT`` and
 
 Each Liberty corner is written in an OpenROAD session of its own. With
 several corners loaded in one session, the fast view would take the slow
-corner's clock-to-output and hide hold misses at the chip. The views count from the core's clock
-pins (source latency 0), and ``host_clk`` is removed as a generated clock
-before they are written, since the chip defines it on its own pin.
+corner's clock-to-output and hide hold misses at the chip. The views count
+from the core's clock pins (source latency 0), and ``host_clk`` is removed
+as a generated clock before they are written, since the chip defines it on
+its own pin. From run R12J on, each session reads a copy of the functional
+constraints in which the driving cell is set on the data inputs alone
+(views_CORNER.sdc beside the views), because the chip times the pad in
+front of each clock pin itself (doc/flow.rst section 5). The fast view's
+arcs from ``clk`` came out 15 ps to 20 ps shorter than with the driving
+cell counted.
 
 The committed constraints take their port budgets from the layout's mean
 clock arrival through the sign-off command's ``sdc.tcl``. The resolved SDC
-files hold those arrivals as reference pins of run R9b's registers instead,
-so they need no other file, but they hold only for that layout and are
-rebuilt with it. The SDC that ``make views`` writes beside the core views
-(``bbrx_core.sdc``) is the one the timing model was made with, without
-``host_clk``, and is not for timing the core.
+files hold those arrivals as reference pins of run R12J's registers
+instead, so they need no other file, but they hold only for that layout and
+are rebuilt with it. The SDC that ``make views`` writes beside the core
+views (``bbrx_core.sdc``) holds the slow session's constraints after its
+model was written, without ``host_clk``, and is not for timing the core.
 
 The Liberty views carry no power figures. The chip's power and IR checks
 take the core's power from the core's own sign-off run, which must therefore
 be made first (section 7.2). The chip's SPEF covers the 44 routed nets between
 the pads and the core. The bond pad nets have no wire and are not in it.
 
-``make handoff`` was run on run R9b's databases into build/h_handoff, with
-two threads. Its level folders held links to run R9b's final databases,
-DEF, GDS, netlists and SPEF, and ``-o`` kept make from rebuilding any stage
-before them, as below. It took 3 minutes 33 seconds and at most 1.6 GB. The
-three Liberty sessions took 40 s to 48 s each and the core's two resolved
-SDC files 35 s and 40 s. The chip's parasitics, the two netlists with
-supplies and the pad table took a few seconds each. The core LEF and all
-three Liberty views came out identical to run R9b's own. ::
+``make handoff`` was run on run R12J in its own folders with two threads,
+by the command below. ``-o`` kept make from rebuilding any stage that the
+views come from, so the GDS files, the core's abstract, Liberty views and
+SPEF are the ones that the finish and chip runs of section 1 wrote. The
+hand-off wrote the pad table, the two netlists with supplies, the chip's
+parasitics and the four resolved SDC files, and listed 21 files with their
+sums in build/r12j_chip/handoff.sha256. It took 1 minute 29 seconds (log
+build/r12j_chip/make_handoff.out). ::
 
-   make handoff THREADS=2 OUT=build/h_handoff/bbrx_core CHIP=build/h_handoff/bbrx_chip PAD_RUN=R9b \
-     -o build/h_handoff/bbrx_core/final.odb -o build/h_handoff/bbrx_core/final.gds \
-     -o build/h_handoff/bbrx_chip/final.odb -o build/h_handoff/bbrx_chip/final.gds
+   make OUT=build/r12j CHIP=build/r12j_chip FINISH_FROM=eco_hold THREADS=2 \
+     -o build/r12j/eco_hold.odb -o build/r12j/eco.odb -o build/r12j/route.odb -o build/r12j/final.odb \
+     -o build/r12j_chip/final.odb -o build/r12j_chip/bbrx_core.lef -o build/r12j/synth.v \
+     -o build/r12j_chip/route.odb -o build/r12j_chip/pdn.odb -o build/r12j_chip/floorplan.odb handoff
 
-The views were then read alone in OpenSTA at the slow corner, each level's
-netlist with its SPEF and resolved SDC and the chip with the core's slow
-Liberty view. The results are listed below beside the sign-off runs'.
+The views were then read alone in OpenSTA at the slow and the fast corner,
+one session for each level, mode and corner, with one thread each. Each
+session read the kit's libraries of the corner, the level's netlist, its
+SPEF of the corner and its resolved SDC, and the chip's sessions also read
+the core's Liberty view of the same corner. The core's functional session
+at the slow corner was::
 
-.. table:: Slow-corner slack from the hand-off views alone (run R9b, ns)
+   read_liberty $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+   read_liberty $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+   read_liberty $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+   read_verilog build/r12j/views/bbrx_core.v
+   link_design bbrx_core
+   read_spef build/r12j/views/bbrx_core_slow.spef
+   read_sdc build/r12j/views/bbrx_core.func.sdc
+   report_worst_slack -max -digits 3
+   report_worst_slack -min -digits 3
 
-   ============ ============= ============= ================ ================
-   Level, mode  Views, setup  Views, hold   Sign-off, setup  Sign-off, hold
-   ============ ============= ============= ================ ================
-   core, func   -0.278        -0.795        -0.256           -0.719
-   core, scan   4.941         -0.795        4.990            -0.719
-   chip, func   2.191         -0.339        2.199            -0.336
-   chip, scan   -0.476        6.990         -0.469           6.992
-   ============ ============= ============= ================ ================
+The chip's sessions read the standard cells, the I/O cells
+(sg13g2_io_slow_1p08V_3p0V_125C or sg13g2_io_fast_1p32V_3p6V_m40C),
+build/r12j/views/bbrx_core_CORNER.lib, build/r12j_chip/views/bbrx_chip.v,
+its SPEF and its SDC in the same order. The fast sessions take the SRAM
+libraries at fast_1p32V_m55C, as the flow does. A core session took 29 s
+to 38 s and at most 0.9 GB, a chip session under a second. The results
+are listed below beside the timing sign-off runs' (section 3.4).
 
-The core's views carry the flow's own extraction, scaled for the corner.
-They give the same figures as ``make flat-timing`` on run R9b (-0.278 ns and
--0.795 ns, runs/route_r9.rst), and sign-off, which extracts again, finds
-less of a miss.
+.. table:: Slack from the hand-off views alone (run R12J, ns)
+
+   ============ ====== ============= ============= ================ ================
+   Level, mode  Corner Views, setup  Views, hold   Sign-off, setup  Sign-off, hold
+   ============ ====== ============= ============= ================ ================
+   core, func   slow   0.004         0.118         0.024            0.144
+   core, scan   slow   5.109         0.118         5.158            0.144
+   chip, func   slow   2.000         0.583         2.007            0.586
+   chip, scan   slow   0.418         7.656         0.426            7.657
+   core, func   fast   0.908         0.051         0.886            0.050
+   core, scan   fast   7.714         0.051         7.665            0.050
+   chip, func   fast   2.410         0.108         2.414            0.110
+   chip, scan   fast   5.828         3.040         5.828            3.041
+   ============ ====== ============= ============= ================ ================
+
+Every figure is positive. The core's views carry the flow's own
+extraction, scaled for the corner, and give the same hold as the finish
+stage's report on that extraction (0.118 ns at slow and 0.051 ns at fast,
+build/r12j/final_summary.rpt). Sign-off extracts again and finds 20 ps
+more setup and 26 ps more hold at the slow corner, and 22 ps less setup
+and 1 ps less hold at the fast one. The worst endpoints also differ. The
+views put the slow hold at ``B_ADDR[7]`` of the survivor macro
+``u_vit.u_trace.u_low.u_macro`` and the fast hold at the ``SCD`` pin of
+``u_xbar.bank_rdata[165]``, where sign-off finds the bank 7 paths of
+section 3.4. The chip's views agree with sign-off within 8 ps, because
+both time the chip through the same core Liberty view and differ mainly in
+the extraction of the 44 nets between the pads and the core.
 
 The chip netlist also holds the bond pads, the corner cells and the I/O
 fillers, which have no Liberty model and are read as black boxes.
@@ -650,25 +726,31 @@ fillers, which have no Liberty model and are read as black boxes.
 9 Known limits
 ==============
 
-- Run R12I is not signed off. Its timing sign-off runs pass setup, hold,
+- Run R12J is not signed off. Its timing sign-off runs pass setup, hold,
   clocks and electrical at both levels (section 3.4), with worst slack of
-  0.024 ns (setup) and 0.042 ns (hold) at the core and 0.379 ns and
-  0.093 ns at the chip (build/signoff/r12i_core_t,
-  build/signoff/r12i_chip_t). The core's complete run says SIGNOFF OPEN
-  with 28 checks passed and rtl open; the chip's says SIGNOFF OPEN with 28
-  passed, DRC and LVS among them, and mutants and levels open.
+  0.024 ns (setup) and 0.050 ns (hold) at the core and 0.426 ns and
+  0.110 ns at the chip (build/signoff/r12j_core_t,
+  build/signoff/r12j_chip_t). Its complete sign-off runs are not yet
+  recorded here. Run R12I's complete runs said SIGNOFF OPEN at the core,
+  with 28 checks passed and rtl open, and SIGNOFF OPEN at the chip, with
+  28 passed, DRC and LVS among them, and mutants and levels open
+  (build/signoff/r12i_core_full, build/signoff/r12i_chip_full).
   signoff/pending lists each open item.
 - The core's rtl check stays open on a ``tool:`` row of signoff/pending.
   The check passes on run R9b's layout and fails 63 of 14,896 registers on
   run R12I's, although both layouts come from the same synthesis netlist
-  (runs/rtl_check.rst section 6). ``make synth-match`` stands in and passes
-  on run R12I (build/signoff/r12i_own.out).
-- Flat timing of both levels (``make flat-timing``, build/own_flat) misses
-  hold by 6 ps at the fast corner on run R12I. The path is a scan shift
-  path from ``u_vit.u_trace.trace_column[31]`` into the ``SCD`` pin of
-  ``u_host_tx.end_hw[18]`` (-0.006 ns), found by the functional and the
-  scan session alike. Setup and the other corners pass, and sign-off's own
-  hold check on the core passes (0.042 ns).
+  (runs/rtl_check.rst sections 6 and 7). ``make synth-match`` stands in
+  and passes on run R12I (build/signoff/r12i_own.out). Neither is yet
+  recorded for run R12J.
+- Flat timing of both levels (``make flat-timing``, build/own_flat) missed
+  hold by 6 ps at the fast corner on run R12I, on the scan hop from
+  ``u_vit.u_trace.trace_column[31]`` into the ``SCD`` pin of
+  ``u_host_tx.end_hw[18]`` (-0.006 ns). Run R12J's hold pass gave that
+  hop a delay cell. A first flat run on run R12J at the fast corner
+  (build/r12j/flat_fast.out) passed with hold of 0.051 ns in both modes,
+  and the same figure comes from the hand-off views alone (section 8).
+  The verdict of the check at every corner on run R12J is not yet
+  recorded here.
 - IOVDD and IOVSS are not analysed for IR drop.
 - The lead numbering of section 2.1 is this document's rule. No bond
   diagram was drawn, so wire lengths and angles are not checked.
