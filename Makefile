@@ -552,7 +552,7 @@ $(CORE_VIEWS)/bbrx_core.%.sdc: constraints/bbrx_core.%.sdc $(OUT)/final.odb scri
 	  $(OPENROAD) -log $(OUT)/mode_sdc_$*.log scripts/mode_sdc.tcl
 
 $(CHIP_VIEWS)/bbrx_chip.%.sdc: constraints/bbrx_chip.%.sdc $(CHIP)/final.odb $(CHIP_VIEWS)/bbrx_chip_typ.spef \
-                               $(CORE_VIEWS)/bbrx_core.lef scripts/mode_sdc.tcl
+                               $(CORE_VIEWS)/bbrx_core.lef $(CORE_VIEWS)/bbrx_core_slow.lib scripts/mode_sdc.tcl
 	ODB=$(CHIP)/final.odb SPEF=$(CHIP_VIEWS)/bbrx_chip_slow.spef SDC=$< EXTRA_LIBS=$(CORE_VIEWS)/bbrx_core_slow.lib \
 	  OUT_SDC=$@ $(OPENROAD) -log $(CHIP)/mode_sdc_$*.log scripts/mode_sdc.tcl
 

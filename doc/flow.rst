@@ -597,20 +597,19 @@ files are listed below.
    views_CORNER.sdc             the constraints each model was written from
    ============================ ===============================================
 
-The models count from the block's clock pins, and the chip times its pad
-driver in front of each clock pin itself. Each session therefore reads a
-copy of the functional constraints (views_CORNER.sdc, kept beside the
-views) in which the driving cell is set on the data inputs alone
-(``all_inputs -no_clocks``), and gives the clock ports a zero input
-transition. Until run R12I the views read the constraints as they were.
-``set_input_transition`` did not replace the driving cell there, so every
-arc from a clock pin also counted an ``sg13g2_buf_4``. Written without it
-from R12I's database, the fast model's arcs from ``clk`` were 15 to 20 ps
-shorter (for example 0.956 ns against 0.939 ns, and 0.232 ns against
-0.212 ns). A model that counts the buffer makes output arcs longer than
-the block is, so the chip reads its hold at the block's outputs too well.
-The stage fails if the constraints have no ``set_driving_cell`` on
-``[all_inputs]`` to change. The supply pins of the abstract stay on
+The models count from the block's pins, and the chip times the pad driver
+in front of each pin itself. Each session therefore reads a copy of the
+functional constraints without their driving cell (views_CORNER.sdc, kept
+beside the views) and gives every input a zero transition. Until run R12I
+the views read the constraints as they were, and ``set_input_transition``
+on the clock ports did not replace the driving cell there, so every arc
+also counted an ``sg13g2_buf_4``. Written without it on the clock ports
+alone, from R12I's database, the fast model's arcs from ``clk`` were 15 to
+20 ps shorter (for example 0.956 ns against 0.939 ns, and 0.232 ns against
+0.212 ns). A model that counts the buffer makes its output arcs longer,
+and its input hold constraints smaller, than the block's, so the chip
+reads hold at the block's pins too well. The stage fails if the
+constraints have no ``set_driving_cell`` to take out. The supply pins of the abstract stay on
 the block's TopMetal1 straps, where the chip grid lands.
 
 6 Clock tree report

@@ -1,5 +1,5 @@
 # Worst slack (ns) per bank, chip and core timed flat with their own extractions
-# Written by make bank-slack (scripts/bank_slack.tcl) from build/r12i and build/r12i_chip
+# Written by make bank-slack (scripts/bank_slack.tcl) from build/r12j and build/r12j_chip
 mode,corner,check,bank,edge_0_1,edge_1_2,request,edge_2_3,edge_3_4,return
 func,slow,setup,0,1.751,5.471,1.751,0.066,1.517,0.066
 func,slow,setup,1,1.368,5.558,1.368,0.721,0.749,0.721

@@ -216,3 +216,30 @@ Not done: the check was not run on R12's netlist with the registers of
 these groups added to ``[[retimed]]``; A3 showed that listing deint's state
 loses pairs elsewhere, and the entries would only name registers that
 synthesis did not merge.
+
+7 Run again on R12I and R12J
+============================
+
+The check was run again on R12I's netlist with the committed settings
+(``signoff run ... --only rtl -j 4``, build/signoff/rtl_retry_1226,
+688 s). It fails as before: 63 of 14,896 registers, that is
+``u_eq.issue_done`` reported different and 62 registers of deint and eq
+left without a partner (``block_start[7:3]``, ``row_start``, ``source``,
+``copy_final``, ``pilot_signs``, ``sine_low_held``), with 64 points
+undecided in acq and the FFT.
+
+A trial then listed those 62 registers under one more ``[[retimed]]``
+entry, in an uncommitted copy of the settings
+(build/signoff/rtl_exp_retimed, 806 s). The check passed, 7 of 7 items,
+with 4 of 48,025 compare points resting on its 20,000 random cycles
+(``u_eq.acc_origin``) and no point different::
+
+   PASS  rtl          7 of 7 items passed, 806 s
+           note: not a full proof: 4 of 48025 compare points rest on 20000 random cycles
+
+The check's whole miss on this layout is therefore the pairing of those
+62 registers. Once they are taken as moved, their fan-out passes the
+random runs and ``u_eq.issue_done`` is no longer reported. The entry is
+not committed, because synthesis did not move these registers (they keep
+their names in the synthesis netlist and pair on R9b's layout of it), so
+its reason would be false. The row ``bbrx_core:rtl`` stays with 'tool:'.

@@ -19,16 +19,15 @@ foreach lib [kit_libs [dict get $signoff_corners $corner]] {
 read_db $out_dir/final.odb
 set ::clock_tree_built 1
 
-# The model counts a clock port's driving cell into every arc that starts
-# at that port, and the chip times the pad driver in front of the pin
-# itself, so the views read the SDC with the driving cell on data inputs
-# only.
+# The model counts an input's driving cell into every arc from that input,
+# clock ports included, and the chip times its own pad driver in front of
+# each pin, so the views read the SDC without its driving cell.
 set sdc_file [open $func_sdc]
 set sdc_text [read $sdc_file]
 close $sdc_file
-set views_sdc_text [regsub -line {^(set_driving_cell .*)\[all_inputs\]$} $sdc_text {\1[all_inputs -no_clocks]}]
+set views_sdc_text [regsub -all -line {^set_driving_cell .*$} $sdc_text {}]
 if {$views_sdc_text eq $sdc_text} {
-  puts "VIEWS FAIL: no set_driving_cell on all_inputs in $func_sdc"
+  puts "VIEWS FAIL: no set_driving_cell in $func_sdc"
   exit 1
 }
 set views_sdc $views_dir/views_$corner.sdc
@@ -52,7 +51,7 @@ set_clock_latency -source 0 [all_clocks]
 # host_clk to host_clk, -15 ns) and left no arc from clk; the chip defines
 # it at its own pin from the model's clk arcs.
 delete_generated_clock [get_clocks host_clk]
-set_input_transition 0 [get_ports [clock_ports]]
+set_input_transition 0 [all_inputs]
 write_timing_model -library_name bbrx_core_$corner -cell_name bbrx_core $views_dir/bbrx_core_$corner.lib
 file copy -force $out_dir/$spef $views_dir/bbrx_core_$corner.spef
 
