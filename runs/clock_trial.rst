@@ -1,0 +1,247 @@
+==================================================
+Clock skew of run R12J and tree trials on R12
+==================================================
+
+1 Tree of record
+================
+
+Run R12J's ``clk`` tree is the stock builder's tree (clock_tree_synthesis
+with its own latency balancing) followed by the flow's own edits: macro clock
+pins rejoined through buffers, fanout splits, long-leaf splits with
+repeaters round the macros and a root buffer at the pin
+(flow/bbrx_core/cts.tcl, flow/common/clock_split.tcl). Its clock report on
+the extracted final database at the slow corner reads::
+
+   clock        sinks  macros levels fanout      min     mean      max     skew repeaters
+   clk          14401      12     28      8    2.720    3.191    4.216    1.496      6723
+
+The spread of 1.50 ns is against the register skew target of 0.40 ns in
+doc/constraints.rst, section 2.1. Every register's late arrival was taken
+from a one-corner session on build/r12j/final.odb with
+build/r12j/final_slow.spef (functional SDC, ``::clock_tree_built`` set,
+clocks propagated) and traced back to the pin through every tree cell.
+The arrivals are distributed as below.
+
+.. table:: Register clock arrivals of R12J, slow corner, extracted
+
+   ============= =========
+   Arrival ns    Registers
+   ============= =========
+   2.7 to 2.9    1,419
+   2.9 to 3.1    1,838
+   3.1 to 3.3    7,968
+   3.3 to 3.5    2,954
+   3.5 to 3.7    174
+   3.7 to 3.9    30
+   3.9 to 4.1    9
+   4.1 to 4.3    9
+   ============= =========
+
+2 Cause
+=======
+
+Two causes make the spread, one at each end. The groups below split the
+registers by what their clock passes through. Delay buffers and long-leaf
+cells give the mean delay of those cells on the group's paths, with their
+input wires. Long-leaf cells are the ``clock_leaf_buffer`` and
+``clock_repeater`` cells that clock_split.tcl adds after the build.
+
+.. table:: Register groups of R12J, late arrivals in ns, slow corner, extracted
+
+   ============================= ====== ===== ===== ===== ====== ========= =========
+   Group                         Count  Min   Mean  Max   Levels Delay     Long-leaf
+                                                                 buffers   cells
+   ============================= ====== ===== ===== ===== ====== ========= =========
+   gated, no long-leaf cells     8,953  2.720 3.139 3.418 19.6   0.85      0
+   ungated, no long-leaf cells   2,758  2.921 3.203 3.329 22.0   1.06      0
+   gated, with long-leaf cells   1,824  2.870 3.345 4.216 21.4   0.93      0.18
+   ungated, with long-leaf cells 866    3.083 3.359 4.071 23.8   1.06      0.27
+   ``u_eq`` gate                 1,616  2.720 2.887 3.132 18.0   0.43      0.01
+   bank 5 gate                   141    3.162 3.408 4.216 19.2   0.82      0.21
+   return 5 gate                 64     3.356 3.489 3.835 22.8   1.23      0.12
+   ``u_host_tx`` port gate       11     3.506 3.602 3.645 23.7   1.09      0.65
+   ``u_host_tx``, ungated        479    3.241 3.383 4.071 24.1   1.06      0.30
+   ============================= ====== ===== ===== ===== ====== ========= =========
+
+The late end is made by the long-leaf splits. Every register above
+3.42 ns has a long-leaf buffer on its path, and without those registers the
+spread is 0.70 ns. The builder takes wires as straight lines and clusters
+registers on both sides of a bank pair into one subtree. The split then
+leads the wire round the pair with a repeater every 300 um. The latest
+register, a bank 5 request register in the east channel below bank 5, is
+fed from a builder leaf north of the bank 3 and bank 5 pair, 370 um away in
+a straight line, through five repeaters and a leaf buffer on a 1.6 mm way
+round the west end of the pair::
+
+   clkbuf_5_21_0_u_xbar.g_bank\[5\]...  (2142, 1174)   out 3.201
+   clock_repeater15368                  (1884, 1177)   out 3.367
+   clock_repeater15367                  (1630, 1166)   out 3.546
+   clock_repeater15366                  (1519,  988)   out 3.729
+   clock_repeater15365                  (1678,  871)   out 3.909
+   clock_repeater15364                  (1929,  871)   out 4.081
+   clock_leaf_buffer15363               (2191,  871)   out 4.216
+   u_xbar.g_bank\[5\].u_bank_port.bank_req_q\[54\]$_DFF_P_/CLK   4.216
+
+The builder balances only the mean arrival of each subtree that it built,
+before those splits add up to 1.1 ns to some of its paths, so they stay
+unbalanced. The same holds for return 5, bank 6, the host port gate and the
+ungated ``u_host_tx`` registers in the east channels.
+
+The early end is one subtree. The 1,616 registers behind the ``u_eq`` gate
+sit at 2.89 ns on average, 0.30 ns ahead of the mean, and make 1,542 of the
+1,597 registers below 2.95 ns. The builder gave that branch 4 delay buffers
+(0.43 ns), and the gate's input is reached at 1.66 ns, where the median gate
+is reached at 2.33 ns. Its subtree of 1,616 registers then takes 1.23 ns
+below the gate, against about 0.85 ns to 1.0 ns for most others, which
+leaves it 0.30 ns early, about three delay buffers. At the tree stage, with
+placement estimates, the same group was 0.20 ns early. Whether the two
+corners loaded during the build mislead the builder's balance was not
+tested. Across all gates the means of the unsplit groups range over 0.52 ns, from
+2.88 ns (``u_eq``) to 3.41 ns (request 5).
+
+The insertion is long for every register. The root of the builder's
+H-tree lies at the core centre (1317, 1057), 1.9 mm from the pin at
+(404, 9), and drives its branches from 0.80 ns. Below it, the delay buffer
+chains add up to 1.6 ns (up to 13 buffers of about 0.105 ns each), and the
+paths have 14 to 28 levels.
+
+3 Trials on R12's placement
+===========================
+
+3.1 Method
+----------
+
+The trials ran on a copy of build/r12/placed.odb in build/h_clock, each
+with a copy of cts.tcl that stops after the root buffers and legalization,
+so without the stage's timing repair. That stage on its own reproduced
+R12's clock figures exactly (3.055, 3.408, 4.338 ns, skew 1.283 ns,
+28 levels), so the repair leaves them unchanged. Each result was measured by
+scripts/clock_tree_report.tcl at the slow corner with placement
+estimates. These are tree-stage estimates, not extracted figures, and no
+trial was routed. For R12 the same measurement gave 1.283 ns at the tree
+stage and 1.496 ns extracted.
+
+3.2 Results
+-----------
+
+The trials are listed below against R12's own tree. Buffers are those added
+before or after the build by the trial itself. Each trial's database and
+report are in build/h_clock (R12 as base, 1a v1, 1b v2, 2a base/pad*,
+2b v2pad2, 3a v3, 3b v3m).
+
+.. table:: Clock tree trials, ``clk``, slow corner, placement estimates
+
+   ===== =============================================== ====== ===== ===== ===== ===== =================
+   Trial Change                                          Levels Min   Mean  Max   Skew  Buffers added
+   ===== =============================================== ====== ===== ===== ===== ===== =================
+   R12   none (tree of record, tree stage)               28     3.055 3.408 4.338 1.283 none
+   1a    region taps before the build                    45     4.474 4.988 5.801 1.327 69, and 341 delay
+   1b    region taps, ``-no_insertion_delay``            33     2.107 3.268 6.060 3.953 69
+   2a    padding, ``buf_4``, target taken each round     37     4.394 5.325 5.798 1.404 6,091
+   2b    padding, driver-sized buffers, fixed target     28     3.674 3.732 4.357 0.683 1,999
+   3a    late branches moved up, then padding as 2b      28     3.647 3.713 4.233 0.585 1,958
+   3b    as 3a, macro clock pins padded to a 0.5 ns lead 28     3.660 3.720 4.230 0.570 1,974
+   ===== =============================================== ====== ===== ===== ===== ===== =================
+
+Trial 3b puts 14,389 of the 14,401 registers inside 0.40 ns (3.660 ns to
+4.06 ns) and 14,359 between 3.6 ns and 3.8 ns. Its 12 latest registers
+(4.06 ns to 4.23 ns) are bank 5's request registers in the east channel,
+still fed round the bank 3 and bank 5 pair. The ``u_eq`` group moved from
+3.213 ns (R12, tree stage) to 3.724 ns mean, the ungated registers to
+3.713 ns. The macro clock pins lead their request and read registers by
+0.39 ns to 0.56 ns, against 0.09 ns to 0.66 ns in
+R12, within the lead of 0 ns to 0.8 ns that doc/constraints.rst allows.
+Trial 3a, without the macro term, left the survivor macros 0.84 ns to
+1.00 ns ahead.
+
+3.3 Trials
+----------
+
+Trial 1 grouped each gate's loads by macro-free rectangle of the core
+(the core cut at every macro edge, 11 rectangles) before the build, put the
+gate at the group centre that gives the least wire round the macros, and
+gave every group the gate cannot reach in a straight line a tap buffer with
+repeaters on the way round (32 taps and 37 repeaters). The builder skips
+every net that holds a buffer of its list made by a timing command
+(CTS-0105), so the taps had to be marked as netlist cells. With the
+builder's balancing (1a), which sees the taps' delay, it added 341 delay
+buffers to bring every branch up to the latest, insertion rose by 1.6 ns and
+the spread stayed. Detours after the build fell from 70 to 27. Without
+the builder's balancing (1b) the registers spread over 3.95 ns.
+
+Trial 2 pads the built tree towards a target, the 98th percentile of the
+leaf nets' mean register arrival. Walking down from the root, each net
+gets buffers in front of all its loads where the least shortfall of the
+leaves below it exceeds what its ancestors already add, one buffer for each
+0.10 ns (rounded down after adding 0.03 ns), at most 6. Registers still
+short after that get buffers of their own. The first attempt (2a) used
+``sg13g2_buf_4``, which on trunk nets gave far more than 0.10 ns each, and
+took the target again each round, so the tree rose by 1.9 ns. The second
+(2b) uses a buffer of the driver's size (``sg13g2_buf_8`` or
+``sg13g2_buf_16``, and ``sg13g2_buf_16`` behind a gate) and keeps the first
+round's target (3.744 ns). It lifts the early end, but the long-leaf tail
+stays. Without the registers' own buffers the same padding gave 1.065 ns
+(3.292 ns to 4.357 ns).
+
+Trial 3 first moves the late branches up. For each leaf more than 0.05 ns
+over the target, latest first, it walks up to the nearest clock gate and
+connects the lowest cell whose move to an earlier net of that way gains at
+least half the excess and no more than the excess plus 0.05 ns, the earlier
+net being driven by ``sg13g2_buf_8`` or ``sg13g2_buf_16`` with fewer than
+8 loads within 300 um. Cells left driving only dummy loads are removed.
+Two rounds moved 22 branches (mostly the first repeater of a long-leaf
+detour, onto the net of the first buffer after the gate) and removed 12 cells.
+A first version also allowed nets driven by a gate; each move onto a gate
+output (``sg13g2_slgcp_1``, drive 1) slowed the gate's whole subtree, and
+it was withdrawn. Padding as in 2b follows, to 3.717 ns (3a) and
+3.729 ns (3b), the 98th percentile after the moves. Trial 3b also counts
+each macro clock pin as a register clocked 0.5 ns later, so that padding
+keeps the macros' lead.
+
+4 Change proposed for cts.tcl
+=============================
+
+Trial 3b is clearly better than R12's tree at the tree stage (0.570 ns
+against 1.283 ns), though still above the target of 0.40 ns, for about 1,970 buffers (1,686 ``sg13g2_buf_16`` and 288
+``sg13g2_buf_8``, 83,300 um2, 1.7% of the core) and 0.31 ns more mean
+insertion. The change would go into flow/bbrx_core/cts.tcl after the root
+buffers at the clock pins and before the constraints are read again:
+
+1. With ``::clock_tree_built`` set, the functional SDC read, clocks
+   propagated and placement estimates at the slow corner, take the target
+   as the 98th percentile of the leaf nets' mean register arrival.
+2. Move late branches up, in two rounds, as in trial 3.
+3. Pad in three rounds with the target fixed, as in trial 2b, counting
+   macro clock pins 0.5 ns late.
+4. The settings would go to setup.tcl beside the tree settings: quantile
+   0.98, step 0.10 ns, rounding 0.03 ns, at most 6 buffers a net a round,
+   macro lead 0.5 ns, move reach 300 um.
+
+After ``estimate_parasitics``, every ``insert_buffer`` updates the
+parasitics incrementally and rebuilds the clock network, which took
+seconds a call here. The trial therefore took each round's decisions in one
+session and made the edits in another. In the flow the edits can be made
+with odb calls (``dbInst_create``, ``connect``), or each round can be a
+session of its own.
+
+5 Not run or not checked
+========================
+
+- No trial was routed or extracted. R12's skew grew from 1.283 ns at the
+  tree stage to 1.496 ns extracted, and the ``u_eq`` group was 0.20 ns early
+  at the tree stage and 0.30 ns extracted, so the padding that placement
+  estimates decide will leave some of that gap. A padding round on the
+  extraction in the ECO would take it out.
+- Timing repair, setup and hold, slew at the typical corner, power and
+  sign-off were not run on any trial. The added buffers raise clock power,
+  and hold repair will change where it was making up for skew.
+- The 12 registers above 4.06 ns in trial 3b need the detours themselves
+  shortened, for example by a gate of their own in the east channel. Clock
+  gate cloning by region and an own trunk to tap points
+  (``-clk_nets``) were not tried.
+- A trial that placed only the gates by region (trial 1's placement, no
+  taps) gave a tree identical to R12's, with no gate moved in the result.
+  Its cause was not found, and it was stopped.
+- The trial scripts stayed in build/h_clock (cts_trial.tcl,
+  region_taps.tcl, reparent_round.tcl, pad_round.tcl) and are not part of
+  the flow.
