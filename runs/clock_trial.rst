@@ -232,9 +232,11 @@ session of its own.
   at the tree stage and 0.30 ns extracted, so the padding that placement
   estimates decide will leave some of that gap. A padding round on the
   extraction in the ECO would take it out.
-- Timing repair, setup and hold, slew at the typical corner, power and
-  sign-off were not run on any trial. The added buffers raise clock power,
-  and hold repair will change where it was making up for skew.
+- Timing repair, setup and hold, power and sign-off were not run on any
+  trial. The added buffers raise clock power, and hold repair will change
+  where it was making up for skew. Register clock-pin slew at the typical
+  corner, with placement estimates, was checked alone: 62 ps at worst for
+  R12's tree and 35 ps for trial 3b, against the limit of 150 ps.
 - The 12 registers above 4.06 ns in trial 3b need the detours themselves
   shortened, for example by a gate of their own in the east channel. Clock
   gate cloning by region and an own trunk to tap points
