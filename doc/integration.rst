@@ -183,14 +183,14 @@ signal, side, pad instance, cell, pad position and bond pad centre) with
 run R9b's table, runs/pads.csv, which ``scripts/pad_table.tcl`` wrote from
 R9b's chip database. They are identical, so no pad or bond pad has moved
 since run R9b. The die is 3,070 um by 2,816 um in both runs
-(build/r12i_chip/die_um.txt). runs/pads.csv still carries run R9b's name
-in its first line.
+(build/r12i_chip/die_um.txt).
 
 Run R12J's chip database is run R12I's, so its pads have not moved either.
-The hand-off run of run R12J (section 8) passed the check and wrote the
-table again to build/r12j_chip/pads.csv, whose 64 rows are identical to
-runs/pads.csv. That run gave no ``PAD_RUN``, so the file's first line names
-the chip folder instead of a run.
+The hand-off runs of run R12J (section 8) passed the check and wrote the
+table again to build/r12j_chip/pads.csv, with the same 64 rows. runs/pads.csv
+was then written from it by ``make pad-table CHIP=build/bbrx_chip
+PAD_TABLE=runs/pads.csv PAD_RUN=R12J`` and differs from run R9b's only in
+its first line.
 
 3 Ports and timing budgets
 ==========================
@@ -289,7 +289,7 @@ items).
 The worst slack that the timing sign-off runs of run R12J found at each
 level is listed below (report.json and timing/MODE/CORNER/sta.tsv,
 setup.rpt and hold.rpt of build/signoff/r12j_core_t and
-build/signoff/r12j_chip_t). Both runs passed their slack, clocks and
+build/signoff/r12j_chip_t2, the chip on the final views). Both runs passed their slack, clocks and
 electrical checks (core 42, 22 and 19 items, chip 24, 2 and 19). The chip
 is timed through the core's Liberty views, so its figures leave out paths
 inside the core (doc/own_checks.rst covers flat timing).
@@ -305,10 +305,10 @@ inside the core (doc/own_checks.rst covers flat timing).
    core    scan   slow         5.158    0.144    setup: scan_in[0] into fe_rx, hold: bank 7 request
    core    scan   typical      6.765    0.096    setup: scan_in[0] into fe_rx, hold: bank 7 request
    core    scan   fast         7.665    0.050    setup: scan_in[0] into fe_rx, hold: bank 7 scan hop
-   chip    func   slow         2.007    0.586    setup: host_data[2] output, hold: spi_cs_n into the core
-   chip    func   typical      2.275    0.287    setup: host_data[2] output, hold: spi_cs_n into the core
-   chip    func   fast         2.414    0.110    setup: host_data[2] output, hold: spi_cs_n into the core
-   chip    scan   slow         0.426    7.657    setup: spi_miso output, hold: host_valid output
+   chip    func   slow         2.007    0.566    setup: host_data[2] output, hold: spi_cs_n into the core
+   chip    func   typical      2.275    0.275    setup: host_data[2] output, hold: spi_cs_n into the core
+   chip    func   fast         2.414    0.104    setup: host_data[2] output, hold: spi_cs_n into the core
+   chip    scan   slow         0.426    7.635    setup: spi_miso output, hold: scan_in[2] into the core
    chip    scan   typical      3.930    4.578    setup: spi_miso output, hold: host_valid output
    chip    scan   fast         5.828    3.041    setup: spi_miso output, hold: host_valid output
    ======= ====== ============ ======== ======== ========================================================
@@ -328,10 +328,11 @@ of ``u_vit.u_trace.u_low.u_macro`` went from 0.042 ns to 0.136 ns at the
 fast corner, and the scan hop from ``u_vit.u_trace.trace_column[31]`` to
 ``u_host_tx.end_hw[18]`` from 0.047 ns to 0.187 ns (functional mode).
 Setup at the core did not change. At the chip, setup gained 0.047 ns and
-hold 0.017 ns against run R12I (0.379 ns and 0.093 ns), because the core's
-views no longer count a driving cell on the clock ports (section 8). In
-scan mode at the slow corner, hold at ``scan_in[2]`` into the core
-(7.657 ns) is within 1 ps of the ``host_valid`` output.
+hold 0.011 ns against run R12I (0.379 ns and 0.093 ns), because the core's
+views no longer count a driving cell (section 8). With the driving cell
+taken off the clock ports alone (build/signoff/r12j_chip_t), the chip's
+hold was 0.110 ns. Taking it off the data inputs too made the core's input
+hold constraints 6 ps to 7 ps larger and the chip's hold 0.104 ns.
 
 4 Clocks
 ========
@@ -614,7 +615,7 @@ The views that ``make handoff`` delivers are listed below. ``OUT`` and
    ``OUT/views/bbrx_core_CORNER.lib``   ``make views``, ``write_timing_model``,    timing the chip
                                         one OpenROAD session a corner (slow,
                                         typ, fast), functional constraints
-                                        without the clock ports' driving cell
+                                        without their driving cell
    ``OUT/views/bbrx_core_CORNER.spef``  the finish stage's extraction, scaled by   flat timing of both levels
                                         1.12 (slow) and 0.88 (fast)
    ``CHIP/views/bbrx_chip_CORNER.spef`` scripts/chip_spef.tcl, the same rules      chip timing, flat timing
@@ -634,11 +635,11 @@ corner's clock-to-output and hide hold misses at the chip. The views count
 from the core's clock pins (source latency 0), and ``host_clk`` is removed
 as a generated clock before they are written, since the chip defines it on
 its own pin. From run R12J on, each session reads a copy of the functional
-constraints in which the driving cell is set on the data inputs alone
-(views_CORNER.sdc beside the views), because the chip times the pad in
-front of each clock pin itself (doc/flow.rst section 5). The fast view's
+constraints without their driving cell (views_CORNER.sdc beside the
+views) and gives every input a zero transition, because the chip times the
+pad in front of each pin itself (doc/flow.rst section 5). The fast view's
 arcs from ``clk`` came out 15 ps to 20 ps shorter than with the driving
-cell counted.
+cell counted, and its input hold constraints 6 ps to 7 ps larger.
 
 The committed constraints take their port budgets from the layout's mean
 clock arrival through the sign-off command's ``sdc.tcl``. The resolved SDC
@@ -660,12 +661,16 @@ SPEF are the ones that the finish and chip runs of section 1 wrote. The
 hand-off wrote the pad table, the two netlists with supplies, the chip's
 parasitics and the four resolved SDC files, and listed 21 files with their
 sums in build/r12j_chip/handoff.sha256. It took 1 minute 29 seconds (log
-build/r12j_chip/make_handoff.out). ::
+build/r12j_chip/make_handoff.out). Once the views had been written again
+without any driving cell, the same command with ``PAD_RUN=R12J`` and
+``-o build/r12j/final.gds`` rebuilt the chip's two resolved SDC files, the
+pad table and the sums in a few seconds (make_handoff2.out). ::
 
-   make OUT=build/r12j CHIP=build/r12j_chip FINISH_FROM=eco_hold THREADS=2 \
+   make OUT=build/r12j CHIP=build/r12j_chip FINISH_FROM=eco_hold THREADS=2 PAD_RUN=R12J \
      -o build/r12j/eco_hold.odb -o build/r12j/eco.odb -o build/r12j/route.odb -o build/r12j/final.odb \
      -o build/r12j_chip/final.odb -o build/r12j_chip/bbrx_core.lef -o build/r12j/synth.v \
-     -o build/r12j_chip/route.odb -o build/r12j_chip/pdn.odb -o build/r12j_chip/floorplan.odb handoff
+     -o build/r12j_chip/route.odb -o build/r12j_chip/pdn.odb -o build/r12j_chip/floorplan.odb \
+     -o build/r12j/final.gds handoff
 
 The views were then read alone in OpenSTA at the slow and the fast corner,
 one session for each level, mode and corner, with one thread each. Each
@@ -699,11 +704,11 @@ are listed below beside the timing sign-off runs' (section 3.4).
    ============ ====== ============= ============= ================ ================
    core, func   slow   0.004         0.118         0.024            0.144
    core, scan   slow   5.109         0.118         5.158            0.144
-   chip, func   slow   2.000         0.583         2.007            0.586
-   chip, scan   slow   0.418         7.656         0.426            7.657
+   chip, func   slow   2.000         0.563         2.007            0.566
+   chip, scan   slow   0.418         7.633         0.426            7.635
    core, func   fast   0.908         0.051         0.886            0.050
    core, scan   fast   7.714         0.051         7.665            0.050
-   chip, func   fast   2.410         0.108         2.414            0.110
+   chip, func   fast   2.410         0.102         2.414            0.104
    chip, scan   fast   5.828         3.040         5.828            3.041
    ============ ====== ============= ============= ================ ================
 

@@ -15,17 +15,17 @@ bbrx_chip,synth_cells,44
 bbrx_chip,timed_endpoints,88
 bbrx_chip,wire_length_um,4162.77
 bbrx_core,bench_data_kbps,6400
-bbrx_core,cell_area_um2,1.98468e+06
+bbrx_core,cell_area_um2,1.98478e+06
 bbrx_core,core_area_um2,4.79664e+06
 bbrx_core,die_area_um2,4.8341e+06
 bbrx_core,excepted_endpoints,470
 bbrx_core,exceptions,22
-bbrx_core,hold_slack_ns,0.041645
+bbrx_core,hold_slack_ns,0.049926
 bbrx_core,max_delays_ns,36.2
 bbrx_core,multicycles,9
 bbrx_core,period_ns,7.5
-bbrx_core,power_mw,93.407
+bbrx_core,power_mw,93.4079
 bbrx_core,setup_slack_ns,0.023568
 bbrx_core,synth_cells,85908
 bbrx_core,timed_endpoints,64658
-bbrx_core,wire_length_um,8.54784e+06
+bbrx_core,wire_length_um,8.5479e+06
