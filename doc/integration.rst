@@ -23,13 +23,10 @@ out byte-identical to run R12I's, so the chip reuses run R12I's chip
 floorplan, route and finish, and only its GDS was merged again with run
 R12J's core GDS. The timing sign-off runs of run R12J, which made the
 slack, clocks and electrical checks alone, are build/signoff/r12j_core_t
-and build/signoff/r12j_chip_t. Run R12J is not signed off (section 9).
-
-Sections 7.2 to 7.4 (IR drop, electromigration and power) still quote the
-complete sign-off runs of run R12I, whose reports are kept in
-build/signoff/r12i_core_full and build/signoff/r12i_chip_full, until the
-complete runs of run R12J are recorded. Those are made in
-build/signoff/bbrx_core and build/signoff/bbrx_chip.
+and build/signoff/r12j_chip_t (the chip on the views of section 8:
+build/signoff/r12j_chip_t2). Its complete sign-off runs are
+build/signoff/bbrx_core and build/signoff/bbrx_chip, which give sections
+7.2 to 7.4 their figures. Run R12J is not signed off (section 9).
 
 ``make handoff`` builds every view of section 8 from the committed files into
 the core folder (``OUT``, build/bbrx_core by default) and the chip folder
@@ -489,13 +486,13 @@ doc/floorplan.rst section 5 give the grids in full.
 The specification allows 3% of the supply per rail, divided as 2% for the
 core and 1% for the chip, since the drops of the two levels add. The drops
 that sign-off found at the workload's power (section 7.4) are listed below.
-They come from the complete runs of run R12I, the core's first and the
+They come from the complete runs of run R12J, the core's first and the
 chip's after it, so that the chip counts the core with its own run's
-93.41 mW. Both runs were made in build/signoff/bbrx_core and
-build/signoff/bbrx_chip and are kept, with their ``ir`` folders, in
-build/signoff/r12i_core_full and build/signoff/r12i_chip_full.
+93.41 mW (build/signoff/bbrx_core and build/signoff/bbrx_chip). Run R12I's
+complete runs, kept in build/signoff/r12i_core_full and
+build/signoff/r12i_chip_full, gave the same figures.
 
-.. table:: Static IR drop by level (run R12I)
+.. table:: Static IR drop by level (run R12J)
 
    ====== =================== =================== =================== ===========
    Net    Core                Chip                Sum                 Limit
@@ -514,12 +511,12 @@ the straps. IOVDD and IOVSS feed no logic cell and were not analysed.
 --------------------
 
 ``make em-check`` compares sign-off's DC currents with the limits of the
-kit's technology LEF. On the core's currents of run R12I (read from
-build/signoff/bbrx_core/ir while it held that run, now
-build/signoff/r12i_core_full/ir, log build/signoff/r12i_em.out) it passes
-with the figures listed below.
+kit's technology LEF. On the core's currents of run R12J
+(build/signoff/bbrx_core/ir, log build/signoff/r12j_em.out) it passes with
+the figures listed below, which are run R12I's as well
+(build/signoff/r12i_em.out).
 
-.. table:: DC current against the LEF limits (run R12I, core)
+.. table:: DC current against the LEF limits (run R12J, core)
 
    ========== ============= ============ ======== =======================
    Layer      Limit         Worst        Ratio    Where
@@ -538,13 +535,13 @@ judges the pads' supply rails, the bond pads, the chip's own supply pins
 (which the IR run turns into stripes) and the metal of the via arrays. A
 segment that spans two abutting shapes takes the narrower width. The check
 fails when the database is not among the inputs of the sign-off run that
-made the currents. On run R12I's chip (build/r12i_chip/final.odb, with the
-currents of its complete run, read from build/signoff/bbrx_chip and now
-kept in build/signoff/r12i_chip_full, log build/signoff/r12i_em_chip.out)
-all 83,162 segments are judged, and none lies on an unknown shape. The
-chip passes with the figures listed below.
+made the currents. On run R12J's chip (build/r12j_chip/final.odb, with the
+currents of its complete run in build/signoff/bbrx_chip, log
+build/signoff/r12j_em_chip.out) all 83,162 segments are judged, and none
+lies on an unknown shape. The chip passes with the figures listed below,
+which are run R12I's as well (build/signoff/r12i_em_chip.out).
 
-.. table:: DC current against the LEF limits (run R12I, chip)
+.. table:: DC current against the LEF limits (run R12J, chip)
 
    ========== ============= ============ ======== =======================
    Layer      Limit         Worst        Ratio    Where
@@ -572,7 +569,7 @@ parasitics. The activity comes from a run without cell delays, so glitch
 power is left out. The figures are listed below (report.json of each
 sign-off run, ``power`` check).
 
-.. table:: Power by level (run R12I, typical corner, mW)
+.. table:: Power by level (run R12J, typical corner, mW)
 
    ================== ======== ========= ========== ========= ======= ======== ======
    Level              Total    Internal  Switching  Leakage   Clock   Macros   Pads
@@ -583,9 +580,9 @@ sign-off run, ``power`` check).
    ================== ======== ========= ========== ========= ======= ======== ======
 
 The core's row is the core's own complete run on its instance in the same
-workload (347,870 pins annotated, build/signoff/r12i_core_full). The chip
-cells are the pads and antenna diodes (176 pins,
-build/signoff/r12i_chip_full). The chip's complete run counts the core with
+workload (347,883 pins annotated, build/signoff/bbrx_core). The chip cells
+are the pads and antenna diodes (176 pins, build/signoff/bbrx_chip). Run
+R12I's complete runs gave the same figures. The chip's complete run counts the core with
 its own run's power and reports the total, 97.67 mW.
 
 8 Views
@@ -731,31 +728,31 @@ fillers, which have no Liberty model and are read as black boxes.
 9 Known limits
 ==============
 
-- Run R12J is not signed off. Its timing sign-off runs pass setup, hold,
-  clocks and electrical at both levels (section 3.4), with worst slack of
-  0.024 ns (setup) and 0.050 ns (hold) at the core and 0.426 ns and
-  0.110 ns at the chip (build/signoff/r12j_core_t,
-  build/signoff/r12j_chip_t). Its complete sign-off runs are not yet
-  recorded here. Run R12I's complete runs said SIGNOFF OPEN at the core,
-  with 28 checks passed and rtl open, and SIGNOFF OPEN at the chip, with
-  28 passed, DRC and LVS among them, and mutants and levels open
-  (build/signoff/r12i_core_full, build/signoff/r12i_chip_full).
+- Run R12J is not signed off. Its complete runs say SIGNOFF OPEN at the
+  core, with 28 checks passed and rtl open, and SIGNOFF OPEN at the chip,
+  with 28 passed, DRC and LVS among them, and mutants and levels open
+  (build/signoff/bbrx_core, build/signoff/bbrx_chip). Setup, hold, clocks
+  and electrical pass at both levels, with worst slack of 0.024 ns (setup)
+  and 0.050 ns (hold) at the core and 0.426 ns and 0.104 ns at the chip.
   signoff/pending lists each open item.
 - The core's rtl check stays open on a ``tool:`` row of signoff/pending.
   The check passes on run R9b's layout and fails 63 of 14,896 registers on
-  run R12I's, although both layouts come from the same synthesis netlist
-  (runs/rtl_check.rst sections 6 and 7). ``make synth-match`` stands in
-  and passes on run R12I (build/signoff/r12i_own.out). Neither is yet
-  recorded for run R12J.
-- Flat timing of both levels (``make flat-timing``, build/own_flat) missed
-  hold by 6 ps at the fast corner on run R12I, on the scan hop from
+  the layouts of runs R12, R12I and R12J, although they all come from the
+  same synthesis netlist (runs/rtl_check.rst sections 6 and 7). ``make
+  synth-match`` stands in and passes on run R12J
+  (build/signoff/r12j_own.out), with equiv passing in the core's complete
+  run.
+- The chip's mutant check catches 25 of 30 mutants against 26. The
+  survivors have no effect at the pins that the interface defines
+  (doc/verification.rst section 6.2).
+- Flat timing of both levels (``make flat-timing``, build/own_flat) passes
+  on run R12J in both modes at every corner, with hold of 0.051 ns at fast
+  and setup of 0.004 ns at slow (build/signoff/r12j_own.out). On run R12I
+  it had missed hold by 6 ps at fast on the scan hop from
   ``u_vit.u_trace.trace_column[31]`` into the ``SCD`` pin of
-  ``u_host_tx.end_hw[18]`` (-0.006 ns). Run R12J's hold pass gave that
-  hop a delay cell. A first flat run on run R12J at the fast corner
-  (build/r12j/flat_fast.out) passed with hold of 0.051 ns in both modes,
-  and the same figure comes from the hand-off views alone (section 8).
-  The verdict of the check at every corner on run R12J is not yet
-  recorded here.
+  ``u_host_tx.end_hw[18]``, which R12J's hold pass gave a delay cell.
+- The ``clk`` tree spreads 1.50 ns at slow (section 4), against the
+  0.40 ns target of doc/constraints.rst section 2.1.
 - IOVDD and IOVSS are not analysed for IR drop.
 - The lead numbering of section 2.1 is this document's rule. No bond
   diagram was drawn, so wire lengths and angles are not checked.

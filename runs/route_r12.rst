@@ -350,12 +350,104 @@ finished but before its run had written its report, stopped LVS with
 block at no power; it was stopped and started again after the core's run
 ended.
 
-9 Not done
-==========
+9 Run R12J: the hold pass
+=========================
+
+R12I's flat timing missed hold by 6 ps at fast, on the scan hop from
+``u_vit.u_trace.trace_column[31]`` to the SCD pin of
+``u_host_tx.end_hw[18]`` (a direct Q to SCD connection, 2 ps of wire,
+with the capture clock 0.30 ns after the launch clock). The core alone
+gives the same -0.006 ns on the flow's extraction of R12I, at fast alone
+and with both corners loaded, and the same path read -0.005 ns on R12's
+routed database before the ECO. The ECO's hold repair had reported
++0.050 ns at fast without changing any cell on that path, because
+``repair_timing -hold`` estimates the nets of the paths it visits again
+and judges them on those estimates. A first hold pass with
+``repair_timing -hold`` on R12I's ECO database confirmed this. It inserted
+nothing and reported the hop at +0.020 ns, and was stopped.
+
+Run R12J is the hold pass of doc/flow.rst section 3.6 on R12I's ECO
+database (``make eco-hold``, commit c388310, 8 threads), finished with
+``FINISH_FROM=eco_hold``. The chip reuses R12I's floorplan, grid, route
+and finish, because the core's LEF view came out byte for byte the same,
+and merges R12J's core GDS. The pass read the ECO database's own
+extraction and found six endpoints under 0.05 ns at fast::
+
+   eco: u_host_tx.end_hw[18]$_DFF_PN0_/SCD at -0.006 ns of hold, 6.200 ns of setup at slow: sg13g2_dlygate4sd1_1 at the pin
+   eco: u_vit.chan_pending[164]$_DFF_P_/SCD at 0.010 ns of hold, 6.018 ns of setup at slow: sg13g2_dlygate4sd1_1 at the pin
+   eco: u_vit.chan_pending[211]$_DFF_P_/SCD at 0.011 ns of hold, 6.170 ns of setup at slow: sg13g2_dlygate4sd1_1 at the pin
+   eco: u_vit.u_trace.u_low.u_macro/A_ADDR[5] at 0.019 ns of hold, 6.553 ns of setup at slow: sg13g2_dlygate4sd1_1 at the pin
+   eco: u_vit.u_trace.u_high.u_macro/A_ADDR[5] at 0.045 ns of hold, 6.482 ns of setup at slow: sg13g2_dlygate4sd1_1 at the pin
+   eco: u_acq.queue_mode[2][1]$_DFFE_PP_/SCD at 0.046 ns of hold, 6.098 ns of setup at slow: sg13g2_dlygate4sd1_1 at the pin
+   eco: hold round 2 on the extraction: 0 endpoints under 0.05 ns at fast
+   eco route: 0 DRC marker(s), 0 antenna net(s), 1 repair round(s), 9 min
+
+Twelve nets were routed again (14 min 36 s for the pass in all). The core
+views were then written without the constraints' driving cell (doc/flow.rst
+section 5), which moved the chip's hold from +0.110 ns to +0.104 ns.
+
+The table below compares R12I and R12J.
+
+.. table:: Runs R12I and R12J
+
+   ============================== ======================== ========================
+   Item                           R12I                     R12J
+   ============================== ======================== ========================
+   Flow hold, fast / slow         +0.050 / +0.117 ns (ECO  +0.051 / +0.118 ns
+                                  session)                 (extraction)
+   Flat timing, hold at fast      -0.006 ns, fail          +0.051 ns, pass
+   Core sign-off setup / hold     +0.024 / +0.042 ns       +0.024 / +0.050 ns
+   Chip sign-off setup / hold     +0.379 / +0.093 ns       +0.426 / +0.104 ns
+   Core power, IR VDD / VSS       93.41 mW, 0.056 / 0.045% 93.41 mW, 0.056 / 0.045%
+   Core EM, worst ratio           0.195 (Metal1)           0.195 (Metal1)
+   ============================== ======================== ========================
+
+The R12J figures come from build/signoff/r12j_core_t and r12j_chip_t2
+(timing), the complete core run and ``make em-check``
+(build/signoff/r12j_em.out). The flat timing check passes in all six
+sessions, with setup +0.004 ns at slow and hold +0.051 ns at fast in
+both modes (build/signoff/r12j_own.out). Scan-sim, reset-sim, bank-slack
+and synth-match pass as well.
+
+The complete core sign-off of R12J (``signoff run signoff/bbrx_core.toml
+-j 5 --record``, build/signoff/bbrx_core, 1 h 36 min) gives SIGNOFF OPEN
+with 28 checks passed and only rtl open, on its 'tool:' row. DRC (862
+rules, 0 markers), LVS, gatesim (14 runs), power, IR and mutants (27 of
+30, control 15 of 20) pass with R12I's figures::
+
+   PASS  lvs          11 of 11 items passed, 3027 s
+   PASS  ir           2 of 2 items passed, 4955 s
+   PASS  drc          3 of 3 items passed, 5060 s
+   OPEN  rtl          5 of 6 items passed, 5398 s
+   SIGNOFF OPEN bbrx_core (not signed off): 28 passed; open: rtl
+
+The rtl check fails the same 63 registers as on R12I (runs/rtl_check.rst
+section 7).
+
+The complete chip sign-off of R12J (``signoff run signoff/bbrx_chip.toml
+-j 4 --record``, build/signoff/bbrx_chip, 38 minutes, started once the
+core's run had ended) gives SIGNOFF OPEN with 28 checks passed, open on
+mutants (25 of 30) and levels (the core's run says OPEN). DRC (863 rules
+with density, 0 markers), LVS, slack (+0.426 ns, +0.104 ns), clocks,
+electrical, power (97.67 mW) and IR (10.047 mV, 0.837% on VDD; 8.830 mV,
+0.736% on VSS) pass with R12I's figures apart from timing. ``make
+em-check-chip`` passes at 0.097 of the TopMetal2 limit
+(build/signoff/r12j_em_chip.out)::
+
+   PASS  lvs          25 of 25 items passed, 550 s
+   PASS  ir           2 of 2 items passed, 623 s
+   PASS  drc          3 of 3 items passed, 2161 s
+   OPEN  mutants      1 of 2 items passed, 2301 s
+   OPEN  levels       0 of 1 items passed, 0 s
+   SIGNOFF OPEN bbrx_chip (not signed off): 28 passed; open: mutants, levels
+
+10 Not done
+===========
 
 - The clock structure is still the stock builder's, with its long leaves
   led round the macros; the extracted spread is 1.50 ns against the
-  0.40 ns target.
+  0.40 ns target. runs/clock_trial.rst traces it and tries a remedy at the
+  tree stage.
 - The ECO's evaluation of a repeater compares an estimate with an
   extraction; the one repeater taken out in R12I gave its source net a
   placement estimate for the rest of the session.

@@ -5,12 +5,12 @@ bbrx_chip,core_area_um2,4.96821e+06
 bbrx_chip,die_area_um2,8.64512e+06
 bbrx_chip,excepted_endpoints,70
 bbrx_chip,exceptions,20
-bbrx_chip,hold_slack_ns,0.093376
+bbrx_chip,hold_slack_ns,0.103515
 bbrx_chip,max_delays_ns,50
 bbrx_chip,multicycles,9
 bbrx_chip,period_ns,7.5
-bbrx_chip,power_mw,97.6667
-bbrx_chip,setup_slack_ns,0.379325
+bbrx_chip,power_mw,97.6676
+bbrx_chip,setup_slack_ns,0.425755
 bbrx_chip,synth_cells,44
 bbrx_chip,timed_endpoints,88
 bbrx_chip,wire_length_um,4162.77

@@ -6,69 +6,70 @@ IHP SG13G2: a 133.33 MHz shared datapath, ten SRAM macros and 64 pads. The core
 partition `bbrx_core` holds the logic and the macros; the chip top `bbrx_chip`
 holds the pad ring around it.
 
-![bbrx_chip, run R12I: pad ring, the ten SRAM macros and the core's cells by unit](runs/chip_units_r12i.png)
+![bbrx_chip, run R12J: pad ring, the ten SRAM macros and the core's cells by unit](runs/chip_units_r12j.png)
 
-The picture shows run R12I's chip (3,070 x 2,816 um) with the core's cells
+The picture shows run R12J's chip (3,070 x 2,816 um) with the core's cells
 coloured by unit (`make chip-picture`, scripts/chip_units_png.py). Only
 registers and macros carry their unit in their names; every other cell
 takes the unit most common among the cells it connects to, so the unit
 areas are an estimate from connectivity.
 
 **Status: not signed off.** The RTL is frozen at commit 83bddc5. The run
-of record is R12I: R12's placement, tree and route (flow 1c184d4) and the
-ECO stage of commit e37e84e, which this commit rebuilds with `make` and
-`FINISH_FROM=eco`. The ECO now repairs on the extraction with placement
-estimates for the nets it edits, sizes in rounds that each read the
-extraction again, buffers long-wired macro inputs and cuts one long wire
-on `irq` (runs/route_r12.rst sections 7 and 8). Against R12 at sign-off,
-core setup went from -0.342 ns to +0.024 ns, hold from -0.175 ns to
-+0.042 ns, the two SRAM input slews and the host port skew are gone, and
-the antenna net is cleared; the chip's setup and hold are +0.379 ns and
-+0.093 ns.
+of record is R12J: R12's placement, tree and route (flow 1c184d4), the
+ECO stage of commit e37e84e (run R12I) and the ECO's hold pass of commit
+c388310 (`make eco-hold`, `FINISH_FROM=eco_hold`), with the core views of
+commit 8722d64. The hold pass puts a delay cell at each endpoint under
+0.05 ns of hold at fast on the ECO database's own extraction; on R12I's
+it placed six, which closed the flat timing check's 6 ps miss
+(runs/route_r12.rst section 9). The views are now written without the
+constraints' driving cell, which the timing model had counted into every
+arc (doc/flow.rst section 5).
 
-R12I's complete core sign-off (`signoff run signoff/bbrx_core.toml -j 5
---record`, build/signoff/bbrx_core) gives SIGNOFF OPEN with 28 checks
-passed, open only on rtl: setup, hold, clocks, electrical, antenna, DRC
-(862 rules, 0 markers), LVS, equiv, gatesim (14 runs), power (93.41 mW at
-typical with the workload's activity, 50.81 mW of it clock), IR (0.056%
-VDD, 0.045% VSS) and mutants (27 of 30, control 15 of 20) pass. The rtl
-check fails 63 registers of u_deint and u_eq on R12's and R12I's layouts
-while it passes on R9b's layout of the same synthesis netlist, whose
-registers have the same next-state logic (runs/rtl_check.rst section 6);
-it stays open on a pending row whose reason starts with 'tool:', and
-`make synth-match` with equiv passing stands in. So the core is not
-signed off, and the chip's levels check cannot pass before it.
+R12J's complete core sign-off (`signoff run signoff/bbrx_core.toml -j 5
+--record`, build/signoff/bbrx_core, 1 h 36 min) gives SIGNOFF OPEN with 28
+checks passed, open only on rtl: setup (+0.024 ns), hold (+0.050 ns),
+clocks, electrical, antenna, DRC (862 rules, 0 markers), LVS, equiv,
+gatesim (14 runs), power (93.41 mW at typical with the workload's
+activity, 50.81 mW of it clock), IR (0.056% VDD, 0.045% VSS) and mutants
+(27 of 30, control 15 of 20) pass. The rtl check fails 63 registers of
+u_deint and u_eq on the layouts of R12, R12I and R12J while it passes on
+R9b's layout of the same synthesis netlist, whose registers have the same
+next-state logic. A trial that lists the 62 registers it leaves unpaired
+as retimed passes all 7 items, but synthesis did not move them, so the
+entry is not committed (runs/rtl_check.rst sections 6 and 7). The check
+stays open on a pending row whose reason starts with 'tool:', and `make
+synth-match` with equiv passing stands in. So the core is not signed off,
+and the chip's levels check cannot pass before it.
 
-Own checks on R12I (build/signoff/r12i_own.out): scan-sim, reset-sim,
-bank-slack (every bank's request and return slack non-negative, worst
-+0.004 ns at bank 4's return, runs/bank_slack.csv) and synth-match pass.
-flat-timing fails by 6 ps: one scan shift path in func mode,
-`u_vit.u_trace.trace_column[31]` into `u_host_tx.end_hw[18]`'s scan
-input, holds -0.006 ns at fast with the flow's own extraction, where
-sign-off's hold on the core passes with +0.042 ns. `make em-check` on
-the core's IR currents passes (0.195 of the Metal1 limit), and `make
-em-check-chip` on the chip's (0.097 of the TopMetal2 limit).
+Own checks on R12J (build/signoff/r12j_own.out, r12j_em.out): scan-sim,
+reset-sim, bank-slack (every bank's request and return slack
+non-negative, runs/bank_slack.csv), flat-timing (all six mode and corner
+sessions, hold +0.051 ns at fast, setup +0.004 ns at slow), synth-match
+and em-check (0.195 of the Metal1 limit) pass.
 
-R12I's complete chip sign-off (`signoff run signoff/bbrx_chip.toml -j 4
---record`, build/signoff/bbrx_chip, after the core's run) gives SIGNOFF
-OPEN with 28 checks passed, open on mutants (25 of 30 against 26) and
-levels (the core's run says OPEN). The chip's DRC completes inside a
-complete run for the first time (in R9b's, KLayout was killed with signal
-9), with 863 rules and density and 0 markers. LVS, slack (+0.379 ns setup,
-+0.093 ns hold), clocks, electrical, power (97.67 mW with the core's
-93.41 mW) and IR (0.837% on VDD) pass too.
+R12J's complete chip sign-off (`signoff run signoff/bbrx_chip.toml -j 4
+--record`, build/signoff/bbrx_chip, after the core's run, 38 min) gives
+SIGNOFF OPEN with 28 checks passed, open on mutants (25 of 30 against 26)
+and levels (the core's run says OPEN). DRC (863 rules with density, 0
+markers), LVS, slack (+0.426 ns setup, +0.104 ns hold), clocks,
+electrical, power (97.67 mW with the core's 93.41 mW) and IR (0.837% on
+VDD, 0.736% on VSS) pass, and `make em-check-chip` passes at 0.097 of the
+TopMetal2 limit (build/signoff/r12j_em_chip.out).
 
-No `make signoff` run from a clean checkout has been made. R12I was built
+No `make signoff` run from a clean checkout has been made. R12J was built
 stage by stage: R11's placement (8 threads), R12's tree and global route,
-R12's detailed route at 12 threads, and the ECO at 8 threads. A `make`
-run uses one THREADS value for every stage, and the router's result
-depends on its thread count, so a rebuild may differ from R12I in detail.
+R12's detailed route at 12 threads, and the ECO and its hold pass at 8
+threads. A `make` run uses one THREADS value for every stage, and the
+router's result depends on its thread count, so a rebuild may differ from
+R12J in detail. The clock tree's spread (1.50 ns against 0.40 ns) is the
+largest open finding; runs/clock_trial.rst traces it to the long-leaf
+detours added after the build and tries a remedy at the tree stage.
 
-Figures come from the runs named in the table. The records are
-runs/route_r12.rst (R12, R12E to R12I), runs/rtl_check.rst (rtl check),
-runs/route_r10.rst (R10, R11), runs/route_r9.rst (R9),
-runs/signoff_first.rst and runs/route_second.rst (R5), and
-runs/route_r6.rst to runs/route_r8.rst (floorplan trials).
+Figures come from the runs named in the table; run R12J's flow and views are those of commit 8722d64, and its complete sign-off runs ran at commit 803521d's settings. The records are
+runs/route_r12.rst (R12, R12E to R12J), runs/rtl_check.rst (rtl check),
+runs/clock_trial.rst (clock tree trials), runs/route_r10.rst (R10, R11),
+runs/route_r9.rst (R9), runs/signoff_first.rst and runs/route_second.rst
+(R5), and runs/route_r6.rst to runs/route_r8.rst (floorplan trials).
 
 ## Targets and measured results
 
@@ -78,23 +79,23 @@ runs/route_r6.rst to runs/route_r8.rst (floorplan trials).
 | Every MCS, both depths, resets, back-pressure, FIFO overflow | frames intact or ended as specified | 7 of 7 bench runs pass at both levels, with the framing and reset runs of interface sections 3 and 7 | `signoff run --only bench,mutants` (build/h_bench2/chip, build/h_bench2/core), commit 7183748 |
 | Bench time | under 40 s | chip 37.99 s at a load average of about 3.4, core 36.06 s at about 2.6; 49.4 s for the chip while two routing runs took ten cores | build/h_bench2/chip, build/h_bench2/core, build/h_bench/bench_now |
 | Coverage | 90% of lines and branches | 98.95% of lines (3,757 of 3,797), 98.24% of branches (1,503 of 1,530) | `signoff run --only coverage`, build/h_bench2/chip, commit 7183748; in CI since commit aa2bede |
-| Mutants caught | 26 of 30 and 14 of 20 | chip 25 of 30 and 15 of 20 (survivors without an effect at the pins, doc/verification.rst section 6.2); core 27 of 30 and 15 of 20 | build/h_mut/chip (commit 87a356b); core: R12I complete core run |
+| Mutants caught | 26 of 30 and 14 of 20 | chip 25 of 30 and 15 of 20 (survivors without an effect at the pins, doc/verification.rst section 6.2); core 27 of 30 and 15 of 20 | build/h_mut/chip (commit 87a356b); core: R12J complete core run |
 | Bank read, grant to data | at most 4 cycles, every bank | exactly 4 cycles from the crossbar's grant, every bank and requestor | tb/unit/xbar_tb.sv, 6 runs |
-| Setup, slow corner, 5% OCV | not negative | R12I: core +0.024 ns, chip +0.379 ns, both modes. R12 (before the ECO): core -0.342 ns (24 endpoints, bank read hops), irq -0.010 ns | R12I `signoff run --only slack,clocks,electrical` (build/signoff/r12i_core_t, r12i_chip_t) and its complete core run; R12 |
-| Hold, slow and fast | not negative | R12I: core +0.042 ns, chip +0.093 ns, both modes. R12: core -0.175 ns at slow, -0.051 ns at fast | R12I, as above; R12 |
-| Clock tree | skew 0.40 ns, insertion 3.0 ns (doc/constraints.rst 2.1) | R12I: clk 28 levels, 3.19 ns mean insertion, 1.50 ns spread extracted (not met), every bank macro 0.02 to 0.47 ns ahead of its registers; fe_clk 0.18 ns, spi_sck 0.05 ns spread; sign-off clocks check passes (port skew within 0.5 ns). R12: host port skew 0.525 ns | run R12I, scripts/clock_tree_report.tcl (build/r12i/final_clock.rpt) |
+| Setup, slow corner, 5% OCV | not negative | R12J: core +0.024 ns, chip +0.426 ns, both modes. R12 (before the ECO): core -0.342 ns (24 endpoints, bank read hops), irq -0.010 ns | R12J `signoff run --only slack,clocks,electrical` (build/signoff/r12j_core_t, r12j_chip_t2) and its complete core run; R12 |
+| Hold, slow and fast | not negative | R12J: core +0.050 ns, chip +0.104 ns, both modes (R12I: +0.042 ns, +0.093 ns). R12: core -0.175 ns at slow, -0.051 ns at fast | R12J, as above; R12I; R12 |
+| Clock tree | skew 0.40 ns, insertion 3.0 ns (doc/constraints.rst 2.1) | R12J: clk 28 levels, 3.19 ns mean insertion, 1.50 ns spread extracted (not met), every bank macro 0.02 to 0.47 ns ahead of its registers; fe_clk 0.18 ns, spi_sck 0.05 ns spread; sign-off clocks check passes (port skew within 0.5 ns). R12: host port skew 0.525 ns | run R12J, scripts/clock_tree_report.tcl (build/r12j/final_clock.rpt) |
 | Global route | no overflow | R12: no overflow, clock nets routed first; R10 (bank registers at the pins): 16 to 68 gcells over in four attempts | runs R12, R10 |
-| Detailed route | no DRC marker, no antenna violation | R12I: 0 markers, 0 antenna nets after the ECO's 528-net reroute; R12: 1 antenna net (219.9 against 200), 8.55 m | runs R12I (ECO router), R12 |
+| Detailed route | no DRC marker, no antenna violation | R12J: 0 markers, 0 antenna nets after the hold pass's 12-net reroute (R12I: the same after the ECO's 528-net reroute); R12: 1 antenna net (219.9 against 200), 8.55 m | runs R12J, R12I (ECO router), R12 |
 | Starting utilization | 52% | 52.0% at floorplan (60.9% of cells and macros at GDS) | run R12 |
-| Scan | four chains | 4 chains of 3,670 and 3,671 flops, lockup latches at clock changes; shift and capture simulation clean on the routed netlist | run R12I, `make check-floorplan`, `make scan-sim` |
-| Four-state reset simulation | no control output unknown after reset | every output known after reset, routed netlist | `make reset-sim` on run R12I |
-| Per-bank request and return slack | not negative | chip and core timed flat with their own extractions, R12I: every bank non-negative, worst return setup +0.004 ns (bank 4), worst request hold +0.052 ns (bank 7), both modes (runs/bank_slack.csv); R12: return -0.363 ns, request hold -0.073 ns | run R12I, `make bank-slack` |
-| Static IR drop | 3% in all, 2% core and 1% chip | R12I: VDD core 0.671 mV (0.056%), chip 10.047 mV (0.837%) with the core's 93.41 mW, 10.72 mV (0.893%) in all; VSS 0.534 mV, 8.830 mV, 0.780% in all (doc/integration.rst section 7.2) | R12I complete runs (build/signoff/bbrx_core, then build/signoff/bbrx_chip) |
-| DRC and LVS | no violation | R12I: core DRC (862 rules, 0 markers) and LVS (315,305 instances) pass; chip DRC (863 rules with density, 0 markers) and LVS pass | R12I complete runs |
-| Clock pin slew | at most 150 ps at typical | R12I passes (clocks check, 22 of 22 items); R9b 152.6 ps on one pin | R12I complete core run |
-| Electromigration | within the LEF's limits | R12I core: worst 0.195 of the Metal1 limit; chip: 0.097 of the TopMetal2 limit, all 83,162 segments judged | `make em-check` and `make em-check-chip` with the currents of R12I's complete runs (build/signoff/r12i_em.out, r12i_em_chip.out) |
+| Scan | four chains | 4 chains of 3,670 and 3,671 flops, lockup latches at clock changes; shift and capture simulation clean on the routed netlist | run R12J, `make check-floorplan`, `make scan-sim` |
+| Four-state reset simulation | no control output unknown after reset | every output known after reset, routed netlist | `make reset-sim` on run R12J |
+| Per-bank request and return slack | not negative | chip and core timed flat with their own extractions, R12J: every bank non-negative, worst return setup +0.004 ns (bank 4), worst request hold +0.052 ns (bank 7), both modes (runs/bank_slack.csv); R12: return -0.363 ns, request hold -0.073 ns | run R12J, `make bank-slack` |
+| Static IR drop | 3% in all, 2% core and 1% chip | R12J: VDD core 0.671 mV (0.056%), chip 10.047 mV (0.837%) with the core's 93.41 mW, 10.72 mV (0.893%) in all; VSS 0.534 mV, 8.830 mV, 0.780% in all (doc/integration.rst section 7.2) | R12J complete runs (build/signoff/bbrx_core, then build/signoff/bbrx_chip) |
+| DRC and LVS | no violation | R12J: core DRC (862 rules, 0 markers) and LVS (315,310 instances) pass; chip DRC (863 rules with density, 0 markers) and LVS pass | R12J complete runs |
+| Clock pin slew | at most 150 ps at typical | R12J passes (clocks check, 22 of 22 items, worst 79.1 ps); R9b 152.6 ps on one pin | R12J complete core run |
+| Electromigration | within the LEF's limits | R12J core: worst 0.195 of the Metal1 limit; chip: 0.097 of the TopMetal2 limit, all 83,162 segments judged | `make em-check` and `make em-check-chip` with the currents of R12J's complete runs (build/signoff/r12j_em.out, r12j_em_chip.out) |
 | Cells | about 32,000 planned | 85,918 flat (1.34 mm2) | run R5, synth_stat.txt |
-| Power, workload, typical corner | none given | R12I: core 93.41 mW (50.81 mW clock, 0.98 mW macros), pads 4.26 mW, chip 97.67 mW. R9b: core 81.74 mW, chip 86.0 mW | R12I complete runs; activity of the chip bench's workload run |
+| Power, workload, typical corner | none given | R12J: core 93.41 mW (50.81 mW clock, 0.98 mW macros), pads 4.26 mW, chip 97.67 mW. R9b: core 81.74 mW, chip 86.0 mW | R12J complete runs; activity of the chip bench's workload run |
 
 ## Layout of the repository
 
@@ -128,38 +129,42 @@ counts as signed off.
 | `PLACE_REGIONS=1 make place OUT=build/r7` | placement with the bank strips and the unit regions of `unit_regions` in flow/bbrx_core/setup.tcl, in a folder of its own |
 | `EAST_PAIR_DROP=280 make place OUT=build/r8a` | the floorplan of run R8a, banks 3 and 5 lowered by 280 um, in a folder of its own |
 | `make trial-route OUT=build/r8a` | ten rounds of global route on a placed core to compare placements (`TRIAL_REPAIR=1` adds slew, capacitance and setup repair) |
-| `make cts groute route finish gds views` | core partition after placement, in build/bbrx_core (`make eco` and `FINISH_FROM=eco` finish from the timing ECO instead) |
+| `make cts groute route finish gds views` | core partition after placement, in build/bbrx_core (`make eco eco-hold` and `FINISH_FROM=eco_hold` finish from the timing ECO and its hold pass instead) |
 | `make chip` | chip top from its floorplan to a filled GDS with seal ring, in build/bbrx_chip |
 | `BANK_PIN_REGISTERS=1 make place OUT=build/r10` | placement with each bank's request and read registers fixed at their macro pins (run R10; its global route overflowed) |
 | `make own-checks` | scan and reset simulations, per-bank slack (chip and core timed flat), flat timing, electromigration of the core and the chip, synthesis match |
 | `make chip-picture` | the chip picture above, from the chip's and the core's final DEF |
 | `make handoff` | hand-off views of both levels in the build folders: GDS, netlists with and without supply pins, LEF, Liberty and SPEF at three corners, SDC of each mode, pad and bond table (doc/integration.rst) |
 | `make pad-table`, `make pad-table-selftest` | the pad and bond table with TSSOP leads, checked against the board order of the north row |
-| `make signoff` | both levels from a clean checkout to GDS with the ECO stage, then `signoff run` on the core and the chip and the own checks; fails when any of them fails (several hours) |
+| `make signoff` | both levels from a clean checkout to GDS with the ECO stage and its hold pass, then `signoff run` on the core and the chip and the own checks; fails when any of them fails (several hours) |
 | `signoff run signoff/bbrx_core.toml`, then `signoff/bbrx_chip.toml` | the sign-off of each level |
 
 ## Open items
 
-- The core's rtl check fails 63 registers of u_deint and u_eq on R12's and
-  R12I's layouts while it passes on R9b's layout of the same synthesis
-  netlist, whose registers have the same next-state logic (runs/rtl_check.rst
-  section 6). It stays open on the row `bbrx_core:rtl`, whose reason starts
-  with 'tool:'; `make synth-match` with equiv passing stands in. Because of
-  it the core's complete run cannot say SIGNOFF PASS, and the chip's levels
+- The core's rtl check fails 63 registers of u_deint and u_eq on the
+  layouts of R12, R12I and R12J while it passes on R9b's layout of the same
+  synthesis netlist, whose registers have the same next-state logic. With
+  the 62 registers that it leaves unpaired listed as retimed it passes on
+  R12I, but synthesis did not move them (runs/rtl_check.rst sections 6 and
+  7). It stays open on the row `bbrx_core:rtl`, whose reason starts with
+  'tool:'; `make synth-match` with equiv passing stands in. Because of it
+  the core's complete run cannot say SIGNOFF PASS, and the chip's levels
   check stays open.
-- flat-timing misses by 6 ps at fast on one scan shift path in func mode.
-  The ECO's session met it with its 0.05 ns hold margin; why the final
-  extraction reads it 0.056 ns lower was not analysed.
 - The clock structure is still the stock tree builder's, with long leaves
   and fanout split after it, led round the macros. The extracted register
   spread is 1.50 ns against the 0.40 ns target of doc/constraints.rst
-  section 2.1; the sign-off clocks check passes.
+  section 2.1; the sign-off clocks check passes. runs/clock_trial.rst
+  finds every register above 3.42 ns behind a long-leaf detour added after
+  the build, and a trial on R12's placement (branches moved up, leaves
+  padded) reached 0.57 ns at the tree stage, not routed.
 - Bank registers at their macro pins (`BANK_PIN_REGISTERS=1`) overflow at
   global route at the inner corner of the east bank pair (run R10); the
   read hops are closed by the ECO's sizing instead (worst return slack
   +0.004 ns).
-- No `make signoff` run from a clean checkout has been made; R12I was
-  built stage by stage on R12's databases.
+- No `make signoff` run from a clean checkout has been made; R12J was
+  built stage by stage on R12's databases. Such a run takes several hours;
+  R12J's two complete sign-off runs alone took 1 h 36 min and
+  38 min.
 - Chip mutants: 25 of 30 against 26. The five survivors have no effect at
   the pins that the specification defines (doc/verification.rst section
   6.2), so no bench check can catch them.
