@@ -65,7 +65,10 @@ R12J in detail. The clock tree's spread (1.50 ns against 0.40 ns) is the
 largest open finding; runs/clock_trial.rst traces it to the long-leaf
 detours added after the build and tries a remedy at the tree stage.
 
-Figures come from the runs named in the table; run R12J's flow and views are those of commit 8722d64, and its complete sign-off runs ran at commit 803521d's settings. The records are
+Figures come from the runs named in the table. Run R12J's flow and views
+are those of commit 8722d64; its core sign-off ran on the settings of
+commit c388310 and its chip sign-off on those of commit 803521d, which
+differ only in signoff/pending. The records are
 runs/route_r12.rst (R12, R12E to R12J), runs/rtl_check.rst (rtl check),
 runs/clock_trial.rst (clock tree trials), runs/route_r10.rst (R10, R11),
 runs/route_r9.rst (R9), runs/signoff_first.rst and runs/route_second.rst
