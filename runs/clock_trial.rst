@@ -247,3 +247,181 @@ session of its own.
 - The trial scripts stayed in build/h_clock (cts_trial.tcl,
   region_taps.tcl, reparent_round.tcl, pad_round.tcl) and are not part of
   the flow.
+
+6 Trial 3b at global route
+==========================
+
+6.1 Method
+----------
+
+Trial 3b's padded database (build/h_clock/v3m/padded.odb) was taken
+through the rest of the tree stage and into the global route stage, in
+build/h_clock_gr. The rest of the tree stage ran from a copy of cts.tcl
+(build/h_clock_gr/cts_rest.tcl) that reads the trial database and keeps
+every step from the second reading of the constraints onward: slew and
+capacitance repair, setup repair, hold repair at both corners,
+legalization, checks and reports. The same copy ran on R12's tree as
+rebuilt in the trial (build/h_clock/base/cts.odb) as a control. The
+control ends on R12's setup WNS but not on its hold (fast corner
++0.093 ns against -0.116 ns). The split session itself moves the
+figures by that much, and the trial is compared with the control first.
+
+The global route stage was then run unchanged on the trial's result,
+``make OUT=build/h_clock_gr/v3m THREADS=4 -o build/h_clock_gr/v3m/cts.odb
+groute``, with R12's placed.def beside it for the congestion picture. Its
+clock-first route did not finish within the time of the trial (6.3). A
+copy of groute.tcl that routes all nets together, which is the stage's
+own fallback when the clock-first route fails
+(build/h_clock_gr/groute_together.tcl), ran on the trial and on the
+control. Every figure is the flow's own timer at the slow corner for
+setup and at both corners for hold, with placement or global-route
+estimates, not extraction.
+
+6.2 Tree stage
+--------------
+
+The stage's figures are listed below for R12's own run, the control and
+trial 3b. Clock buffers are the cell report's count; skew is
+scripts/clock_tree_report.tcl at the slow corner after the stage.
+
+.. table:: Tree stage, R12 against trial 3b, ns unless stated
+
+   ================================ ================ ================ ================
+   Figure                           R12              Control          Trial 3b
+   ================================ ================ ================ ================
+   Setup WNS, TNS before repair     -0.942, -80.7    -0.964, -91.2    -0.986, -93.9
+   Hold slow WNS, TNS before repair -0.764, -147.84  -0.755, -150.92  -0.445, -63.06
+   Hold fast WNS, TNS before repair -0.465, -102.08  -0.468, -107.59  -0.324, -54.58
+   Slew and capacitance repair      470 buffers      482 buffers      488 buffers
+   Setup WNS after setup repair     -0.736           -0.769           -0.606
+   Hold buffers inserted            4,272            4,303            4,669
+   Legalization, mean and max move  2.1 um, 166 um   1.1 um, 158 um   2.0 um, 161 um
+   Setup WNS, TNS after the stage   -0.769, -11.6    -0.769, -9.9     -1.895, -25.5
+   Hold slow WNS after the stage    +0.024           +0.108           +0.102
+   Hold fast WNS after the stage    -0.116           +0.093           +0.070
+   Clock buffers                    5,461            5,461            7,424
+   Cells and macros, um2            2,881,944        2,882,755        2,972,557
+   Utilization                      60.1%            60.1%            62.0%
+   ``clk`` min, mean, max           3.055, 3.408,    3.055, 3.408,    3.659, 3.720,
+                                    4.338            4.338            4.230
+   ``clk`` skew                     1.283            1.283            0.571
+   ================================ ================ ================ ================
+
+The repair keeps the balance: the trial's skew moves from 0.570 ns to
+0.571 ns and the macro clock pins still lead their request and read
+registers by 0.39 ns to 0.56 ns. Hold before repair is about half of the
+control's, but repair still inserts 366 more hold buffers, because more
+endpoints start below the margin (5,071 against 4,624).
+
+Setup after the stage is worse by 1.13 ns. The ten worst endpoints, down
+to -0.616 ns, are all in ``u_acq``, which holds 422 of the trial's pad
+buffers. The host port follows at -0.606 ns, where the control's worst is
+-0.769 ns. The worst, ``u_acq.dk_freq[1]`` to ``u_acq.theta_fine[18]``, has a
+data path of 8.53 ns where the control's worst path to the same register
+has 6.91 ns, with unit-drive gates driving up to 0.038 pF against about
+0.02 pF in the control. The cells of that cone were therefore placed
+further apart, but whether the pad buffers or the hold buffers pushed them
+was not traced.
+Slew and capacitance repair found 1,006 and 119 violations against 988
+and 118, so the tree brings no new slew problem at this stage.
+
+A vectorless power estimate (build/h_clock_gr/power_estimate.tcl,
+typical corner, input activity 0.1, placement estimates) on the two
+tree-stage databases gives the figures below. The flow itself reports no
+power.
+
+.. table:: Power estimate at the tree stage, typical corner, mW
+
+   ========================== ======= ========
+   Group                      Control Trial 3b
+   ========================== ======= ========
+   Clock                      76.6    96.0
+   Sequential                 137.4   137.7
+   Combinational              151.3   152.4
+   Total                      382.1   402.7
+   ========================== ======= ========
+
+6.3 Global route
+----------------
+
+The global route results are listed below. R12's figures are from its
+own stage (build/r12/groute.log), which routes clock nets first.
+
+.. table:: Global route, R12 against trial 3b
+
+   ============================== ============== ============== ==============
+   Figure                         R12            Control        Trial 3b
+   ============================== ============== ============== ==============
+   Clock nets routed first        5,229          not run        7,192
+   Clock wire, overflow           940 mm, 0      not run        1,012 mm, 0
+   Data nets round the clocks     under 5 min    not run        not finished
+   All nets together, time        not run        4 min          15 min
+   All nets together, overflow    not run        0              88 (44 gcells)
+   All nets together, wire        not run        10.78 m        11.28 m
+   Metal3 demand, together        not run        487,540        508,073
+   Metal5 demand, together        not run        221,836        238,728
+   Setup WNS, TNS before repair   -11.827,       -10.678,       not reached
+                                  -1184.1        -1315.6
+   Hold slow, fast before repair  -0.260, -0.328 -0.482, -0.797 not reached
+   Setup WNS, TNS at stage end    -1.000, -25.3  not run        not reached
+   Hold slow, fast at stage end   -0.144, -0.231 not run        not reached
+   Stage result                   GROUTE PASS    stopped        GROUTE FAIL
+                                                                (together)
+   ============================== ============== ============== ==============
+
+The committed stage routed the trial's 7,192 clock nets alone in 30 s
+without overflow. Its incremental route of the 95,747 data nets round
+them was still in the router's maze routing after 84 minutes and was
+stopped (build/h_clock_gr/v3m/make_groute.out). R12's stage reached its
+first timing report about 5 minutes after its tree stage ended. Routed
+all together, the control
+was clean after 18 rounds, while the trial ended its 50 rounds with
+88 overflows in 44 gcells (38 horizontal), which the stage treats as a
+failure::
+
+   Metal3          900213        508073           56.44%             2 /  0 / 18
+   Metal5         1086481        238728           21.97%             3 /  0 / 64
+   Total          3428979       1219409           35.56%             5 /  2 / 88
+   GROUTE FAIL: GRT-0116 (44 overflowing gcells in build/h_clock_gr/v3m_together/groute_congestion.rpt)
+
+All 44 gcells lie between x 1,526 um and 1,570 um and y 590 um and
+900 um, and 30 of them in the one column at x 1,534 um to 1,541 um. This
+is the west mouth of channel B between banks 5 and 7
+(build/h_clock_gr/v3m_together/congestion.png). Of the 724 nets through
+those gcells, 71 are clock nets (14 of them pad nets, and repeaters of
+the bank 5 detour among the rest) and 71 are in ``u_acq``.
+
+6.4 Result
+----------
+
+Trial 3b is not ready for a full routed run. The balance survives the
+stage's repair, but the trial costs 1,963 clock buffers (83,000 um2),
+0.31 ns more insertion, 19 mW more clock power by the estimate (25%),
+72 mm more clock wire, 366 more hold buffers and 1.13 ns of setup in
+``u_acq`` at the tree stage. With the extra hold and repair cells,
+utilization goes from 60.1% to 62.0%. The trial also brings a routability
+problem that R12 does not have. Its data nets had not settled round the
+clock routes after 84 minutes, and the whole design routed at once
+overflows at the mouth of channel B, where the control routes clean.
+
+Before another trial goes to routing, the padding should cost less
+area there: smaller delay cells in place of ``sg13g2_buf_16`` and
+``sg13g2_buf_8`` on leaf nets, padding placed at the leaf cluster rather
+than stacked at the driver, and no padding at all in the channel B
+mouth. The bank 5 detour, which sets the trial's latest registers, enters
+the channel at the same mouth.
+
+6.5 Not run or not checked
+--------------------------
+
+- The committed global route stage did not finish on the trial. It was
+  stopped in the incremental route of the data nets, so its repairs,
+  antenna repair, timing at global route and congestion picture were not
+  reached. The trial's congestion figures are from the
+  all-nets-together copy, which is the stage's fallback and not its
+  first route.
+- The control was stopped after its first global route and timing
+  report. Detailed routing, extraction and sign-off were not run on
+  either database.
+- The power figures are a vectorless estimate at placement estimates,
+  not sign-off's power check.
