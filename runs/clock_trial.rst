@@ -201,7 +201,12 @@ keeps the macros' lead.
 4 Change proposed for cts.tcl
 =============================
 
-Trial 3b is clearly better than R12's tree at the tree stage (0.570 ns
+The change below is held back. Taken to global route (section 6), trial
+3b cost 1.1 ns of setup at the end of the tree stage and overflowed at the
+west mouth of channel B, so the padding needs smaller cells and a shorter
+bank 5 detour before it goes into the flow.
+
+Trial 3b is better balanced than R12's tree at the tree stage (0.570 ns
 against 1.283 ns), though still above the target of 0.40 ns, for about 1,970 buffers (1,686 ``sg13g2_buf_16`` and 288
 ``sg13g2_buf_8``, 83,300 um2, 1.7% of the core) and 0.31 ns more mean
 insertion. The change would go into flow/bbrx_core/cts.tcl after the root

@@ -159,7 +159,9 @@ counts as signed off.
   section 2.1; the sign-off clocks check passes. runs/clock_trial.rst
   finds every register above 3.42 ns behind a long-leaf detour added after
   the build, and a trial on R12's placement (branches moved up, leaves
-  padded) reached 0.57 ns at the tree stage, not routed.
+  padded) reached 0.57 ns at the tree stage. It cost 1.1 ns of setup there
+  and overflowed 44 gcells at global route, so it is not in the flow
+  (runs/clock_trial.rst section 6).
 - Bank registers at their macro pins (`BANK_PIN_REGISTERS=1`) overflow at
   global route at the inner corner of the east bank pair (run R10); the
   read hops are closed by the ECO's sizing instead (worst return slack
