@@ -500,10 +500,13 @@ test-flow: place check-floorplan check-floorplan-selftest early
 # own check passed.
 SIGNOFF_JOBS ?= 4
 
-# The sign-off runs stand on a line without $(MAKE), so that make -n only
-# prints them.
+# The chip is made by a second make, which finds the routed core's LEF view
+# when it reads this file; the first would take the placed abstract. The
+# sign-off runs stand on a line without $(MAKE), so that make -n only prints
+# them.
 signoff:
-	$(MAKE) FINISH_FROM=eco_hold views chip check-chip
+	$(MAKE) FINISH_FROM=eco_hold views
+	$(MAKE) FINISH_FROM=eco_hold chip check-chip
 	@rm -f $(BUILD)/signoff_failed
 	for level in bbrx_core bbrx_chip; do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --record 2>&1 | tee $(BUILD)/signoff_$$level.log; \
