@@ -9,6 +9,10 @@ OUT          ?= $(BUILD)/bbrx_core
 CHIP         ?= $(BUILD)/bbrx_chip
 OPENROAD     := openroad -no_init -no_splash -exit -threads $(THREADS)
 
+# A stage's result depends on its thread count. PLACE_THREADS, CTS_THREADS,
+# ROUTE_THREADS and ECO_THREADS pin a stage; left empty, it takes THREADS.
+STAGE_OPENROAD = openroad -no_init -no_splash -exit -threads $(or $($(1)_THREADS),$(THREADS))
+
 export THREADS
 
 .PHONY: all model synth scan floorplan place trial-route check-floorplan check-floorplan-selftest \
@@ -63,13 +67,13 @@ PLACE_TCL     := flow/bbrx_core/place.tcl flow/bbrx_core/regions.tcl flow/bbrx_c
                  flow/common/checks.tcl flow/common/reports.tcl flow/common/repair.tcl scripts/layout_png.py
 
 $(OUT)/floorplan.odb: $(OUT)/synth.v $(FLOORPLAN_TCL)
-	OUT_DIR=$(OUT) $(OPENROAD) -log $(OUT)/floorplan.log flow/bbrx_core/floorplan.tcl
+	OUT_DIR=$(OUT) $(call STAGE_OPENROAD,PLACE) -log $(OUT)/floorplan.log flow/bbrx_core/floorplan.tcl
 	@grep "^outline:" $(OUT)/floorplan.log
 
 floorplan: $(OUT)/floorplan.odb
 
 $(OUT)/placed.odb: $(OUT)/floorplan.odb $(PLACE_TCL) constraints/bbrx_core.func.sdc
-	OUT_DIR=$(OUT) $(OPENROAD) -log $(OUT)/place.log flow/bbrx_core/place.tcl
+	OUT_DIR=$(OUT) $(call STAGE_OPENROAD,PLACE) -log $(OUT)/place.log flow/bbrx_core/place.tcl
 	@if $(STA_UNMATCHED) $(OUT)/place.log; then echo "PLACE FAIL: a constraint matches nothing"; exit 1; fi
 	DEF=$(OUT)/placed.def PNG=$(OUT)/placed.png klayout -zz -r scripts/layout_png.py
 
@@ -106,32 +110,32 @@ STAGE_TCL  := flow/bbrx_core/setup.tcl flow/common/kit.tcl flow/common/util.tcl 
 CLOCK_REPORT = $(OPENROAD) -log $(OUT)/$(1)_clock.log scripts/clock_tree_report.tcl
 
 $(OUT)/cts.odb: $(OUT)/placed.odb flow/bbrx_core/cts.tcl $(STAGE_TCL) constraints/bbrx_core.func.sdc
-	OUT_DIR=$(OUT) $(OPENROAD) -log $(OUT)/cts.log flow/bbrx_core/cts.tcl
+	OUT_DIR=$(OUT) $(call STAGE_OPENROAD,CTS) -log $(OUT)/cts.log flow/bbrx_core/cts.tcl
 	ODB=$@ REPORT=$(OUT)/cts_clock.rpt $(call CLOCK_REPORT,cts)
 
 cts: $(OUT)/cts.odb
 
 $(OUT)/groute.odb: $(OUT)/cts.odb flow/bbrx_core/groute.tcl $(STAGE_TCL) scripts/congestion_png.py
-	OUT_DIR=$(OUT) $(OPENROAD) -log $(OUT)/groute.log flow/bbrx_core/groute.tcl
+	OUT_DIR=$(OUT) $(call STAGE_OPENROAD,CTS) -log $(OUT)/groute.log flow/bbrx_core/groute.tcl
 
 groute: $(OUT)/groute.odb
 
 $(OUT)/route.odb: $(OUT)/groute.odb flow/bbrx_core/droute.tcl flow/bbrx_core/setup.tcl
-	OUT_DIR=$(OUT) $(OPENROAD) -log $(OUT)/droute.log flow/bbrx_core/droute.tcl
+	OUT_DIR=$(OUT) $(call STAGE_OPENROAD,ROUTE) -log $(OUT)/droute.log flow/bbrx_core/droute.tcl
 
 route: $(OUT)/route.odb
 
 $(OUT)/eco.odb: $(OUT)/route.odb flow/bbrx_core/eco.tcl flow/bbrx_core/extract.tcl flow/bbrx_core/setup.tcl
-	ODB=$< SPEF=$(OUT)/route $(OPENROAD) -log $(OUT)/extract.log flow/bbrx_core/extract.tcl
-	OUT_DIR=$(OUT) $(OPENROAD) -log $(OUT)/eco.log flow/bbrx_core/eco.tcl
+	ODB=$< SPEF=$(OUT)/route $(call STAGE_OPENROAD,ECO) -log $(OUT)/extract.log flow/bbrx_core/extract.tcl
+	OUT_DIR=$(OUT) $(call STAGE_OPENROAD,ECO) -log $(OUT)/eco.log flow/bbrx_core/eco.tcl
 
 eco: $(OUT)/eco.odb
 
 # The hold pass reads the ECO's database with its own extraction and repairs
 # only hold (eco.tcl)
 $(OUT)/eco_hold.odb: $(OUT)/eco.odb flow/bbrx_core/eco.tcl flow/bbrx_core/extract.tcl flow/bbrx_core/setup.tcl
-	ODB=$< SPEF=$(OUT)/eco $(OPENROAD) -log $(OUT)/extract_eco.log flow/bbrx_core/extract.tcl
-	ECO_PASS=hold OUT_DIR=$(OUT) $(OPENROAD) -log $(OUT)/eco_hold.log flow/bbrx_core/eco.tcl
+	ODB=$< SPEF=$(OUT)/eco $(call STAGE_OPENROAD,ECO) -log $(OUT)/extract_eco.log flow/bbrx_core/extract.tcl
+	ECO_PASS=hold OUT_DIR=$(OUT) $(call STAGE_OPENROAD,ECO) -log $(OUT)/eco_hold.log flow/bbrx_core/eco.tcl
 
 eco-hold: $(OUT)/eco_hold.odb
 
@@ -500,12 +504,17 @@ test-flow: place check-floorplan check-floorplan-selftest early
 # own check passed.
 SIGNOFF_JOBS ?= 4
 
+# thread counts of run R12J's stages: placement 7 (run R9b's, which R11 and
+# R12 reuse), tree and global route 8 (R11's logs; R12's do not name it),
+# detailed route 12, ECO and hold pass 8
+RECORD_THREADS := PLACE_THREADS=7 CTS_THREADS=8 ROUTE_THREADS=12 ECO_THREADS=8
+
 # The chip is made by a second make, which finds the routed core's LEF view
 # when it reads this file; the first would take the placed abstract. The
 # sign-off runs stand on a line without $(MAKE), so that make -n only prints
 # them.
 signoff:
-	$(MAKE) FINISH_FROM=eco_hold views
+	$(MAKE) FINISH_FROM=eco_hold $(RECORD_THREADS) views
 	$(MAKE) FINISH_FROM=eco_hold chip check-chip
 	@rm -f $(BUILD)/signoff_failed
 	for level in bbrx_core bbrx_chip; do \

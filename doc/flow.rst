@@ -28,7 +28,12 @@ listed below.
    ============ ============================ ========================= ==========================
 
 The settings of every stage are kept in flow/bbrx_core/setup.tcl, grouped
-by stage. Each openroad run takes the thread count from ``THREADS``. The
+by stage. Each openroad run takes the thread count from ``THREADS``,
+unless ``PLACE_THREADS`` (floorplan and placement), ``CTS_THREADS`` (tree
+and global route), ``ROUTE_THREADS`` (detailed route) or ``ECO_THREADS``
+(ECO and hold pass) pin it for its stage. The router's and placer's
+results depend on the thread count, so ``make signoff`` pins each stage to
+the count that run R12J's stage used (7, 8, 12 and 8). The
 sign-off configuration reads final.odb and final.gds from build/bbrx_core,
 and the chip reads the views from build/bbrx_core/views.
 
