@@ -57,13 +57,15 @@ VDD, 0.736% on VSS) pass, and `make em-check-chip` passes at 0.097 of the
 TopMetal2 limit (build/signoff/r12j_em_chip.out).
 
 No `make signoff` run from a clean checkout has been made. R12J was built
-stage by stage: R11's placement (8 threads), R12's tree and global route,
-R12's detailed route at 12 threads, and the ECO and its hold pass at 8
-threads. A `make` run uses one THREADS value for every stage, and the
-router's result depends on its thread count, so a rebuild may differ from
-R12J in detail. The clock tree's spread (1.50 ns against 0.40 ns) is the
-largest open finding; runs/clock_trial.rst traces it to the long-leaf
-detours added after the build and tries a remedy at the tree stage.
+stage by stage: R9b's placement (7 threads, reused by R11 and R12), R12's
+tree and global route, R12's detailed route at 12 threads, and the ECO and
+its hold pass at 8 threads. The placer's and router's results depend on
+the thread count, so `make signoff` now pins each stage to those counts
+(the tree's and global route's taken from R11's logs, since R12's do not
+name them). That it then repeats R12J exactly has not been tested. The
+clock tree's spread (1.50 ns against 0.40 ns) is the largest open
+finding; runs/clock_trial.rst traces it to the long-leaf detours added
+after the build and tries a remedy at the tree stage.
 
 Figures come from the runs named in the table. Run R12J's flow and views
 are those of commit 8722d64; its core sign-off ran on the settings of
