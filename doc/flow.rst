@@ -282,8 +282,14 @@ another detailed route of the nets that changed.
 Detailed routing takes its layers, Metal2 to Metal5, from the routing
 layer setting and runs for at most 64 rounds. Its result is saved
 (route_first.odb) before antenna repair, whose detailed routes can take as
-long again. The stage fails on any DRC marker left in droute_drc.rpt or on
-any antenna violation, but keeps route.odb for inspection.
+long again. The stage fails on any DRC marker left in droute_drc.rpt, but
+keeps route.odb for inspection. Antenna nets that its two rounds leave go
+to the ECO, whose own antenna rounds run over every net and which fails on
+any that remain. Until commit 0d58706 the stage failed on them too, so
+``make signoff`` stopped at R12's detailed route (one antenna net, which
+R12I's ECO cleared), as the rebuild of runs/route_r12.rst section 10
+showed. A database finished straight from the detailed route
+(``FINISH_FROM=route``) is judged for antennas by the sign-off command.
 
 3.5 Timing ECO
 --------------

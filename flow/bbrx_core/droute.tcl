@@ -51,8 +51,10 @@ set antennas [check_antennas]
 puts "detailed route: $markers DRC marker(s), $antennas antenna net(s), $round repair round(s)"
 report_design_area
 
-if {$markers > 0 || $antennas > 0} {
+# Antenna nets left here go to the ECO, whose antenna rounds clear them and
+# which fails on any that remain (run R12: one net, cleared by R12I's ECO).
+if {$markers > 0} {
   puts "DROUTE FAIL: $markers DRC marker(s) in $drc_file, $antennas antenna net(s)"
   exit 1
 }
-puts "DROUTE PASS"
+puts "DROUTE PASS: $antennas antenna net(s) left to the ECO"
