@@ -441,7 +441,46 @@ em-check-chip`` passes at 0.097 of the TopMetal2 limit
    OPEN  levels       0 of 1 items passed, 0 s
    SIGNOFF OPEN bbrx_chip (not signed off): 28 passed; open: mutants, levels
 
-10 Not done
+10 Rebuild from a clean checkout
+================================
+
+To see whether ``make`` repeats the run of record, a clean clone of commit
+0d58706 (/work/repro, its build folder on the cache disk) ran ``make
+PLACE_THREADS=7 CTS_THREADS=8 ROUTE_THREADS=12 ECO_THREADS=8 route``, the
+thread counts that ``make signoff`` now pins. Each result was compared with
+run R12's (build/r12), on which R12I and R12J stand.
+
+.. table:: Rebuild against run R12
+
+   ====================== =========================================== ==========
+   Stage                  Compared                                    Result
+   ====================== =========================================== ==========
+   Synthesis              synth.v, byte for byte                      equal
+   Placement              placed.def, every component's place         equal
+   Clock tree             cts.odb written as DEF, byte for byte       equal
+                          and both stage summaries
+   Global route           groute.odb written as DEF, byte for byte    equal
+                          and all three stage summaries
+   Detailed route         route.odb, byte for byte, and its DEF       equal
+   ====================== =========================================== ==========
+
+Placement took about 20 minutes, the tree about 15, global route about 35
+and detailed route 37 with its antenna rounds (110 minutes for ``make
+route``). The detailed route's violation counts matched R12's pass for
+pass (62,184, 24,962, 23,867 and so on to 0, then the antenna rounds'
+1,346 to 0 and 52 to 0).
+
+The stage then failed, as R12's had, on its one antenna net::
+
+   detailed route: 0 DRC marker(s), 1 antenna net(s), 2 repair round(s)
+   DROUTE FAIL: 0 DRC marker(s) in build/bbrx_core/droute_drc.rpt, 1 antenna net(s)
+
+so ``make signoff`` would have stopped there. The stage now leaves antenna
+nets to the ECO (doc/flow.rst section 3.4, commit 4f75749). The ECO, its
+hold pass and the later stages were not rebuilt, because the session's
+time ran out.
+
+11 Not done
 ===========
 
 - The clock structure is still the stock builder's, with its long leaves

@@ -62,7 +62,11 @@ tree and global route, R12's detailed route at 12 threads, and the ECO and
 its hold pass at 8 threads. The placer's and router's results depend on
 the thread count, so `make signoff` now pins each stage to those counts
 (the tree's and global route's taken from R11's logs, since R12's do not
-name them). That it then repeats R12J exactly has not been tested. The
+name them). A clean clone with those counts repeated R12's synthesis,
+placement, tree, global route and detailed route byte for byte, and
+stopped at the detailed route's one antenna net, which the stage now
+leaves to the ECO (runs/route_r12.rst section 10); the ECO and later
+stages were not rebuilt. The
 clock tree's spread (1.50 ns against 0.40 ns) is the largest open
 finding; runs/clock_trial.rst traces it to the long-leaf detours added
 after the build and tries a remedy at the tree stage.
