@@ -66,8 +66,9 @@ name them). A clean clone with those counts repeated R12's synthesis,
 placement, tree, global route and detailed route byte for byte, and
 stopped at the detailed route's one antenna net, which the stage now
 leaves to the ECO (runs/route_r12.rst section 10); the ECO and later
-stages were not rebuilt. The
-clock tree's spread (1.50 ns against 0.40 ns) is the largest open
+stages were not rebuilt.
+
+The clock tree's spread (1.50 ns against 0.40 ns) is the largest open
 finding; runs/clock_trial.rst traces it to the long-leaf detours added
 after the build and tries a remedy at the tree stage.
 
