@@ -476,9 +476,35 @@ The stage then failed, as R12's had, on its one antenna net::
    DROUTE FAIL: 0 DRC marker(s) in build/bbrx_core/droute_drc.rpt, 1 antenna net(s)
 
 so ``make signoff`` would have stopped there. The stage now leaves antenna
-nets to the ECO (doc/flow.rst section 3.4, commit 4f75749). The ECO, its
-hold pass and the later stages were not rebuilt, because the session's
-time ran out.
+nets to the ECO (doc/flow.rst section 3.4, commit 4f75749).
+
+In a later session the same clone was brought to commit 8bae7a8 and ran
+``make FINISH_FROM=eco_hold PLACE_THREADS=7 CTS_THREADS=8 ROUTE_THREADS=12
+ECO_THREADS=8 views`` (42 minutes). The only
+change to an earlier stage's script since 0d58706 is the detailed route's
+exit test, which comes after its ``write_db``, so route.odb was given a new
+date instead of routing again. Every later stage ran. Compared with run
+R12J (build/r12j) and, for the ECO, R12I (build/r12i):
+
+.. table:: Rebuild from the detailed route on, against runs R12I and R12J
+
+   ====================== =========================================== ==========
+   Stage                  Compared                                    Result
+   ====================== =========================================== ==========
+   ECO                    eco.odb, byte for byte (R12I and R12J);     equal
+                          its before, sized and repaired summaries
+   Hold pass              eco_hold.odb, byte for byte                 equal
+   Finish                 final.odb, final.def, final.v               equal
+   Extraction             final, slow and fast SPEF                   equal but
+                                                                      the date line
+   GDS                    final.gds, KLayout LayoutDiff               same shapes
+   Views                  LEF, Liberty at three corners, netlist,     equal; SPEF
+                          SDC; SPEF at three corners                  as above
+   ====================== =========================================== ==========
+
+With section 10 this shows that ``make`` at the pinned thread counts
+repeats run R12J from a clean checkout up to its views, in two parts. A
+single ``make signoff`` run of one clean checkout is recorded separately.
 
 11 Not done
 ===========
@@ -490,4 +516,3 @@ time ran out.
 - The ECO's evaluation of a repeater compares an estimate with an
   extraction; the one repeater taken out in R12I gave its source net a
   placement estimate for the rest of the session.
-- ``make signoff`` from a clean checkout was not run.

@@ -243,3 +243,65 @@ random runs and ``u_eq.issue_done`` is no longer reported. The entry is
 not committed, because synthesis did not move these registers (they keep
 their names in the synthesis netlist and pair on R9b's layout of it), so
 its reason would be false. The row ``bbrx_core:rtl`` stays with 'tool:'.
+
+8 Synthesis without state recoding, and constant registers
+==========================================================
+
+Two more attempts at the 63 registers of section 7, each with the
+check alone (``signoff run ... --only rtl``, signoff 1.6d) in trial
+folders that are not part of the flow.
+
+Synthesis. The flow's Yosys run recodes three state registers to one-hot
+(its log: ``u_deint.state`` 2 to 3 bits, ``u_deint.columns`` 4 to 3 bits,
+``u_eq.copies_log`` 2 to 3 bits), and merges the output registers of eq's
+sine and pilot tables into the tables, which then name their registers
+``u_eq.sine_low`` and ``u_eq.pn_bit``. These are the registers behind the
+62 of section 7: the netlist registers without a partner were
+``_127295_``, ``_127296_``, deint's ``row`` and ``column``, ``u_eq.pn_bit``
+and ``u_eq.sine_low``. Two copies of flow/bbrx_core/synth.tcl were run on
+the same RTL:
+
+.. table:: Synthesis trials, the check on each trial's own databases
+
+   ====================== =================== ============================= ==========================================
+   Synthesis              Cell area, outline  Database checked              rtl check
+   ====================== =================== ============================= ==========================================
+   flow (R12J)            1,341,011 um2,      R12's placed.odb (control)    63 of 14,896 fail, the same registers
+                          2,329.44 x 2,075.22                               as R12J's final database
+   ``-nofsm``             1,343,847 um2,      floorplan.odb                 14,129 of 14,482 fail
+                          2,329.44 x 2,079.00
+                          (over the goal)
+   ``-nofsm -nordff``     1,340,017 um2,      floorplan.odb                 14,135 of 14,488 fail
+                          2,329.44 x 2,075.22
+   ``-nofsm -nordff``     as above            placed.odb (placement 7       28 of 14,913 fail: ``u_eq.cursor`` (5),
+                                              threads, PLACE PASS,          ``issue_done`` and ``tag_slot`` (4)
+                                              setup -0.911 ns)              differ; the request mask bits of every
+                                                                            bank port (16) and ``stage_state[2:1]``
+                                                                            unmatched
+   ====================== =================== ============================= ==========================================
+
+Without recoding, deint's and eq's registers pair, but other registers of
+eq, the bank ports and the decoder now fail, on a netlist whose next-state
+logic is Yosys' own mapping of the same RTL. The floorplan databases
+(no scan chains, no buffers) fail nearly everything; the cause was not
+traced. The synthesis change was not taken into the flow: it does not
+close the check, it would change every later stage of the run of record,
+and ``-nofsm`` alone grows the outline past its goal.
+
+Constant registers. The check's notes on R12J name as RTL registers without
+a partner, besides those of section 7, ``u_xbar.g_request[2].request_q[64]``
+and ``[65]``, ``u_xbar.g_request[4].request_q[64]`` and bits 4, 8, 10
+and 11 of ``u_vit.u_best.pair_lane_q``. Synthesis replaced these by
+constants (its log: ``Setting constant 1-bit`` on the mask bits of
+requestors that always write whole words, and on the fixed lane bits of
+the pairwise compare); none is in a ``[[retimed]]`` entry. Two entries
+listing them, in uncommitted copies of the settings:
+
+- R12J's final database (build/signoff/rtl_extra_r12j): 59 of 14,889
+  registers fail, against 63: ``u_eq.issue_done`` differs, 58 unmatched
+  (deint's and eq's as before), 63 undecided.
+- the ``-nofsm -nordff`` placed database: 28 fail, unchanged.
+
+Neither closes the check, so neither was committed. The row
+``bbrx_core:rtl`` stays, with its best figure 63 of 14,896 on the run of
+record (59 with the two entries above).
