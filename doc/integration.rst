@@ -28,6 +28,13 @@ build/signoff/r12j_chip_t2). Its complete sign-off runs are
 build/signoff/bbrx_core and build/signoff/bbrx_chip, which give sections
 7.2 to 7.4 their figures. Run R12J is not signed off (section 9).
 
+Release 1.0 is run R12J rebuilt by one ``make signoff`` from a clean
+checkout of commit 8bae7a8 (runs/release_1_0.rst). That run repeated the
+core's and the chip's final databases byte for byte and every sign-off
+figure to the last digit, so the figures of this document are release
+1.0's. The views of section 8 were built again by ``make handoff`` in the
+release run's own folders (runs/release_1_0.rst section 3).
+
 ``make handoff`` builds every view of section 8 from the committed files into
 the core folder (``OUT``, build/bbrx_core by default) and the chip folder
 (``CHIP``, build/bbrx_chip), and lists them with their SHA-256 sums in

@@ -78,10 +78,11 @@ timer, not a sign-off figure.
    R12I ECO, sizing on the extraction, e37e84e    GDS          -0.355  -3.6      -0.006  0        0   60.9%, no slew pin
    R12J hold pass on R12I's ECO, c388310          GDS          -0.355  -3.6      +0.051  0        0   60.9%, 6 delay cells
    C3b  clock trial 3b on R12's placement         clock tree   -1.895  -25.5     +0.070  not run  n/a 62.0%, clk spread 0.571 ns
+   REL  release 1.0: make signoff, clean clone   GDS          -0.355  -3.6      +0.051  0        0   R12J repeated byte for byte
    C3b  the same, all nets routed together        global route not run not run   not run 88       n/a failed after 50 rounds
    ==== ========================================= ============ ======= ========= ======= ======== === =========================
 
-Runs R10a, R10 and R11 are described in route_r10.rst, runs R12 and R12E to R12J in route_r12.rst, trial C3b in clock_trial.rst (the WNS of R12F, R12G, R12I and R12J at GDS is on the host outputs, which the flow's two-corner session reads low; their worst other setup figure is a func-mode scan input path, -0.107 to -0.111 ns, that sign-off passes, and sign-off passes setup and hold on R12I and R12J). Run R6 is described in route_r6.rst, runs R7b to R7g in route_r7.rst,
+Run REL, release 1.0 (``make signoff`` on a clean clone of commit 8bae7a8), is described in release_1_0.rst. Runs R10a, R10 and R11 are described in route_r10.rst, runs R12 and R12E to R12J in route_r12.rst, trial C3b in clock_trial.rst (the WNS of R12F, R12G, R12I and R12J at GDS is on the host outputs, which the flow's two-corner session reads low; their worst other setup figure is a func-mode scan input path, -0.107 to -0.111 ns, that sign-off passes, and sign-off passes setup and hold on R12I and R12J). Run R6 is described in route_r6.rst, runs R7b to R7g in route_r7.rst,
 runs R8a to R8c in route_r8.rst and runs R9a to R9E in route_r9.rst (R9b
 is the layout of record; its WNS at GDS is on the host outputs, which the
 flow's two-corner session reads about 1 ns low). Runs G2, G2D and R5 are described in route_second.rst (G2D's figures are the

@@ -14,74 +14,61 @@ registers and macros carry their unit in their names; every other cell
 takes the unit most common among the cells it connects to, so the unit
 areas are an estimate from connectivity.
 
-**Status: not signed off.** The RTL is frozen at commit 83bddc5. The run
-of record is R12J: R12's placement, tree and route (flow 1c184d4), the
-ECO stage of commit e37e84e (run R12I) and the ECO's hold pass of commit
-c388310 (`make eco-hold`, `FINISH_FROM=eco_hold`), with the core views of
-commit 8722d64. The hold pass puts a delay cell at each endpoint under
-0.05 ns of hold at fast on the ECO database's own extraction; on R12I's
-it placed six, which closed the flat timing check's 6 ps miss
-(runs/route_r12.rst section 9). The views are now written without the
-constraints' driving cell, which the timing model had counted into every
-arc (doc/flow.rst section 5).
+**Release 1.0, not signed off.** Release 1.0 is the commit that adds
+runs/release_1_0.rst; its flow, RTL (frozen at 83bddc5), constraints and
+sign-off settings are those of commit 8bae7a8. `make signoff
+SIGNOFF_JOBS=6` on a clean checkout of 8bae7a8, with an empty build folder,
+rebuilt both levels to GDS in 2 h 23 min and ran both sign-offs and the own
+checks in 2 h 20 min more, 282 minutes in all (runs/release_1_0.rst). It repeats the run of
+record, R12J, byte for byte: placement, routes, the ECO and its hold pass,
+the final databases of the core and the chip, and every sign-off figure.
+The target ends with SIGNOFF TARGET FAIL because neither level says
+SIGNOFF PASS:
 
-R12J's complete core sign-off (`signoff run signoff/bbrx_core.toml -j 5
---record`, build/signoff/bbrx_core, 1 h 36 min) gives SIGNOFF OPEN with 28
-checks passed, open only on rtl: setup (+0.024 ns), hold (+0.050 ns),
-clocks, electrical, antenna, DRC (862 rules, 0 markers), LVS, equiv,
-gatesim (14 runs), power (93.41 mW at typical with the workload's
-activity, 50.81 mW of it clock), IR (0.056% VDD, 0.045% VSS) and mutants
-(27 of 30, control 15 of 20) pass. The rtl check fails 63 registers of
-u_deint and u_eq on the layouts of R12, R12I and R12J while it passes on
-R9b's layout of the same synthesis netlist, whose registers have the same
-next-state logic. A trial that lists the 62 registers it leaves unpaired
-as retimed passes all 7 items, but synthesis did not move them, so the
-entry is not committed (runs/rtl_check.rst sections 6 and 7). The check
-stays open on a pending row whose reason starts with 'tool:', and `make
-synth-match` with equiv passing stands in. So the core is not signed off,
-and the chip's levels check cannot pass before it.
+- bbrx_core: **SIGNOFF OPEN**, 28 checks passed, open only on rtl: setup
+  +0.024 ns, hold +0.050 ns, clocks, electrical, antenna, DRC (862 rules,
+  0 markers), LVS, equiv, gatesim (14 runs), power 93.41 mW at typical
+  with the workload's activity (50.81 mW of it clock), IR 0.056% VDD and
+  0.045% VSS, mutants 27 of 30 and 15 of 20 pass.
+- bbrx_chip: **SIGNOFF OPEN**, 28 checks passed, open on mutants (25 of
+  30 against 26) and levels (the core says OPEN): setup +0.426 ns, hold
+  +0.104 ns, DRC (863 rules with density, 0 markers), LVS, power
+  97.67 mW, IR 0.837% VDD and 0.736% VSS pass.
+- Own checks: scan-sim, reset-sim, bank-slack (worst return +0.004 ns,
+  bank 4; runs/bank_slack.csv), flat-timing (all six sessions, setup
+  +0.004 ns, hold +0.051 ns), em-check (0.195 of the Metal1 limit),
+  em-check-chip (0.097 of TopMetal2) and synth-match pass. `make handoff`
+  then built the 21 hand-off files in the same clone.
 
-Own checks on R12J (build/signoff/r12j_own.out, r12j_em.out): scan-sim,
-reset-sim, bank-slack (every bank's request and return slack
-non-negative, runs/bank_slack.csv), flat-timing (all six mode and corner
-sessions, hold +0.051 ns at fast, setup +0.004 ns at slow), synth-match
-and em-check (0.195 of the Metal1 limit) pass.
+The core's rtl check fails 63 registers of u_deint and u_eq on this
+layout while it passes on run R9b's layout of the same synthesis netlist,
+whose registers have the same next-state logic. It stays open on a
+pending row whose reason starts with 'tool:', with `make synth-match` and
+equiv standing in; a synthesis that keeps the RTL's state encodings and
+two more entries for constant registers were tried and did not close it
+(runs/rtl_check.rst sections 6 to 8). The chip's five surviving mutants
+change nothing at the pins that the interface defines
+(doc/verification.rst section 6.2). The clock tree's spread (1.50 ns
+against the 0.40 ns aim) is the largest open design finding;
+runs/clock_trial.rst traces it to the long-leaf detours added after the
+build and tries a remedy at the tree stage.
 
-R12J's complete chip sign-off (`signoff run signoff/bbrx_chip.toml -j 4
---record`, build/signoff/bbrx_chip, after the core's run, 38 min) gives
-SIGNOFF OPEN with 28 checks passed, open on mutants (25 of 30 against 26)
-and levels (the core's run says OPEN). DRC (863 rules with density, 0
-markers), LVS, slack (+0.426 ns setup, +0.104 ns hold), clocks,
-electrical, power (97.67 mW with the core's 93.41 mW) and IR (0.837% on
-VDD, 0.736% on VSS) pass, and `make em-check-chip` passes at 0.097 of the
-TopMetal2 limit (build/signoff/r12j_em_chip.out).
-
-No `make signoff` run from a clean checkout has been made. R12J was built
-stage by stage: R9b's placement (7 threads, reused by R11 and R12), R12's
-tree and global route, R12's detailed route at 12 threads, and the ECO and
-its hold pass at 8 threads. The placer's and router's results depend on
-the thread count, so `make signoff` now pins each stage to those counts
-(the tree's and global route's taken from R11's logs, since R12's do not
-name them). A clean clone with those counts repeated R12's synthesis,
-placement, tree, global route and detailed route byte for byte, and
-stopped at the detailed route's one antenna net, which the stage now
-leaves to the ECO (runs/route_r12.rst section 10); the ECO and later
-stages were not rebuilt.
-
-The clock tree's spread (1.50 ns against 0.40 ns) is the largest open
-finding; runs/clock_trial.rst traces it to the long-leaf detours added
-after the build and tries a remedy at the tree stage.
-
-Figures come from the runs named in the table. Run R12J's flow and views
-are those of commit 8722d64; its core sign-off ran on the settings of
-commit c388310 and its chip sign-off on those of commit 803521d, which
-differ only in signoff/pending. The records are
-runs/route_r12.rst (R12, R12E to R12J), runs/rtl_check.rst (rtl check),
-runs/clock_trial.rst (clock tree trials), runs/route_r10.rst (R10, R11),
-runs/route_r9.rst (R9), runs/signoff_first.rst and runs/route_second.rst
-(R5), and runs/route_r6.rst to runs/route_r8.rst (floorplan trials).
+Run R12J was first built stage by stage (R12's placement, tree and route,
+the ECO stage of commit e37e84e as run R12I, and the ECO's hold pass of
+commit c388310); runs/route_r12.rst sections 8 to 10 record it, and the
+release run now repeats it from one commit. Figures in this README come
+from the release run unless a row names another run. The records are
+runs/release_1_0.rst (release run), runs/route_r12.rst (R12, R12E to
+R12J), runs/rtl_check.rst (rtl check), runs/clock_trial.rst (clock tree
+trials), runs/route_r10.rst (R10, R11), runs/route_r9.rst (R9),
+runs/signoff_first.rst and runs/route_second.rst (R5), and
+runs/route_r6.rst to runs/route_r8.rst (floorplan trials).
 
 ## Targets and measured results
+
+Rows that name run R12J hold for release 1.0 as they stand: the release
+run repeated R12J's databases and sign-off figures exactly
+(runs/release_1_0.rst section 4).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -146,7 +133,7 @@ counts as signed off.
 | `make chip-picture` | the chip picture above, from the chip's and the core's final DEF |
 | `make handoff` | hand-off views of both levels in the build folders: GDS, netlists with and without supply pins, LEF, Liberty and SPEF at three corners, SDC of each mode, pad and bond table (doc/integration.rst) |
 | `make pad-table`, `make pad-table-selftest` | the pad and bond table with TSSOP leads, checked against the board order of the north row |
-| `make signoff` | both levels from a clean checkout to GDS with the ECO stage and its hold pass, then `signoff run` on the core and the chip and the own checks; fails when any of them fails (several hours) |
+| `make signoff` | both levels from a clean checkout to GDS with the ECO stage and its hold pass, then `signoff run` on the core and the chip and the own checks; fails when any of them fails (282 minutes for release 1.0, runs/release_1_0.rst) |
 | `signoff run signoff/bbrx_core.toml`, then `signoff/bbrx_chip.toml` | the sign-off of each level |
 
 ## Open items
@@ -155,9 +142,10 @@ counts as signed off.
   layouts of R12, R12I and R12J while it passes on R9b's layout of the same
   synthesis netlist, whose registers have the same next-state logic. With
   the 62 registers that it leaves unpaired listed as retimed it passes on
-  R12I, but synthesis did not move them (runs/rtl_check.rst sections 6 and
-  7). It stays open on the row `bbrx_core:rtl`, whose reason starts with
-  'tool:'; `make synth-match` with equiv passing stands in. Because of it
+  R12I, but synthesis did not move them; synthesis without state recoding
+  and entries for the registers that synthesis made constant leave 28 and
+  59 failing (runs/rtl_check.rst sections 6 to 8). It stays open on the
+  row `bbrx_core:rtl`, whose reason starts with 'tool:'; `make synth-match` with equiv passing stands in. Because of it
   the core's complete run cannot say SIGNOFF PASS, and the chip's levels
   check stays open.
 - The clock structure is still the stock tree builder's, with long leaves
@@ -173,10 +161,6 @@ counts as signed off.
   global route at the inner corner of the east bank pair (run R10); the
   read hops are closed by the ECO's sizing instead (worst return slack
   +0.004 ns).
-- No `make signoff` run from a clean checkout has been made; R12J was
-  built stage by stage on R12's databases. Such a run takes several hours;
-  R12J's two complete sign-off runs alone took 1 h 36 min and
-  38 min.
 - Chip mutants: 25 of 30 against 26. The five survivors have no effect at
   the pins that the specification defines (doc/verification.rst section
   6.2), so no bench check can catch them.
