@@ -105,7 +105,7 @@ check-floorplan-selftest: $(OUT)/placed.odb
 # ----------------------------------------------------------------------------
 # Core partition: clock tree, routing, finish and views
 # ----------------------------------------------------------------------------
-STAGE_TCL  := flow/bbrx_core/setup.tcl flow/common/kit.tcl flow/common/util.tcl flow/common/clock_split.tcl flow/common/repair.tcl \
+STAGE_TCL  := flow/bbrx_core/setup.tcl flow/common/kit.tcl flow/common/util.tcl flow/common/clock_split.tcl flow/common/clock_balance.tcl flow/common/clock_gate_split.tcl flow/common/repair.tcl \
               flow/common/checks.tcl flow/common/reports.tcl
 CLOCK_REPORT = $(OPENROAD) -log $(OUT)/$(1)_clock.log scripts/clock_tree_report.tcl
 

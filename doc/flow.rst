@@ -174,7 +174,29 @@ pins over 150 ps at the typical corner, with placement estimates, went
 from 59 to none (worst 309 ps to 114 ps; scratch trial, not a run of
 record).
 
-2.5 Wire estimates and slew during repair
+2.5 Balanced tree (opt-in)
+--------------------------
+
+Three settings, off by default, build the tree of clock trial 5
+(runs/clock_trial.rst section 8); the run of record uses none of them.
+
+- ``CLOCK_GATE_SIDES=1``: before the build, a clock gate whose loads lie on
+  both sides of a bank pair (loads grouped by the free rectangles between
+  the banks, groups merged while the straight line between their centres
+  is clear) gets a copy with the same inputs for each group of at least
+  four loads, at that group's centre (flow/common/clock_gate_split.tcl).
+  Each macro clock pin joins the copy on its side.
+- ``CLOCK_SPLIT=slow``: after the build, only leaves with a sink slew over
+  0.18 ns at the slow corner (placement estimates) are split, each group
+  behind its own buffer without repeaters, instead of every leaf over
+  160 um with repeaters round the macros (section 2.4).
+- ``CLOCK_BALANCE=1``: once the constraints are read again, the tree is
+  padded towards the 0.85 quantile of the leaf nets' mean register
+  arrival, with the macro clock pins counted 0.5 ns late so that the
+  macros keep that lead, in up to three rounds
+  (flow/common/clock_balance.tcl; settings in setup.tcl).
+
+2.6 Wire estimates and slew during repair
 -----------------------------------------
 
 Placement, the clock tree stage and global route estimate wires with the
@@ -322,7 +344,7 @@ corner-scaled parasitics and works in this order:
    overwrote its record of the start state counted 102,567.
 
 Every net is first given its placement estimate (with the wire capacitance
-scale of section 2.5), and the extraction then replaces the estimate on
+scale of section 2.6), and the extraction then replaces the estimate on
 the nets that it holds. A net that the ECO splits, creates or reconnects
 loses its extracted parasitics and is estimated again as it changes.
 Until run R12E the session read the extraction alone, so the new nets had

@@ -80,9 +80,14 @@ timer, not a sign-off figure.
    C3b  clock trial 3b on R12's placement         clock tree   -1.895  -25.5     +0.070  not run  n/a 62.0%, clk spread 0.571 ns
    REL  release 1.0: make signoff, clean clone   GDS          -0.355  -3.6      +0.051  0        0   R12J repeated byte for byte
    C3b  the same, all nets routed together        global route not run not run   not run 88       n/a failed after 50 rounds
+   R13  trial 4, clocks over the banks (TopMetal1) clock tree   -0.439  -11.0     -0.112  not run  n/a R12's placement, 60.2%, spread 0.414 ns
+   R13  global route, then stopped                global route -1.190  -29.6     -0.110  0        n/a TopMetal1 not allowed for clocks
+   R13D R12's tree padded (CLOCK_BALANCE=1)       clock tree   -0.759  -19.2     -0.063  not run  n/a 61.3%, spread 1.025 ns
+   R13B trial 5, gates by side, padded            clock tree   -0.418  -10.2     +0.037  not run  n/a 60.2%, spread 0.601 ns
+   R13B global route, clock nets first            global route -1.056  -23.2     -0.248  0        n/a spread 0.696 ns (R12: 1.277 ns)
    ==== ========================================= ============ ======= ========= ======= ======== === =========================
 
-Run REL, release 1.0 (``make signoff`` on a clean clone of commit 8bae7a8), is described in release_1_0.rst. Runs R10a, R10 and R11 are described in route_r10.rst, runs R12 and R12E to R12J in route_r12.rst, trial C3b in clock_trial.rst (the WNS of R12F, R12G, R12I and R12J at GDS is on the host outputs, which the flow's two-corner session reads low; their worst other setup figure is a func-mode scan input path, -0.107 to -0.111 ns, that sign-off passes, and sign-off passes setup and hold on R12I and R12J). Run R6 is described in route_r6.rst, runs R7b to R7g in route_r7.rst,
+Run REL, release 1.0 (``make signoff`` on a clean clone of commit 8bae7a8), is described in release_1_0.rst. Runs R10a, R10 and R11 are described in route_r10.rst, runs R12 and R12E to R12J in route_r12.rst, trials C3b, R13, R13D and R13B in clock_trial.rst (the WNS of R12F, R12G, R12I and R12J at GDS is on the host outputs, which the flow's two-corner session reads low; their worst other setup figure is a func-mode scan input path, -0.107 to -0.111 ns, that sign-off passes, and sign-off passes setup and hold on R12I and R12J). Run R6 is described in route_r6.rst, runs R7b to R7g in route_r7.rst,
 runs R8a to R8c in route_r8.rst and runs R9a to R9E in route_r9.rst (R9b
 is the layout of record; its WNS at GDS is on the host outputs, which the
 flow's two-corner session reads about 1 ns low). Runs G2, G2D and R5 are described in route_second.rst (G2D's figures are the

@@ -430,3 +430,158 @@ the channel at the same mouth.
   either database.
 - The power figures are a vectorless estimate at placement estimates,
   not sign-off's power check.
+
+7 Trial 4: the tree as built, padded, clocks over the banks
+============================================================
+
+7.1 Idea and method
+-------------------
+
+Section 2 traces the late end to the long-leaf splits that lead clock
+wires round the bank pairs. Every free region of the core opens onto the
+middle column, and the only layers that cross a bank pair upright are
+above Metal4: the banks block Metal1 to Metal4 (their LEF obstructions),
+and TopMetal1 is the only upright layer above them. Trial 4 therefore left
+the tree as the builder made it (no long-leaf split), let clock nets use
+TopMetal1 and Metal5 over the banks, and balanced the tree by padding
+(section 4's method, now flow/common/clock_balance.tcl, which makes the
+edits in the database and estimates again between rounds). The trials ran
+on R12's placement (build/h_clock4, trial scripts there, and build/r13 for
+the flow's own tree stage with ``CLOCK_OVER_MACROS=1``), measured by
+scripts/clock_tree_report.tcl at the slow corner.
+
+.. table:: Trial 4, ``clk`` at the tree stage, placement estimates, ns
+
+   =========================================== ====== ===== ===== ===== ===== ==================
+   Tree                                        Levels Min   Mean  Max   Skew  Buffers added
+   =========================================== ====== ===== ===== ===== ===== ==================
+   R12 (tree of record, section 3)             28     3.055 3.408 4.338 1.283 none
+   long leaves split on straight lines         25     3.055 3.398 3.928 0.872 947 (456 nets)
+   no split after the build                    23     3.055 3.382 3.662 0.606 none
+   no split, builder ``-balance_levels``       23     3.055 3.382 3.662 0.606 none
+   no split, padded to the 0.85 quantile       25     3.436 3.500 3.699 0.263 573
+   no split, padded to the 0.95 quantile       25     3.472 3.526 3.713 0.241 673
+   no split, 0.85, macro pins 0.5 ns late      25     3.437 3.500 3.699 0.262 573
+   =========================================== ====== ===== ===== ===== ===== ==================
+
+Without the split the builder's own tree spreads 0.61 ns, and padding
+takes it to 0.26 ns with about 570 buffers, a third of trial 3b's. The
+flow's tree stage with the same settings (build/r13: padding in the
+stage's own session, both repair corners loaded, capacitance scaled by
+1.3, then repair, hold repair and legalization) ended at 0.414 ns
+(3.307, 3.499, 3.721 ns), with setup -0.439 ns (R12 -0.769 ns) and hold
++0.068 ns slow and -0.112 ns fast (R12 +0.024 and -0.116 ns), at 60.2%
+utilization (R12 60.1%). Four leaf nets whose few sinks the builder
+spread over hundreds of microns had sink slews over 0.18 ns at the slow
+corner (0.197 ns at typical, over the 150 ps limit); they are split into
+groups, each behind its own buffer. With repeaters back to the driver, as
+section 2.4 of doc/flow.rst does, those registers came 0.15 ns after all
+others (skew 0.540 ns); with the group buffers alone the skew was
+0.414 ns.
+
+7.2 Global route
+----------------
+
+The global route stage, unchanged but for the clock layer range (Metal2
+to TopMetal1 for clock nets only), routed R13's tree without overflow,
+131 clock nets with a TopMetal1 segment. Its figures against R12's:
+
+.. table:: Global route stage, R12 against trial 4 (run R13, stopped)
+
+   ============================== ================= =================
+   Figure                         R12               R13 (trial 4)
+   ============================== ================= =================
+   Overflow                       0                 0
+   Setup before repair            -11.827, -1184.1  -11.157, -1093.8
+   Hold slow, fast before repair  -0.260, -0.328    -0.091, -0.081
+   Setup at the end of the stage  -1.000, -25.3     -1.190, -29.6
+   Hold slow, fast at the end     -0.144, -0.231    -0.081, -0.110
+   ``clk`` skew, global route     not measured      0.502 (3.257 to
+   estimate                                         3.759)
+   ============================== ================= =================
+
+The same padded tree with clock nets held to Metal2 to Metal5 (trial
+copy, build/h_clock4/gr_q85_under) also routed without overflow, but
+its final reroute of the data nets round the clocks took about 100
+minutes, and its global-route estimate spread 1.039 ns (2.912 to
+3.951 ns), the crossing nets now going round the pairs.
+
+7.3 Why it stops here
+---------------------
+
+The specification gives signals Metal1 to Metal5 and TopMetal1 and
+TopMetal2 to the supply grid, and the locked limits of the core hold
+every signal and clock net to Metal5 or below (``[routing] top_layer``).
+Clock wires on TopMetal1 are therefore not allowed, and run R13 was
+stopped at the start of its detailed route. The trial shows that the
+crossing wires, not the builder's balance, make the spread: with
+straight routes the builder's tree and padding give 0.41 ns at the tree
+stage and 0.50 ns at global route. The switch (``CLOCK_OVER_MACROS``) is
+not left in the flow.
+
+8 Trial 5: a gate for each side, padded, clocks on Metal2 to Metal5
+====================================================================
+
+8.1 Change
+----------
+
+With the clock held to Metal5 and below, a tree net whose load lies across
+a bank pair from its driver is routed round the pair. On R12's placement
+the tree of trial 4 had 239 such loads on 97 nets (straight line from
+driver to load through a bank pair with its halo, build/h_clock4,
+crossing.tcl): 105 of them on the subtrees of six bank gates, 21 on
+return 5's, 31 on the ungated tree and the rest on other gated subtrees
+and on nets that the padding and the slew split added. Placement puts a
+bank port's registers on both sides of its bank pair, so the gate, moved
+to the centre of its loads, sits on one side and its subtree crosses to
+the other (bank 5's gate: 81 loads north
+of the pair, 29 south, 31 in the middle column). Trial 5 adds to trial 4's
+tree stage, with clocks on Metal2 to Metal5:
+
+1. Before the build, each gate's loads are grouped by the free rectangles
+   between the banks, and groups are merged while the straight line
+   between their centres is clear. A gate with more than one group of at
+   least four loads gets a copy with the same inputs for each further
+   group, at its centre; each macro clock pin later joins the copy on its
+   side (flow/common/clock_gate_split.tcl, ``CLOCK_GATE_SIDES=1``).
+2. After the build, only leaves with a sink slew over 0.18 ns at slow are
+   split, without repeaters (``CLOCK_SPLIT=slow``).
+3. The tree is padded as in trial 4 (``CLOCK_BALANCE=1``).
+
+Run R13B is the flow's tree stage with these settings on R12's placement
+(build/r13b). Run R13D, for comparison, pads R12's own tree (long-leaf
+splits with detours, then ``CLOCK_BALANCE=1``; build/r13d).
+
+8.2 Tree stage
+--------------
+
+Eleven gates were split into 26 (15 copies): acquisition's work gate,
+the equalizer's gate, the decoder's soft-buffer head and tail gates, the
+gates of banks 2 to 7 and return 5's. Loads across a bank pair from their
+driver fell from 239 on 97 nets to 69 on 39 nets, of which 30 are on the
+ungated tree, whose top the builder draws across the pairs. The
+stage's figures, after its repair, hold repair and legalization:
+
+.. table:: Tree stage on R12's placement, slow corner, placement estimates
+
+   ================================ ============== ============== ==============
+   Figure                           R12            R13D           R13B
+   ================================ ============== ============== ==============
+   Tree                             record         R12's, padded  trial 5
+   ``clk`` min, mean, max (ns)      3.055, 3.408,  3.321, 3.558,  3.516, 3.658,
+                                    4.338          4.346          4.117
+   ``clk`` skew (ns)                1.283          1.025          0.601
+   Levels                           28             28             27
+   Pad buffers                      none           1,240          561
+   Setup WNS, TNS (ns)              -0.769, -11.6  -0.759, -19.2  -0.418, -10.2
+   Hold slow, fast WNS (ns)         +0.024, -0.116 +0.034, -0.063 +0.088, +0.037
+   Utilization                      60.1%          61.3%          60.2%
+   ================================ ============== ============== ==============
+
+R13B puts 14,195 of its 14,401 registers between 3.5 ns and 3.8 ns. The
+206 later ones, up to 4.117 ns, are mostly read registers of banks 2 and
+4 placed along the middle of the core, 300 um to 1,000 um from their
+banks (the bank registers are not held at their pins; README, open
+items), reached through long subtrees of their gates. Padding cannot make
+them earlier. R13D keeps R12's detour tail (the long leaves led round the
+pairs), so padding R12's tree gains only 0.26 ns for 1,240 buffers.

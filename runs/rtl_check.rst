@@ -305,3 +305,17 @@ listing them, in uncommitted copies of the settings:
 Neither closes the check, so neither was committed. The row
 ``bbrx_core:rtl`` stays, with its best figure 63 of 14,896 on the run of
 record (59 with the two entries above).
+
+9 Another draw of the random runs
+=================================
+
+The check was run once more on R12J's final database, the same as the
+release's, with the committed settings (an uncommitted copy of
+signoff/bbrx_core.toml that names R12J's files) and another draw of its
+sampled points and random runs (``--only rtl -j 4 --seed 2``, signoff
+1.6d, build/signoff/rtl_seed2, 691 s). It fails as
+with the default draw, on the same 63 of 14,896 registers
+(``u_eq.issue_done`` different, deint's ``block_start[7:3]`` first among
+the others), with 29 RTL registers and 23 netlist registers without a
+partner. The verdict therefore does not rest on the draw. The row
+``bbrx_core:rtl`` stays as it is.

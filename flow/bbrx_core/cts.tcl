@@ -7,6 +7,8 @@ source flow/bbrx_core/setup.tcl
 source flow/common/reports.tcl
 source flow/common/checks.tcl
 source flow/common/clock_split.tcl
+source flow/common/clock_balance.tcl
+source flow/common/clock_gate_split.tcl
 source flow/common/repair.tcl
 
 set out_dir $::env(OUT_DIR)
@@ -60,7 +62,16 @@ puts "macro clock pins taken off the tree: [expr {[llength $macro_clocks] / 2}]"
 # its subtree stays local and the gate is a leaf of the main tree.
 set dbu [$block getDbUnitsPerMicron]
 set gates_moved 0
-foreach inst [$block getInsts] {
+if {$clock_gate_sides} {
+  # a gate whose loads lie on both sides of a bank pair gets a copy for
+  # each side (clock_gate_split.tcl)
+  set core_box [$block getCoreArea]
+  set core [list [expr {[$core_box xMin] / double($dbu) + 5.0}] [expr {[$core_box yMin] / double($dbu) + 5.0}] \
+                 [expr {[$core_box xMax] / double($dbu) - 5.0}] [expr {[$core_box yMax] / double($dbu) - 5.0}]]
+  lassign [split_clock_gates $block [macro_obstacles $block 10.0 30.0] $core $clock_gate_side_loads] split copies gates_moved
+  puts "clock gates split by side: $split, copies added: $copies"
+}
+foreach inst [expr {$clock_gate_sides ? {} : [$block getInsts]}] {
   if {![regexp {^sg13g2_s?lgcp_} [[$inst getMaster] getName]]} {
     continue
   }
@@ -111,7 +122,30 @@ clock_tree_synthesis \
 # gate to drive, so each gate feeds its macro pins through one buffer of its
 # own, placed beside the gate.
 set macro_groups {}
+set macro_obstacle_boxes [macro_obstacles $block 10.0 30.0]
 foreach {iterm driver} $macro_clocks {
+  if {$clock_gate_sides} {
+    # the gate copy on the macro pin's side of the bank pairs, nearest first
+    lassign [iterm_location $iterm $dbu] px py
+    set best ""
+    set best_distance 0.0
+    set gate [$driver getInst]
+    set candidates [list $gate]
+    for {set index 1} {[$block findInst "[$gate getName]_side$index"] ne "NULL"} {incr index} {
+      lappend candidates [$block findInst "[$gate getName]_side$index"]
+    }
+    foreach candidate $candidates {
+      lassign [iterm_location [$candidate findITerm GCLK] $dbu] gx gy
+      set distance [expr {abs($gx - $px) + abs($gy - $py)}]
+      set clear [path_is_clear [list $gx $gy $px $py] $macro_obstacle_boxes]
+      set distance [expr {$clear ? $distance : $distance + 1e6}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $candidate
+        set best_distance $distance
+      }
+    }
+    set driver [$best findITerm GCLK]
+  }
   $iterm connect [$driver getNet]
   dict lappend macro_groups $driver "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
@@ -168,7 +202,12 @@ foreach port [clock_ports] {
 }
 puts "clock nets split for fanout: $split"
 
-split_long_clock_nets $block $macro_clock_buffer $clock_leaf_span $clock_group_span $clock_repeat
+# With CLOCK_SPLIT=slow (trial) the tree is left as built here, and only
+# leaves over the slew limit are split below, before the padding: splits
+# after the build unbalance the tree (runs/clock_trial.rst, section 2).
+if {!$clock_split_slow_only} {
+  split_long_clock_nets $block $macro_clock_buffer $clock_leaf_span $clock_group_span $clock_repeat
+}
 
 # ----------------------------------------------------------------------------
 # Root buffers at the clock pins
@@ -214,6 +253,24 @@ set ::clock_tree_built 1
 read_sdc $func_sdc
 limit_data_slew $repair_max_slew
 set_propagated_clock [all_clocks]
+if {$clock_split_slow_only} {
+  # leaves whose few sinks the builder spread over hundreds of um are still
+  # split, and only those whose sink slew is over the limit, before the
+  # padding sees them. Each group gets its buffer and no repeaters: the
+  # buffer restores the slew, and repeaters would only make those
+  # registers late (trial: 0.15 ns over the rest).
+  estimate_parasitics -placement
+  set slow [slow_clock_nets $block $clock_split_slew]
+  puts "clock nets with sink slew over $clock_split_slew ns: [llength $slow]"
+  if {[llength $slow] > 0} {
+    split_long_clock_nets $block $macro_clock_buffer $clock_leaf_span $clock_group_span 1e6 $slow
+  }
+}
+if {$clock_balance} {
+  set padded [balance_clock_tree $block clk $clock_balance_quantile $clock_balance_step \
+    $clock_balance_slack $clock_balance_limit $clock_macro_lead $clock_balance_rounds]
+  puts "clock balance: $padded buffers in all"
+}
 estimate_parasitics -placement
 report_stage_timing $out_dir cts_built
 

@@ -83,6 +83,30 @@ set clock_max_fanout   8
 set clock_leaf_span    160.0
 set clock_group_span   100.0
 set clock_repeat       300.0
+# CLOCK_BALANCE=1 (trial): padding of the built tree (clock_balance.tcl),
+# target at the 0.85 quantile of the leaf nets' mean register
+# arrival, one buffer for each 0.10 ns short (rounded down after adding
+# 0.03 ns), at most 6 a net in a round, three rounds, the macro clock pins
+# counted 0.5 ns late so that the macros keep that lead over their port
+# registers (runs/clock_trial.rst, trials 4 and 5)
+set clock_balance          [expr {[info exists ::env(CLOCK_BALANCE)] && $::env(CLOCK_BALANCE)}]
+# CLOCK_SPLIT=slow (trial): only leaves with a sink slew over
+# clock_split_slew are split after the build
+set clock_split_slow_only  [expr {[info exists ::env(CLOCK_SPLIT)] && $::env(CLOCK_SPLIT) eq "slow"}]
+set clock_balance_quantile 0.85
+set clock_balance_step     0.10
+set clock_balance_slack    0.03
+set clock_balance_limit    6
+set clock_balance_rounds   3
+set clock_macro_lead       0.5
+# CLOCK_GATE_SIDES=1 (trial): a clock gate whose loads lie on both sides of
+# a bank pair gets a copy for each side with at least this many loads
+set clock_gate_sides       [expr {[info exists ::env(CLOCK_GATE_SIDES)] && $::env(CLOCK_GATE_SIDES)}]
+set clock_gate_side_loads  4
+# with CLOCK_SPLIT=slow, only leaves with a sink slew over this at the
+# slow corner (placement estimates) are split; the limit is 0.15 ns at
+# typical
+set clock_split_slew       0.18
 set hold_margin        0.10
 set hold_buffer_pct    20
 set hold_utilization   72

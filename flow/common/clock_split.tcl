@@ -201,7 +201,7 @@ proc path_point {points d} {
   return [lrange $points end-1 end]
 }
 
-proc split_long_clock_nets {block buffer_cell leaf_span group_span repeat} {
+proc split_long_clock_nets {block buffer_cell leaf_span group_span repeat {only ""}} {
   set dbu [$block getDbUnitsPerMicron]
   set obstacles [macro_obstacles $block 10.0 30.0]
   set core_box [$block getCoreArea]
@@ -211,7 +211,7 @@ proc split_long_clock_nets {block buffer_cell leaf_span group_span repeat} {
   set nets {}
   foreach port [clock_ports] {
     foreach {net depth} [clock_tree_nets $block $port] {
-      if {[$net getBTerms] eq "" && $net ni $nets} {
+      if {[$net getBTerms] eq "" && $net ni $nets && ($only eq "" || [$net getName] in $only)} {
         lappend nets $net
       }
     }
@@ -302,4 +302,34 @@ proc split_long_clock_nets {block buffer_cell leaf_span group_span repeat} {
   }
   puts "long clock nets split: $split, buffers added: $buffers, groups led round a macro: $detours"
   return $buffers
+}
+
+# Clock nets with a sink pin whose slew at the loaded corners (with the
+# estimates made) exceeds limit ns: the nets that split_long_clock_nets is
+# given where the tree is otherwise left as built.
+proc slow_clock_nets {block limit} {
+  set slow {}
+  foreach port [clock_ports] {
+    foreach {net depth} [clock_tree_nets $block $port] {
+      if {[$net getBTerms] ne "" || [$net getName] in $slow} {
+        continue
+      }
+      foreach iterm [net_loads $net] {
+        set master [[$iterm getInst] getMaster]
+        if {[is_clock_repeater [$master getName]]} {
+          continue
+        }
+        set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {$pin eq ""} {
+          continue
+        }
+        set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        if {$slew > $limit} {
+          lappend slow [$net getName]
+          break
+        }
+      }
+    }
+  }
+  return $slow
 }
