@@ -502,8 +502,8 @@ to TopMetal1 for clock nets only), routed R13's tree without overflow,
 
 The same padded tree with clock nets held to Metal2 to Metal5 (trial
 copy, build/h_clock4/gr_q85_under) also routed without overflow, but
-its final reroute of the data nets round the clocks took about 100
-minutes, and its global-route estimate spread 1.039 ns (2.912 to
+the stage took about 95 minutes, most of it in the reroute of the data
+nets round the clocks, and its global-route estimate spread 1.039 ns (2.912 to
 3.951 ns), the crossing nets now going round the pairs.
 
 7.3 Why it stops here
@@ -585,3 +585,129 @@ banks (the bank registers are not held at their pins; README, open
 items), reached through long subtrees of their gates. Padding cannot make
 them earlier. R13D keeps R12's detour tail (the long leaves led round the
 pairs), so padding R12's tree gains only 0.26 ns for 1,240 buffers.
+
+8.3 Global route, detailed route and ECO
+----------------------------------------
+
+Run R13B went on through the flow's stages unchanged (thread counts of
+the run of record: tree 8, detailed route 12, ECO 8), as far as the
+finished database. Its flow is that of commit 8a7aba7 with
+``CLOCK_GATE_SIDES=1 CLOCK_SPLIT=slow CLOCK_BALANCE=1``; the working copy
+that ran it also held trial 4's clock-layer switch, off, which that
+commit leaves out. With the three settings off, that commit's tree stage
+on R12's placement gives a database equal byte for byte to the release
+run's (cts.odb, /var/cache/bbrx/stage_default). Its global route stage took 40 minutes (33 for R12's
+tree in the release run), most of it in the reroute of the data nets
+round the clock routes after repair; trial 4's padded tree on Metal2 to
+Metal5, which kept all its crossing nets, took about 95 minutes there.
+The detailed route took 57 minutes with two antenna rounds (37 in the
+release run). Figures against R12 and R12J:
+
+.. table:: R12 and R12J against R13B, flow's own timer, ns
+
+   ==================================== ================== ==================
+   Figure                               R12, R12J          R13B
+   ==================================== ================== ==================
+   Global route overflow                0                  0
+   Setup before repair at global route  -11.827, -1184.1   -12.502, -1182.3
+   Hold slow, fast before that repair   -0.260, -0.328     -0.190, -0.250
+   Setup at the end of global route     -1.000, -25.3      -1.056, -23.2
+   Hold slow, fast at that end          -0.144, -0.231     -0.147, -0.248
+   ``clk`` skew at global route         1.277 (2.949 to    0.696 (3.485 to
+   (estimate, scripts of trial 4)       4.226)             4.181)
+   Detailed route                       0 markers, 1       0 markers, 0
+                                        antenna net,       antenna nets,
+                                        8.55 m             8.48 m
+   ``clk`` skew on the detailed route,  1.493 (R12 final)  0.608 (3.225 to
+   extracted, slow                                         3.833)
+   ECO start, setup (two-corner         -0.456, -8.1       -0.635, -3.9
+   session), WNS and TNS
+   ECO start, hold slow, fast           -0.196, -0.073     -0.026, -0.043
+   After the ECO's sizing, setup        -0.374, -3.7       -0.164, -0.8
+   After the ECO's hold repair          +0.117, +0.050     +0.119, +0.050
+   ==================================== ================== ==================
+
+On the detailed route, extracted at slow, 14,388 of the 14,401 registers
+lie between 3.2 ns and 3.7 ns, and the 12 after 3.7 ns are read registers
+of banks 2 and 4 in the middle of the core and two front-end FIFO
+entries (build/h_clock4/r13b_route). The earliest are the decoder's
+traceback column registers (3.225 ns). The macros lead their request and
+read registers by 0.26 ns to 0.58 ns (R12J: 0.02 ns to 0.47 ns). The
+ECO's worst setup endpoints at its start are bank read registers (bank 5,
+-0.635 ns), which its sizing closed to -0.164 ns, against R12J's -0.374 ns
+on the host outputs.
+
+8.4 Hold pass and finished database
+-----------------------------------
+
+The ECO's hold pass and the finish stage ran as for R12J
+(``FINISH_FROM=eco_hold``; build/r13b/final.odb, FINISH PASS). Final
+figures of the flow's own timer and of scripts/clock_tree_report.tcl on
+the final extraction at slow (build/r13b/final_clock.rpt):
+
+.. table:: Finished database, R12J against R13B
+
+   ==================================== ================== ==================
+   Figure                               R12J               R13B
+   ==================================== ================== ==================
+   Setup, two-corner session, WNS, TNS  -0.355, -3.6       -0.167, -1.6
+   (worst: host outputs)
+   Hold slow, fast                      +0.118, +0.051     +0.120, +0.050
+   Cells and macros, utilization        2,922,753 um2,     2,928,293 um2,
+                                        60.9%              61.0%
+   ``clk`` min, mean, max (ns)          2.720, 3.191,      3.225, 3.451,
+                                        4.216              3.831
+   ``clk`` skew (ns)                    1.496              0.606
+   ``clk`` levels                       28                 27
+   Macro lead over request and read     0.02 to 0.47       0.26 to 0.58
+   registers (ns)
+   ``fe_clk``, ``spi_sck`` skew (ns)    0.184, 0.05        0.197, 0.049
+   ==================================== ================== ==================
+
+The spread falls from 1.50 ns to 0.61 ns, 0.21 ns over the target of
+0.40 ns, for 0.26 ns more mean insertion (target 3.0 ns, missed by both).
+Of the 14,401 registers, 14,389 lie between 3.225 ns and 3.70 ns (0.47 ns,
+build/h_clock4/r13b_final). The 12 later ones, up to 3.831 ns, are eight
+read registers of banks 2 and 4 in the middle of the core, two request
+registers of bank 2 and two front-end FIFO entries; the earliest are the
+decoder's traceback column registers.
+
+8.5 Not run or not checked
+--------------------------
+
+- Sign-off was not run on R13B in full, only its timing groups
+  (section 8.6). Power was not measured; the padding adds 561
+  buffers of ``sg13g2_buf_16`` and ``sg13g2_buf_8`` to the tree.
+- The chip was not rebuilt on R13B's views.
+- The gate copies change the netlist (26 gates where synthesis made 11);
+  the equiv and rtl checks were not run on R13B.
+- R13B uses R12's placement. A run from a clean checkout with the three
+  settings on has not been made, and they are off by default.
+
+8.6 Sign-off timing items
+-------------------------
+
+The sign-off command's timing groups were run on R13B's finished database
+(an uncommitted copy of signoff/bbrx_core.toml that names R13B's files,
+``--only slack,clocks,electrical -j 8``, signoff 1.6d,
+build/signoff/r13b_t, 376 s). All three pass, against R12J's run of the
+same items (build/signoff/r12j_core_t):
+
+.. table:: Sign-off figures, R12J against R13B
+
+   ========================== ============== ==============
+   Figure (report.json)       R12J           R13B
+   ========================== ============== ==============
+   slack                      pass, 42 items pass, 42 items
+   setup slack (ns)           +0.024         +0.038
+   hold slack (ns)            +0.050         +0.066
+   clocks                     pass, 22 items pass, 22 items
+   clock skew (ns)            1.418          0.589
+   clock latency (ns)         3.008          3.254
+   port skew (ns)             0.432          0.228
+   worst clock pin slew (ps)  79.1           112.1
+   electrical                 pass           pass, 19 items
+   ========================== ============== ==============
+
+Sign-off reads the spread as 0.589 ns, 0.19 ns over the target of
+doc/constraints.rst section 2.1.

@@ -45,13 +45,26 @@ layout while it passes on run R9b's layout of the same synthesis netlist,
 whose registers have the same next-state logic. It stays open on a
 pending row whose reason starts with 'tool:', with `make synth-match` and
 equiv standing in; a synthesis that keeps the RTL's state encodings and
-two more entries for constant registers were tried and did not close it
-(runs/rtl_check.rst sections 6 to 8). The chip's five surviving mutants
+two more entries for constant registers were tried and did not close it,
+and another draw of its random runs fails the same 63 registers
+(runs/rtl_check.rst sections 6 to 9). The chip's five surviving mutants
 change nothing at the pins that the interface defines
 (doc/verification.rst section 6.2). The clock tree's spread (1.50 ns
 against the 0.40 ns aim) is the largest open design finding;
 runs/clock_trial.rst traces it to the long-leaf detours added after the
-build and tries a remedy at the tree stage.
+build. Its trial 5, with three opt-in tree settings (a copy of each clock
+gate for each side of a bank pair, leaves split only for slew, padding of
+the built tree), was routed as run R13B on R12's placement through the
+ECO, its hold pass and the finished database (flow of commit 8a7aba7 with
+the three settings on): the extracted `clk`
+spread falls from 1.50 ns to 0.61 ns (14,389 of the 14,401 registers
+within 0.47 ns), with no DRC marker or antenna net and the flow's final
+hold at +0.050 ns (runs/clock_trial.rst section 8). It is not the run of
+record: the sign-off command's slack, clocks and electrical groups pass
+on it (setup +0.038 ns, hold +0.066 ns, clock skew 0.589 ns against R12J's
+1.418 ns), but its other checks were not run, the chip was not rebuilt
+on it, and the settings are off by default, so `make signoff` still
+builds R12J's tree.
 
 Run R12J was first built stage by stage (R12's placement, tree and route,
 the ECO stage of commit e37e84e as run R12I, and the ECO's hold pass of
@@ -80,7 +93,7 @@ run repeated R12J's databases and sign-off figures exactly
 | Bank read, grant to data | at most 4 cycles, every bank | exactly 4 cycles from the crossbar's grant, every bank and requestor | tb/unit/xbar_tb.sv, 6 runs |
 | Setup, slow corner, 5% OCV | not negative | R12J: core +0.024 ns, chip +0.426 ns, both modes. R12 (before the ECO): core -0.342 ns (24 endpoints, bank read hops), irq -0.010 ns | R12J `signoff run --only slack,clocks,electrical` (build/signoff/r12j_core_t, r12j_chip_t2) and its complete core run; R12 |
 | Hold, slow and fast | not negative | R12J: core +0.050 ns, chip +0.104 ns, both modes (R12I: +0.042 ns, +0.093 ns). R12: core -0.175 ns at slow, -0.051 ns at fast | R12J, as above; R12I; R12 |
-| Clock tree | skew 0.40 ns, insertion 3.0 ns (doc/constraints.rst 2.1) | R12J: clk 28 levels, 3.19 ns mean insertion, 1.50 ns spread extracted (not met), every bank macro 0.02 to 0.47 ns ahead of its registers; fe_clk 0.18 ns, spi_sck 0.05 ns spread; sign-off clocks check passes (port skew within 0.5 ns). R12: host port skew 0.525 ns | run R12J, scripts/clock_tree_report.tcl (build/r12j/final_clock.rpt) |
+| Clock tree | skew 0.40 ns, insertion 3.0 ns (doc/constraints.rst 2.1) | R12J: clk 28 levels, 3.19 ns mean insertion, 1.50 ns spread extracted (not met), every bank macro 0.02 to 0.47 ns ahead of its registers; fe_clk 0.18 ns, spi_sck 0.05 ns spread; sign-off clocks check passes (port skew within 0.5 ns). R12: host port skew 0.525 ns. Trial run R13B (opt-in tree settings, not the run of record): clk 27 levels, 3.45 ns mean insertion, 0.61 ns spread extracted, macros 0.26 to 0.58 ns ahead | run R12J, scripts/clock_tree_report.tcl (build/r12j/final_clock.rpt); R13B (build/r13b/final_clock.rpt, runs/clock_trial.rst section 8) |
 | Global route | no overflow | R12: no overflow, clock nets routed first; R10 (bank registers at the pins): 16 to 68 gcells over in four attempts | runs R12, R10 |
 | Detailed route | no DRC marker, no antenna violation | R12J: 0 markers, 0 antenna nets after the hold pass's 12-net reroute (R12I: the same after the ECO's 528-net reroute); R12: 1 antenna net (219.9 against 200), 8.55 m | runs R12J, R12I (ECO router), R12 |
 | Starting utilization | 52% | 52.0% at floorplan (60.9% of cells and macros at GDS) | run R12 |
@@ -144,19 +157,28 @@ counts as signed off.
   the 62 registers that it leaves unpaired listed as retimed it passes on
   R12I, but synthesis did not move them; synthesis without state recoding
   and entries for the registers that synthesis made constant leave 28 and
-  59 failing (runs/rtl_check.rst sections 6 to 8). It stays open on the
+  59 failing, and another draw of its random runs (`--seed 2`) fails the
+  same 63 (runs/rtl_check.rst sections 6 to 9). It stays open on the
   row `bbrx_core:rtl`, whose reason starts with 'tool:'; `make synth-match` with equiv passing stands in. Because of it
   the core's complete run cannot say SIGNOFF PASS, and the chip's levels
   check stays open.
-- The clock structure is still the stock tree builder's, with long leaves
-  and fanout split after it, led round the macros. The extracted register
-  spread is 1.50 ns against the 0.40 ns target of doc/constraints.rst
-  section 2.1; the sign-off clocks check passes. runs/clock_trial.rst
-  finds every register above 3.42 ns behind a long-leaf detour added after
-  the build, and a trial on R12's placement (branches moved up, leaves
-  padded) reached 0.57 ns at the tree stage. It cost 1.1 ns of setup there
-  and overflowed 44 gcells at global route, so it is not in the flow
-  (runs/clock_trial.rst section 6).
+- The run of record's clock structure is still the stock tree builder's,
+  with long leaves and fanout split after it, led round the macros. Its
+  extracted register spread is 1.50 ns against the 0.40 ns target of
+  doc/constraints.rst section 2.1; the sign-off clocks check passes.
+  runs/clock_trial.rst finds every register above 3.42 ns behind a
+  long-leaf detour added after the build. Trial 3 (branches moved up,
+  leaves padded) reached 0.57 ns at the tree stage but cost 1.1 ns of
+  setup and overflowed at global route (section 6). Trial 4 let clock
+  wires cross the banks on TopMetal1 (0.41 ns at the tree stage, 0.50 ns
+  at global route), which the layer limit (signals and clocks on Metal5
+  and below) does not allow (section 7). Trial 5 (section 8, opt-in
+  settings `CLOCK_GATE_SIDES=1 CLOCK_SPLIT=slow CLOCK_BALANCE=1`, run
+  R13B) keeps the clock on Metal2 to Metal5: 0.60 ns at the tree stage,
+  0.70 ns at global route (R12: 1.28 ns) and 0.61 ns on R13B's finished
+  database, extracted. The rest are 12 late bank and FIFO registers far
+  from their gates and the early traceback registers; a full sign-off,
+  the chip and a release run with the settings on are still to be made.
 - Bank registers at their macro pins (`BANK_PIN_REGISTERS=1`) overflow at
   global route at the inner corner of the east bank pair (run R10); the
   read hops are closed by the ECO's sizing instead (worst return slack
