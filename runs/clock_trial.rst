@@ -680,7 +680,7 @@ decoder's traceback column registers.
   buffers of ``sg13g2_buf_16`` and ``sg13g2_buf_8`` to the tree.
 - The chip was not rebuilt on R13B's views.
 - The gate copies change the netlist (26 gates where synthesis made 11);
-  the equiv and rtl checks were not run on R13B.
+  section 8.7 gives the equiv and rtl checks on R13B.
 - R13B uses R12's placement. A run from a clean checkout with the three
   settings on has not been made, and they are off by default.
 
@@ -711,3 +711,34 @@ same items (build/signoff/r12j_core_t):
 
 Sign-off reads the spread as 0.589 ns, 0.19 ns over the target of
 doc/constraints.rst section 2.1.
+
+8.7 Other sign-off checks on R13B
+---------------------------------
+
+More of the sign-off command's checks were run on R13B's finished
+database with the same uncommitted settings copy (signoff 1.6d):
+
+.. table:: Sign-off checks on R13B
+
+   ==================== ======================== ================================================
+   Check                Folder                   Result
+   ==================== ======================== ================================================
+   equiv                build/signoff/r13b_equiv pass, 6 of 6 items, 76 s
+   structure            build/signoff/r13b_more  pass, 7 of 7 items
+   crossings            build/signoff/r13b_more  pass, 11 of 11 items
+   antenna              build/signoff/r13b_more  pass
+   routing              build/signoff/r13b_more  pass, 5 of 5 items (no router marker, layers)
+   rtl                  build/signoff/r13b_rtl   fail, 4 of 6 items, 799 s: the same 63
+                                                 registers as on R12J, and 2 of 2,872 macro
+                                                 inputs, the clock pins of banks 4 and 5
+   ==================== ======================== ================================================
+
+The rtl check's two macro inputs are new. Banks 4 and 5 take their clock
+from a copy of their gate (the copy on the macro pin's side of the pair),
+whose latch has no partner in the RTL, so the check cannot prove the
+macro's clock; registers behind copies passed its clock item, and equiv
+passes. Before these settings go into the flow, each macro clock pin
+must stay on the gate of the RTL (that gate kept on the macro's side, or
+the pin reached from it another way), and the check run again. Power,
+IR drop, DRC, LVS, gate-level simulation and the mutants were not run on
+R13B, and the chip was not rebuilt.

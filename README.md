@@ -62,9 +62,12 @@ within 0.47 ns), with no DRC marker or antenna net and the flow's final
 hold at +0.050 ns (runs/clock_trial.rst section 8). It is not the run of
 record: the sign-off command's slack, clocks and electrical groups pass
 on it (setup +0.038 ns, hold +0.066 ns, clock skew 0.589 ns against R12J's
-1.418 ns), but its other checks were not run, the chip was not rebuilt
-on it, and the settings are off by default, so `make signoff` still
-builds R12J's tree.
+1.418 ns), and so do equiv, structure, crossings, antenna and routing;
+its rtl check fails the same 63 registers as R12J's and also the clock
+pins of banks 4 and 5, which the trial feeds from gate copies
+(runs/clock_trial.rst section 8.7). Its other checks were not run, the
+chip was not rebuilt on it, and the settings are off by default, so
+`make signoff` still builds R12J's tree.
 
 Run R12J was first built stage by stage (R12's placement, tree and route,
 the ECO stage of commit e37e84e as run R12I, and the ECO's hold pass of
@@ -177,8 +180,11 @@ counts as signed off.
   R13B) keeps the clock on Metal2 to Metal5: 0.60 ns at the tree stage,
   0.70 ns at global route (R12: 1.28 ns) and 0.61 ns on R13B's finished
   database, extracted. The rest are 12 late bank and FIFO registers far
-  from their gates and the early traceback registers; a full sign-off,
-  the chip and a release run with the settings on are still to be made.
+  from their gates and the early traceback registers. Before the settings
+  go into the flow, the macro clock pins must stay on the RTL's gates (the
+  rtl check fails banks 4 and 5's clock pins on the gate copies); a full
+  sign-off, the chip and a release run with the settings on are still to
+  be made.
 - Bank registers at their macro pins (`BANK_PIN_REGISTERS=1`) overflow at
   global route at the inner corner of the east bank pair (run R10); the
   read hops are closed by the ECO's sizing instead (worst return slack
