@@ -185,7 +185,9 @@ Three settings, off by default, build the tree of clock trial 5
   the banks, groups merged while the straight line between their centres
   is clear) gets a copy with the same inputs for each group of at least
   four loads, at that group's centre (flow/common/clock_gate_split.tcl).
-  Each macro clock pin joins the copy on its side.
+  Each macro clock pin joins the copy on its side; on run R13B the rtl
+  check then failed the clock pins of banks 4 and 5, fed from copies
+  (runs/clock_trial.rst section 8.7), so this is still to change.
 - ``CLOCK_SPLIT=slow``: after the build, only leaves with a sink slew over
   0.18 ns at the slow corner (placement estimates) are split, each group
   behind its own buffer without repeaters, instead of every leaf over

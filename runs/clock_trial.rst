@@ -676,7 +676,7 @@ decoder's traceback column registers.
 --------------------------
 
 - Sign-off was not run on R13B in full, only its timing groups
-  (section 8.6). Power was not measured; the padding adds 561
+  (section 8.6) and the checks of section 8.7. The padding adds 561
   buffers of ``sg13g2_buf_16`` and ``sg13g2_buf_8`` to the tree.
 - The chip was not rebuilt on R13B's views.
 - The gate copies change the netlist (26 gates where synthesis made 11);
@@ -727,6 +727,9 @@ database with the same uncommitted settings copy (signoff 1.6d):
    structure            build/signoff/r13b_more  pass, 7 of 7 items
    crossings            build/signoff/r13b_more  pass, 11 of 11 items
    antenna              build/signoff/r13b_more  pass
+   power                build/signoff/r13b_more  pass, 5 of 5 items, 1,313 s: 96.64 mW at
+                                                 typical with the workload's activity, 54.07 mW
+                                                 of it clock (R12J: 93.41 mW, 50.81 mW)
    routing              build/signoff/r13b_more  pass, 5 of 5 items (no router marker, layers)
    rtl                  build/signoff/r13b_rtl   fail, 4 of 6 items, 799 s: the same 63
                                                  registers as on R12J, and 2 of 2,872 macro
@@ -739,6 +742,7 @@ whose latch has no partner in the RTL, so the check cannot prove the
 macro's clock; registers behind copies passed its clock item, and equiv
 passes. Before these settings go into the flow, each macro clock pin
 must stay on the gate of the RTL (that gate kept on the macro's side, or
-the pin reached from it another way), and the check run again. Power,
-IR drop, DRC, LVS, gate-level simulation and the mutants were not run on
-R13B, and the chip was not rebuilt.
+the pin reached from it another way), and the check run again. The
+padding and the gate copies cost 3.26 mW of clock power (3.5% of the
+core's). IR drop, DRC, LVS, gate-level simulation and the mutants were
+not run on R13B, and the chip was not rebuilt.

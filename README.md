@@ -62,7 +62,8 @@ within 0.47 ns), with no DRC marker or antenna net and the flow's final
 hold at +0.050 ns (runs/clock_trial.rst section 8). It is not the run of
 record: the sign-off command's slack, clocks and electrical groups pass
 on it (setup +0.038 ns, hold +0.066 ns, clock skew 0.589 ns against R12J's
-1.418 ns), and so do equiv, structure, crossings, antenna and routing;
+1.418 ns), and so do equiv, structure, crossings, antenna, routing and
+power (96.64 mW, 3.2 mW over R12J's, mostly clock);
 its rtl check fails the same 63 registers as R12J's and also the clock
 pins of banks 4 and 5, which the trial feeds from gate copies
 (runs/clock_trial.rst section 8.7). Its other checks were not run, the
