@@ -1065,7 +1065,6 @@ module acq
     factor_a_reg[1]      <= product_minus[1] ? -9'(factor_a[1]) : 9'(factor_a[1]);
     factor_b_reg[1]      <= factor_b[1];
     product_target_early <= product_target;
-    product_use_early    <= product_use;
   end
 
   assign product[0] = factor_a_reg[0] * 17'(factor_b_reg[0]);
@@ -1075,10 +1074,23 @@ module acq
     product_reg[0]     <= product[0];
     product_reg[1]     <= product[1];
     product_target_reg <= product_target_early;
-    product_use_reg    <= product_use_early;
     term_reg           <= 24'(product_reg[0]) + 24'(product_reg[1]);
     term_target        <= product_target_reg;
-    term_use           <= product_use_reg;
+  end
+
+  // The use flags are reset: a reset that cuts a slot stops the pipeline
+  // with its clock, and a product left in flight would otherwise be added
+  // to the channel of the first slot after the reset.
+  always_ff @(posedge work_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_use_early <= 1'b0;
+      product_use_reg   <= 1'b0;
+      term_use          <= 1'b0;
+    end else begin
+      product_use_early <= product_use;
+      product_use_reg   <= product_use_early;
+      term_use          <= product_use_reg;
+    end
   end
 
   // Each target has its own adder, so the accumulator has no operand select.

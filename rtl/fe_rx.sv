@@ -311,16 +311,20 @@ module fe_rx
   // --------------------------------------------------------------------------
   // Channels of the last five accepted entries
   // --------------------------------------------------------------------------
-  // An entry whose channel is among them is dropped. In the round order the
-  // other seven channels lie between two entries of one channel, but around
-  // the gap of a FIFO overflow two could follow each other, closer than
-  // acq's registered channel state allows (three samples between). Five
-  // leaves a single dropped entry, such as a misframed one, without effect
-  // on the next round.
+  // acq's registered channel state needs three samples of other channels
+  // between two samples of one channel; this guard keeps five. In the round
+  // order the other seven lie between them, but around a FIFO overflow or a
+  // misframed entry two could come closer. An entry of channel c is taken
+  // only if channel c + j, for j = 0 to 4, is not among the last 5 - j
+  // accepted entries: c itself is not among the last five, and taking it
+  // leaves each of the next four channels of the round at least five
+  // samples apart when it comes. Entries in the round order, without a gap,
+  // are all taken again from the eighth after the last lost or misframed
+  // one, whatever the window holds.
   always_comb begin
     repeated = 1'b0;
     for (int k = 0; k < 5; k++) begin
-      repeated = repeated | (recent_valid[k] & (recent_tag[k] == entry_tag));
+      repeated = repeated | (recent_valid[k] & (3'(recent_tag[k] - entry_tag) <= 3'(4 - k)));
     end
   end
 

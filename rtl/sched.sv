@@ -384,7 +384,8 @@ module sched
   // ceil(ceil(steps / 2^shift) / 3), and the division by three is a
   // multiply by 21846 / 65536, exact for the 13-bit operand used here. The
   // multiply is split into two partial products (0x5500 and 0x56) that are
-  // added in the following stage.
+  // added in the following stage. The rounding sum is one bit wider than
+  // the total, which reaches 16,382 at 2047 bytes.
   logic        p1_valid;
   logic [2:0]  p1_channel;
   logic        p1_ok;
@@ -459,7 +460,7 @@ module sched
     end
   end
 
-  assign units    = 13'((total + ((14'd1 << shift) - 14'd1)) >> shift);
+  assign units    = 13'(({1'b0, total} + ((15'd1 << shift) - 15'd1)) >> shift);
   assign units_up = {1'b0, p2_units} + 14'd2;
   assign third    = {p3_high, 8'd0} + {8'd0, p3_low};
 
@@ -661,6 +662,7 @@ module sched
       .sym_buf         (symbol_buf_q),
       .overrun_hit     (overrun_q[c]),
       .phr_hit         (p5_valid & (p5_channel == 3'(c))),
+      .phr_pass        (p5_ok),
       .phr_accept      (p5_ok & ~p5_full),
       .phr_mcs         (p5_mcs),
       .phr_seed        (p5_seed),

@@ -19,6 +19,7 @@ module sched_chan
 
   // decoded PHR, after the length arithmetic
   input  logic        phr_hit,
+  input  logic        phr_pass,
   input  logic        phr_accept,
   input  logic [1:0]  phr_mcs,
   input  logic [1:0]  phr_seed,
@@ -414,11 +415,16 @@ module sched_chan
       if (phr_take) begin
         rx_phr_known <= 1'b1;
         phr_known    <= 1'b1;
+        // CH_STATE shows the MCS of every PHR that passes its check, a
+        // dropped frame's included; a frame that is not taken issues no
+        // data job, so nothing decodes with it
+        if (phr_pass) begin
+          mcs <= phr_mcs;
+        end
         if (phr_accept) begin
           rx_accepted <= 1'b1;
           accepted    <= 1'b1;
           frame       <= FRAME_PSDU;
-          mcs         <= phr_mcs;
           seed        <= phr_seed;
           last_symbol <= phr_last_symbol;
           last_steps  <= phr_last_steps;
