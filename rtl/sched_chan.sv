@@ -19,8 +19,8 @@ module sched_chan
 
   // decoded PHR, after the length arithmetic
   input  logic        phr_hit,
-  input  logic        phr_pass,
   input  logic        phr_accept,
+  input  logic        phr_drop,
   input  logic [1:0]  phr_mcs,
   input  logic [1:0]  phr_seed,
   input  logic [10:0] phr_last_symbol,
@@ -416,9 +416,9 @@ module sched_chan
         rx_phr_known <= 1'b1;
         phr_known    <= 1'b1;
         // CH_STATE shows the MCS of every PHR that passes its check, a
-        // dropped frame's included; a frame that is not taken issues no
-        // data job, so nothing decodes with it
-        if (phr_pass) begin
+        // dropped frame's included; a dropped frame issues no data job, so
+        // nothing decodes with it
+        if (phr_accept || phr_drop) begin
           mcs <= phr_mcs;
         end
         if (phr_accept) begin

@@ -48,7 +48,7 @@ reason = "the scan chains are stitched after placement; the RTL ties scan_out lo
 [[retimed]]
 registers = [
   "req[65]", "req[66]", "u_xbar.g_request[0].request_q[65]", "u_xbar.g_request[0].request_q[66]",
-  "u_fe_rx.recent_valid", "req[64]", "u_fe_rx.aligned", "u_xbar.g_request[0].request_q[64]"
+  "u_fe_rx.recent_valid[0]", "req[64]", "u_fe_rx.aligned", "u_xbar.g_request[0].request_q[64]"
 ]
 reason    = "fe_rx sets its request's write and both mask bits together, and recent_valid[0] with aligned (same reset, clear and set); synthesis keeps req[64], the hub's request_q[64] and aligned"
 
@@ -154,8 +154,8 @@ registers = [
 reason    = "the add-compare-select units of mirrored butterflies hold equal metrics, some with high and low swapped, and equal step counts; synthesis keeps one register for each value"
 
 [[retimed]]
-registers = ["u_vit.u_acs.lane_source"]
-reason    = "the one-hot lane select, whose bits 3 and 7 never leave zero and become constants in synthesis"
+registers = ["u_vit.u_acs.lane_source[3]", "u_vit.u_acs.lane_source[7]"]
+reason    = "bits 3 and 7 of the one-hot lane select never leave zero and become constants in synthesis"
 
 [[retimed]]
 registers = ["u_acq.tag_line"]
