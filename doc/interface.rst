@@ -60,8 +60,12 @@ edge and Q at the following rising edge.
 
 A sample enters the chip's sample FIFO of eight places when its Q half is
 taken, and the core takes it from there in the ``clk`` domain. The FIFO can
-only fill while ``clk`` runs below its nominal frequency. A sample that finds
-the FIFO full is lost and sets ``ERR_STATUS.FIFO_OVERFLOW``.
+only fill while ``clk`` runs below its nominal frequency. ``clk`` may run from
+126.7 MHz to 133.33 MHz (7.9 to 7.5 ns), and the core then keeps up with the
+samples. It may also stop, or run slower, for up to five ``fe_clk`` periods
+(469 ns) at a time without a sample being lost, if such phases are at least
+10 us apart. A sample that finds the FIFO full is lost and sets
+``ERR_STATUS.FIFO_OVERFLOW``.
 
 After a reset of the front end, the chip drops samples until the first period
 with ``fe_frame`` high. A stored sample from a period with ``fe_frame`` high
@@ -69,6 +73,12 @@ and ``fe_tag`` not 0 sets ``ERR_STATUS.FE_FRAMING`` and is dropped. The
 framing of a sample lost at the full FIFO is not checked and sets only
 ``FIFO_OVERFLOW``, because the framing check is made in the ``clk`` domain on
 stored samples and ``FIFO_OVERFLOW`` already reports the loss.
+
+The core uses a sample only if at least five samples of other channels have
+been used since the previous sample of its channel. After a lost or
+misframed sample it may therefore drop a few more samples without a flag,
+and every sample is used again from the eighth after the last lost or
+misframed one.
 
 4 Host port
 ===========
@@ -80,7 +90,8 @@ stored samples and ``FIFO_OVERFLOW`` already reports the loss.
 output changes only at the ``clk`` edge at which ``host_clk`` falls. The chip
 samples ``host_ready`` at the ``clk`` edge at which ``host_clk`` rises. A byte
 is transferred at a rising edge of ``host_clk`` at which ``host_valid`` and
-``host_ready`` are both high. The host drives ``host_ready`` from its own
+``host_ready`` are both high. ``host_valid``, ``host_data``, ``host_last`` and
+``host_error`` hold until the byte is taken. The host drives ``host_ready`` from its own
 rising edge, at most 14 ns after it. The outputs are valid from 2 ns after to
 12 ns before the rising edges of ``host_clk`` at the pin, with a 10 pF load.
 
@@ -134,7 +145,8 @@ byte is the command: bit 7 is 1 for a read and 0 for a write, bits 6:0 the
 register address. A write is followed by data bytes, written to the address
 and the addresses after it, one per byte. A read is followed by one dummy byte,
 during which ``spi_miso`` is 0, then by data bytes read from the address and
-the ones after it. ``spi_miso`` is 0 outside read data. Inputs are valid from
+the ones after it. The address wraps from 0x7F to 0x00. ``spi_miso`` is 0
+outside read data. Inputs are valid from
 20 ns after to the next edge of ``spi_sck``, and ``spi_miso`` is valid 22 ns
 after the falling edge. ``spi_cs_n`` falls at least 50 ns before the first
 rising edge of ``spi_sck``, rises at least 50 ns after the last falling edge,
@@ -178,8 +190,11 @@ applies from the next frame.
 Writing 1 to ``CH_RESTART`` bit c restarts channel c; writing 0 has no effect.
 The bit reads 1 until the restart is complete.
 
-``IRQ_STATUS`` bit c is set at every frame end of channel c, intact or in
-error. ``FRAMES`` counts only the intact ones.
+``IRQ_STATUS`` bit c is set when channel c closes a frame with a frame-end
+record (section 6.2): when its decoder ends a frame, intact or in error, and
+when an overrun ends a frame that holds decoded bytes. A frame ended by a
+restart or a front-end reset, a frame dropped whole and a PHR that fails its
+check set no ``IRQ_STATUS`` bit. ``FRAMES`` counts only the intact frames.
 
 ``ERR_STATUS`` bits: 0 FIFO_OVERFLOW (a sample lost at the full sample FIFO,
 section 3), 1 FE_FRAMING (a framing error in a stored sample, section 3), 2
@@ -188,6 +203,10 @@ above 3 or zero length), 4 RING_OVERFLOW, 5 FRAME_DROPPED (section 6.2).
 
 ``CH_STATE`` fields: bits 1:0 state (0 idle, 1 searching, 2 receiving the PHR,
 3 receiving the PSDU), bits 3:2 MCS of the last accepted PHR, bit 4 restart in
+progress. The state is 2 from the end of a frame's LTF until its PHR has been
+decoded, and 3 from then until the frame's last symbol has been taken, shortly
+before its last sample. It is 1 at all other times while the channel is
+enabled, during an STF too, and 0 while a disabled channel has no frame in
 progress.
 
 5.3 Events against register writes
@@ -215,6 +234,19 @@ the same sample. Frames at MCS0 to MCS3 with PSDUs of 1 to 2047 bytes are
 received. Clearing a channel's ``CH_ENABLE`` bit lets a frame in progress
 finish, and stops the search after it.
 
+A frame whose STF had begun before its channel's search started (after an
+enable, a restart, a reset or the channel's previous frame) may be received,
+lost, or rejected with ``PHR_REJECTED``. Rarely it is delivered without an
+error but with wrong bytes, so the host must check the frame check sequence
+of every PSDU.
+
+On noise alone, at the reset value of ``STF_THRESH``, a channel detects an STF
+falsely at most about twice in 10,000,000 samples (7.5 s) at noise levels from
+0.5 to 6 LSB RMS, as estimated on the bit-exact model. Such a detection
+usually ends with ``PHR_REJECTED``, and rarely its PHR passes the check and
+noise is delivered as a frame. The channel is busy for up to 1.3 ms after a
+false detection, so a frame that starts on it in that time can be lost.
+
 At eight channels of back-to-back MCS3 frames, every frame is delivered
 intact, a sustained 6,400 kb/s of PSDU data, provided that the host takes the
 bytes.
@@ -222,8 +254,9 @@ bytes.
 6.2 Output rings and back-pressure
 ----------------------------------
 
-Each channel buffers 96 bytes of decoded data and up to two frame ends that
-the host has not yet taken. Decoding never waits on the host. When a channel's
+Each channel buffers 96 bytes of decoded data, in 24 groups of four bytes,
+and up to two frame ends that the host has not yet taken. Each frame starts a
+new group, so a frame of L bytes takes 4 x ceil(L / 4) bytes. Decoding never waits on the host. When a channel's
 ring is full and another byte of its frame is decoded, the frame is closed in
 error (``RING_OVERFLOW``), its remaining bytes are dropped, and it reaches the
 host as a frame with ERR set. When a channel's PHR is accepted while both of
@@ -271,14 +304,27 @@ While ``CTRL.FE_RESET`` is 1 the front-end bus is ignored and the sample FIFO
 is emptied on both sides. Every channel is restarted as below, so every frame
 open at that moment ends at the host with ``host_error``, and every enabled
 channel searches for a new STF once the reset ends. ``STATUS.FE_BUSY`` reads 1
-until both sides of the FIFO are running again.
+until both sides of the FIFO are running again, at most five ``fe_clk``
+periods and eight ``clk`` periods (530 ns at the nominal clocks) after
+``CTRL.FE_RESET`` returns to 0. ``FE_BUSY`` does not wait for ``fe_frame``.
 
 A channel restart returns the channel to its search. No job of the channel that
 was queued or running when the restart started has any effect afterwards. The
-restart completes when no engine holds a job of that channel. The channel's
-undelivered ring contents are discarded; a chunk of that channel being sent at
-that moment ends with its next byte, which carries ``host_last`` and
-``host_error``.
+restart completes when no engine holds a job of that channel, so
+``CH_RESTART`` bit c reads 1 for at most 20 us after the write (the longest
+job of an engine). The channel's undelivered ring contents are discarded. A
+chunk of that channel being sent at that moment is cut short. The byte offered
+when the restart or front-end reset lands goes out unchanged, and so does the
+next byte if it is already staged. The byte after them carries ``host_last``
+and ``host_error``. If a byte that went out unchanged was already the chunk's
+last (``host_last`` without ``host_error``), a header-only chunk with ERR
+follows.
+
+After a restart, a front-end reset or an enable in the middle of a frame on
+air, the search can detect the rest of that frame falsely as an STF, set
+``PHR_REJECTED`` and stay busy for up to 1.3 ms. A frame that starts within
+1.3 ms of the end of the interrupted frame can then be lost, and a frame that
+starts later is received.
 
 After ``rst_n`` rises, the front end and the channels leave reset only once
 ``fe_clk`` runs: until then ``STATUS.FE_BUSY``, every ``CH_RESTART`` bit and

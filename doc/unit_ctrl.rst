@@ -65,11 +65,26 @@ times over.
 
 After any reset the core side drops entries until one has ``frame`` set and
 tag 0. An entry with ``frame`` set and a tag other than 0 pulses
-``frame_error`` and is dropped. An entry whose channel is among the last five
-accepted entries is dropped as well. In the round order this never happens,
-but around the gap that a FIFO overflow leaves, two samples of one channel
-could otherwise follow each other, and ``acq`` needs at least three samples
-of other channels between them (doc/unit_acq.rst section 5). Every accepted sample goes to ``acq`` with
+``frame_error`` and is dropped.
+
+``acq`` needs at least three samples of other channels between two samples
+of one channel (doc/unit_acq.rst section 5), and the unit keeps five. In the
+round order seven lie between them, but around a misframed entry or the gap
+that a FIFO overflow leaves, two could come closer. The unit keeps the
+channels of the last five accepted entries and takes an entry of channel
+``c`` only if channel ``c + j`` (modulo 8) is not among the last ``5 - j``
+of them, for ``j`` from 0 to 4. The test for ``j = 0`` keeps the spacing,
+and the others refuse an entry that would leave one of the next four
+channels of the round too close when its own entry comes. The accepted
+entries therefore keep to the round order, and entries in the round order
+without a gap are all taken again from the eighth after the last lost or
+misframed one, whatever the five channels were. A test of ``j = 0`` alone
+can instead settle in a pattern that takes every other entry. After the
+misframed entries of channels 1, 2 and 5 of one round and channel 6 of the
+next, the rule drops 14 more entries, where five is the least that any rule
+keeping the spacing drops.
+
+Every accepted sample goes to ``acq`` with
 its history index ``3w + s``, where ``w`` (0 to 23) and ``s`` (0 to 2) are
 kept per channel. Because the half-word mask cannot place a 20-bit sample,
 slots 0 and 1 of a word wait in the unit, and slot 2 writes the whole word
