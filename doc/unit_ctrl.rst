@@ -396,6 +396,15 @@ The unit testbenches are ``tb/unit/ctrl_sched_tb.sv``,
                             LTF as soon as its buffer is free
    sched errors             PHR rejected, dropped, restarted and overrun frames, 2 each
    sched fe_reset           ``fe_reset_busy`` in mid-frame on all channels
+   sched phr_length         one PHR a cycle for every length from 1 to 2047 bytes, MCS0 to MCS3
+                            and both depths; PSDU steps, block count, last data symbol and steps
+                            of the last block against the model
+   sched max_length         both depths; a 2047-byte frame on each channel at MCS ``c mod 4``,
+                            symbols as soon as their buffer is free, engine latencies of 2 to
+                            8 cycles; every job, symbols before ``chan_stop``
+   sched ch_state           both depths; on channel 2 two MCS3 frames fill both frame-end
+                            records, then a passing MCS0 PHR is dropped, an MCS2 PHR is
+                            rejected, and an MCS1 frame is taken after the host frees a record
    host traffic             8 channels, 40 frames each of 1 to 200 bytes, random grants and
                             ``host_ready``; frames rebuilt from chunks, port timing assertions
    host backpressure        ``host_ready`` low for 20,000 cycles: ring overflow and dropped frames
@@ -410,6 +419,20 @@ The unit testbenches are ``tb/unit/ctrl_sched_tb.sv``,
                             CH_RESTART, W1C with an event one cycle before, in and after the
                             clearing edge, irq, counters modulo 256, reset during a transfer
    ======================== ==================================================================
+
+The ``phr_length`` run compares the stage registers ``p2_total``,
+``p4_blocks``, ``p5_last_symbol`` and ``p5_last_steps`` with
+``tests/cases/unit/sched/phr_length.hex``, which ``run_ctrl.sh`` writes with
+``model/gen_sched_vectors.py`` from the symbol count of
+``model/ofdm_tables.py``. It reads them by hierarchical name, unlike the other
+runs, because a frame of every length through the stub engines would take
+about 16 million cycles. The rounding sum and the partial products of the
+division by three are seen only through the block count. The ``max_length``
+runs carry the largest values through the ports instead, with the last data
+symbol at 1,371 on the receive side and in ``eq_job_symbol`` (MCS0 at depth
+SF) and 1,366 blocks in a frame (MCS0 at depth one). In every run
+the channel's ``chan_mcs`` is checked at the end of each frame against the
+MCS of the last PHR that passed its check.
 
 Every run passes. Each bench also fails as intended with ``+break=1``,
 which corrupts one expected value. Metastability is not modelled, so the

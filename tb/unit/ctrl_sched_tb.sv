@@ -9,15 +9,21 @@ module ctrl_sched_tb;
   // ==========================================================================
   // Run options
   // ==========================================================================
-  localparam int SYMBOL_CYCLES = 4000;
-  localparam int FRAME_GAP     = 2 * SYMBOL_CYCLES;
-  localparam int CYCLE_LIMIT   = 3000000;
+  localparam int SYMBOL_CYCLES  = 4000;
+  localparam int FRAME_GAP      = 2 * SYMBOL_CYCLES;
+  localparam int CYCLE_LIMIT    = 3000000;
+  localparam int LENGTH_CASES   = 2 * 4 * 2047;
+  localparam int RECORD_CHANNEL = 2;
 
   real   period_ns = 7.5;
   string test_name = "frames";
   int    depth_run = 0;
   int    seed      = 1;
   int    break_run = 0;
+
+  // short engine latencies, and symbols paced by their buffers
+  bit    quick = 1'b0;
+  int    symbol_cycles = SYMBOL_CYCLES;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -29,6 +35,10 @@ module ctrl_sched_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("break=%d", break_run));
     void'($urandom(seed));
+    if (test_name == "max_length") begin
+      quick         = 1'b1;
+      symbol_cycles = 16;
+    end
   end
 
   always #(period_ns / 2.0) clk = ~clk;
@@ -320,7 +330,7 @@ module ctrl_sched_tb;
     for (int c = 0; c < 8; c++) begin
       // the LTF waits for its buffer, as the STF search would take that long
       if (!sent && frame_active[c] && !stopped[c] && cycle >= next_due[c]
-          && !(want_ltf[c] && buf_busy[c][0])) begin
+          && !((want_ltf[c] || quick) && buf_busy[c][next_buf[c]])) begin
         if (buf_busy[c][next_buf[c]]) begin
           fail($sformatf("channel %0d: buffer %0d busy when symbol %0d is due", c, next_buf[c], symbols_sent[c]));
         end
@@ -334,7 +344,7 @@ module ctrl_sched_tb;
         end
         want_ltf[c] = 1'b0;
         next_buf[c] = ~next_buf[c];
-        next_due[c] = cycle + SYMBOL_CYCLES + c;
+        next_due[c] = cycle + symbol_cycles + c;
         sent = 1'b1;
       end
     end
@@ -357,7 +367,13 @@ module ctrl_sched_tb;
   int  vit_chan;
   int  fft_buf_run;
   bit  vit_phr_run;
+  bit  vit_last_run;
   bit  ignore_chan [8];
+  int  records     [8];
+
+  function automatic int latency(input int base, input int spread);
+    return quick ? 2 + $urandom_range(0, 6) : base + $urandom_range(0, spread);
+  endfunction
 
   // ready is driven like a register, low from the cycle after a job is
   // taken until the cycle after its job_done
@@ -378,7 +394,7 @@ module ctrl_sched_tb;
       c = fft_job_channel;
       fft_job_ready <= 1'b0;
       fft_run = 1; fft_chan = c; fft_buf_run = fft_job_buf;
-      fft_left = 80 + $urandom_range(0, 400);
+      fft_left = latency(80, 400);
       job_tally++;
       if (!ignore_chan[c]) begin
         if (expect_fft[c].size() == 0) begin
@@ -396,7 +412,7 @@ module ctrl_sched_tb;
       c = eq_job_channel;
       eq_job_ready <= 1'b0;
       eq_run = 1; eq_chan = c;
-      eq_left = 40 + $urandom_range(0, 300);
+      eq_left = latency(40, 300);
       job_tally++;
       got = eq_key(eq_job_buf, eq_job_kind, eq_job_mcs, eq_job_depth, eq_job_slot, eq_job_symbol);
       if (!ignore_chan[c]) begin
@@ -419,7 +435,7 @@ module ctrl_sched_tb;
       c = dei_job_channel;
       dei_job_ready <= 1'b0;
       dei_run = 1; dei_chan = c;
-      dei_left = 20 + $urandom_range(0, 60);
+      dei_left = latency(20, 60);
       job_tally++;
       got = dei_key(dei_job_mcs, dei_job_depth, dei_job_phr);
       if (!ignore_chan[c]) begin
@@ -440,7 +456,8 @@ module ctrl_sched_tb;
       c = vit_job_channel;
       vit_job_ready <= 1'b0;
       vit_run = 1; vit_chan = c; vit_phr_run = (vit_job_kind == VJOB_PHR);
-      vit_left = 60 + $urandom_range(0, 500);
+      vit_last_run = (vit_job_kind == VJOB_PSDU_LAST);
+      vit_left = latency(60, 500);
       job_tally++;
       got = vit_key(vit_job_kind, vit_job_mcs, vit_job_depth, vit_job_steps, vit_job_seed);
       if (!ignore_chan[c]) begin
@@ -501,13 +518,19 @@ module ctrl_sched_tb;
         phr_mcs     <= 2'(f.mcs);
         phr_length  <= 11'(f.length);
         phr_seed    <= 2'(f.seed);
-        endq_full[vit_chan] <= (f.outcome == 2);
+        if (test_name != "ch_state") begin
+          endq_full[vit_chan] <= (f.outcome == 2);
+        end else if (f.outcome != 1 && (f.outcome == 2) != (records[vit_chan] == 2)) begin
+          fail($sformatf("channel %0d: PHR of a frame with outcome %0d while %0d frame-end records are in use",
+                         vit_chan, f.outcome, records[vit_chan]));
+        end
         phr_tally++;
       end
       if (vit_left == 0) begin
         vit_job_done <= 1'b1;
         vit_run = 0;
         if (!ignore_chan[vit_chan]) vit_done_count[vit_chan]++;
+        if (vit_last_run && !ignore_chan[vit_chan]) records[vit_chan]++;
       end
     end
   endtask
@@ -524,6 +547,11 @@ module ctrl_sched_tb;
   int fe_reset_end = 0;
 
   int overlaps = 0;
+
+  // CH_STATE MCS: that of the last PHR that passed its check, unknown after
+  // a frame cut by a restart or an overrun
+  int shown_mcs [8];
+  bit mcs_known [8];
 
   task automatic begin_frame(input int c);
     frame_t f;
@@ -550,6 +578,24 @@ module ctrl_sched_tb;
       expect_eq[c].delete();
       n_eq[c] = eq_done_count[c] + (eq_run && eq_chan == c ? 1 : 0);
     end
+
+    if (frame_outcome[c] != 1) begin
+      shown_mcs[c] = plan[c][0].mcs;
+      mcs_known[c] = 1'b1;
+    end
+    if (test_name == "ch_state") begin
+      $display("channel %0d: frame at MCS%0d with outcome %0d ended, CH_STATE MCS %0d, frame-end records in use %0d",
+               c, plan[c][0].mcs, frame_outcome[c], chan_mcs[c], records[c]);
+    end
+    if (mcs_known[c] && chan_mcs[c] != 2'(shown_mcs[c])) begin
+      fail($sformatf("channel %0d: CH_STATE MCS %0d after a frame at MCS%0d with outcome %0d, expected %0d",
+                     c, chan_mcs[c], plan[c][0].mcs, frame_outcome[c], shown_mcs[c]));
+    end
+
+    // the host takes one frame-end record after the refused PHR
+    if (test_name == "ch_state" && frame_outcome[c] == 1) begin
+      records[c]--;
+    end
     frame_active[c] = 1'b0;
     frames_done[c]++;
     void'(plan[c].pop_front());
@@ -573,6 +619,13 @@ module ctrl_sched_tb;
   task automatic sequence_frames();
     restart_pulse <= 8'd0;
 
+    // frame-end records of the host
+    if (test_name == "ch_state") begin
+      for (int c = 0; c < 8; c++) begin
+        endq_full[c] <= (records[c] >= 2);
+      end
+    end
+
     // a front-end reset restarts every channel, open frames included
     if (test_name == "fe_reset" && cycle == fe_reset_at) begin
       fe_reset_busy <= 1'b1;
@@ -584,6 +637,7 @@ module ctrl_sched_tb;
           frame_active[c] = 1'b0;
           breaking[c]    = 1'b1;
           break_cycle[c] = cycle + 60;
+          mcs_known[c]   = 1'b0;
         end
       end
     end
@@ -622,6 +676,7 @@ module ctrl_sched_tb;
           breaking[c]     = 1'b1;
           break_pops[c]   = 1'b1;
           break_cycle[c]  = cycle;
+          mcs_known[c]    = 1'b0;
         end else if (stopped[c]) begin
           end_frame(c);
         end
@@ -661,9 +716,146 @@ module ctrl_sched_tb;
   end
 
   // ==========================================================================
+  // PHR length sweep
+  // ==========================================================================
+  // The arithmetic's stage registers are read by hierarchical name, because
+  // a frame of every length through the stub engines would take about 16
+  // million cycles.
+  logic [63:0] length_table [LENGTH_CASES];
+  int          seen_steps       [LENGTH_CASES];
+  int          seen_blocks      [LENGTH_CASES];
+  int          seen_last_symbol [LENGTH_CASES];
+  int          seen_last_steps  [LENGTH_CASES];
+  int          steps_count  = 0;
+  int          blocks_count = 0;
+  int          last_count   = 0;
+
+  always @(posedge clk) begin
+    if (test_name == "phr_length" && rst_n) begin
+      if (dut.p2_valid && steps_count < LENGTH_CASES) begin
+        seen_steps[steps_count] = dut.p2_total;
+        steps_count++;
+      end
+      if (dut.p4_valid && blocks_count < LENGTH_CASES) begin
+        seen_blocks[blocks_count] = dut.p4_blocks;
+        blocks_count++;
+      end
+      if (dut.p5_valid && last_count < LENGTH_CASES) begin
+        seen_last_symbol[last_count] = dut.p5_last_symbol;
+        seen_last_steps[last_count]  = dut.p5_last_steps;
+        last_count++;
+      end
+    end
+  end
+
+  task automatic sweep_lengths();
+    $readmemh("tests/cases/unit/sched/phr_length.hex", length_table);
+    if (break_run != 0) length_table[LENGTH_CASES - 1][8] ^= 1'b1;
+
+    // channels 0 to 3 take their LTF at depth one, 4 to 7 at depth SF
+    for (int depth = 0; depth < 2; depth++) begin
+      reg_depth <= 1'(depth);
+      @(posedge clk);
+      for (int k = 0; k < 4; k++) begin
+        sym_valid   <= 1'b1;
+        sym_channel <= 3'(4 * depth + k);
+        sym_kind    <= KIND_LTF;
+        sym_buf     <= 1'b0;
+        @(posedge clk);
+      end
+      sym_valid <= 1'b0;
+      repeat (3) @(posedge clk);
+    end
+    for (int c = 0; c < 8; c++) begin
+      if (chan_state[c] != 2'd2) fail($sformatf("channel %0d: state %0d after its LTF, expected 2", c, chan_state[c]));
+    end
+
+    // one PHR a cycle, each to the channel of its depth and MCS
+    for (int i = 0; i < LENGTH_CASES; i++) begin
+      int depth;
+      int mcs;
+      int length;
+      depth  = i / (4 * 2047);
+      mcs    = (i / 2047) % 4;
+      length = i % 2047 + 1;
+      if (length_table[i][63:48] != {1'b0, 1'(depth), 2'(mcs), 12'(length)}) begin
+        fail($sformatf("line %0d of phr_length.hex is %h, expected depth %0d MCS%0d length %0d",
+                       i + 2, length_table[i], depth, mcs, length));
+      end
+      phr_valid   <= 1'b1;
+      phr_channel <= 3'(4 * depth + mcs);
+      phr_ok      <= 1'b1;
+      phr_mcs     <= 2'(mcs);
+      phr_length  <= 11'(length);
+      phr_seed    <= 2'd0;
+      endq_full   <= 8'd0;
+      @(posedge clk);
+    end
+    phr_valid <= 1'b0;
+    repeat (8) @(posedge clk);
+
+    if (steps_count != LENGTH_CASES || blocks_count != LENGTH_CASES || last_count != LENGTH_CASES) begin
+      fail($sformatf("%0d PHRs sent, stages saw %0d, %0d and %0d", LENGTH_CASES, steps_count, blocks_count, last_count));
+    end
+
+    // one line for each depth and MCS, with the first length that differs
+    for (int group = 0; group < 8; group++) begin
+      int differ;
+      int first;
+      differ = 0;
+      first  = -1;
+      for (int i = group * 2047; i < (group + 1) * 2047; i++) begin
+        if (seen_steps[i] != int'(length_table[i][47:32]) || seen_blocks[i] != int'(length_table[i][31:20])
+            || seen_last_symbol[i] != int'(length_table[i][19:8]) || seen_last_steps[i] != int'(length_table[i][7:0])) begin
+          differ++;
+          if (first < 0) first = i;
+        end
+      end
+      if (differ == 0) begin
+        $display("depth %0d MCS%0d: lengths 1 to 2047 match the model", group / 4, group % 4);
+      end else begin
+        fail($sformatf("depth %0d MCS%0d: %0d lengths differ from the model, the first at length %0d: steps %0d blocks %0d last symbol %0d last block %0d steps, model %0d %0d %0d %0d",
+                       group / 4, group % 4, differ, first % 2047 + 1,
+                       seen_steps[first], seen_blocks[first], seen_last_symbol[first], seen_last_steps[first],
+                       length_table[first][47:32], length_table[first][31:20], length_table[first][19:8],
+                       length_table[first][7:0]));
+      end
+    end
+  endtask
+
+  // ==========================================================================
   // Main sequence
   // ==========================================================================
   task automatic build_plan();
+    if (test_name == "max_length") begin
+      for (int c = 0; c < 8; c++) begin
+        frame_t f;
+        f.mcs     = c % 4;
+        f.length  = 2047;
+        f.seed    = $urandom_range(0, 3);
+        f.outcome = 0;
+        plan[c].push_back(f);
+      end
+      return;
+    end
+
+    // two MCS3 frames fill both frame-end records, then an MCS0 frame is
+    // dropped, an MCS2 PHR fails its check, and an MCS1 frame is taken once
+    // the host has freed a record
+    if (test_name == "ch_state") begin
+      int mcs_order [5] = '{3, 3, 0, 2, 1};
+      int outcomes  [5] = '{0, 0, 2, 1, 0};
+      for (int k = 0; k < 5; k++) begin
+        frame_t f;
+        f.mcs     = mcs_order[k];
+        f.length  = 20 + $urandom_range(0, 40);
+        f.seed    = $urandom_range(0, 3);
+        f.outcome = outcomes[k];
+        plan[RECORD_CHANNEL].push_back(f);
+      end
+      return;
+    end
+
     for (int c = 0; c < 8; c++) begin
       for (int k = 0; k < 3; k++) begin
         frame_t f;
@@ -708,8 +900,16 @@ module ctrl_sched_tb;
     repeat (5) @(posedge clk);
     rst_n <= 1'b1;
     repeat (3) @(posedge clk);
+    if (test_name == "phr_length") begin
+      sweep_lengths();
+      $display("PHRs %0d", LENGTH_CASES);
+      $display("FIGURE cycles %0d", cycle);
+      if (errors == 0) $display("BENCH PASS");
+      else $display("BENCH FAIL %0d errors", errors);
+      $finish;
+    end
     running = 1'b1;
-    limit = CYCLE_LIMIT;
+    limit = quick ? 400000 : CYCLE_LIMIT;
     while (limit > 0) begin
       bit all_done;
       @(negedge clk);
@@ -735,6 +935,13 @@ module ctrl_sched_tb;
     $display("PHR results %0d, rejects %0d, drops %0d", phr_tally, reject_tally, drop_tally);
     if (test_name == "errors" && (reject_tally != 2 || drop_tally != 2)) begin
       fail($sformatf("expected 2 rejects and 2 drops, saw %0d and %0d", reject_tally, drop_tally));
+    end
+    if (test_name == "ch_state") begin
+      if (reject_tally != 1 || drop_tally != 1) begin
+        fail($sformatf("expected 1 reject and 1 drop, saw %0d and %0d", reject_tally, drop_tally));
+      end
+      $display("channel %0d: CH_STATE MCS %0d, frame-end records in use %0d", RECORD_CHANNEL,
+               chan_mcs[RECORD_CHANNEL], records[RECORD_CHANNEL]);
     end
     $display("jobs taken %0d, frames started before the last one was decoded %0d", job_tally, overlaps);
     $display("FIGURE cycles %0d", cycle);

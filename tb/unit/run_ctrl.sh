@@ -18,7 +18,7 @@ sources[fe]="rtl/sync_bit.sv rtl/reset_sync.sv rtl/fe_fifo.sv rtl/fe_rx.sv"
 sources[spi]="rtl/sync_bit.sv rtl/reset_sync.sv rtl/spi_target.sv rtl/spi_regs.sv"
 
 declare -A runs
-runs[sched]="+test=frames,+depth=0 +test=frames,+depth=1,+seed=2 +test=errors,+depth=0 +test=errors,+depth=1,+seed=3 +test=fe_reset,+depth=0"
+runs[sched]="+test=frames,+depth=0 +test=frames,+depth=1,+seed=2 +test=errors,+depth=0 +test=errors,+depth=1,+seed=3 +test=fe_reset,+depth=0 +test=phr_length +test=max_length,+depth=0 +test=max_length,+depth=1,+seed=4 +test=ch_state,+depth=0 +test=ch_state,+depth=1,+seed=5"
 runs[host]="+test=traffic +test=backpressure +test=flush +test=reset"
 runs[fe]="+test=traffic +test=fe_reset +test=overflow +test=reset"
 runs[spi]="+test=registers"
@@ -26,6 +26,9 @@ runs[spi]="+test=registers"
 build_bench() {
   local bench=$1
   mkdir -p "$build/$bench"
+  if [ "$bench" = sched ]; then
+    python3 model/gen_sched_vectors.py > "$build/$bench/vectors.log"
+  fi
   verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -j 4 +define+FUNCTIONAL \
     --top-module "ctrl_${bench}_tb" --Mdir "$build/$bench" -o "ctrl_${bench}_tb" \
     rtl/bbrx_pkg.sv ${sources[$bench]} "tb/unit/ctrl_${bench}_tb.sv" \
