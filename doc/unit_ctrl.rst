@@ -397,8 +397,8 @@ The unit testbenches are ``tb/unit/ctrl_sched_tb.sv``,
    sched errors             PHR rejected, dropped, restarted and overrun frames, 2 each
    sched fe_reset           ``fe_reset_busy`` in mid-frame on all channels
    sched phr_length         one PHR a cycle for every length from 1 to 2047 bytes, MCS0 to MCS3
-                            and both depths; PSDU steps, block count, last data symbol and steps
-                            of the last block against the model
+                            and both depths; PSDU steps, steps in thirds of a block, block
+                            count, last data symbol and steps of the last block against the model
    sched max_length         both depths; a 2047-byte frame on each channel at MCS ``c mod 4``,
                             symbols as soon as their buffer is free, engine latencies of 2 to
                             8 cycles; every job, symbols before ``chan_stop``
@@ -421,13 +421,14 @@ The unit testbenches are ``tb/unit/ctrl_sched_tb.sv``,
    ======================== ==================================================================
 
 The ``phr_length`` run compares the stage registers ``p2_total``,
-``p4_blocks``, ``p5_last_symbol`` and ``p5_last_steps`` with
+``p2_units``, ``p4_blocks``, ``p5_last_symbol`` and ``p5_last_steps`` with
 ``tests/cases/unit/sched/phr_length.hex``, which ``run_ctrl.sh`` writes with
 ``model/gen_sched_vectors.py`` from the symbol count of
 ``model/ofdm_tables.py``. It reads them by hierarchical name, unlike the other
 runs, because a frame of every length through the stub engines would take
-about 16 million cycles. The rounding sum and the partial products of the
-division by three are seen only through the block count. The ``max_length``
+about 16 million cycles. The rounding sum shows in ``p2_units``, and the
+partial products of the division by three and the steps before the last block
+show only in the block count and the last block's steps. The ``max_length``
 runs carry the largest values through the ports instead, with the last data
 symbol at 1,371 on the receive side and in ``eq_job_symbol`` (MCS0 at depth
 SF) and 1,366 blocks in a frame (MCS0 at depth one). In every run

@@ -5,9 +5,10 @@
 """Writes tests/cases/unit/sched/phr_length.hex.
 
 One line per PHR, for depth 0 and 1, MCS0 to MCS3 and lengths 1 to 2047 in
-that order: bits 62 depth, 61:60 MCS, 59:48 length, 47:32 trellis steps of
-the PSDU with its tail, 31:20 interleaver blocks, 19:8 last data symbol
-counted from the first PHR symbol, 7:0 trellis steps of the last block.
+that order: bits 78 depth, 77:76 MCS, 75:64 length, 63:48 trellis steps of
+the PSDU with its tail, 47:32 the same in thirds of a block, rounded up,
+31:20 interleaver blocks, 19:8 last data symbol counted from the first PHR
+symbol, 7:0 trellis steps of the last block.
 """
 
 import os
@@ -33,7 +34,8 @@ def extent(length, mcs, depth):
     if not 0 < last_steps <= block_steps:
         raise SystemExit('model: length %d MCS%d depth %d leaves %d steps in the last block'
                          % (length, mcs, depth, last_steps))
-    return steps, blocks, last_symbol, last_steps
+    thirds = -(-steps // (block_steps // 3))
+    return steps, thirds, blocks, last_symbol, last_steps
 
 
 def check_data_field(length, mcs, depth):
@@ -53,11 +55,11 @@ def main():
             for length in (1, 2043, 2044, 2045, 2046, 2047):
                 check_data_field(length, mcs, depth)
             for length in LENGTHS:
-                steps, blocks, last_symbol, last_steps = extent(length, mcs, depth)
-                word = (depth << 62 | mcs << 60 | length << 48 | steps << 32
+                steps, thirds, blocks, last_symbol, last_steps = extent(length, mcs, depth)
+                word = (depth << 78 | mcs << 76 | length << 64 | steps << 48 | thirds << 32
                         | blocks << 20 | last_symbol << 8 | last_steps)
-                lines.append('%016x\n' % word)
-            steps, blocks, last_symbol, last_steps = extent(LENGTHS[-1], mcs, depth)
+                lines.append('%020x\n' % word)
+            steps, thirds, blocks, last_symbol, last_steps = extent(LENGTHS[-1], mcs, depth)
             print('depth %d MCS%d  length %d: %d blocks, last symbol %d, %d steps in the last block'
                   % (depth, mcs, LENGTHS[-1], blocks, last_symbol, last_steps))
     with open(os.path.join(OUT, 'phr_length.hex'), 'w') as handle:

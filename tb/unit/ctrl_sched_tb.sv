@@ -721,8 +721,9 @@ module ctrl_sched_tb;
   // The arithmetic's stage registers are read by hierarchical name, because
   // a frame of every length through the stub engines would take about 16
   // million cycles.
-  logic [63:0] length_table [LENGTH_CASES];
+  logic [79:0] length_table [LENGTH_CASES];
   int          seen_steps       [LENGTH_CASES];
+  int          seen_thirds      [LENGTH_CASES];
   int          seen_blocks      [LENGTH_CASES];
   int          seen_last_symbol [LENGTH_CASES];
   int          seen_last_steps  [LENGTH_CASES];
@@ -733,7 +734,8 @@ module ctrl_sched_tb;
   always @(posedge clk) begin
     if (test_name == "phr_length" && rst_n) begin
       if (dut.p2_valid && steps_count < LENGTH_CASES) begin
-        seen_steps[steps_count] = dut.p2_total;
+        seen_steps[steps_count]  = dut.p2_total;
+        seen_thirds[steps_count] = dut.p2_units;
         steps_count++;
       end
       if (dut.p4_valid && blocks_count < LENGTH_CASES) begin
@@ -778,7 +780,7 @@ module ctrl_sched_tb;
       depth  = i / (4 * 2047);
       mcs    = (i / 2047) % 4;
       length = i % 2047 + 1;
-      if (length_table[i][63:48] != {1'b0, 1'(depth), 2'(mcs), 12'(length)}) begin
+      if (length_table[i][79:64] != {1'b0, 1'(depth), 2'(mcs), 12'(length)}) begin
         fail($sformatf("line %0d of phr_length.hex is %h, expected depth %0d MCS%0d length %0d",
                        i + 2, length_table[i], depth, mcs, length));
       end
@@ -805,8 +807,9 @@ module ctrl_sched_tb;
       differ = 0;
       first  = -1;
       for (int i = group * 2047; i < (group + 1) * 2047; i++) begin
-        if (seen_steps[i] != int'(length_table[i][47:32]) || seen_blocks[i] != int'(length_table[i][31:20])
-            || seen_last_symbol[i] != int'(length_table[i][19:8]) || seen_last_steps[i] != int'(length_table[i][7:0])) begin
+        if (seen_steps[i] != int'(length_table[i][63:48]) || seen_thirds[i] != int'(length_table[i][47:32])
+            || seen_blocks[i] != int'(length_table[i][31:20]) || seen_last_symbol[i] != int'(length_table[i][19:8])
+            || seen_last_steps[i] != int'(length_table[i][7:0])) begin
           differ++;
           if (first < 0) first = i;
         end
@@ -814,11 +817,14 @@ module ctrl_sched_tb;
       if (differ == 0) begin
         $display("depth %0d MCS%0d: lengths 1 to 2047 match the model", group / 4, group % 4);
       end else begin
-        fail($sformatf("depth %0d MCS%0d: %0d lengths differ from the model, the first at length %0d: steps %0d blocks %0d last symbol %0d last block %0d steps, model %0d %0d %0d %0d",
-                       group / 4, group % 4, differ, first % 2047 + 1,
-                       seen_steps[first], seen_blocks[first], seen_last_symbol[first], seen_last_steps[first],
-                       length_table[first][47:32], length_table[first][31:20], length_table[first][19:8],
-                       length_table[first][7:0]));
+        fail({$sformatf("depth %0d MCS%0d: %0d lengths differ from the model, the first at length %0d: ",
+                        group / 4, group % 4, differ, first % 2047 + 1),
+              $sformatf("steps %0d thirds %0d blocks %0d last symbol %0d last block %0d steps, ",
+                        seen_steps[first], seen_thirds[first], seen_blocks[first], seen_last_symbol[first],
+                        seen_last_steps[first]),
+              $sformatf("model %0d %0d %0d %0d %0d",
+                        length_table[first][63:48], length_table[first][47:32], length_table[first][31:20],
+                        length_table[first][19:8], length_table[first][7:0])});
       end
     end
   endtask
