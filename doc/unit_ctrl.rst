@@ -218,7 +218,9 @@ period are about 8,800 (FFT), 4,800 (equalizer), 1,360 (deinterleaver) and
 --------------------------
 
 A PHR with ``phr_ok`` low pulses ``phr_reject``. An accepted PHR that finds
-``endq_full`` high pulses ``frame_drop``. Both return the channel to its
+``endq_full`` high pulses ``frame_drop``. Every accepted PHR, a dropped
+frame's included, loads the channel's MCS that ``CH_STATE`` shows. A dropped
+frame issues no data job, so no job decodes with that MCS. Both return the channel to its
 search with ``chan_stop``. ``overrun_valid`` is registered on arrival, like
 the restart requests, and an overrun during a frame aborts it one cycle
 later:
@@ -313,10 +315,13 @@ then, so the outputs do not change. A four-state simulation, in which the
 registers start unknown, then sees them known in reset instead of unknown
 through their own feedback.
 
-A 16-byte chunk occupies 17 ``host_clk`` periods, or 68 ``clk`` cycles when
-the host is ready. Eight MCS3 channels produce 800 kB/s, about 0.006 bytes a
-``clk`` cycle, against the port's 0.25, so the rings fill only when the host
-holds ``host_ready`` low.
+With the host ready, a 16-byte chunk occupies at least 18 ``host_clk``
+periods (72 ``clk`` cycles), because ``host_valid`` is low for at least one
+period after the header while the first half-word is read. How much longer
+it takes depends on the other requestors of the channel's bank. Eight MCS3
+channels produce 800 kB/s, about 0.006 bytes a ``clk`` cycle, against about
+0.2 on the port, so the rings fill only when the host holds ``host_ready``
+low.
 
 5 Registers
 ===========
