@@ -59,6 +59,34 @@ DROPPED_RESUME = (5070, 5950, None, 5260, 2990, 5440, 2720, 5140)
 DROPPED_FRAMES = (2, 2, 0, 2, 3, 2, 4, 2)
 DROPPED_MARGIN = 20
 
+# recovery case: the bench disturbs the front-end bus at each of
+# RECOVERY_SAMPLES, with every channel searching and no frame on air, and
+# a frame starts on every channel RECOVERY_LEAD to RECOVERY_LEAD + 7 samples
+# later. Frames are held to RECOVERY_SYMBOLS data symbols to keep the run
+# short, and the set before a disturbance ends RECOVERY_QUIET samples ahead.
+RECOVERY_SAMPLES = (60, 2176, 4289, 6403, 8519)
+RECOVERY_LEAD = 130
+RECOVERY_SYMBOLS = 3
+RECOVERY_QUIET = 60
+
+# on_air case: the bench cuts the frames that start at each of
+# ON_AIR_CUT_FRAMES with rst_n at ON_AIR_CUT samples into their STF, and
+# resumes the bus at ON_AIR_RESUMES, ON_AIR_LEAD samples ahead of the next
+# set of frames.
+ON_AIR_CUT_FRAMES = (40, 3494, 6948)
+ON_AIR_CUT = 150
+ON_AIR_RESUMES = (1700, 5153, 8607)
+ON_AIR_LEAD = 67
+ON_AIR_GAP = 120
+
+# drop_mcs case: MCS of the four frames on DROP_MCS_CHANNEL
+DROP_MCS_CHANNEL = 3
+DROP_MCS_RATES = (3, 3, 1, 0)
+
+# longest case: one PSDU of the largest length on LONGEST_CHANNEL
+LONGEST_CHANNEL = 5
+LONGEST_LENGTH = 2047
+
 
 # ============================================================================
 # Case description
@@ -344,6 +372,93 @@ def dropped_case():
                 "most of them dropped whole while the host is stalled", 8001, channels)
 
 
+def recovery_case():
+    # Eight frames after each disturbance, MCS1 to MCS3 and 1 to 30 bytes
+    # within RECOVERY_SYMBOLS data symbols
+    rng = np.random.default_rng(9001)
+    longest = {1: 8, 2: 17, 3: 30}
+    channels = []
+    for chan in range(CHANNELS):
+        impairments = channel.Impairments(cfo_hz=float(rng.uniform(-20e3, 20e3)), snr_db=30.0)
+        channels.append((chan, ChannelPlan(impairments, [])))
+    for index, sample in enumerate(RECOVERY_SAMPLES):
+        for chan, plan in channels:
+            mcs = int(rng.integers(1, 4))
+            length = int(rng.integers(1, longest[mcs] + 1))
+            if tables.data_symbols(length, mcs, 0) > RECOVERY_SYMBOLS:
+                raise ValueError("recovery frame on channel %d too long" % chan)
+            start = sample + RECOVERY_LEAD + int(rng.integers(0, 8))
+            plan.frames.append(FramePlan(start, random_psdu(rng, length), mcs,
+                                         int(rng.integers(0, 4)), 0))
+        if index + 1 < len(RECOVERY_SAMPLES):
+            end = max(plan.end() for _, plan in channels)
+            if end + RECOVERY_QUIET > RECOVERY_SAMPLES[index + 1]:
+                raise ValueError("recovery set %d ends at sample %d, too close to the next "
+                                 "disturbance" % (index, end))
+    return Case("recovery", "a frame on every channel after each front-end disturbance at "
+                "samples %s" % ", ".join(str(sample) for sample in RECOVERY_SAMPLES),
+                9001, channels, tail=SYMBOL_TAIL)
+
+
+def on_air_case():
+    # Each cut set of one-symbol MCS3 frames is followed by the set that
+    # must arrive after the reset, then by the next cut set
+    rng = np.random.default_rng(9101)
+    channels = []
+    for chan in range(CHANNELS):
+        impairments = channel.Impairments(cfo_hz=float(rng.uniform(-20e3, 20e3)), snr_db=30.0)
+        channels.append((chan, ChannelPlan(impairments, [])))
+    for index, cut_start in enumerate(ON_AIR_CUT_FRAMES):
+        for _, plan in channels:
+            plan.frames.append(FramePlan(cut_start + int(rng.integers(0, 8)),
+                                         random_psdu(rng, int(rng.integers(1, 12))), 3,
+                                         int(rng.integers(0, 4)), 0))
+        after = max(plan.end() for _, plan in channels) + ON_AIR_GAP
+        for _, plan in channels:
+            plan.frames.append(FramePlan(after + int(rng.integers(0, 8)),
+                                         random_psdu(rng, int(rng.integers(1, 12))), 3,
+                                         int(rng.integers(0, 4)), 0))
+        first = min(plan.frames[-1].start for _, plan in channels)
+        if first - ON_AIR_LEAD != ON_AIR_RESUMES[index]:
+            raise ValueError("on_air set %d starts at sample %d, not %d after the resume"
+                             % (index, first, ON_AIR_LEAD))
+        if index + 1 < len(ON_AIR_CUT_FRAMES):
+            end = max(plan.end() for _, plan in channels)
+            if end + ON_AIR_GAP > ON_AIR_CUT_FRAMES[index + 1]:
+                raise ValueError("on_air set %d ends at sample %d, too close to the next cut"
+                                 % (index, end))
+    return Case("on_air", "MCS3 frames on every channel cut by rst_n at samples %s, each "
+                "followed by a set that must arrive"
+                % ", ".join(str(start + ON_AIR_CUT) for start in ON_AIR_CUT_FRAMES),
+                9101, channels, tail=SYMBOL_TAIL)
+
+
+def drop_mcs_case():
+    # Two MCS3 frames fill the channel's frame-end records while the host
+    # is stalled; the PHRs of the MCS1 and MCS0 frames after them pass
+    rng = np.random.default_rng(9201)
+    impairments = channel.Impairments(cfo_hz=-4.7e3, snr_db=30.0)
+    start = 40
+    frames = []
+    for mcs in DROP_MCS_RATES:
+        length = int(rng.integers(1, 12)) if mcs == 3 else 1
+        frame = FramePlan(start, random_psdu(rng, length), mcs, int(rng.integers(0, 4)), 0)
+        frames.append(frame)
+        start += frame.samples() + 40
+    return Case("drop_mcs", "two MCS3 frames on channel %d, then an MCS1 and an MCS0 frame "
+                "that find both frame-end records in use" % DROP_MCS_CHANNEL, 9201,
+                [(DROP_MCS_CHANNEL, ChannelPlan(impairments, frames))], tail=SYMBOL_TAIL)
+
+
+def longest_case():
+    rng = np.random.default_rng(9301)
+    impairments = channel.Impairments(cfo_hz=3.1e3, snr_db=40.0)
+    frame = FramePlan(40, random_psdu(rng, LONGEST_LENGTH), 3, int(rng.integers(0, 4)), 0)
+    return Case("longest", "one MCS3 frame of %d bytes on channel %d"
+                % (LONGEST_LENGTH, LONGEST_CHANNEL), 9301,
+                [(LONGEST_CHANNEL, ChannelPlan(impairments, [frame]))], tail=SYMBOL_TAIL)
+
+
 def all_cases():
     cases = [workload_case()]
     for depth in (0, 1):
@@ -356,6 +471,10 @@ def all_cases():
     cases.append(short_case())
     cases.append(backlog_case())
     cases.append(dropped_case())
+    cases.append(recovery_case())
+    cases.append(on_air_case())
+    cases.append(drop_mcs_case())
+    cases.append(longest_case())
     return cases
 
 
@@ -480,6 +599,7 @@ def describe(case, ends, clipped):
     micro = case.total / tables.SAMPLE_RATE * 1e6
     lines = [
         "%s: %s" % (case.name, case.title),
+        "written by model/gen_cases.py",
         "%d samples per channel (%.0f us), %d bus words, RMS %.0f LSB, %d clipped samples"
         % (case.total, micro, case.total * CHANNELS, RMS_LSB, clipped),
         "noise seed %d; channels without frames carry noise only (SNR %.0f dB)"
