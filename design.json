@@ -87,7 +87,11 @@
       "+test=resets",
       "+test=backlog",
       "+test=full_framing",
-      "+test=slow_reset"
+      "+test=slow_reset",
+      "+test=recovery",
+      "+test=longest",
+      "+test=reset_on_air",
+      "+test=drop_mcs"
     ]
   },
   "spec": "doc/spec.rst",

@@ -651,6 +651,14 @@ module bbrx_tb;
     expect_reg(REG_ERR_STATUS, 8'h00, "ERR_STATUS after writing ones");
   endtask
 
+  // FRAMES and DROPS are left out after a reset, which clears them
+  task automatic final_checks(input bit counters, input logic [7:0] must_be_clear);
+    check_states(1'b0);
+    check_counters(counters);
+    check_errors(must_be_clear);
+    check_interrupts();
+  endtask
+
   // --------------------------------------------------------------------------
   // Register test: reset values, access types, irq timing
   // --------------------------------------------------------------------------
@@ -1670,6 +1678,223 @@ module bbrx_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Recovery from front-end disturbances
+  // --------------------------------------------------------------------------
+  // Frame k of every channel must arrive intact by the deadline
+  task automatic wait_frame_set(input int index, input real deadline, input string what);
+    int  f;
+    bit  pending;
+    pending = 1'b1;
+    while (pending && $realtime < deadline) begin
+      pending = 1'b0;
+      for (int c = 0; c < CHANNELS; c++) begin
+        f = u_host.channel_frame_at(c, index);
+        if (f >= 0 && u_host.outcome[f] == OUTCOME_PENDING) begin
+          pending = 1'b1;
+        end
+      end
+      if (pending) begin
+        #2000.0;
+      end
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      f = u_host.channel_frame_at(c, index);
+      if (f >= 0 && u_host.outcome[f] != OUTCOME_INTACT) begin
+        fail($sformatf("channel %0d frame %0d (%0d bytes) not received intact %s", c, index,
+                       u_host.frame_length[f], what));
+      end
+    end
+  endtask
+
+  task automatic wait_searching(input string what);
+    real deadline;
+    bit  searching;
+    deadline  = $realtime + 100000.0;
+    searching = 1'b0;
+    while (!searching && $realtime < deadline) begin
+      reg_read_burst(REG_CH_STATE, CHANNELS);
+      searching = 1'b1;
+      for (int c = 0; c < CHANNELS; c++) begin
+        searching = searching && read_buffer[c][1:0] == 2'd1;
+      end
+    end
+    if (!searching) begin
+      fail($sformatf("not every channel searching 100 us before %s", what));
+    end
+  endtask
+
+  // Four misframed slot sets at nominal clocks and one FIFO overflow, each
+  // with every channel searching and no frame on air. The chip may drop a
+  // few more samples around the flagged ones, but the frames that start
+  // after the host has cleared ERR_STATUS must all arrive intact.
+  task automatic recovery_test();
+    longint     first;
+    logic [7:0] value;
+    logic [7:0] expected;
+    real        frames_at;
+    real        cleared_at;
+    string      what;
+    wait (u_fe.streaming);
+    for (int k = 0; k < 5; k++) begin
+      wait_case_sample(RECOVERY_SAMPLES[k]);
+      if (k > 0) begin
+        wait_frame_set(k - 1, $realtime + 300000.0,
+                       $sformatf("after disturbance %0d", k - 1));
+      end
+      what = (k < 4) ? $sformatf("framing errors in slots 0x%04h", RECOVERY_SLOTS[k])
+                     : $sformatf("clk at %0.1f ns for %0.0f us", RECOVERY_SLOW_NS,
+                                 RECOVERY_SLOW_TIME_NS / 1000.0);
+      wait_searching(what);
+
+      // disturbance
+      if (k < 4) begin
+        first = u_fe.next_rise_cycle($realtime + 200.0);
+        while (first % 8 != 0) begin
+          first++;
+        end
+        u_fe.misframe(first, RECOVERY_SLOTS[k], 3'(1 + next_random() % 7));
+        wait_until(u_fe.rise_time(first + 20));
+        expected = 8'h01 << ERR_FE_FRAMING;
+      end else begin
+        @(posedge clk);
+        slow_half_ns = RECOVERY_SLOW_NS / 2.0;
+        #(RECOVERY_SLOW_TIME_NS);
+        @(posedge clk);
+        slow_half_ns = 0.0;
+        #1000.0;
+        expected = 8'h01 << ERR_FIFO_OVERFLOW;
+      end
+
+      // flag read and cleared ahead of the frames
+      reg_read(REG_ERR_STATUS, value);
+      $display("disturbance %0d at case sample %0d, %s: ERR_STATUS 0x%02h", k, case_sample(),
+               what, value);
+      if (value !== expected) begin
+        fail($sformatf("ERR_STATUS reads 0x%02h after %s, expected 0x%02h", value, what,
+                       expected));
+      end
+      reg_write(REG_ERR_STATUS, 8'hFF);
+      cleared_at = u_spi.byte_rise_ns[1];
+      frames_at  = u_fe.rise_time(u_fe.stream_first_cycle
+                                  + (RECOVERY_SAMPLES[k] + RECOVERY_LEAD) * CHANNELS);
+      if (frames_at - cleared_at < RECOVERY_CLEAR_MIN_NS
+          || frames_at - cleared_at > RECOVERY_CLEAR_MAX_NS) begin
+        fail($sformatf("ERR_STATUS cleared %0.1f us ahead of the frames after disturbance %0d",
+                       (frames_at - cleared_at) / 1000.0, k));
+      end
+    end
+    run_to_end();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // rst_n in a frame's STF, with fe_clk stopped through the reset
+  // --------------------------------------------------------------------------
+  // Each reset cuts the frames of one set in their STF. fe_clk stops
+  // inside the reset, the channels are enabled, and fe_clk starts again
+  // 50 us ahead of the next set, which must arrive intact without
+  // PHR_REJECTED. The three offsets from a rising fe_clk edge fall where
+  // acquisition is in the middle of a sample, with products in flight,
+  // which a reset must not carry over to the next sample.
+  task automatic reset_on_air_test();
+    longint     cycle;
+    real        fall;
+    logic [7:0] value;
+    for (int i = 0; i < 3; i++) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        u_host.may_skip[u_host.channel_frame_at(c, 2 * i)]  = 1'b1;
+        u_host.may_error[u_host.channel_frame_at(c, 2 * i)] = 1'b1;
+      end
+      wait (u_fe.position >= ON_AIR_CUTS[i] * CHANNELS);
+      if (i > 0) begin
+        wait_frame_set(2 * i - 1, $realtime, $sformatf("after reset %0d", i - 1));
+        reg_read(REG_ERR_STATUS, value);
+        if (value !== 8'h00) begin
+          fail($sformatf("ERR_STATUS reads 0x%02h after the frames that followed reset %0d",
+                         value, i - 1));
+        end
+      end
+
+      // rst_n, then fe_clk stopped
+      cycle = u_fe.next_rise_cycle($realtime + 1.0);
+      fall  = u_fe.rise_time(cycle) + ON_AIR_RESET_CLKS[i] * clk_period;
+      wait_until(fall);
+      rst_n = 1'b0;
+      reset_pulses++;
+      u_fe.paused = 1'b1;
+      #(RESET_MIN_NS + fe_period);
+      rst_n = 1'b1;
+      $display("rst_n at %0.3f us, %0.2f clk periods after a rising fe_clk edge, case sample %0d",
+               fall / 1000.0, ON_AIR_RESET_CLKS[i], ON_AIR_CUTS[i]);
+
+      // channels enabled, then fe_clk 50 us ahead of the next frames
+      first_write_after_reset(REG_CH_ENABLE, enabled);
+      configure_chip();
+      u_fe.seek(ON_AIR_RESUMES[i]);
+      u_fe.resume_clock(random_ns(fe_period));
+    end
+    run_to_end();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // MCS of frames dropped whole
+  // --------------------------------------------------------------------------
+  // With the host stalled, two MCS3 frames hold both frame-end records of
+  // the channel, so the MCS1 and MCS0 frames after them are dropped whole.
+  // CH_STATE must show the MCS of each dropped frame's PHR.
+  task automatic drop_mcs_test();
+    int         channel;
+    logic [7:0] value;
+    logic [7:0] state;
+    real        deadline;
+    channel = DROP_MCS_CHANNEL;
+    for (int k = 2; k < 4; k++) begin
+      u_host.may_skip[u_host.channel_frame_at(channel, k)] = 1'b1;
+    end
+    for (int drops = 1; drops <= 2; drops++) begin
+      deadline = $realtime + 6.0e6;
+      value    = 8'h00;
+      while (value != 8'(drops) && $realtime < deadline) begin
+        #20000.0;
+        reg_read(REG_DROPS, value);
+      end
+      reg_read(REG_CH_STATE + 7'(channel), state);
+      $display("DROPS %0d at case sample %0d, CH_STATE[%0d] 0x%02h", value, case_sample(),
+               channel, state);
+      if (value != 8'(drops)) begin
+        fail($sformatf("DROPS reads %0d, %0d frames were due to be dropped", value, drops));
+      end
+      if (state[1:0] != 2'd1 || state[3:2] != 2'(DROP_MCS_RATES[drops + 1])) begin
+        fail($sformatf("CH_STATE[%0d] reads 0x%02h after frame %0d was dropped, MCS%0d expected, searching",
+                       channel, state, drops + 1, DROP_MCS_RATES[drops + 1]));
+      end
+    end
+    reg_read(REG_ERR_STATUS, value);
+    if (value !== 8'h01 << ERR_FRAME_DROPPED) begin
+      fail($sformatf("ERR_STATUS reads 0x%02h after two frames were dropped whole", value));
+    end
+    u_host.stall = 1'b0;
+    run_to_end();
+    for (int k = 0; k < 4; k++) begin
+      if (u_host.outcome[u_host.channel_frame_at(channel, k)] != (k < 2 ? OUTCOME_INTACT
+                                                                         : OUTCOME_SKIPPED)) begin
+        fail($sformatf("channel %0d frame %0d delivered against the frame-end rule", channel, k));
+      end
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Longest PSDU
+  // --------------------------------------------------------------------------
+  // Two data symbols into the 2047-byte PSDU the channel must be receiving
+  // it at MCS3
+  task automatic longest_test();
+    wait (u_fe.streaming);
+    wait_case_sample(LONGEST_START + PSDU_FIRST_SAMPLE + 2 * SYMBOL_SAMPLES);
+    expect_reg(REG_CH_STATE + 7'(LONGEST_CHANNEL), 8'h0F, "CH_STATE in the longest PSDU");
+    run_to_end();
+  endtask
+
+  // --------------------------------------------------------------------------
   // Frames after the last reset must have arrived
   // --------------------------------------------------------------------------
   task automatic check_after_resets();
@@ -1746,7 +1971,7 @@ module bbrx_tb;
   function automatic int case_mcs(input string name, input int channel);
     int rates_mcs [0:CHANNELS-1] = '{0, 0, 0, 1, 1, 2, 2, 1};
     if (name == "workload" || name == "long" || name == "queued" || name == "short"
-        || name == "backlog") begin
+        || name == "backlog" || name == "on_air" || name == "longest") begin
       return 3;
     end
     if (name == "rates") begin
@@ -1851,6 +2076,26 @@ module bbrx_tb;
       end
       "full_framing", "slow_reset": begin
         enabled = 8'h00;
+      end
+      "recovery": begin
+        add_source("recovery", 0, 8'hFF);
+        poll_states = 1'b0;
+        fe_ppm      = 25.0;
+      end
+      "reset_on_air": begin
+        add_source("on_air", 0, 8'hFF);
+        poll_states = 1'b0;
+        fe_ppm      = -35.0;
+      end
+      "drop_mcs": begin
+        add_source("drop_mcs", 0, 8'hFF);
+        poll_states = 1'b0;
+        u_host.stall = 1'b1;
+        fe_ppm      = 10.0;
+      end
+      "longest": begin
+        add_source("longest", 0, 8'hFF);
+        fe_ppm = -45.0;
       end
       default: begin
         fail($sformatf("unknown test %s", test_name));
@@ -1980,6 +2225,22 @@ module bbrx_tb;
       end
       "slow_reset": begin
         slow_reset_test();
+      end
+      "recovery": begin
+        recovery_test();
+        final_checks(1'b1, 8'hFF);
+      end
+      "longest": begin
+        longest_test();
+        final_checks(1'b1, 8'hFF);
+      end
+      "reset_on_air": begin
+        reset_on_air_test();
+        final_checks(1'b0, 8'hFF);
+      end
+      "drop_mcs": begin
+        drop_mcs_test();
+        final_checks(1'b1, 8'hFF ^ (8'h01 << ERR_FRAME_DROPPED));
       end
       default: begin
         if (overflow_first) begin

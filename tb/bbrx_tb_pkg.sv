@@ -9,7 +9,7 @@ package bbrx_tb_pkg;
   // Sizes
   // --------------------------------------------------------------------------
   localparam int CHANNELS        = 8;
-  localparam int FE_WORDS        = 131072;
+  localparam int FE_WORDS        = 262144;
   localparam int EXPECTED_BYTES  = 65536;
   localparam int MAX_FRAMES      = 2048;
   localparam int MAX_CHAN_FRAMES = 512;
@@ -126,6 +126,43 @@ package bbrx_tb_pkg;
   // so that DROPS reaches its bit 4.
   localparam int         DROPPED_RESUME [0:7]    = '{5070, 5950, 0, 5260, 2990, 5440, 2720, 5140};
   localparam int         DROPS_NEEDED            = 16;
+
+  // recovery run: the front-end bus is disturbed at each of
+  // RECOVERY_SAMPLES, and a frame starts on every channel RECOVERY_LEAD
+  // samples later. RECOVERY_SLOTS gives the misframed slots of two rounds
+  // for the first four, bit 8 + s standing for slot s of the second round.
+  // The fifth overflows the FIFO with clk at RECOVERY_SLOW_NS for
+  // RECOVERY_SLOW_TIME_NS.
+  // ERR_STATUS is cleared RECOVERY_CLEAR_MIN_NS to RECOVERY_CLEAR_MAX_NS
+  // ahead of the frames.
+  localparam int          RECOVERY_SAMPLES [0:4] = '{60, 2176, 4289, 6403, 8519};
+  localparam int          RECOVERY_LEAD          = 130;
+  localparam logic [15:0] RECOVERY_SLOTS [0:3]   = '{16'h4026, 16'h4025, 16'h2013, 16'h8029};
+  localparam real         RECOVERY_SLOW_NS       = 15.0;
+  localparam real         RECOVERY_SLOW_TIME_NS  = 20000.0;
+  localparam real         RECOVERY_CLEAR_MIN_NS  = 20000.0;
+  localparam real         RECOVERY_CLEAR_MAX_NS  = 200000.0;
+
+  // reset_on_air run: rst_n falls at ON_AIR_CUTS, in the STF of a frame on
+  // every channel, ON_AIR_RESET_CLKS clk periods after a rising fe_clk
+  // edge. The bus resumes at case sample ON_AIR_RESUMES, 67 samples (50 us)
+  // ahead of the next frames.
+  localparam int          ON_AIR_CUTS [0:2]       = '{190, 3644, 7098};
+  localparam int          ON_AIR_RESUMES [0:2]    = '{1700, 5153, 8607};
+  localparam real         ON_AIR_RESET_CLKS [0:2] = '{8.25, 9.25, 10.25};
+
+  // drop_mcs run: MCS of the four frames on DROP_MCS_CHANNEL. The last two
+  // find both frame-end records in use.
+  localparam int          DROP_MCS_CHANNEL       = 3;
+  localparam int          DROP_MCS_RATES [0:3]   = '{3, 3, 1, 0};
+
+  // longest run: a 2047-byte MCS3 frame from case sample LONGEST_START on
+  // LONGEST_CHANNEL. Its PSDU starts after the preamble and three PHR
+  // symbols at depth 1.
+  localparam int          LONGEST_CHANNEL        = 5;
+  localparam int          LONGEST_START          = 40;
+  localparam int          SYMBOL_SAMPLES         = 160;
+  localparam int          PSDU_FIRST_SAMPLE      = 960 + 3 * SYMBOL_SAMPLES;
 
   // Data symbols of an MCS3 PSDU (96 data bits a symbol, 6 tail bits)
   function automatic int mcs3_symbols(input int length);

@@ -31,6 +31,9 @@ module fe_driver
   longint      inject_cycle;
   int          inject_count;
   bit          inject_all;
+  longint      misframe_first;
+  logic [15:0] misframe_slots;
+  logic [2:0]  misframe_tag;
   int          position;
   int          errors;
   logic [31:0] rng;
@@ -54,6 +57,9 @@ module fe_driver
     inject_cycle       = -1;
     inject_count       = 1;
     inject_all         = 1'b0;
+    misframe_first     = -1;
+    misframe_slots     = 16'h0000;
+    misframe_tag       = 3'd1;
     position           = 0;
     errors             = 0;
     rng                = 32'h1234_5678;
@@ -152,6 +158,22 @@ module fe_driver
     return rise_time(stream_end_cycle);
   endfunction
 
+  // The stream goes on from case sample `sample` in the next period, in
+  // the slot that the period carries
+  function automatic void seek(input int sample);
+    position = sample * 8 + int'(cycle % 8);
+  endfunction
+
+  // Framing errors in the slots of two rounds from cycle `first`, which
+  // starts a round: slot 0 gets a tag other than 0, the other slots
+  // fe_frame high
+  function automatic void misframe(input longint first, input logic [15:0] slots,
+                                   input logic [2:0] tag);
+    misframe_first = first;
+    misframe_slots = slots;
+    misframe_tag   = tag;
+  endfunction
+
   // --------------------------------------------------------------------------
   // Sample source
   // --------------------------------------------------------------------------
@@ -189,6 +211,13 @@ module fe_driver
     end
     if ((n >= inject_cycle && n < inject_cycle + inject_count) || (inject_all && slot != 0)) begin
       word[23] = 1'b1;
+    end
+    if (n >= misframe_first && n < misframe_first + 16 && misframe_slots[n - misframe_first]) begin
+      if (slot == 0) begin
+        word[22:20] = misframe_tag;
+      end else begin
+        word[23] = 1'b1;
+      end
     end
     return word;
   endfunction
