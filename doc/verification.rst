@@ -32,14 +32,16 @@ except in short phases at a 100 ns period that leave a backlog in the sample
 FIFO: 40 ``fe_clk`` periods in the ``stall`` run's register test (section
 3.1) and in the ``backlog`` run, and 5.5 ``fe_clk`` periods at six places
 in the ``workload`` run and three in the ``backlog`` run (section 3.5).
-The ``full_framing`` run holds it low for about 1.2 us six times, and the
-``slow_reset`` run runs it at 40 ns through five resets (section 3.7).
+The ``full_framing`` run holds it low for about 1.2 us six times, the
+``slow_reset`` run runs it at 40 ns through five resets (section 3.7), and
+the ``recovery`` run runs it at 15 ns for 20 us (section 3.8).
 ``fe_clk`` runs without jitter at 93.75 ns offset by -60 to +45 ppm, which
 differs between runs, and starts at a random phase. In the ``stall`` run it
 stops low inside the power-on reset and starts again 10 us after it
 (section 3.1), in the ``resets`` run it stops for 5 us ahead of
-``scan_en`` (section 3.3), and in the ``full_framing`` run for 2 us ahead
-of each phase (section 3.7). ``spi_sck`` runs at
+``scan_en`` (section 3.3), in the ``full_framing`` run for 2 us ahead
+of each phase (section 3.7), and in the ``reset_on_air`` run inside each
+of its three resets (section 3.10). ``spi_sck`` runs at
 10 MHz or slower (150 ns in the rates run) and only inside transfers. The
 three clocks are asynchronous to each other.
 
@@ -53,7 +55,9 @@ sequence. I, ``fe_tag`` and ``fe_frame`` change 2.5 to 19.5 ns after the rising
 edge and Q the same after the falling edge. From 2 ns after each edge until
 then the bus carries a random value, so that a capture on the wrong edge or
 too early reads garbage. A case word whose tag or frame bit does not match its
-slot stops the run.
+slot stops the run. The driver can put framing errors into chosen slots of two
+rounds (``fe_frame`` high in slots 1 to 7, a tag other than 0 in slot 0),
+and after a pause of ``fe_clk`` it can go on from a later case sample.
 
 1.3 Host model
 --------------
@@ -170,6 +174,19 @@ requirement or review finding that it covers.
                                      writes from 1 to 4 ``clk`` periods after
                                      ``rst_n`` ignored and the next one
                                      handled (section 3.7)
+   recovery     recovery (0-7)       four sets of misframed slots and one FIFO  interface 3, 5.2
+                                     overflow with every channel searching,
+                                     each followed by a frame on every channel
+                                     that must arrive intact (section 3.8)
+   longest      longest (5)          one MCS3 frame of 2,047 bytes, host        interface 6.1
+                                     ready, received intact (section 3.9)
+   reset_on_air on_air (0-7)         ``rst_n`` in the STF of eight frames with  interface 5.2, 7
+                                     ``fe_clk`` stopped through the reset,
+                                     three times; the next frames intact and
+                                     PHR_REJECTED never set (section 3.10)
+   drop_mcs     drop_mcs (3)         host stalled, an MCS1 and an MCS0 frame    interface 5.2, 6.2
+                                     dropped whole; CH_STATE shows the MCS of
+                                     each dropped PHR (section 3.11)
    ============ ==================== ========================================== ====================
 
 Every run except ``resets``, ``full_framing`` and ``slow_reset`` ends with
@@ -178,8 +195,10 @@ delivered (0 in the ``backlog`` run, whose lost frames are not dropped
 whole), no unexpected ERR_STATUS bit, an IRQ_STATUS bit for every channel that closed a frame intact or in
 error with ``irq`` high, ``irq`` high with each set IRQ_STATUS bit unmasked
 alone and low with all of them masked (ERR_MASK 0), and a clear of both
-status registers by writing ones. CH_STATE is polled every 200 us in the
-same runs and must show the case's MCS on a channel once a PHR has been accepted there. Cases on the same
+status registers by writing ones. The ``reset_on_air`` run leaves out FRAMES
+and DROPS, which its resets clear. CH_STATE is polled every 200 us in the
+workload, rates, stall, backlog and longest runs and must show the case's
+MCS on a channel once a PHR has been accepted there. Cases on the same
 channels are played side by side by moving one of them to other channels
 (section 4).
 
@@ -543,6 +562,63 @@ all seven runs passed. While they were written, a FIFO model that left out
 the sample held over the pause expected 0x03 for sample 8 and failed on
 that phase, which shows that the check tells the two outcomes apart.
 
+3.8 Recovery from front-end disturbances
+----------------------------------------
+
+The ``recovery`` run enables every channel and disturbs the front-end bus
+five times while every channel is searching and no frame is on air. The
+first four disturbances are framing errors in the slots of one round and
+of the round after it, at nominal clocks. The slot sets are {1, 2, 5} and
+6 of the next round, {0, 2, 5} and 6, {0, 1, 4} and 5, and {0, 3, 5} and 7.
+Slots 1 to 7 carry ``fe_frame`` high with their own tag, and slot 0 carries a
+random tag other than 0. ERR_STATUS must then read FE_FRAMING alone. The
+fifth runs ``clk`` at 15 ns for 20 us, which overflows the sample FIFO, and
+ERR_STATUS must read FIFO_OVERFLOW alone. The host clears ERR_STATUS, and
+the testbench requires the clear to fall 20 to 200 us ahead of the next
+frames. One frame then starts on every channel (MCS1 to MCS3, 1 to 30
+bytes, at most three data symbols), and all eight must arrive intact
+before the next disturbance. The run does not require that only the
+flagged samples are lost, because the chip may drop more samples in the
+two rounds after them to keep five samples of other channels between two
+samples of one channel.
+
+3.9 Longest PSDU
+----------------
+
+The ``longest`` run sends one MCS3 frame with a PSDU of 2,047 bytes at
+``CTRL.DEPTH`` 0 on channel 5, at 40 dB SNR, with the host always ready.
+Two data symbols into the PSDU, CH_STATE of the channel must read 0x0F
+(receiving the PSDU at MCS3), and the frame must arrive intact. The frame
+lasts 21.6 ms on air, so this run is the longest of the testbench.
+
+3.10 Reset in the STF with the front-end clock stopped
+------------------------------------------------------
+
+The ``reset_on_air`` run plays one-symbol MCS3 frames on every channel and
+asserts ``rst_n`` about 150 samples into their STF, 8.25, 9.25 and 10.25 ``clk``
+periods after a rising edge of ``fe_clk`` in its three resets. ``fe_clk``
+stops after the period under way, and ``rst_n`` is held low for 200 ns and
+one ``fe_clk`` period. After ``rst_n`` rises, the first access writes
+CH_ENABLE 0xFF, and ``fe_clk`` then starts again 50 us ahead of the next
+set of one-symbol MCS3 frames, one on every channel. The cut frames may be
+lost. Every frame of the next set must arrive intact before the following
+reset, and ERR_STATUS must read 0, so PHR_REJECTED is never set. In trial
+builds that probed acquisition (``build/trial_probe``), these three offsets
+fell in steps 3 to 6 of its sample slot, where products of its multiplier
+pipeline are in flight (section 6.4).
+
+3.11 MCS of frames dropped whole
+--------------------------------
+
+The ``drop_mcs`` run holds ``host_ready`` low from the start and plays four
+frames on channel 3: two MCS3 frames, which the chip decodes into the ring
+and whose frame ends it holds, then an MCS1 frame and an MCS0 frame of one
+byte, whose PHRs pass while both frame-end records are in use. When DROPS
+reads 1, CH_STATE of the channel must read 0x05 (searching, MCS1), and when
+it reads 2, 0x01 (searching, MCS0). ERR_STATUS must then read FRAME_DROPPED
+alone. The host is released, the two MCS3 frames must arrive intact, and
+the dropped frames must not arrive.
+
 4 Cases
 =======
 
@@ -574,6 +650,14 @@ The backlog case holds one MCS3 frame on each channel, 8 to 24 bytes on the
 even channels and 4 to 10 bytes on the odd ones. The samples of the overflow
 and of the backlogs are set in both ``model/gen_cases.py``, which checks that
 every frame is in the STF, LTF or PHR there, and the testbench.
+
+The recovery, on_air, drop_mcs and longest cases have no frame with a noise
+burst. The case samples at which the testbench disturbs the bus
+(recovery), cuts the frames and resumes the bus (on_air), and the channels
+and rates of the other two are set in both ``model/gen_cases.py`` and the
+testbench. The generator checks that every set of frames in the recovery
+and on_air cases ends before the next disturbance or cut. The longest case
+holds 29,000 samples per channel, so the driver takes up to 262,144 words.
 
 4.1 Frames with bit errors
 --------------------------
@@ -637,7 +721,7 @@ The following is not covered by this testbench.
 - ``CH_RESTART`` writes that extend a restart in progress, the ``STF_THRESH``
   detection level and OVERRUN are not provoked. PHR_REJECTED is set only by
   the frames lost in the backlog run's overflow, where it is allowed and not
-  required.
+  required. The ``reset_on_air`` run requires it to stay clear.
 - Frames with bit errors (section 4.1) check the decoded bits only where
   the chain and the chip agree by construction, without a timing slip. A
   change that alters a soft value is caught only if it moves a decision of
@@ -657,9 +741,9 @@ The following is not covered by this testbench.
   are checked at ``clk`` periods of 40 and 7.5 ns only (``slow_reset`` run,
   section 3.7). No transfer starts 4 to 8 ``clk`` periods after ``rst_n``
   rises, where the interface leaves the outcome undefined.
-- FRAMES reaches 2 at most, so its upper bits are not checked. DROPS
-  reaches 16 in the ``stall`` run (section 3.2), so its bits 5 to 7 are not
-  checked.
+- FRAMES reaches 5 at most (``recovery`` run), so its upper bits are not
+  checked. DROPS reaches 16 in the ``stall`` run (section 3.2), so its bits
+  5 to 7 are not checked.
 - A data symbol never waits for its channel's PHR, so the scheduler's hold of
   such a symbol and the symbols that it discards after a short frame are not
   exercised. In every run the PHR was accepted at least 10,500 ``clk`` cycles
@@ -671,6 +755,13 @@ The following is not covered by this testbench.
   channels that it serves. The ``stall`` run fixes its assignment after the
   register test (section 3.1); the other runs take theirs from the samples
   dropped since their last reset.
+- The ``reset_on_air`` run cuts acquisition's slot at three fixed offsets
+  from a rising ``fe_clk`` edge. On the RTL of commit ce09a34, trials with
+  seeds 1 to 5 lost a frame after the first two of them and showed the
+  fault after the third with seeds 1 and 3 only. A trial at 8.75, 9.75 and
+  10.75 ``clk`` periods with seed 2 lost no frame, so whether a cut leaves
+  a harmful product depends on more than the step of the slot (section
+  6.4). The run's own seed is 1.
 - A restart between two chunks of an open frame is made on purpose only on
   channel 5 (rates run), so the header-only error chunk that ends such a
   frame is checked on that channel alone.
@@ -1238,3 +1329,62 @@ Note that the first fault was at first reported as a frame closed intact
 with wrong bytes. The host model had compared channel 0's second frame with
 the lost first one, and a trial with a probe on the decoder's PHR results
 showed the loss.
+
+6.4 Runs against the RTL before commit df393c3
+----------------------------------------------
+
+The ``recovery``, ``longest``, ``reset_on_air`` and ``drop_mcs`` runs
+(sections 3.8 to 3.11) cover four faults that commit df393c3 mended in
+``fe_rx``, ``sched``, ``acq`` and ``sched_chan``. Each was run with the
+testbench of this commit on the RTL of commit ce09a34 and on that of
+df393c3, with ``signoff run signoff/bbrx_chip.toml --only bench -j 2``
+into ``build/final_old`` and ``build/final_new``. The failing runs stop at
+their first error, so their run times come from repeating the command
+line beside each log. The results are given below.
+
+.. table:: New runs on the RTL before and after the mends
+
+   ============ ======= ========================================== ========= ========
+   Run          RTL     Result                                     Simulated Run time
+   ============ ======= ========================================== ========= ========
+   recovery     ce09a34 fails at 1.95 ms: channel 0 frame 0 not    1.95 ms   5.4 s
+                        received after the first slot set
+   recovery     df393c3 passes: ERR_STATUS 0x02 after each slot    8.07 ms   31.9 s
+                        set, 0x01 after the overflow, 40 of 40
+                        frames intact
+   longest      ce09a34 fails at 1.37 ms: CH_STATE[5] reads 0x0D   1.37 ms   3.7 s
+                        (searching) in the PSDU
+   longest      df393c3 passes: 2,047 bytes intact in 128 chunks   21.73 ms  80.7 s
+   reset_on_air ce09a34 fails at 1.62 ms: channel 0 frame 1 not    1.62 ms   4.8 s
+                        received after the first reset
+   reset_on_air df393c3 passes: 24 of 24 frames after the resets   4.49 ms   18.2 s
+                        intact, ERR_STATUS 0x00
+   drop_mcs     ce09a34 fails at 3.62 ms: CH_STATE[3] reads 0x0D   3.62 ms   9.2 s
+                        after the MCS1 frame was dropped
+   drop_mcs     df393c3 passes: CH_STATE[3] 0x05 at DROPS 1,       4.93 ms   20.5 s
+                        0x01 at DROPS 2, ERR_STATUS 0x20
+   ============ ======= ========================================== ========= ========
+
+The seven earlier runs pass on both RTLs. In trial copies of the
+``recovery`` run on the RTL of commit ce09a34 with each of the other four
+disturbances placed first (``build/trial_order``), every one of them lost
+channel 0's next frame, so each disturbance alone shows the fault. The
+three offsets of the ``reset_on_air`` run were chosen in trial builds
+(``build/trial_probe``) that printed acquisition's slot step at the reset.
+The slot starts 4 to 5 ``clk`` periods after a rising ``fe_clk`` edge and
+runs one step a period. On the RTL of commit ce09a34, in trial copies that
+went on after an error (``build/trial_cut``), resets 5.25, 6.25, 7.25,
+7.75, 11.25 and 12.25 periods after the edge lost no frame. Resets 8.25
+and 9.25 periods after it lost channel 0's next frame with seeds 1 to 5,
+the first of them with PHR_REJECTED set. A reset 10.25 periods after it
+lost the frame or set PHR_REJECTED with seeds 1 and 3, and did neither
+with seeds 2, 4 and 5 (section 5).
+
+The eleven runs simulate 63.5 ms, of which the new runs add 39.2 ms. In
+``build/final_new`` the check's total was 246 s, against 90 s for the seven
+earlier runs (``build/base_bench``) on the same machine, where a placement
+run was using most of the cores and the earlier runs took two to three
+times their times of section 6. The ``longest`` run alone takes 80.7 s,
+because its frame lasts 21.6 ms on air, so the bench is far above the 40 s
+that the check advises, and the mutant and gate-level checks will take
+longer in proportion.
