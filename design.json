@@ -89,9 +89,7 @@
       "+test=full_framing",
       "+test=slow_reset",
       "+test=recovery",
-      "+test=longest",
-      "+test=reset_on_air",
-      "+test=drop_mcs"
+      "+test=reset_on_air"
     ]
   },
   "spec": "doc/spec.rst",

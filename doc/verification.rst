@@ -129,7 +129,14 @@ The checks below apply in every run. Any violation ends the run.
 ======
 
 The runs are listed below with what each checks beyond section 2 and the
-requirement or review finding that it covers.
+requirement or review finding that it covers. The ``longest`` and
+``drop_mcs`` runs are not in the bench list of design.json, because the
+sign-off's gate-level simulation and mutants repeat every listed run many
+times and these two take about 100 s together. They are run by hand with
+the bench that ``signoff run signoff/bbrx_chip.toml --only bench`` builds
+(``bench/obj/bench +test=longest +period_ns=7.5`` in its output folder).
+The scheduler's unit bench covers their two faults in its ``max_length``
+and ``ch_state`` runs (doc/unit_ctrl.rst section 7).
 
 .. table:: Runs
 
