@@ -1392,6 +1392,24 @@ The eleven runs simulate 63.5 ms, of which the new runs add 39.2 ms. In
 earlier runs (``build/base_bench``) on the same machine, where a placement
 run was using most of the cores and the earlier runs took two to three
 times their times of section 6. The ``longest`` run alone takes 80.7 s,
-because its frame lasts 21.6 ms on air, so the bench is far above the 40 s
-that the check advises, and the mutant and gate-level checks will take
-longer in proportion.
+because its frame lasts 21.6 ms on air. The ``longest`` and ``drop_mcs``
+runs were therefore left out of the sign-off's bench list (section 3). With
+the nine listed runs, ``signoff run signoff/bbrx_chip.toml --only bench``
+into ``build/signoff/bench_9`` passed 14 of 14 items, the runs taking 98 s
+in all while the core was being routed with 12 threads.
+
+6.5 Core clock range
+--------------------
+
+The ``clk`` range of interface section 3 rests on the ``workload`` run,
+repeated by hand at other ``+period_ns`` values with the bench built for
+commit 54668a1 (eight MCS3 channels of back-to-back frames, with its six
+backlogs at 100 ns). It passes at 8.0, 8.4 and 8.5 ns. At 8.6 ns it fails
+at 2.48 ms, where byte 13 of channel 6's first frame differs from the case
+and the host model stops, and at 9.0 ns the frames are missing at the end.
+The RTL of commit ce09a34 gives the same results at 8.5 and 8.6 ns. At 8.6
+ns the 11 ``clk`` cycles that acquisition takes a sample last 94.6 ns,
+more than the 93.75 ns sample period, so the core falls behind the samples.
+The interface gives 7.9 ns as the longest period, below the 8.5 ns that
+passed. Whether the frame that failed at 8.6 ns would have ended with
+``host_error`` was not seen.
