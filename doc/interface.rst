@@ -240,9 +240,9 @@ lost, or rejected with ``PHR_REJECTED``. Rarely it is delivered without an
 error but with wrong bytes, so the host must check the frame check sequence
 of every PSDU.
 
-On noise alone, at the reset value of ``STF_THRESH``, a channel detects an STF
-falsely at most about twice in 10,000,000 samples (7.5 s) at noise levels from
-0.5 to 6 LSB RMS, as estimated on the bit-exact model. Such a detection
+On noise alone, at the reset value of ``STF_THRESH``, the bit-exact model of
+a channel detected an STF falsely at most twice in 10,000,000 samples (7.5 s)
+at noise levels from 0.5 to 6 LSB RMS. Such a detection
 usually ends with ``PHR_REJECTED``, and rarely its PHR passes the check and
 noise is delivered as a frame. The channel is busy for up to 1.3 ms after a
 false detection, so a frame that starts on it in that time can be lost.
