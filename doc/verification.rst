@@ -1007,6 +1007,17 @@ and 34 minutes with ``-j 2``). A fifth round added the ``full_framing`` and
    core   control logic    2 proved, redrawn        14 of 20  15 of 20   15 of 20  15 of 20  15 of 20  15 of 20  14
    ====== ================ ======================== ========= ========== ========= ========= ========= ========= ========
 
+On the RTL of commit 54668a1, with the nine runs of section 3, the chip
+check of a CI rehearsal of commit 8086bd3 (``make test``, 18 minutes for
+the mutants on a loaded machine) caught 24 of 30 and 15 of 20. The sixth
+survivor is mutant 3, which inverts ``~after_q[b][r]`` in the crossbar
+arbiter's ``bank_ahead``. On the RTL of commit ce09a34, which has the same
+arbiter, the check proved it equivalent and drew another mutant
+(``signoff run --only mutants`` into ``build/signoff/mut_old`` of a clone
+at that commit, 25 of 30 caught). On the newer RTL its proof did not
+finish, so it counts as a survivor. The other survivors are those of the
+table below.
+
 The columns give the first round, the frames with bit errors (section 4.1)
 and the second to fifth rounds. In the fifth round core mutant 24 fell to
 the ``slow_reset`` run. Its first stage of the ``spi_cs_n`` synchronizer is
