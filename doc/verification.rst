@@ -1407,7 +1407,7 @@ because its frame lasts 21.6 ms on air. The ``longest`` and ``drop_mcs``
 runs were therefore left out of the sign-off's bench list (section 3). With
 the nine listed runs, ``signoff run signoff/bbrx_chip.toml --only bench``
 into ``build/signoff/bench_9`` passed 14 of 14 items, the runs taking 98 s
-in all while the core was being routed with 12 threads.
+in all beside a global route of the core.
 
 6.5 Core clock range
 --------------------

@@ -14,6 +14,24 @@ registers and macros carry their unit in their names; every other cell
 takes the unit most common among the cells it connects to, so the unit
 areas are an estimate from connectivity.
 
+**RTL mended after release 1.0; its layout is not finished.** The RTL
+of this commit (last changed in commit 54668a1) mends four faults of
+release 1.0's RTL: the front-end guard could settle into taking every
+other sample after misframed or lost samples, PSDUs of 2,044 to 2,047
+bytes were lost, a reset inside an acquisition slot could make a channel
+detect a false STF, and `CH_STATE` kept the MCS of the last received
+frame when a frame was dropped. Each has a test that fails on the
+earlier RTL and passes now: the chip bench's recovery and reset_on_air
+runs, the scheduler unit bench's phr_length, max_length and ch_state
+runs, and the chip runs longest and drop_mcs, run by hand
+(doc/verification.rst sections 3.8 to 3.11 and 6.4, doc/unit_ctrl.rst
+section 7). The sign-off settings name only the registers that
+synthesis merges. The layout of this RTL, run R14, was started with the
+release flow and STAGE_REACHED (runs/route_r14.rst). It is not signed
+off; `make signoff` on this commit builds and signs it off from the
+start. Every layout and sign-off figure below is release 1.0's, for the
+RTL of commit 83bddc5, unless a row names another run.
+
 **Release 1.0, not signed off.** Release 1.0 is the commit that adds
 runs/release_1_0.rst; its flow, RTL (frozen at 83bddc5), constraints and
 sign-off settings are those of commit 8bae7a8. `make signoff
@@ -90,10 +108,10 @@ run repeated R12J's databases and sign-off figures exactly
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sustained PSDU throughput, 8 channels at MCS3 | at least 6,400 kb/s | 6,400 kb/s, 16 of 16 frames intact, with six sample backlogs | chip bench run workload, RTL 83bddc5 |
-| Every MCS, both depths, resets, back-pressure, FIFO overflow | frames intact or ended as specified | 7 of 7 bench runs pass at both levels, with the framing and reset runs of interface sections 3 and 7 | `signoff run --only bench,mutants` (build/h_bench2/chip, build/h_bench2/core), commit 7183748 |
-| Bench time | under 40 s | chip 37.99 s at a load average of about 3.4, core 36.06 s at about 2.6; 49.4 s for the chip while two routing runs took ten cores | build/h_bench2/chip, build/h_bench2/core, build/h_bench/bench_now |
-| Coverage | 90% of lines and branches | 98.95% of lines (3,757 of 3,797), 98.24% of branches (1,503 of 1,530) | `signoff run --only coverage`, build/h_bench2/chip, commit 7183748; in CI since commit aa2bede |
-| Mutants caught | 26 of 30 and 14 of 20 | chip 25 of 30 and 15 of 20 (survivors without an effect at the pins, doc/verification.rst section 6.2); core 27 of 30 and 15 of 20 | build/h_mut/chip (commit 87a356b); core: R12J complete core run |
+| Every MCS, both depths, resets, back-pressure, FIFO overflow, misframed slots, a reset inside a sample slot | frames intact or ended as specified | 9 of 9 bench runs pass at the chip level, the recovery and reset_on_air runs included; the longest (2,047-byte MCS3 PSDU) and drop_mcs runs pass when run by hand (doc/verification.rst section 6.4) | `signoff run --only bench` (build/signoff/bench_9), commit 87f81dc; CI rehearsal of 8086bd3 |
+| Bench time | under 40 s | chip 98 s for the nine runs beside the core's global route, 103 s in a CI rehearsal (not met; 66 to 79 s for the seven runs of release 1.0 on this machine) | build/signoff/bench_9, CI rehearsal of commit 8086bd3 |
+| Coverage | 90% of lines and branches | 98.95% of lines (3,764 of 3,804), 98.31% of branches (1,508 of 1,534) | CI rehearsal of commit 8086bd3 (`make test`) |
+| Mutants caught | 26 of 30 and 14 of 20 | chip 24 of 30 and 15 of 20 on the mended RTL (survivors without an effect at the pins, and arbiter mutant 3, proved equivalent on the earlier RTL and undecided now; doc/verification.rst section 6.2); core 27 of 30 and 15 of 20 on release 1.0 | CI rehearsal of commit 8086bd3; core: R12J complete core run |
 | Bank read, grant to data | at most 4 cycles, every bank | exactly 4 cycles from the crossbar's grant, every bank and requestor | tb/unit/xbar_tb.sv, 6 runs |
 | Setup, slow corner, 5% OCV | not negative | R12J: core +0.024 ns, chip +0.426 ns, both modes. R12 (before the ECO): core -0.342 ns (24 endpoints, bank read hops), irq -0.010 ns | R12J `signoff run --only slack,clocks,electrical` (build/signoff/r12j_core_t, r12j_chip_t2) and its complete core run; R12 |
 | Hold, slow and fast | not negative | R12J: core +0.050 ns, chip +0.104 ns, both modes (R12I: +0.042 ns, +0.093 ns). R12: core -0.175 ns at slow, -0.051 ns at fast | R12J, as above; R12I; R12 |
@@ -190,11 +208,14 @@ counts as signed off.
   global route at the inner corner of the east bank pair (run R10); the
   read hops are closed by the ECO's sizing instead (worst return slack
   +0.004 ns).
-- Chip mutants: 25 of 30 against 26. The five survivors have no effect at
-  the pins that the specification defines (doc/verification.rst section
-  6.2), so no bench check can catch them.
-- Bench time is within 40 s only on a lightly loaded machine (49.4 s
-  beside two routing runs).
+- Chip mutants: 24 of 30 against 26 on the mended RTL. Five survivors have
+  no effect at the pins that the specification defines (doc/verification.rst
+  section 6.2), so no bench check can catch them; the sixth, arbiter mutant
+  3, was proved equivalent on the earlier RTL and is undecided now.
+- Bench time: the nine listed runs take 98 to 103 s, against the 40 s
+  that the sign-off advises for gate-level simulation and mutants; the
+  recovery and reset_on_air runs added about 30 s, and the longest and
+  drop_mcs runs (about 100 s together) are run by hand only.
 - Size: about 2.7 times the planned cell count; the core is 2,068 um tall
   at 52% instead of the planned 1,310 um, and the chip die grows with it.
 - The option-1 rules listed as assumed in doc/model.rst section 7 have not
