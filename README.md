@@ -27,9 +27,13 @@ runs, and the chip runs longest and drop_mcs, run by hand
 (doc/verification.rst sections 3.8 to 3.11 and 6.4, doc/unit_ctrl.rst
 section 7). The sign-off settings name only the registers that
 synthesis merges. The layout of this RTL, run R14, was started with the
-release flow and STAGE_REACHED (runs/route_r14.rst). It is not signed
-off; `make signoff` on this commit builds and signs it off from the
-start. Every layout and sign-off figure below is release 1.0's, for the
+release flow. Placement and the clock tree passed, and its global route
+was still in the router's overflow rounds for the data nets after 2 h 30
+min when this commit was made; a probe with three rounds overflowed over
+the bank macros (runs/route_r14.rst). It is not signed off; `make
+signoff` on this commit builds and signs it off from the start. The
+flow's ECO stage (flow/bbrx_core/eco.tcl) is generic, so no ECO script
+or patch is tied to release 1.0's layout. Every layout and sign-off figure below is release 1.0's, for the
 RTL of commit 83bddc5, unless a row names another run.
 
 **Release 1.0, not signed off.** Release 1.0 is the commit that adds
@@ -173,6 +177,10 @@ counts as signed off.
 
 ## Open items
 
+- Run R14, the layout of the mended RTL, has not passed global route:
+  its data nets cross the bank macros, and the cause is not known yet.
+  Until it is laid out and signed off at both levels, the sign-off
+  figures of this README are release 1.0's.
 - The core's rtl check fails 63 registers of u_deint and u_eq on the
   layouts of R12, R12I and R12J while it passes on R9b's layout of the same
   synthesis netlist, whose registers have the same next-state logic. With
