@@ -102,6 +102,36 @@ where only the upper layers are free. Three rounds are far fewer than the
 stage's 50, so the probe shows where the demand is, not that the stage
 will fail.
 
+The placement explains the demand. The release RTL (commit ce09a34) was
+placed again by the same flow on this machine (clone at ce09a34, build
+folder /var/cache/bbrx/old_synth). It reproduced run R9b's placement
+figures (setup -0.211 ns, TNS -7.087, hold -0.686 ns), on which R11, R12
+and release 1.0 stand. Its registers, compared by name with R14's, show
+that the few changed gates moved the global placement to another
+arrangement of the units:
+
+.. table:: Mean register position by unit, release RTL and R14 (um)
+
+   ============= ========= ============ ============ =========
+   Unit          Registers Release x, y R14 x, y     Mean move
+   ============= ========= ============ ============ =========
+   ``u_acq``     3,889     902, 913     1,638, 681   1,052
+   ``u_host_tx`` 476       2,030, 331   955, 793     1,539
+   ``u_vit``     2,704     1,289, 397   787, 353     764
+   ``u_sched``   901       335, 387     295, 771     483
+   ``u_xbar``    1,771     1,227, 1,321 1,082, 1,301 361
+   ``u_eq``      1,586     1,687, 1,573 1,601, 1,604 213
+   ``u_fft``     1,212     1,152, 1,783 1,065, 1,804 193
+   ============= ========= ============ ============ =========
+
+Acquisition moved from the west half to the east half and the host
+transmitter from the south-east corner, next to the host port's pins, to
+the middle of the core. Their nets to the banks, the hub and the pins now
+cross the macro rows, where only the upper layers are free, and the host
+outputs start the tree stage at -1.10 ns. A layout of a small RTL change
+should therefore start from the release placement, with the new and
+changed cells placed incrementally, instead of a fresh global placement.
+
 3 Sign-off
 ==========
 
@@ -129,9 +159,9 @@ route when the records were written. The RTL's own checks ran as follows.
 - Global route, detailed route, the ECO and its hold pass, the chip and
   both sign-offs of R14 have not run to the end. ``make signoff`` on this
   commit builds them from the start.
-- Why the data nets of R14's placement cross the bank macros, where
-  release 1.0's did not overflow, is not known. A comparison with a
-  placement of the release RTL by the same flow (about 26 minutes on this
-  machine) would show which nets moved.
+- R14's global placement put acquisition and the host transmitter
+  elsewhere than release 1.0's (section 2). A placement that starts from
+  the release positions and places only the new and changed cells has not
+  been written or tried.
 - The rtl check with the new ``[[retimed]]`` list, and whether it still
   fails the 63 registers of release 1.0, needs R14's final netlist.
