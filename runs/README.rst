@@ -90,9 +90,10 @@ timer, not a sign-off figure.
    R14  clock tree and hold repair                clock tree   -1.281  -49.1     -0.047  not run  n/a 60.5%
    R14  global route, data nets after clocks      global route not run not run   not run running  n/a over 2 h 30 min in overflow rounds
    R14P probe on R14's tree, 3 rounds             global route not run not run   not run 10,087   n/a over the bank macros
+   RELP probe on the release tree, 3 rounds       global route not run not run   not run 11,580   n/a over the bank macros
    ==== ========================================= ============ ======= ========= ======= ======== === =========================
 
-Run REL, release 1.0 (``make signoff`` on a clean clone of commit 8bae7a8), is described in release_1_0.rst. Runs R14 and R14P are described in route_r14.rst. Runs R10a, R10 and R11 are described in route_r10.rst, runs R12 and R12E to R12J in route_r12.rst, trials C3b, R13, R13D and R13B in clock_trial.rst (the WNS of R12F, R12G, R12I and R12J at GDS is on the host outputs, which the flow's two-corner session reads low; their worst other setup figure is a func-mode scan input path, -0.107 to -0.111 ns, that sign-off passes, and sign-off passes setup and hold on R12I and R12J). Run R6 is described in route_r6.rst, runs R7b to R7g in route_r7.rst,
+Run REL, release 1.0 (``make signoff`` on a clean clone of commit 8bae7a8), is described in release_1_0.rst. Runs R14, R14P and RELP are described in route_r14.rst. Runs R10a, R10 and R11 are described in route_r10.rst, runs R12 and R12E to R12J in route_r12.rst, trials C3b, R13, R13D and R13B in clock_trial.rst (the WNS of R12F, R12G, R12I and R12J at GDS is on the host outputs, which the flow's two-corner session reads low; their worst other setup figure is a func-mode scan input path, -0.107 to -0.111 ns, that sign-off passes, and sign-off passes setup and hold on R12I and R12J). Run R6 is described in route_r6.rst, runs R7b to R7g in route_r7.rst,
 runs R8a to R8c in route_r8.rst and runs R9a to R9E in route_r9.rst (R9b
 is the layout of record; its WNS at GDS is on the host outputs, which the
 flow's two-corner session reads about 1 ns low). Runs G2, G2D and R5 are described in route_second.rst (G2D's figures are the

@@ -97,18 +97,23 @@ left 10,087 overflows in 6,960 gcells:
 
 Almost every overflowing gcell lies over a bank macro, in vertical
 stripes, most densely over the lowest bank of the east row
-(runs/congestion_r14_probe.png). Data nets therefore cross the macro rows,
-where only the upper layers are free. Three rounds are far fewer than the
-stage's 50, so the probe shows where the demand is, not that the stage
-will fail.
+(runs/congestion_r14_probe.png). The same probe on the release RTL's
+placement and tree, rebuilt on this machine (below), overflowed as much:
+11,580 overflows in 8,031 gcells (Metal4 8,482, Metal2 2,501, Metal3 568,
+Metal5 29), also over the macros but most densely over the lowest bank of
+the west row (runs/congestion_rel_probe.png). That placement passes the
+stage with its 50 rounds in 33 minutes, so three rounds do not tell the
+two apart, and the probe does not explain R14's long global route. It
+only shows that the densest stripes follow acquisition's registers.
 
-The placement explains the demand. The release RTL (commit ce09a34) was
-placed again by the same flow on this machine (clone at ce09a34, build
-folder /var/cache/bbrx/old_synth). It reproduced run R9b's placement
-figures (setup -0.211 ns, TNS -7.087, hold -0.686 ns), on which R11, R12
-and release 1.0 stand. Its registers, compared by name with R14's, show
-that the few changed gates moved the global placement to another
-arrangement of the units:
+The release RTL (commit ce09a34) was placed again by the same flow on
+this machine (clone at ce09a34, build folder /var/cache/bbrx/old_synth).
+It reproduced run R9b's placement figures (setup -0.211 ns, TNS -7.087,
+hold -0.686 ns), on which R11, R12 and release 1.0 stand, and its tree
+gave R12's tree-stage figures (setup -0.769 ns, TNS -11.6, hold -0.116 ns
+fast). Its registers, compared by name with R14's, show that the few
+changed gates moved the global placement to another arrangement of the
+units:
 
 .. table:: Mean register position by unit, release RTL and R14 (um)
 
@@ -126,11 +131,12 @@ arrangement of the units:
 
 Acquisition moved from the west half to the east half and the host
 transmitter from the south-east corner, next to the host port's pins, to
-the middle of the core. Their nets to the banks, the hub and the pins now
-cross the macro rows, where only the upper layers are free, and the host
-outputs start the tree stage at -1.10 ns. A layout of a small RTL change
-should therefore start from the release placement, with the new and
-changed cells placed incrementally, instead of a fresh global placement.
+the middle of the core, away from the host port's pins, and the host
+outputs start the tree stage at -1.10 ns. Whether the new arrangement is
+what keeps the global route in its overflow rounds has not been shown. A
+layout of a small RTL change can start from the release placement, with
+the new and changed cells placed incrementally, instead of a fresh global
+placement, which keeps the arrangement that is known to route.
 
 3 Sign-off
 ==========

@@ -29,9 +29,9 @@ section 7). The sign-off settings name only the registers that
 synthesis merges. The layout of this RTL, run R14, was started with the
 release flow. Placement and the clock tree passed, and its global route
 was still in the router's overflow rounds for the data nets after 2 h 30
-min when this commit was made; a probe with three rounds overflowed over
-the bank macros, because its placement moved acquisition and the host
-transmitter far from their release positions (runs/route_r14.rst). It is not signed off; `make
+min when this commit was made, against 33 min for release 1.0. Its
+placement moved acquisition and the host transmitter far from their
+release positions (runs/route_r14.rst). It is not signed off; `make
 signoff` on this commit builds and signs it off from the start. The
 flow's ECO stage (flow/bbrx_core/eco.tcl) is generic, so no ECO script
 or patch is tied to release 1.0's layout. Every layout and sign-off figure below is release 1.0's, for the
@@ -178,14 +178,15 @@ counts as signed off.
 
 ## Open items
 
-- Run R14, the layout of the mended RTL, has not passed global route:
-  its data nets cross the bank macros. Its fresh global placement put
-  acquisition in the east half and the host transmitter in the middle of
-  the core, about 1 and 1.5 mm from their places in release 1.0's
-  placement (runs/route_r14.rst section 2), so the layout of this small
-  RTL change should start from the release placement. Until it is laid
-  out and signed off at both levels, the sign-off figures of this README
-  are release 1.0's.
+- Run R14, the layout of the mended RTL, has not passed global route.
+  Its fresh global placement put acquisition in the east half and the
+  host transmitter in the middle of the core, about 1 and 1.5 mm from
+  their places in release 1.0's placement (runs/route_r14.rst section 2).
+  A probe of three routing rounds overflows over the bank macros on both
+  placements alike, so the cause of the long route is not shown. Starting
+  the layout of this small RTL change from the release placement would
+  keep an arrangement known to route. Until it is laid out and signed off
+  at both levels, the sign-off figures of this README are release 1.0's.
 - The core's rtl check fails 63 registers of u_deint and u_eq on the
   layouts of R12, R12I and R12J while it passes on R9b's layout of the same
   synthesis netlist, whose registers have the same next-state logic. With
