@@ -91,9 +91,10 @@ output changes only at the ``clk`` edge at which ``host_clk`` falls. The chip
 samples ``host_ready`` at the ``clk`` edge at which ``host_clk`` rises. A byte
 is transferred at a rising edge of ``host_clk`` at which ``host_valid`` and
 ``host_ready`` are both high. ``host_valid``, ``host_data``, ``host_last`` and
-``host_error`` hold until the byte is taken. The host drives ``host_ready`` from its own
-rising edge, at most 14 ns after it. The outputs are valid from 2 ns after to
-12 ns before the rising edges of ``host_clk`` at the pin, with a 10 pF load.
+``host_error`` hold until the byte is taken. The host drives ``host_ready``
+from its own rising edge, at most 14 ns after it. The outputs are valid from
+2 ns after to 12 ns before the rising edges of ``host_clk`` at the pin, with a
+10 pF load.
 
 4.2 Chunks
 ----------
@@ -242,9 +243,9 @@ of every PSDU.
 
 On noise alone, at the reset value of ``STF_THRESH``, the bit-exact model of
 a channel detected an STF falsely at most twice in 10,000,000 samples (7.5 s)
-at noise levels from 0.5 to 6 LSB RMS. Such a detection
-usually ends with ``PHR_REJECTED``, and rarely its PHR passes the check and
-noise is delivered as a frame. The channel is busy for up to 1.3 ms after a
+at noise levels from 0.5 to 6 LSB RMS. Such a detection usually ends with
+``PHR_REJECTED``, and rarely its PHR passes the check and noise is delivered
+as a frame. The channel is busy for up to 1.3 ms after a
 false detection, so a frame that starts on it in that time can be lost.
 
 At eight channels of back-to-back MCS3 frames, every frame is delivered
@@ -256,7 +257,8 @@ bytes.
 
 Each channel buffers 96 bytes of decoded data, in 24 groups of four bytes,
 and up to two frame ends that the host has not yet taken. Each frame starts a
-new group, so a frame of L bytes takes 4 x ceil(L / 4) bytes. Decoding never waits on the host. When a channel's
+new group, so a frame of L bytes takes 4 x ceil(L / 4) bytes. Decoding never
+waits on the host. When a channel's
 ring is full and another byte of its frame is decoded, the frame is closed in
 error (``RING_OVERFLOW``), its remaining bytes are dropped, and it reaches the
 host as a frame with ERR set. When a channel's PHR is accepted while both of
