@@ -88,7 +88,7 @@ timer, not a sign-off figure.
    R13B detailed route, ECO, hold pass, finish    final db     -0.167  -1.6      +0.050  0        0   61.0%, 8.48 m, clk spread 0.606 ns
    R14  RTL of 54668a1, release flow              placement    -0.254  -4.708    -0.679  not run  n/a 54% after placement
    R14  clock tree and hold repair                clock tree   -1.281  -49.1     -0.047  not run  n/a 60.5%
-   R14  global route, data nets after clocks      global route not run not run   not run running  n/a over 2 h 30 min in overflow rounds
+   R14  global route, data nets after clocks      global route not run not run   not run running  n/a over 3 h 30 min in overflow rounds
    R14P probe on R14's tree, 3 rounds             global route not run not run   not run 10,087   n/a over the bank macros
    RELP probe on the release tree, 3 rounds       global route not run not run   not run 11,580   n/a over the bank macros
    ==== ========================================= ============ ======= ========= ======= ======== === =========================

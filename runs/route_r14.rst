@@ -41,10 +41,11 @@ plus ``u_sched.p2_units[12]``, which the wider sum can now set; every other
 name of the list is merged or kept exactly as in a synthesis of commit
 ce09a34.
 
-The run was made stage by stage in a clean clone (build folder
-/var/cache/bbrx/r14_build), with ``make FINISH_FROM=eco_hold
-PLACE_THREADS=7 CTS_THREADS=8 ROUTE_THREADS=12 ECO_THREADS=8 views``, then
-``make FINISH_FROM=eco_hold chip check-chip`` and the two sign-off runs.
+The run was started in a clean clone (build folder
+/var/cache/bbrx/r14_build) with ``make FINISH_FROM=eco_hold
+PLACE_THREADS=7 CTS_THREADS=8 ROUTE_THREADS=12 ECO_THREADS=8 views``, to be
+followed by ``make FINISH_FROM=eco_hold chip check-chip`` and the two
+sign-off runs.
 A first start was stopped in placement when a synthesis check showed that
 the PHR-check flop of ``sched`` had taken the name of a channel port; the
 RTL of commit 54668a1 avoids that, and the run was restarted from
@@ -69,7 +70,7 @@ The figures are the flow's own, from its stage reports.
    Global route       not yet  clock nets routed alone without overflow        no overflow, about 35 minutes
                                (5,433 nets, 2 minutes); the 96,804 data nets
                                still in the router's overflow rounds after
-                               2 h 30 min
+                               3 h 30 min, when the records were written
    ================== ======== =============================================== ====================================
 
 The worst setup path after the tree runs inside acquisition's CORDIC, from

@@ -28,7 +28,7 @@ runs, and the chip runs longest and drop_mcs, run by hand
 section 7). The sign-off settings name only the registers that
 synthesis merges. The layout of this RTL, run R14, was started with the
 release flow. Placement and the clock tree passed, and its global route
-was still in the router's overflow rounds for the data nets after 2 h 30
+was still in the router's overflow rounds for the data nets after 3 h 30
 min when this commit was made, against 33 min for release 1.0. Its
 placement moved acquisition and the host transmitter far from their
 release positions (runs/route_r14.rst). It is not signed off; `make
