@@ -79,10 +79,11 @@ channels of the round too close when its own entry comes. The accepted
 entries therefore keep to the round order, and entries in the round order
 without a gap are all taken again from the eighth after the last lost or
 misframed one, whatever the five channels were. A test of ``j = 0`` alone
-can instead settle in a pattern that takes every other entry. After the
-misframed entries of channels 1, 2 and 5 of one round and channel 6 of the
-next, the rule drops 14 more entries, where five is the least that any rule
-keeping the spacing drops.
+can instead settle in a pattern that takes every other entry.
+``model/fe_guard_check.py`` searches every window that a tag sequence can
+reach under the rule (281) and checks both properties from each of them,
+and it finds the greedy rule failing. It checks the rule as written there,
+not the RTL itself.
 
 Every accepted sample goes to ``acq`` with
 its history index ``3w + s``, where ``w`` (0 to 23) and ``s`` (0 to 2) are
