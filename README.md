@@ -161,6 +161,7 @@ counts as signed off.
 |---|---|
 | `make test` | the CI test, two halves side by side: `signoff run` of the chip for lock, design, bench, mutants and coverage and of the core for lock, design and bench; and synthesis, floorplan, placement, the floorplan check and its self-test, and `signoff run --early` on both levels |
 | `make model` | regenerates tests/cases and checks them with the ideal and the fixed-point receivers (outside CI) |
+| `python3 model/fe_guard_check.py` | searches every window state of the front-end spacing guard and checks that the spacing of five holds and that entries in the round order are all taken from the eighth on (outside CI) |
 | `make synth floorplan place` | core partition through placement, in build/bbrx_core |
 | `make check-floorplan` | holds the placed core to its floorplan and scan targets |
 | `PLACE_REGIONS=1 make place OUT=build/r7` | placement with the bank strips and the unit regions of `unit_regions` in flow/bbrx_core/setup.tcl, in a folder of its own |
