@@ -15,7 +15,7 @@ STAGE_OPENROAD = openroad -no_init -no_splash -exit -threads $(or $($(1)_THREADS
 
 export THREADS
 
-.PHONY: all model synth scan floorplan place trial-route check-floorplan check-floorplan-selftest \
+.PHONY: all model synth scan floorplan place placement-seed trial-route check-floorplan check-floorplan-selftest \
         cts groute route finish gds views clock-report clock-report-selftest \
         cells-by-unit eco eco-hold chip-floorplan chip-pdn chip-route chip chip-picture check-chip check-chip-selftest early test test-function test-flow signoff clean
 
@@ -63,7 +63,7 @@ STA_UNMATCHED := grep -E "\[(WARNING|ERROR) STA-[0-9]+\].*(not found|matches no|
 FLOORPLAN_TCL := flow/bbrx_core/floorplan.tcl flow/bbrx_core/pins.tcl flow/bbrx_core/pdn.tcl \
                  flow/bbrx_core/setup.tcl flow/common/util.tcl flow/common/tracks.tcl \
                  flow/common/kit.tcl flow/common/padring.tcl
-PLACE_TCL     := flow/bbrx_core/place.tcl flow/bbrx_core/regions.tcl flow/bbrx_core/scan_stitch.tcl flow/bbrx_core/setup.tcl \
+PLACE_TCL     := flow/bbrx_core/placement_seed.txt.gz flow/bbrx_core/place.tcl flow/bbrx_core/regions.tcl flow/bbrx_core/scan_stitch.tcl flow/bbrx_core/setup.tcl \
                  flow/common/checks.tcl flow/common/reports.tcl flow/common/repair.tcl scripts/layout_png.py
 
 $(OUT)/floorplan.odb: $(OUT)/synth.v $(FLOORPLAN_TCL)
@@ -78,6 +78,13 @@ $(OUT)/placed.odb: $(OUT)/floorplan.odb $(PLACE_TCL) constraints/bbrx_core.func.
 	DEF=$(OUT)/placed.def PNG=$(OUT)/placed.png klayout -zz -r scripts/layout_png.py
 
 place: $(OUT)/placed.odb
+
+# The committed seed is made from the placed DEF of the release RTL
+# (commit ce09a34, make place with PLACE_THREADS=7); REFERENCE_DEF names it.
+REFERENCE_DEF ?= $(OUT)/placed.def
+placement-seed:
+	$(PYTHON) scripts/placement_seed.py $(REFERENCE_DEF) flow/bbrx_core/placement_seed.txt.gz \
+	  "the placed DEF of the release RTL (commit ce09a34, make place with PLACE_THREADS=7)"
 
 # chains are stitched inside placement; this shows them
 scan: $(OUT)/placed.odb

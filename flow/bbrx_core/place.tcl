@@ -86,6 +86,47 @@ dict for {inst points} $pin_registers {
 puts "bank registers at their macro pins: [dict size $pin_registers]"
 
 # ----------------------------------------------------------------------------
+# Seeded cells
+# ----------------------------------------------------------------------------
+# The named cells of the seed (placement_seed.py: registers, clock gates and
+# the other cells that keep an RTL name) are fixed at their seeded
+# locations while global placement puts the rest around them, and are free
+# again for repair and legalisation. A small change of the RTL then keeps
+# the layout that its seed came from, where a fresh global placement of the
+# changed netlist moves whole units by a millimetre (runs/route_r15.rst).
+set seeded {}
+if {$place_seed ne ""} {
+  set orients {N R0 S R180 FN MY FS MX W R90 E R270 FW MX90 FE MY90}
+  set listed 0
+  set absent 0
+  set channel [open "|gzip -dc $place_seed"]
+  while {[gets $channel line] >= 0} {
+    if {[string index $line 0] eq "#"} {
+      continue
+    }
+    lassign $line name master x y orient
+    incr listed
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [$inst getPlacementStatus] ni {NONE UNPLACED PLACED}} {
+      incr absent
+      continue
+    }
+    $inst setOrient [dict get $orients $orient]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    lappend seeded $inst
+  }
+  close $channel
+  set movable 0
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {NONE UNPLACED PLACED}} {
+      incr movable
+    }
+  }
+  puts "placement seed $place_seed: [llength $seeded] of $listed cells seeded, $absent not in this netlist, $movable cells placed freely"
+}
+
+# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 if {$place_regions} {
@@ -103,6 +144,9 @@ foreach region [[ord::get_db_block] getRegions] {
   odb::dbRegion_destroy $region
 }
 dict for {inst points} $pin_registers {
+  $inst setPlacementStatus PLACED
+}
+foreach inst $seeded {
   $inst setPlacementStatus PLACED
 }
 

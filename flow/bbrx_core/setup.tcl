@@ -29,6 +29,13 @@ set bank_pin_registers [expr {[info exists ::env(BANK_PIN_REGISTERS)] && $::env(
 # Placement regions (regions.tcl) are used only with PLACE_REGIONS=1, since
 # no run with them has yet routed better than run R5.
 set place_regions      [expr {[info exists ::env(PLACE_REGIONS)] && $::env(PLACE_REGIONS)}]
+# Placement seed (scripts/placement_seed.py): named cells fixed at the
+# locations of an earlier placement during global placement. PLACE_SEED
+# names another seed file, or none.
+set place_seed         flow/bbrx_core/placement_seed.txt.gz
+if {[info exists ::env(PLACE_SEED)]} {
+  set place_seed [expr {$::env(PLACE_SEED) eq "none" ? "" : $::env(PLACE_SEED)}]
+}
 set bank_strip         50.0
 set region_gap         5.0
 set region_fanout      16
