@@ -104,7 +104,7 @@ if {$place_seed ne ""} {
     if {[string index $line 0] eq "#"} {
       continue
     }
-    lassign $line name master x y orient
+    lassign [split $line " "] name master x y orient
     incr listed
     set inst [$block findInst $name]
     if {$inst eq "NULL" || [$inst getPlacementStatus] ni {NONE UNPLACED PLACED}} {
