@@ -37,10 +37,10 @@ release run's own folders (runs/release_1_0.rst section 3).
 
 The RTL of the current commit differs from release 1.0's (commit 83bddc5)
 by four mends in ``fe_rx``, ``sched``, ``sched_chan`` and ``acq``
-(runs/route_r14.rst section 1). Their layout, run R14, has not been
-finished, so the views and figures of this document are still release
-1.0's and do not contain the mends. The pins, registers and timing
-budgets are the same in both.
+(runs/route_r14.rst section 1). Their layout, run R15
+(runs/route_r15.rst), has not been finished and signed off, so the views
+and figures of this document are still release 1.0's and do not contain
+the mends. The pins, registers and timing budgets are the same in both.
 
 ``make handoff`` builds every view of section 8 from the committed files into
 the core folder (``OUT``, build/bbrx_core by default) and the chip folder

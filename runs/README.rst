@@ -78,9 +78,9 @@ timer, not a sign-off figure.
    R12I ECO, sizing on the extraction, e37e84e    GDS          -0.355  -3.6      -0.006  0        0   60.9%, no slew pin
    R12J hold pass on R12I's ECO, c388310          GDS          -0.355  -3.6      +0.051  0        0   60.9%, 6 delay cells
    C3b  clock trial 3b on R12's placement         clock tree   -1.895  -25.5     +0.070  not run  n/a 62.0%, clk spread 0.571 ns
-   REL  release 1.0: make signoff, clean clone   GDS          -0.355  -3.6      +0.051  0        0   R12J repeated byte for byte
+   REL  release 1.0: make signoff, clean clone    GDS          -0.355  -3.6      +0.051  0        0   R12J repeated byte for byte
    C3b  the same, all nets routed together        global route not run not run   not run 88       n/a failed after 50 rounds
-   R13  trial 4, clocks over the banks (TopMetal1) clock tree   -0.439  -11.0     -0.112  not run  n/a R12's placement, 60.2%, spread 0.414 ns
+   R13  trial 4, clocks over banks (TopMetal1)    clock tree   -0.439  -11.0     -0.112  not run  n/a R12's placement, 60.2%, spread 0.414 ns
    R13  global route, then stopped                global route -1.190  -29.6     -0.110  0        n/a TopMetal1 not allowed for clocks
    R13D R12's tree padded (CLOCK_BALANCE=1)       clock tree   -0.759  -19.2     -0.063  not run  n/a 61.3%, spread 1.025 ns
    R13B trial 5, gates by side, padded            clock tree   -0.418  -10.2     +0.037  not run  n/a 60.2%, spread 0.601 ns
@@ -88,12 +88,17 @@ timer, not a sign-off figure.
    R13B detailed route, ECO, hold pass, finish    final db     -0.167  -1.6      +0.050  0        0   61.0%, 8.48 m, clk spread 0.606 ns
    R14  RTL of 54668a1, release flow              placement    -0.254  -4.708    -0.679  not run  n/a 54% after placement
    R14  clock tree and hold repair                clock tree   -1.281  -49.1     -0.047  not run  n/a 60.5%
-   R14  global route, data nets after clocks      global route not run not run   not run running  n/a over 3 h 30 min in overflow rounds
+   R14  global route, data nets after clocks      global route not run not run   not run stopped  n/a over 3 h 30 min in overflow rounds
    R14P probe on R14's tree, 3 rounds             global route not run not run   not run 10,087   n/a over the bank macros
    RELP probe on the release tree, 3 rounds       global route not run not run   not run 11,580   n/a over the bank macros
+   R15  RTL of 54668a1, placement seed            placement    -0.274  -6.854    -0.685  not run  n/a 54%, 14,744 cells seeded
+   R15  clock tree and hold repair                clock tree   -0.681  -10.1     -0.082  not run  n/a 60.1%
+   R15  global route, data nets after clocks      global route -0.871  -24.9     -1.074  0        n/a 60.9%, 58 min
+   R15  detailed route                            detailed     -0.666  -9.1      -0.481  0        0   8.61 m, 0 antenna nets
+   R15  timing ECO and its route                  detailed     -0.506  -4.7      +0.025  0        0   61.0%, 674 nets rerouted
    ==== ========================================= ============ ======= ========= ======= ======== === =========================
 
-Run REL, release 1.0 (``make signoff`` on a clean clone of commit 8bae7a8), is described in release_1_0.rst. Runs R14, R14P and RELP are described in route_r14.rst. Runs R10a, R10 and R11 are described in route_r10.rst, runs R12 and R12E to R12J in route_r12.rst, trials C3b, R13, R13D and R13B in clock_trial.rst (the WNS of R12F, R12G, R12I and R12J at GDS is on the host outputs, which the flow's two-corner session reads low; their worst other setup figure is a func-mode scan input path, -0.107 to -0.111 ns, that sign-off passes, and sign-off passes setup and hold on R12I and R12J). Run R6 is described in route_r6.rst, runs R7b to R7g in route_r7.rst,
+Run REL, release 1.0 (``make signoff`` on a clean clone of commit 8bae7a8), is described in release_1_0.rst. Runs R14, R14P and RELP are described in route_r14.rst, run R15 in route_r15.rst (its detailed-route figures are the ECO stage's extracted timing of the routed database before any edit). Runs R10a, R10 and R11 are described in route_r10.rst, runs R12 and R12E to R12J in route_r12.rst, trials C3b, R13, R13D and R13B in clock_trial.rst (the WNS of R12F, R12G, R12I and R12J at GDS is on the host outputs, which the flow's two-corner session reads low; their worst other setup figure is a func-mode scan input path, -0.107 to -0.111 ns, that sign-off passes, and sign-off passes setup and hold on R12I and R12J). Run R6 is described in route_r6.rst, runs R7b to R7g in route_r7.rst,
 runs R8a to R8c in route_r8.rst and runs R9a to R9E in route_r9.rst (R9b
 is the layout of record; its WNS at GDS is on the host outputs, which the
 flow's two-corner session reads about 1 ns low). Runs G2, G2D and R5 are described in route_second.rst (G2D's figures are the

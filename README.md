@@ -14,7 +14,7 @@ registers and macros carry their unit in their names; every other cell
 takes the unit most common among the cells it connects to, so the unit
 areas are an estimate from connectivity.
 
-**RTL mended after release 1.0; its layout is not finished.** The RTL
+**RTL mended after release 1.0; its new layout is not signed off.** The RTL
 of this commit (last changed in commit 54668a1) mends four faults of
 release 1.0's RTL: the front-end guard could settle into taking every
 other sample after misframed or lost samples, PSDUs of 2,044 to 2,047
@@ -26,15 +26,22 @@ runs, the scheduler unit bench's phr_length, max_length and ch_state
 runs, and the chip runs longest and drop_mcs, run by hand
 (doc/verification.rst sections 3.8 to 3.11 and 6.4, doc/unit_ctrl.rst
 section 7). The sign-off settings name only the registers that
-synthesis merges. The layout of this RTL, run R14, was started with the
-release flow. Placement and the clock tree passed, and its global route
-was still in the router's overflow rounds for the data nets after 3 h 30
-min when this commit was made, against 33 min for release 1.0. Its
-placement moved acquisition and the host transmitter far from their
-release positions (runs/route_r14.rst). It is not signed off; `make
+synthesis merges. Placement now starts from a seed, the named cells of
+the release RTL's placed core (doc/floorplan.rst section 3.3): run R14,
+the same RTL placed afresh, moved whole units by a millimetre and its
+global route did not end, while run R15, seeded, passed global route in
+58 minutes without overflow and detailed route with no DRC marker or
+antenna net. Its timing ECO passed too (674 nets routed again, no DRC
+marker or antenna net), but on the extraction after it setup still reads
+-0.506 ns on three `u_sched` paths into `eq_job_channel`, through a
+chain of six long-wire buffers, beside the host outputs at -0.257 ns,
+which the flow's two-corner session reads low; hold reads +0.025 ns at
+fast before the hold pass. The hold pass, finish, views and chip were
+still running when this commit was made (runs/route_r15.rst). Neither level has a
+complete sign-off run on it, so the new layout is not signed off; `make
 signoff` on this commit builds and signs it off from the start. The
 flow's ECO stage (flow/bbrx_core/eco.tcl) is generic, so no ECO script
-or patch is tied to release 1.0's layout. Every layout and sign-off figure below is release 1.0's, for the
+or patch is tied to release 1.0's layout. Every sign-off figure below is release 1.0's, for the
 RTL of commit 83bddc5, unless a row names another run.
 
 **Release 1.0, not signed off.** Release 1.0 is the commit that adds
@@ -121,8 +128,8 @@ run repeated R12J's databases and sign-off figures exactly
 | Setup, slow corner, 5% OCV | not negative | R12J: core +0.024 ns, chip +0.426 ns, both modes. R12 (before the ECO): core -0.342 ns (24 endpoints, bank read hops), irq -0.010 ns | R12J `signoff run --only slack,clocks,electrical` (build/signoff/r12j_core_t, r12j_chip_t2) and its complete core run; R12 |
 | Hold, slow and fast | not negative | R12J: core +0.050 ns, chip +0.104 ns, both modes (R12I: +0.042 ns, +0.093 ns). R12: core -0.175 ns at slow, -0.051 ns at fast | R12J, as above; R12I; R12 |
 | Clock tree | skew 0.40 ns, insertion 3.0 ns (doc/constraints.rst 2.1) | R12J: clk 28 levels, 3.19 ns mean insertion, 1.50 ns spread extracted (not met), every bank macro 0.02 to 0.47 ns ahead of its registers; fe_clk 0.18 ns, spi_sck 0.05 ns spread; sign-off clocks check passes (port skew within 0.5 ns). R12: host port skew 0.525 ns. Trial run R13B (opt-in tree settings, not the run of record): clk 27 levels, 3.45 ns mean insertion, 0.61 ns spread extracted, macros 0.26 to 0.58 ns ahead | run R12J, scripts/clock_tree_report.tcl (build/r12j/final_clock.rpt); R13B (build/r13b/final_clock.rpt, runs/clock_trial.rst section 8) |
-| Global route | no overflow | R12: no overflow, clock nets routed first; R10 (bank registers at the pins): 16 to 68 gcells over in four attempts | runs R12, R10 |
-| Detailed route | no DRC marker, no antenna violation | R12J: 0 markers, 0 antenna nets after the hold pass's 12-net reroute (R12I: the same after the ECO's 528-net reroute); R12: 1 antenna net (219.9 against 200), 8.55 m | runs R12J, R12I (ECO router), R12 |
+| Global route | no overflow | R15 (mended RTL, placement seed): no overflow, 58 min; R12: no overflow, clock nets routed first; R10 (bank registers at the pins): 16 to 68 gcells over in four attempts | runs R15, R12, R10 |
+| Detailed route | no DRC marker, no antenna violation | R15 (before its ECO): 0 markers, 0 antenna nets, 8.61 m; R12J: 0 markers, 0 antenna nets after the hold pass's 12-net reroute (R12I: the same after the ECO's 528-net reroute); R12: 1 antenna net (219.9 against 200), 8.55 m | runs R15, R12J, R12I (ECO router), R12 |
 | Starting utilization | 52% | 52.0% at floorplan (60.9% of cells and macros at GDS) | run R12 |
 | Scan | four chains | 4 chains of 3,670 and 3,671 flops, lockup latches at clock changes; shift and capture simulation clean on the routed netlist | run R12J, `make check-floorplan`, `make scan-sim` |
 | Four-state reset simulation | no control output unknown after reset | every output known after reset, routed netlist | `make reset-sim` on run R12J |
@@ -179,15 +186,19 @@ counts as signed off.
 
 ## Open items
 
-- Run R14, the layout of the mended RTL, has not passed global route.
-  Its fresh global placement put acquisition in the east half and the
-  host transmitter in the middle of the core, about 1 and 1.5 mm from
-  their places in release 1.0's placement (runs/route_r14.rst section 2).
-  A probe of three routing rounds overflows over the bank macros on both
-  placements alike, so the cause of the long route is not shown. Starting
-  the layout of this small RTL change from the release placement would
-  keep an arrangement known to route. Until it is laid out and signed off
-  at both levels, the sign-off figures of this README are release 1.0's.
+- The layout of the mended RTL, run R15 (runs/route_r15.rst), is not
+  finished or signed off. Seeded with the release placement, it passed
+  placement, the tree, global route (no overflow) and detailed route (no
+  DRC marker, no antenna net) and its ECO, after which the extraction
+  reads -0.506 ns of setup on three `u_sched` paths (runs/route_r15.rst
+  section 3). Still to do on it: the hold pass, finish and views, a repair
+  of those paths or of their placement, the chip, then
+  `signoff run` of the core and the chip, the own checks, and the README,
+  integration notes and run records on its figures. Until then the
+  sign-off figures of this README are release 1.0's. Run R14, the same
+  RTL placed without the seed, moved acquisition and the host
+  transmitter about 1 and 1.5 mm from their release places and did not
+  end its global route (runs/route_r14.rst).
 - The core's rtl check fails 63 registers of u_deint and u_eq on the
   layouts of R12, R12I and R12J while it passes on R9b's layout of the same
   synthesis netlist, whose registers have the same next-state logic. With
