@@ -36,8 +36,9 @@ marker or antenna net), but on the extraction after it setup still reads
 -0.506 ns on three `u_sched` paths into `eq_job_channel`, through a
 chain of six long-wire buffers, beside the host outputs at -0.257 ns,
 which the flow's two-corner session reads low; hold reads +0.025 ns at
-fast before the hold pass. The hold pass, finish, views and chip were
-still running when this commit was made (runs/route_r15.rst). Neither level has a
+fast before the hold pass. The hold pass was still routing when this
+commit was made; finish, views and the chip had not started
+(runs/route_r15.rst). Neither level has a
 complete sign-off run on it, so the new layout is not signed off; `make
 signoff` on this commit builds and signs it off from the start. The
 flow's ECO stage (flow/bbrx_core/eco.tcl) is generic, so no ECO script
