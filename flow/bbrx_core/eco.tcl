@@ -12,8 +12,8 @@ set out_dir $::env(OUT_DIR)
 
 # Two passes. The full pass (ECO_PASS=full, the default) repairs the
 # detailed route (route.odb into eco.odb). The hold pass (ECO_PASS=hold)
-# reads the full pass's database with that database's own extraction and
-# only repairs hold (eco.odb into eco_hold.odb): the full pass left a scan
+# reads the full pass's database with that database's own extraction, sizes
+# setup on it and repairs hold (eco.odb into eco_hold.odb): the full pass left a scan
 # hop at -0.006 ns of hold on the flow's extraction of its result while it
 # read +0.050 ns in its own session (run R12I,
 # u_vit.u_trace.trace_column[31] into u_host_tx.end_hw[18] SCD at fast).
@@ -103,6 +103,22 @@ proc read_extraction {out_dir} {
   foreach corner {slow fast} {
     read_spef -corner $corner $out_dir/${::source}_$corner.spef
   }
+}
+
+# setup misses outside host_clk, whose outputs this two-corner session
+# reads low (section Output port registers, doc/flow.rst 3.5)
+proc setup_misses {} {
+  set count 0
+  set worst 0.0
+  foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0] {
+    set clock [get_property $path endpoint_clock]
+    if {$clock ne "" && [get_full_name $clock] eq "host_clk"} {
+      continue
+    }
+    incr count
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return [format "%d endpoints, worst %.3f ns" $count $worst]
 }
 
 # ties, macro pins, port registers, slew and setup: the full pass only
@@ -254,21 +270,6 @@ if {$full} {
   # which gives the nets that kept their names their extracted parasitics
   # back (a split net keeps its whole old wire, on the safe side), and setup
   # is sized again on it, eco_setup_rounds times.
-  # setup misses outside host_clk, whose outputs this two-corner session
-  # reads low (section Output port registers, doc/flow.rst 3.5)
-  proc setup_misses {} {
-    set count 0
-    set worst 0.0
-    foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0] {
-      set clock [get_property $path endpoint_clock]
-      if {$clock ne "" && [get_full_name $clock] eq "host_clk"} {
-        continue
-      }
-      incr count
-      set worst [expr {min($worst, [get_property $path slack])}]
-    }
-    return [format "%d endpoints, worst %.3f ns" $count $worst]
-  }
   for {set round 1} {$round <= $eco_setup_rounds} {incr round} {
     read_extraction $out_dir
     puts "eco: sizing round $round on the extraction: setup misses outside host_clk [setup_misses]"
@@ -391,6 +392,26 @@ if {$full} {
   # once more.
   repair_timing -setup -setup_margin $eco_setup_margin -sequence $eco_setup_moves
 } else {
+  # ----------------------------------------------------------------------------
+  # Hold pass: setup by sizing on the extraction
+  # ----------------------------------------------------------------------------
+  # The nets that the full pass creates are sized on placement estimates
+  # and routed afterwards: run R15's full pass added fanout23061, a
+  # sg13g2_buf_1 that drives 0.181 pF once routed (1.145 ns of slew), and
+  # three u_sched paths through it missed setup by 0.506 ns at slow on the
+  # extraction of eco.odb, where the full pass's session had put them at
+  # -0.261 ns. The hold pass first sizes setup on its own extraction, with
+  # the sizing moves only, which add no net, and reads the extraction again
+  # after each of eco_setup_rounds rounds.
+  for {set round 1} {$round <= $eco_setup_rounds} {incr round} {
+    read_extraction $out_dir
+    puts "eco: hold pass sizing round $round on the extraction: setup misses outside host_clk [setup_misses]"
+    repair_timing -setup -setup_margin $eco_setup_margin -sequence $eco_setup_moves
+  }
+  read_extraction $out_dir
+  puts "eco: hold pass after sizing, on the extraction: setup misses outside host_clk [setup_misses]"
+  report_stage_timing $out_dir ${target}_sized
+
   # ----------------------------------------------------------------------------
   # Hold pass: delay cells at the endpoints
   # ----------------------------------------------------------------------------
