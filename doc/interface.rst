@@ -255,16 +255,18 @@ bytes.
 6.2 Output rings and back-pressure
 ----------------------------------
 
-Each channel buffers 96 bytes of decoded data, in 24 groups of four bytes,
-and up to two frame ends that the host has not yet taken. Each frame starts a
-new group, so a frame of L bytes takes 4 x ceil(L / 4) bytes. Decoding never
-waits on the host. When a channel's
-ring is full and another byte of its frame is decoded, the frame is closed in
-error (``RING_OVERFLOW``), its remaining bytes are dropped, and it reaches the
-host as a frame with ERR set. When a channel's PHR is accepted while both of
-its frame-end records are in use, that frame is dropped whole
-(``FRAME_DROPPED``, ``DROPS`` counts it) and the channel searches again. Other
-channels are not affected in either case.
+Each channel buffers 96 bytes of decoded data, in 24 groups of four bytes, and
+up to two frame ends that the host has not yet taken. Each frame starts a new
+group, so a frame of L bytes takes 4 x ceil(L / 4) bytes. The port holds the
+byte that it offers and the next byte of the chunk. A chunk frees its groups,
+and the frame-end record of a frame that it ends, once its last byte is in the
+port, so a one-byte frame whose chunk waits there holds neither. Decoding
+never waits on the host. When a channel's ring is full and another byte of its
+frame is decoded, the frame is closed in error (``RING_OVERFLOW``), its
+remaining bytes are dropped, and it reaches the host as a frame with ERR set.
+When a channel's PHR is accepted while both of its frame-end records are in
+use, that frame is dropped whole (``FRAME_DROPPED``, ``DROPS`` counts it) and
+the channel searches again. Other channels are not affected in either case.
 
 7 Resets
 ========
@@ -323,7 +325,8 @@ last (``host_last`` without ``host_error``), a header-only chunk with ERR
 follows.
 
 After a restart, a front-end reset or an enable in the middle of a frame on
-air, the search can detect the rest of that frame falsely as an STF, set
+air, and after a PHR that fails its check or a frame dropped whole, the search
+can detect the rest of that frame falsely as an STF, set
 ``PHR_REJECTED`` and stay busy for up to 1.3 ms. A frame that starts within
 1.3 ms of the end of the interrupted frame can then be lost, and a frame that
 starts later is received.

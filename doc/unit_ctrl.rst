@@ -284,12 +284,11 @@ the cycle it starts is cut before its header. The reads are issued from a
 request register that holds one read until it is granted and is loaded with
 the next when empty or granted.
 
-A flush of the channel being sent ends the chunk with its next byte, which
-carries ``host_last`` and ``host_error``. A chunk whose header has not been
-staged is dropped. When a flush finds a frame open at the host with no
-chunk in progress, a header-only chunk (ERR set, ``host_last`` and
-``host_error`` on the header) ends it. An abort closes the open frame with
-an error record if it holds data.
+A flush of the channel being sent ends the chunk as doc/interface.rst section
+7 gives. A chunk whose header has not been staged is dropped. When a flush
+finds a frame open at the host with no chunk in progress, a header-only chunk
+(ERR set, ``host_last`` and ``host_error`` on the header) ends it. An abort
+closes the open frame with an error record if it holds data.
 
 4.3 Host port
 -------------
