@@ -12,8 +12,9 @@ set out_dir $::env(OUT_DIR)
 
 # Two passes. The full pass (ECO_PASS=full, the default) repairs the
 # detailed route (route.odb into eco.odb). The hold pass (ECO_PASS=hold)
-# reads the full pass's database with that database's own extraction, sizes
-# setup on it and repairs hold (eco.odb into eco_hold.odb): the full pass left a scan
+# reads the full pass's database with that database's own extraction, moves
+# buffers that lie off their way, sizes setup and repairs hold (eco.odb into
+# eco_hold.odb): the full pass left a scan
 # hop at -0.006 ns of hold on the flow's extraction of its result while it
 # read +0.050 ns in its own session (run R12I,
 # u_vit.u_trace.trace_column[31] into u_host_tx.end_hw[18] SCD at fast).
@@ -392,6 +393,98 @@ if {$full} {
   # once more.
   repair_timing -setup -setup_margin $eco_setup_margin -sequence $eco_setup_moves
 } else {
+  # ----------------------------------------------------------------------------
+  # Hold pass: buffers off the way between their driver and their load
+  # ----------------------------------------------------------------------------
+  # A repair buffer is placed where its net's estimate put it, and a later
+  # repair can take away the loads that drew it there: in run R15 the
+  # global route's repair left wire23039 at x = 1,336 um on bank 5's read
+  # hop from A_DOUT[62] (x = 2,263 um) into u_xbar.bank_rdata[382]
+  # (x = 2,079 um), between a driver at x = 1,840 um and a load at
+  # x = 2,181 um, and the hop missed setup by 0.126 ns on the extraction
+  # after sizing. Sizing cannot shorten a wire, so each buffer with one
+  # load on a path short of the sizing margin (host_clk aside, as above),
+  # whose way from its driver round the macros and on to its load is
+  # eco_detour_excess um longer than the way from the driver to the load,
+  # and more than half as long again, is moved to the middle of the
+  # driver's way to the load. A moved buffer makes its neighbours' ways
+  # shorter and can leave one of them off the way in turn, so the step is
+  # taken again, up to eco_detour_rounds times. The new place is judged by
+  # geometry alone: the moved nets keep the old wires' extracted
+  # parasitics in this session, on the safe side for setup, and are
+  # routed again.
+  set hold_clock_nets {}
+  foreach clock_port [clock_ports] {
+    foreach {net depth} [clock_tree_nets $block $clock_port] {
+      dict set hold_clock_nets [$net getName] 1
+    }
+  }
+  set obstacles [macro_obstacles $block 10.0 30.0]
+  set core_box [$block getCoreArea]
+  set core [list [expr {[$core_box xMin] / double($dbu) + 5.0}] [expr {[$core_box yMin] / double($dbu) + 5.0}] \
+                 [expr {[$core_box xMax] / double($dbu) - 5.0}] [expr {[$core_box yMax] / double($dbu) - 5.0}]]
+  read_extraction $out_dir
+  set path_buffers {}
+  foreach path [find_timing_paths -path_delay max -group_path_count $eco_wire_paths -endpoint_path_count 1 \
+                  -slack_max $eco_setup_margin] {
+    set clock [get_property $path endpoint_clock]
+    if {$clock ne "" && [get_full_name $clock] eq "host_clk"} {
+      continue
+    }
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} {
+        continue
+      }
+      set inst [[sta::sta_to_db_pin $pin] getInst]
+      if {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+        dict set path_buffers [$inst getName] $inst
+      }
+    }
+  }
+  set detour_moves 0
+  for {set round 1} {$round <= $eco_detour_rounds} {incr round} {
+    set moved 0
+    dict for {name inst} $path_buffers {
+      set output [$inst findITerm X]
+      set input [$inst findITerm A]
+      if {$output eq "NULL" || $input eq "NULL" || [$output getNet] eq "NULL" || [$input getNet] eq "NULL"} {
+        continue
+      }
+      set out_net [$output getNet]
+      if {[dict exists $hold_clock_nets [$out_net getName]] || [$out_net getBTermCount] > 0} {
+        continue
+      }
+      set loads [net_loads $out_net]
+      set driver [net_driver_iterm [$input getNet]]
+      if {[llength $loads] != 1 || $driver eq "NULL"} {
+        continue
+      }
+      lassign [iterm_location $driver $dbu] dx dy
+      lassign [iterm_location [lindex $loads 0] $dbu] lx ly
+      lassign [iterm_location $output $dbu] bx by
+      set direct [path_round_macros $dx $dy $lx $ly $obstacles $core]
+      set way [path_length $direct]
+      set via [expr {[path_length [path_round_macros $dx $dy $bx $by $obstacles $core]] +
+                     [path_length [path_round_macros $bx $by $lx $ly $obstacles $core]]}]
+      if {$via < $way + $eco_detour_excess || $via < 1.5 * $way} {
+        continue
+      }
+      lassign [path_point $direct [expr {$way / 2.0}]] mx my
+      set box [$inst getBBox]
+      $inst setLocation [expr {round($mx * $dbu - ([$box xMax] - [$box xMin]) / 2.0)}] \
+                        [expr {round($my * $dbu - ([$box yMax] - [$box yMin]) / 2.0)}]
+      incr moved
+      puts [format "eco: %s (%s) at (%.0f, %.0f) um, %.0f um from driver to load through it against %.0f um: moved to (%.0f, %.0f)" \
+        $name [[$inst getMaster] getName] $bx $by $via $way $mx $my]
+    }
+    incr detour_moves $moved
+    if {$moved == 0} {
+      break
+    }
+  }
+  puts "eco: $detour_moves buffer moves off the way, among [dict size $path_buffers] buffers on paths under $eco_setup_margin ns"
+
   # ----------------------------------------------------------------------------
   # Hold pass: setup by sizing on the extraction
   # ----------------------------------------------------------------------------

@@ -175,6 +175,11 @@ set eco_wire_gain    0.005
 set eco_setup_margin 0.05
 # sizing rounds, each on the extraction read again (eco.tcl)
 set eco_setup_rounds 3
+# the hold pass moves a buffer of a path short of setup whose way from its
+# driver to its load is eco_detour_excess um longer than the direct way
+# (and half as long again), in up to eco_detour_rounds rounds (eco.tcl)
+set eco_detour_excess 200.0
+set eco_detour_rounds 3
 # the ECO stops when more nets than this changed (run R12F: 477; a trial
 # start that overwrote its record of the start state counted 102,567)
 set eco_max_changed_nets 5000
