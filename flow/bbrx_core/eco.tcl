@@ -13,7 +13,8 @@ set out_dir $::env(OUT_DIR)
 # Two passes. The full pass (ECO_PASS=full, the default) repairs the
 # detailed route (route.odb into eco.odb). The hold pass (ECO_PASS=hold)
 # reads the full pass's database with that database's own extraction, moves
-# buffers that lie off their way, sizes setup and repairs hold (eco.odb into
+# buffers that lie off their way, sizes setup and the clock buffers of
+# macros that start missing paths, and repairs hold (eco.odb into
 # eco_hold.odb): the full pass left a scan
 # hop at -0.006 ns of hold on the flow's extraction of its result while it
 # read +0.050 ns in its own session (run R12I,
@@ -503,6 +504,66 @@ if {$full} {
   }
   read_extraction $out_dir
   puts "eco: hold pass after sizing, on the extraction: setup misses outside host_clk [setup_misses]"
+
+  # ----------------------------------------------------------------------------
+  # Hold pass: clocks of macros whose read hops miss setup
+  # ----------------------------------------------------------------------------
+  # A macro's clock pin hangs behind buffers of its own from its clock
+  # gate, which lie on the macro's pin side, while the read hop's register
+  # takes its clock from the gate's tree on the registers' side: in run R15
+  # bank 5's A_CLK arrived 0.92 ns after its gate's output, through three
+  # sg13g2_buf_8 and 0.34 pF of wire round the bank pair, and its
+  # registers 0.56 ns after it, so the read hop into
+  # u_xbar.bank_rdata[382] missed setup by 0.126 ns after sizing. For each
+  # macro that starts a path still short of setup after sizing (host_clk
+  # aside), the smaller buffers from its clock pin back to the first cell
+  # that is not a buffer, or that drives more than one load, are sized up
+  # to sg13g2_buf_16, as the full pass does for the port registers. The
+  # earlier clock takes setup from the macro's own input pins, which have
+  # several nanoseconds of it, and gives their hold room.
+  set macro_clock_sized 0
+  set macros_done {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0] {
+    set clock [get_property $path endpoint_clock]
+    if {$clock ne "" && [get_full_name $clock] eq "host_clk"} {
+      continue
+    }
+    if {[catch {sta::sta_to_db_pin [get_property $path startpoint]} start] || $start eq "NULL" || $start eq ""} {
+      continue
+    }
+    set macro [$start getInst]
+    if {![[$macro getMaster] isBlock] || [dict exists $macros_done [$macro getName]]} {
+      continue
+    }
+    dict set macros_done [$macro getName] 1
+    foreach pin_name $macro_clock_pins {
+      set clock_iterm [$macro findITerm $pin_name]
+      if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL"} {
+        continue
+      }
+      set clock_pin [get_pins "[$macro getName]/$pin_name"]
+      set before [get_property $clock_pin arrival_max_rise]
+      set net [$clock_iterm getNet]
+      set sized {}
+      while {$net ne "NULL" && [llength [net_loads $net]] == 1} {
+        set driver [net_driver_iterm $net]
+        if {$driver eq "NULL" || ![regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} {
+          break
+        }
+        set buffer [$driver getInst]
+        if {[regexp {^sg13g2_buf_(1|2|4|8)$} [[$buffer getMaster] getName]]} {
+          $buffer swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
+          lappend sized [$buffer getName]
+        }
+        set net [[$buffer findITerm A] getNet]
+      }
+      incr macro_clock_sized [llength $sized]
+      puts [format "eco: %s/%s starts a path at %.3f ns: %d clock buffers sized up (%s), clock arrival %.3f to %.3f ns" \
+        [$macro getName] $pin_name [get_property $path slack] [llength $sized] [join $sized " "] \
+        $before [get_property $clock_pin arrival_max_rise]]
+    }
+  }
+  puts "eco: $macro_clock_sized macro clock buffers sized up; setup misses outside host_clk [setup_misses]"
   report_stage_timing $out_dir ${target}_sized
 
   # ----------------------------------------------------------------------------
