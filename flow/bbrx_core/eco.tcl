@@ -521,8 +521,9 @@ if {$full} {
   # to sg13g2_buf_16, as the full pass does for the port registers. The
   # earlier clock takes setup from the macro's own input pins, which have
   # several nanoseconds of it, and gives their hold room.
-  set macro_clock_sized 0
-  set macros_done {}
+  # the macros are noted first: a path found before a change to the
+  # design is no longer valid after it
+  set missing_macros {}
   foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0] {
     set clock [get_property $path endpoint_clock]
     if {$clock ne "" && [get_full_name $clock] eq "host_clk"} {
@@ -532,10 +533,13 @@ if {$full} {
       continue
     }
     set macro [$start getInst]
-    if {![[$macro getMaster] isBlock] || [dict exists $macros_done [$macro getName]]} {
-      continue
+    if {[[$macro getMaster] isBlock] && ![dict exists $missing_macros [$macro getName]]} {
+      dict set missing_macros [$macro getName] [get_property $path slack]
     }
-    dict set macros_done [$macro getName] 1
+  }
+  set macro_clock_sized 0
+  dict for {macro_name slack} $missing_macros {
+    set macro [$block findInst $macro_name]
     foreach pin_name $macro_clock_pins {
       set clock_iterm [$macro findITerm $pin_name]
       if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL"} {
@@ -559,7 +563,7 @@ if {$full} {
       }
       incr macro_clock_sized [llength $sized]
       puts [format "eco: %s/%s starts a path at %.3f ns: %d clock buffers sized up (%s), clock arrival %.3f to %.3f ns" \
-        [$macro getName] $pin_name [get_property $path slack] [llength $sized] [join $sized " "] \
+        $macro_name $pin_name $slack [llength $sized] [join $sized " "] \
         $before [get_property $clock_pin arrival_max_rise]]
     }
   }
