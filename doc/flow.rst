@@ -534,7 +534,35 @@ routes.
 ``make eco-hold`` extracts the ECO's database (eco.odb) in a session of its
 own and runs eco.tcl again with ``ECO_PASS=hold``, which reads eco.odb
 with that extraction and writes eco_hold.odb. It takes step 1 of section
-3.5, skips steps 2 to 6 and repairs hold in its own way. Every endpoint whose hold slack at fast
+3.5 and skips steps 2 to 6. Before it repairs hold it mends setup on its
+own extraction in three steps:
+
+1. A buffer with one load on a path within 0.05 ns of setup (``host_clk``
+   aside) whose way from its driver round the macros and on to its load
+   is 200 um longer than the way from the driver to the load, and more
+   than half as long again, is moved to the middle of the driver's way to
+   the load, in up to three rounds. The move is judged by geometry alone:
+   the moved nets keep their old extracted wires in the session.
+2. Setup is sized (sizing and pin swaps, margin 0.05 ns) in three rounds,
+   with the extraction read again before each, as in step 5 of section
+   3.5.
+3. A macro that starts a path still short of setup has the buffers
+   smaller than ``sg13g2_buf_16`` from its clock pin back to the first
+   cell that is not a buffer or that drives more than one load sized up to
+   ``sg13g2_buf_16``.
+
+The full pass sizes the nets that it creates on placement estimates and
+routes them afterwards. In run R15 it added ``fanout23061``, a
+``sg13g2_buf_1`` that drove 0.181 pF once routed (1.145 ns of slew), and
+three ``u_sched`` paths through it read -0.506 ns at slow on the extraction
+of eco.odb, against -0.261 ns in the full pass's own session; the sizing of
+step 2 took them to +0.05 ns or more. Bank 5's read hop into
+``u_xbar.bank_rdata[382]`` then read -0.126 ns: its register lies across
+the bank pair from the macro's pins, and the macro's ``A_CLK`` came
+0.92 ns after its clock gate through three ``sg13g2_buf_8`` round the pair;
+step 3 sized them up, which took the hop to -0.041 ns (runs/route_r15.rst).
+
+It then repairs hold in its own way. Every endpoint whose hold slack at fast
 on the extraction is under 0.05 ns, and whose setup slack at slow is at
 least 1.0 ns, gets an ``sg13g2_dlygate4sd1_1`` at its pin. The extraction
 is read again before each of up to three rounds. Steps 8 and 9 then

@@ -28,6 +28,20 @@ from run R14's build folder: the RTL, the synthesis script and the
 floorplan scripts are the same at both commits, and setup.tcl differs only
 by the seed's setting, which the floorplan does not read.
 
+The first hold pass was stopped by the end of a session while it routed.
+The hold pass and the stages after it were then run in a clean clone of
+commit 55f4105 with the same command, from the kept eco.odb: that
+commit's eco.tcl gives the hold pass three setup steps ahead of its delay
+cells (doc/flow.rst section 3.6), and its setup.tcl adds only their two
+settings; the earlier stages' scripts are unchanged, so their databases
+were kept (make's dates were set with ``make -t``). Three earlier starts
+of that pass did not finish: the first (commit 9f42e44, sizing alone) was
+stopped as it routed, with bank 5's read hop into
+``u_xbar.bank_rdata[382]`` at -0.126 ns after sizing; the second (bd5fc03,
+with the buffer move) was stopped once its log showed the move had left
+that hop as it was; the third (54072d9, with the clock step) crashed when
+the clock step read a timing path after a change (fixed in 55f4105).
+
 2 Stages
 ========
 
@@ -65,8 +79,15 @@ reports (slow corner for setup; hold at slow and fast).
                            one antenna round; extracted: setup
                            -0.506 (TNS -4.7), hold +0.095 slow,
                            +0.025 fast
-   Hold pass      running  7 delay cells, 14 nets to route again;   not run                  R12J: 6 delay cells
-                           hold +0.050 fast after repair (estimate)
+   Hold pass      07:15    ECO PASS (flow of commit 55f4105, 32     not run                  R12J: 6 delay cells,
+                           min): 1 buffer moved, 8 cells sized,                              12 nets, 9 min route
+                           3 bank 5 clock buffers sized up, 14
+                           delay cells; 46 nets routed again in 18
+                           min, 0 DRC markers, 0 antenna nets
+   Finish, views  07:29    final: setup -0.257 (host outputs; worst not run                  R12J final: hold
+                           other +0.015), hold +0.108 slow, +0.027                           +0.051 fast, +0.118
+                           fast, 61.0%; clk spread 2.178                                     slow; clk spread 1.50
+                           (extracted); GDS and the three views
    ============== ======== ======================================== ======================== ========================
 
 All figures are in ns, from the flow's own timer (slow corner for setup).
@@ -111,23 +132,58 @@ All figures are in ns, from the flow's own timer (slow corner for setup).
   sign-off). The ECO's sizing works on the extraction but its estimate of
   the rerouted nets read these paths at -0.261 ns.
 
-4 State and next steps
-======================
+- The hold pass mends what the full pass left. On the extraction of
+  eco.odb it found 16 setup misses outside ``host_clk``, worst -0.506 ns.
+  The buffer move shifted ``wire7177`` (a bank 5 read-hop repeater,
+  591 um through it against 274 um direct) to the middle of its way.
+  The first sizing round sized 7 cells and swapped one cell's pins, which
+  took the ``u_sched`` paths through ``fanout23061`` (now a
+  ``sg13g2_buf_4``) from -0.506 ns to above the margin; the
+  two rounds after it changed nothing. That left bank 5's read hop into
+  ``u_xbar.bank_rdata[382]`` at -0.126 ns: the register lies across the
+  bank 3 and 5 pair from bank 5's pins, so the data goes round the pair's
+  west end (about 1.6 mm from ``A_DOUT[62]``), and bank 5's ``A_CLK``
+  came 0.92 ns after its clock gate, through three ``sg13g2_buf_8`` and
+  0.34 pF round the same pair, against 0.56 ns for the register. Sizing
+  those three buffers up to ``sg13g2_buf_16`` took the hop to -0.041 ns
+  in the session; the larger input load also delays the gate's register
+  tree a little, and 7 of the 14 delay cells that followed went to scan
+  inputs of bank 5's registers. After the reroute and a fresh extraction
+  the finished database reads +0.022 ns on that hop, +0.015 ns on the
+  worst path outside ``host_clk`` (``u_fe_rx.capture_tag[2]``), and hold
+  +0.027 ns at fast (a scan hop into bank 5's ``bank_req_q[20]``).
+- The extracted ``clk`` spread of the finished database is 2.178 ns
+  (2.744 to 4.922 ns, mean 3.199 ns), against 1.50 ns for release 1.0;
+  the tree was built by the same flow, and the spread at placement
+  estimates after the tree was 1.290 ns.
 
-When the records were written the hold pass (``ECO_PASS=hold``) was
-routing its 14 nets; finish, views, the chip and the sign-off runs had
-not started. The build folder keeps every stage's database, so the run
-can go on from eco.odb or eco_hold.odb.
+4 State
+=======
 
-- The ``u_sched`` paths at -0.506 ns may fail the core's setup at
-  sign-off: release 1.0's worst path outside the host outputs read about
-  -0.11 ns in the flow and its sign-off passed with +0.024 ns, a margin
-  far short of 0.5 ns. They need a repair or a look at the
-  placement of the ``eq_buf`` pick logic, which the seed leaves free: its
-  registers sit at their release places, and its logic was placed around
-  them afresh.
-- Detailed route ran 3.5 times as long as release 1.0's on the faster
-  release machine (129 against 37 minutes), and the ECO's route alone 75
-  minutes against 21 for release 1.0's whole ECO stage. Together with global
-  route, the whole flow to the ECO took 5 h 18 min here.
-- No sign-off check was run on R15.
+The hold pass, finish, views, chip, both sign-off runs, the own checks
+and ``make handoff`` ran in the clone of commit 55f4105 (section 1).
+
+5 Sign-off
+==========
+
+.. table:: Sign-off of run R15 against release 1.0 (run R12J)
+
+   ======================== ======================================= ========================
+   Item                     R15                                     R12J
+   ======================== ======================================= ========================
+   Core verdict             SIGNOFF OPEN, 28 passed, open: rtl      the same
+   Core setup / hold        +0.050 / +0.031 ns                      +0.024 / +0.050 ns
+   Core power, IR VDD       93.51 mW, 0.062%                        93.41 mW, 0.056%
+   Core rtl check           187 of 14,878 registers fail            63 of 14,896
+   Chip verdict             SIGNOFF OPEN, 28 passed, open: mutants, the same
+                            levels
+   Chip setup / hold        +0.317 / +0.111 ns                      +0.426 / +0.104 ns
+   Chip power, IR VDD       97.77 mW, 0.838%                        97.67 mW, 0.837%
+   Own checks               all pass; flat timing +0.022 / +0.027   all pass
+                            ns; EM 0.248 core, 0.098 chip
+   ======================== ======================================= ========================
+
+The core run (``signoff run signoff/bbrx_core.toml -j 8 --record``) took
+2 h 18 min, DRC 8,328 s of it, and the chip run 1 h 1 min. Bank slack
+reads +0.022 ns worst return setup (bank 5). The rtl check is described
+in runs/rtl_check.rst section 10.

@@ -319,3 +319,45 @@ with the default draw, on the same 63 of 14,896 registers
 the others), with 29 RTL registers and 23 netlist registers without a
 partner. The verdict therefore does not rest on the draw. The row
 ``bbrx_core:rtl`` stays as it is.
+
+10 Run R15, the mended RTL
+==========================
+
+The check was run on run R15's final database as part of the core's
+complete sign-off (build/signoff/bbrx_core, 5,250 s into the run, signoff
+1.6d). It fails 187 of 14,878 registers::
+
+   OPEN  rtl          5 of 6 items passed, 5250 s
+           fail registers: 187 of 14878 registers' next states differ from the RTL: u_eq.issue_done, u_fe_rx.accept, u_fe_rx.pack_low[40], ...
+           note: 37 registers of the RTL have no partner: u_deint.block_start[7], u_deint.row[4], u_eq.copies_last[1], ...
+           note: 28 registers of the final netlist have no partner: _128620_, _128621_, u_deint.block_start[3], ...
+
+The points file lists 128 ``differs`` entries in ``u_fe_rx`` and one in
+``u_eq`` (``issue_done``, as on R12J), 37 and 28 registers without a
+partner in deint, eq, acq and the crossbar, and undecided points in fft,
+acq, eq and the Viterbi unit. The fe_rx entries are the guard's window
+bit ``recent_valid[1]`` and every register that its accept decision feeds
+(``accept``, ``advance``, ``step``, ``write``, ``slot``, ``word``,
+``pack_low``, ``pack_mid``, ``load_low``, ``load_mid``).
+
+In the mended RTL, ``recent_valid[0]`` and ``aligned`` have the same
+reset, clear and set, and synthesis keeps one flop for both (the
+synthesis and final netlists hold ``u_fe_rx.aligned`` and
+``recent_valid[1]`` to ``[4]``, and no ``recent_valid[0]``). The committed
+``[[retimed]]`` entry names ``recent_valid[0]`` as merged. The check then
+compares ``recent_valid[1]`` and the guard's decision with the RTL's
+``recent_valid[0]`` free and the netlist's ``aligned`` in its place, which
+differ only in start states that no input sequence reaches from reset.
+Release 1.0's settings listed the whole ``recent_valid`` bus, which took
+these registers out of the register proof, so the release's failures were
+deint's and eq's alone. equiv passes on R15 (6 of 6 items, the same complete run), and ``make
+synth-match`` passes on it (runs/route_r15.rst section 5).
+
+A trial with ``recent_valid[0]`` and ``aligned`` left out of the entry (an
+uncommitted copy of the settings, ``--only rtl -j 2``,
+build/signoff/rtl_trial, 1,360 s) fails 210 of 14,885 registers, 147 of
+them in ``u_fe_rx``, so the check does not find the merge by itself
+either, although its help counts merged registers among those it handles.
+The committed entry, which names only the merged register, stays. The row
+``bbrx_core:rtl`` stays open, its reason updated with R15's figures; no
+entry was added to take fe_rx's registers out of the proof.
