@@ -38,9 +38,13 @@ release run's own folders (runs/release_1_0.rst section 3).
 The RTL of the current commit differs from release 1.0's (commit 83bddc5)
 by four mends in ``fe_rx``, ``sched``, ``sched_chan`` and ``acq``
 (runs/route_r14.rst section 1). Their layout, run R15
-(runs/route_r15.rst), has not been finished and signed off, so the views
-and figures of this document are still release 1.0's and do not contain
-the mends. The pins, registers and timing budgets are the same in both.
+(runs/route_r15.rst), is the layout of record and signs off as far as
+release 1.0 does (core SIGNOFF OPEN on rtl alone, setup +0.050 ns and hold
++0.031 ns; chip SIGNOFF OPEN on mutants and levels, setup +0.317 ns and hold
++0.111 ns). The sections below still give run R12J's figures, which this
+document has not yet been rewritten to replace; the README's table and
+runs/route_r15.rst section 5 give R15's. The pins, registers and timing
+budgets are the same in both.
 
 ``make handoff`` builds every view of section 8 from the committed files into
 the core folder (``OUT``, build/bbrx_core by default) and the chip folder
