@@ -12,39 +12,35 @@ and grid, the kit's seal ring and density fill. The die is 3,070 um by
 2,816 um. The core runs from a 1.2 V supply (VDD, VSS) and the pads from a
 3.3 V supply (IOVDD, IOVSS).
 
-Figures in this document come from run R12J, the routed layout of record,
-unless another run is named. Run R12J is run R12I's ECO database
-(build/r12i/eco.odb) with the hold pass of doc/flow.rst section 3.6 on top
-(``make eco-hold``, six ``sg13g2_dlygate4sd1_1`` delay cells), finished
-with ``make OUT=build/r12j FINISH_FROM=eco_hold THREADS=8 finish gds
-views``. Its databases are build/r12j (core) and build/r12j_chip (chip), to
-which build/bbrx_core and build/bbrx_chip point. The core's abstract came
-out byte-identical to run R12I's, so the chip reuses run R12I's chip
-floorplan, route and finish, and only its GDS was merged again with run
-R12J's core GDS. The timing sign-off runs of run R12J, which made the
-slack, clocks and electrical checks alone, are build/signoff/r12j_core_t
-and build/signoff/r12j_chip_t (the chip on the views of section 8:
-build/signoff/r12j_chip_t2). Its complete sign-off runs are
-build/signoff/bbrx_core and build/signoff/bbrx_chip, which give sections
-7.2 to 7.4 their figures. Run R12J is not signed off (section 9).
+Figures in this document come from run R15, the routed layout of record,
+unless another run is named. Run R15 lays out the RTL of commit 54668a1,
+which mends four faults of release 1.0's RTL in ``fe_rx``, ``sched``,
+``sched_chan`` and ``acq`` (runs/route_r14.rst section 1), and its global
+placement starts from the placement seed of doc/floorplan.rst section 3.3.
+Placement, clock tree, routing and the ECO's full pass ran with the flow of
+commit f7fa135. The ECO's hold pass, which mends setup in three steps before
+it adds delay cells (doc/flow.rst section 3.6), and finish, views, chip,
+sign-off, the project's own checks and the hand-off ran in a clean checkout
+of commit 55f4105 (runs/route_r15.rst). Both checkouts ran the first of
+the commands below, and the later one ran the rest. ::
+
+   make FINISH_FROM=eco_hold PLACE_THREADS=7 CTS_THREADS=8 ROUTE_THREADS=12 ECO_THREADS=8 views
+   make FINISH_FROM=eco_hold chip check-chip
+   signoff run signoff/bbrx_core.toml -j 8 --record
+   signoff run signoff/bbrx_chip.toml -j 8 --record
+   make -k FINISH_FROM=eco_hold THREADS=4 scan-sim reset-sim bank-slack flat-timing synth-match
+   make -k FINISH_FROM=eco_hold em-check
+   make -k FINISH_FROM=eco_hold em-check-chip
+   make FINISH_FROM=eco_hold THREADS=2 PAD_RUN=R15 handoff
+
+The databases of run R15 are build/bbrx_core (core) and build/bbrx_chip
+(chip), and its complete sign-off runs are build/signoff/bbrx_core and
+build/signoff/bbrx_chip. Run R15 is not signed off (section 9).
 
 Release 1.0 is run R12J rebuilt by one ``make signoff`` from a clean
-checkout of commit 8bae7a8 (runs/release_1_0.rst). That run repeated the
-core's and the chip's final databases byte for byte and every sign-off
-figure to the last digit, so the figures of this document are release
-1.0's. The views of section 8 were built again by ``make handoff`` in the
-release run's own folders (runs/release_1_0.rst section 3).
-
-The RTL of the current commit differs from release 1.0's (commit 83bddc5)
-by four mends in ``fe_rx``, ``sched``, ``sched_chan`` and ``acq``
-(runs/route_r14.rst section 1). Their layout, run R15
-(runs/route_r15.rst), is the layout of record and signs off as far as
-release 1.0 does (core SIGNOFF OPEN on rtl alone, setup +0.050 ns and hold
-+0.031 ns; chip SIGNOFF OPEN on mutants and levels, setup +0.317 ns and hold
-+0.111 ns). The sections below still give run R12J's figures, which this
-document has not yet been rewritten to replace; the README's table and
-runs/route_r15.rst section 5 give R15's. The pins, registers and timing
-budgets are the same in both.
+checkout of commit 8bae7a8, with the RTL of commit 83bddc5
+(runs/release_1_0.rst). It does not contain the four mends. Its pins,
+registers and timing budgets are the same as run R15's.
 
 ``make handoff`` builds every view of section 8 from the committed files into
 the core folder (``OUT``, build/bbrx_core by default) and the chip folder
@@ -79,15 +75,15 @@ to 64.
 2.2 Pad table
 -------------
 
-The pads of run R12I are listed below by lead, as ``scripts/pad_table.tcl``
-wrote them to build/h_int/pads.csv from the routed chip database
-(build/r12i_chip/final.odb). The pad position is the pad cell's centre
-measured from the die's northwest corner (x to the east, y to the south).
-The bond pad centre is given in the layout's own coordinates, whose origin
-is the die's southwest corner. All values are in um. Cell names are the
-kit's I/O cells without the ``sg13g2_`` prefix.
+The pads of run R15 are listed below by lead, as ``scripts/pad_table.tcl``
+wrote them to build/bbrx_chip/pads.csv from the routed chip database
+(build/bbrx_chip/final.odb) during the hand-off. The pad position is the
+pad cell's centre measured from the die's northwest corner (x to the east,
+y to the south). The bond pad centre is given in the layout's own
+coordinates, whose origin is the die's southwest corner. All values are in
+um. Cell names are the kit's I/O cells without the ``sg13g2_`` prefix.
 
-.. table:: Pads and bond pads by lead (run R12I)
+.. table:: Pads and bond pads by lead (run R15)
 
    ==== ============ ===== ============ ========== ========== ======= =======
    Lead Signal       Side  Cell         From NW, x From NW, y Bond x  Bond y
@@ -177,35 +173,18 @@ fault in that list.
 ``make pad-table-selftest`` swaps ``host_data[3]`` and ``host_data[4]``,
 each with its bond pad, in a copy of the database (``scripts/spoil_pads.tcl``)
 and passes only when the check fails at the 22nd pad from the northwest
-corner. On run R12I the check passed (64 pads, north row on leads 3 to 32)
-and the self-test failed as required, as on run R9b::
+corner. It was last run on run R12I, whose pads are those of run R15, and
+failed there as required with the line below. It was not run on run R15. ::
 
    PAD TABLE FAIL north row differs from the board order at pad 22 from the
    northwest corner: host_data[3] where the board has host_data[4]
 
-Both targets read build/r12i_chip/final.odb through a folder of links
-(build/h_int/chip), so that their logs and the spoiled copy were written
-outside the chip folder, and ``-o`` on the chip's stages kept make from
-rebuilding any of them. The table was made with two threads by the
-command below. ::
-
-   make pad-table THREADS=2 CHIP=build/h_int/chip PAD_TABLE=build/h_int/pads.csv PAD_RUN=R12I \
-     -o build/h_int/chip/final.odb -o build/h_int/chip/route.odb -o build/h_int/chip/pdn.odb \
-     -o build/h_int/chip/floorplan.odb -o build/h_int/chip/synth.v
-
-The 64 rows of run R12I's table were compared field by field (lead,
-signal, side, pad instance, cell, pad position and bond pad centre) with
-run R9b's table, runs/pads.csv, which ``scripts/pad_table.tcl`` wrote from
-R9b's chip database. They are identical, so no pad or bond pad has moved
-since run R9b. The die is 3,070 um by 2,816 um in both runs
-(build/r12i_chip/die_um.txt).
-
-Run R12J's chip database is run R12I's, so its pads have not moved either.
-The hand-off runs of run R12J (section 8) passed the check and wrote the
-table again to build/r12j_chip/pads.csv, with the same 64 rows. runs/pads.csv
-was then written from it by ``make pad-table CHIP=build/bbrx_chip
-PAD_TABLE=runs/pads.csv PAD_RUN=R12J`` and differs from run R9b's only in
-its first line.
+The hand-off of run R15 ran the check on build/bbrx_chip/final.odb, and it
+passed (64 pads, north row in board order on leads 3 to 32,
+build/bbrx_chip/pad_table.log). The 64 rows of its table equal those of
+runs/pads.csv field by field (lead, signal, side, pad instance, cell, pad
+position and bond pad centre), so no pad or bond pad has moved since
+release 1.0. The die is 3,070 um by 2,816 um (build/bbrx_chip/die_um.txt).
 
 3 Ports and timing budgets
 ==========================
@@ -277,77 +256,70 @@ so their earliest and latest times are equal.
 ------------------
 
 The core's largest input pin capacitances, read from its Liberty views of
-run R12J (build/r12j/views/bbrx_core_CORNER.lib), are listed below. Every
-other input presents at most 4.9 fF and every output at most 1.6 fF at
-every corner. Each pin reads the same as in run R12I's views.
+run R15 (build/bbrx_core/views/bbrx_core_CORNER.lib), are listed below.
+Every other input presents at most 4.9 fF and every output at most 1.5 fF
+at every corner. The ``spi_sck`` pin presents 0.1 fF to 0.2 fF less than
+in release 1.0's views, and the other three pins read the same.
 
-.. table:: Core input pin capacitance (run R12J, pF)
+.. table:: Core input pin capacitance (run R15, pF)
 
    =========== ======== ======== ========
    Pin         Slow     Typical  Fast
    =========== ======== ======== ========
    fe_clk      0.0228   0.0235   0.0240
-   spi_sck     0.0193   0.0203   0.0215
    clk         0.0192   0.0202   0.0214
+   spi_sck     0.0191   0.0201   0.0214
    spi_cs_n    0.0048   0.0049   0.0050
    =========== ======== ======== ========
 
-In run R9b the ``spi_sck`` pin presented 0.534 pF at the slow corner, which
-loaded the ``spi_sck`` pad beyond its slew and capacitance limits. In runs
-R12I and R12J no pin of the chip is over its slew or capacitance limit, and
-the chip's electrical check passes (build/signoff/r12j_chip_t, 19 of 19
+No pin of the chip is over its slew or capacitance limit in run R15, and
+the chip's electrical check passes (build/signoff/bbrx_chip, 19 of 19
 items).
 
-3.4 Timing of run R12J
-----------------------
+3.4 Timing of run R15
+---------------------
 
-The worst slack that the timing sign-off runs of run R12J found at each
+The worst slack that the complete sign-off runs of run R15 found at each
 level is listed below (report.json and timing/MODE/CORNER/sta.tsv,
-setup.rpt and hold.rpt of build/signoff/r12j_core_t and
-build/signoff/r12j_chip_t2, the chip on the final views). Both runs passed their slack, clocks and
+setup.rpt and hold.rpt of build/signoff/bbrx_core and
+build/signoff/bbrx_chip). Both runs passed their slack, clocks and
 electrical checks (core 42, 22 and 19 items, chip 24, 2 and 19). The chip
 is timed through the core's Liberty views, so its figures leave out paths
 inside the core (doc/own_checks.rst covers flat timing).
 
-.. table:: Worst slack by level, mode and corner (run R12J, ns)
+.. table:: Worst slack by level, mode and corner (run R15, ns)
 
    ======= ====== ============ ======== ======== ========================================================
    Level   Mode   Corner       Setup    Hold     Worst paths
    ======= ====== ============ ======== ======== ========================================================
-   core    func   slow         0.024    0.144    setup: bank 4 read, hold: bank 7 request
-   core    func   typical      0.601    0.096    setup: irq output, hold: bank 7 request
-   core    func   fast         0.886    0.050    setup: irq output, hold: bank 7 scan hop
-   core    scan   slow         5.158    0.144    setup: scan_in[0] into fe_rx, hold: bank 7 request
-   core    scan   typical      6.765    0.096    setup: scan_in[0] into fe_rx, hold: bank 7 request
-   core    scan   fast         7.665    0.050    setup: scan_in[0] into fe_rx, hold: bank 7 scan hop
-   chip    func   slow         2.007    0.566    setup: host_data[2] output, hold: spi_cs_n into the core
-   chip    func   typical      2.275    0.275    setup: host_data[2] output, hold: spi_cs_n into the core
-   chip    func   fast         2.414    0.104    setup: host_data[2] output, hold: spi_cs_n into the core
-   chip    scan   slow         0.426    7.635    setup: spi_miso output, hold: scan_in[2] into the core
-   chip    scan   typical      3.930    4.578    setup: spi_miso output, hold: host_valid output
-   chip    scan   fast         5.828    3.041    setup: spi_miso output, hold: host_valid output
+   core    func   slow         0.050    0.133    setup: bank 5 read, hold: bank 6 request
+   core    func   typical      0.605    0.098    setup: irq output, hold: bank 6 request
+   core    func   fast         0.867    0.031    setup: irq output, hold: bank 7 scan hop
+   core    scan   slow         5.137    0.133    setup: scan_in[0] into fe_rx, hold: bank 6 request
+   core    scan   typical      6.761    0.098    setup: scan_in[0] into fe_rx, hold: bank 6 request
+   core    scan   fast         7.665    0.031    setup: scan_in[0] into fe_rx, hold: bank 7 scan hop
+   chip    func   slow         2.150    0.600    setup: host_data[2] output, hold: spi_cs_n into the core
+   chip    func   typical      2.369    0.290    setup: host_data[2] output, hold: spi_cs_n into the core
+   chip    func   fast         2.480    0.111    setup: host_data[2] output, hold: spi_cs_n into the core
+   chip    scan   slow         0.317    7.477    setup: spi_miso output, hold: scan_in[2] into the core
+   chip    scan   typical      3.854    4.568    setup: spi_miso output, hold: host_data[4] output
+   chip    scan   fast         5.778    3.039    setup: spi_miso output, hold: host_data[4] output
    ======= ====== ============ ======== ======== ========================================================
 
-The bank 4 path runs from the macro's data output to its read register
-(``u_xbar.bank_rdata[278]``). The bank 7 request path runs from a request
-register (``u_xbar.g_bank[7].u_bank_port.bank_req_q[24]``) to the
-macro's data pin ``A_DIN[24]`` (``A_DIN[47]`` at the typical corner), and
-the bank 7 scan hop from ``bank_req_q[71]`` to the ``SCD`` pin of
-``bank_req_q[70]``. The functional mode reports that hop too, because
-holding ``scan_en`` low does not remove the hold check at a scan flop's
-``SCD`` pin.
+The bank 5 path runs from the macro's data output ``A_DOUT[62]`` to the
+read register ``u_xbar.bank_rdata[382]``, which lies across the bank 3 and
+bank 5 pair from the macro's pins (doc/flow.rst section 3.6). The bank 6
+request path runs from a request register
+(``u_xbar.g_bank[6].u_bank_port.bank_req_q[25]``) to the macro's data pin
+``A_DIN[25]``, and the bank 7 scan hop from ``bank_req_q[30]`` to the
+``SCD`` pin of ``bank_req_q[70]``. The functional mode reports that hop
+too, because holding ``scan_en`` low does not remove the hold check at a
+scan flop's ``SCD`` pin.
 
-The hold pass lifted run R12I's worst hold paths at the core. The survivor
-address path from ``u_vit.u_trace.u_high.write_addr[5]`` to ``A_ADDR[5]``
-of ``u_vit.u_trace.u_low.u_macro`` went from 0.042 ns to 0.136 ns at the
-fast corner, and the scan hop from ``u_vit.u_trace.trace_column[31]`` to
-``u_host_tx.end_hw[18]`` from 0.047 ns to 0.187 ns (functional mode).
-Setup at the core did not change. At the chip, setup gained 0.047 ns and
-hold 0.011 ns against run R12I (0.379 ns and 0.093 ns), because the core's
-views no longer count a driving cell (section 8). With the driving cell
-taken off the clock ports alone (build/signoff/r12j_chip_t), the chip's
-hold was 0.110 ns. Taking it off the data inputs too made the core's input
-hold constraints 6 ps to 7 ps larger and the chip's hold 0.104 ns.
+Against release 1.0 (run R12J), the core's worst setup rose from 0.024 ns
+to 0.050 ns and its worst hold fell from 0.050 ns to 0.031 ns. The chip's
+worst setup, on ``spi_miso`` in scan mode at slow, fell from 0.426 ns to
+0.317 ns, and its worst hold rose from 0.104 ns to 0.111 ns.
 
 4 Clocks
 ========
@@ -366,33 +338,34 @@ The chip's clocks are listed below. Each enters on its own input pad, and
    spi_sck    100 ns       40 ns        pin ``spi_sck``, asynchronous to ``clk``
    ========== ============ ============ ===============================================
 
-The core's clock trees of run R12J are listed below. The figures are late
+The core's clock trees of run R15 are listed below. The figures are late
 arrivals at the slow corner with extracted parasitics, counted from the
 core's clock pins (``scripts/clock_tree_report.tcl``,
-build/r12j/final_clock.rpt). The hold pass changed no clock net, and every
-figure is the same as in run R12I.
+build/bbrx_core/final_clock.rpt).
 
-.. table:: Core clock trees (run R12J, slow corner, ns)
+.. table:: Core clock trees (run R15, slow corner, ns)
 
    ======== ====== ======= ======= ====== ====== ====== ====== ===========
    Clock    Sinks  Macros  Levels  Min    Mean   Max    Skew   Repeaters
    ======== ====== ======= ======= ====== ====== ====== ====== ===========
-   clk      14401  12      28      2.720  3.191  4.216  1.496  6723
-   fe_clk   230    0       5       0.586  0.717  0.769  0.184  85
-   spi_sck  54     0       9       1.335  1.340  1.383  0.048  23
+   clk      14402  12      28      2.744  3.199  4.922  2.178  6747
+   fe_clk   230    0       5       0.578  0.714  0.767  0.189  85
+   spi_sck  54     0       9       1.336  1.341  1.384  0.048  23
    ======== ====== ======= ======= ====== ====== ====== ====== ===========
 
-Every SRAM clock pin is clocked ahead of the mean arrival at the registers
-that request from it and read from it, by 0.02 ns (bank 5's readers) to
-0.61 ns (the survivor macro ``u_vit.u_trace.u_low.u_macro``). The mean
-arrival of ``clk`` at the core's registers, against which its port budgets
-count, is 3.008 ns at the slow, 1.939 ns at the typical and 1.343 ns at the
-fast corner (sign-off figures ``clock_arrival_clk_*`` of
-build/signoff/r12j_core_t). ``fe_clk`` arrives at 0.672 ns, 0.433 ns and
-0.296 ns, and ``spi_sck`` at 1.265 ns, 0.810 ns and 0.554 ns. The chip adds
-no clock buffer of its own. Besides the core, its netlist holds only the
-pad ring (pads, bond pads, corner cells and I/O fillers) and 44 antenna
-diodes (build/r12j_chip/final.v, the same file as run R12I's).
+Every SRAM clock pin but one is clocked ahead of the mean arrival at the
+registers that request from it and read from it, by 0.018 ns (bank 0's
+requestors) to 0.735 ns (bank 7's readers). Bank 5's ``A_CLK``, whose three
+clock buffers round the bank pair the hold pass sized up (doc/flow.rst
+section 3.6), arrives 0.223 ns ahead of its requestors' mean and 0.039 ns
+after its readers' mean. The mean arrival of ``clk`` at the core's
+registers, against which its port budgets count, is 3.015 ns at the slow,
+1.948 ns at the typical and 1.353 ns at the fast corner (sign-off figures
+``clock_arrival_clk_*`` of build/signoff/bbrx_core). ``fe_clk`` arrives at
+0.669 ns, 0.431 ns and 0.295 ns, and ``spi_sck`` at 1.266 ns, 0.809 ns and
+0.553 ns. The chip adds no clock buffer of its own. Besides the core, its
+netlist holds only the pad ring (pads, bond pads, corner cells and I/O
+fillers) and 44 antenna diodes (build/bbrx_chip/final.v).
 
 5 Resets
 ========
@@ -430,22 +403,22 @@ open frames end at the host with ``host_error``. A transfer in the first
 ``clk`` cycle after any reset ends is handled normally.
 
 The four-state reset simulation (``make reset-sim``, doc/own_checks.rst
-section 3) passed on the routed netlist of run R12J (build/r12j/final.v,
-log build/signoff/r12j_own.out), as it had on run R12I. With ``rst_n`` low
-for 200 ns from time zero, every control output was known 26.5 ns after
-time zero or earlier, none was unknown from 16 ``clk`` periods after
-``rst_n`` rose, and the SPI read of ``ID`` returned 0xB8.
+section 3) passed on the routed netlist of run R15 (build/bbrx_core/final.v,
+log build/own.log). With ``rst_n`` low for 200 ns from time zero, every
+control output was known 26.5 ns after time zero or earlier, none was
+unknown from 16 ``clk`` periods after ``rst_n`` rose, and the SPI read of
+``ID`` returned 0xB8.
 
 6 Test
 ======
 
 The core has full scan in four chains, from ``scan_in[n]`` to
-``scan_out[n]``, stitched by placement. In run R12J they hold 3,670,
-3,671, 3,670 and 3,671 flops (14,682 in all), with three lockup latches
-where a chain changes clock (build/r12j/scan_chains.txt, the same chains as
-in runs R9b and R12I). With ``scan_en`` high every clock pin shifts at up to
-25 MHz, every synchronized reset is released, the register-driven resets
-are held inactive and every clock gate is open.
+``scan_out[n]``, stitched by placement. In run R15 they hold 3,670,
+3,671, 3,671 and 3,671 flops (14,683 in all, one more than in release
+1.0), with three lockup latches where a chain changes clock
+(build/bbrx_core/scan_chains.txt). With ``scan_en`` high every clock pin
+shifts at up to 25 MHz, every synchronized reset is released, the
+register-driven resets are held inactive and every clock gate is open.
 
 Patterns must follow these rules, which ``make scan-sim`` applies
 (doc/own_checks.rst section 2):
@@ -460,13 +433,13 @@ Patterns must follow these rules, which ``make scan-sim`` applies
   ``scan_en`` falls and rises with every clock low, and ``fe_clk`` and
   ``spi_sck`` stay low.
 
-On the routed netlist of run R12J (build/r12j/final.v, with
-build/r12j/scan_chains.txt) the shift and capture simulation passed
-(``SCAN SIMULATION PASS``, log build/signoff/r12j_own.out), as it had on
-run R12I. All 14,682 flops matched the chain model at every step of both
-rounds, and no ``scan_out`` bit differed from it on any chain. The SRAM
-macros lie outside the chains and their BIST ports are held off in the
-core, so the pins give no direct test of the memories.
+On the routed netlist of run R15 (build/bbrx_core/final.v, with
+build/bbrx_core/scan_chains.txt) the shift and capture simulation passed
+(``SCAN SIMULATION PASS``, log build/own.log). All 14,683 flops matched the
+chain model at every step of both rounds, and no ``scan_out`` bit differed
+from it on any chain. The SRAM macros lie outside the chains and their BIST
+ports are held off in the core, so the pins give no direct test of the
+memories.
 
 7 Supplies and power
 ====================
@@ -493,10 +466,10 @@ is strapped to those rails on TopMetal2 at every pad but the six VDD pads,
 whose own TopMetal2 covers their rail. TopMetal2 straps, 10 um wide at
 75 um pitch (26 a net), cross the core from one side of the ring to the
 other and land by TopVia2 on the core's supply pins, which are its own
-TopMetal1 straps, 4 um wide at 50 um pitch (138 VDD and 141 VSS pin shapes
-in run R12J, build/r12j/views/bbrx_core.lef, the same file as run R12I's
-and the same pins as run R9b's). doc/chip.rst sections 3 and 4 and
-doc/floorplan.rst section 5 give the grids in full.
+TopMetal1 straps, 4 um wide at 50 um pitch (138 VDD and 141 VSS pin
+shapes in run R15, build/bbrx_core/views/bbrx_core.lef, as in release 1.0).
+doc/chip.rst sections 3 and 4 and doc/floorplan.rst section 5 give the
+grids in full.
 
 7.2 Static IR drop
 ------------------
@@ -504,19 +477,17 @@ doc/floorplan.rst section 5 give the grids in full.
 The specification allows 3% of the supply per rail, divided as 2% for the
 core and 1% for the chip, since the drops of the two levels add. The drops
 that sign-off found at the workload's power (section 7.4) are listed below.
-They come from the complete runs of run R12J, the core's first and the
+They come from the complete runs of run R15, the core's first and the
 chip's after it, so that the chip counts the core with its own run's
-93.41 mW (build/signoff/bbrx_core and build/signoff/bbrx_chip). Run R12I's
-complete runs, kept in build/signoff/r12i_core_full and
-build/signoff/r12i_chip_full, gave the same figures.
+93.51 mW (build/signoff/bbrx_core and build/signoff/bbrx_chip).
 
-.. table:: Static IR drop by level (run R12J)
+.. table:: Static IR drop by level (run R15)
 
    ====== =================== =================== =================== ===========
    Net    Core                Chip                Sum                 Limit
    ====== =================== =================== =================== ===========
-   VDD    0.671 mV (0.056%)   10.047 mV (0.837%)  10.718 mV (0.893%)  36 mV (3%)
-   VSS    0.534 mV (0.045%)   8.830 mV (0.736%)   9.364 mV (0.780%)   36 mV (3%)
+   VDD    0.743 mV (0.062%)   10.058 mV (0.838%)  10.801 mV (0.900%)  36 mV (3%)
+   VSS    0.628 mV (0.052%)   8.840 mV (0.737%)   9.468 mV (0.789%)   36 mV (3%)
    ====== =================== =================== =================== ===========
 
 Each level is also within its own share (24 mV for the core, 12 mV for the
@@ -529,23 +500,22 @@ the straps. IOVDD and IOVSS feed no logic cell and were not analysed.
 --------------------
 
 ``make em-check`` compares sign-off's DC currents with the limits of the
-kit's technology LEF. On the core's currents of run R12J
-(build/signoff/bbrx_core/ir, log build/signoff/r12j_em.out) it passes with
-the figures listed below, which are run R12I's as well
-(build/signoff/r12i_em.out).
+kit's technology LEF. On the core's currents of run R15
+(build/signoff/bbrx_core/ir, log build/em.log) it passes with the figures
+listed below.
 
-.. table:: DC current against the LEF limits (run R12J, core)
+.. table:: DC current against the LEF limits (run R15, core)
 
    ========== ============= ============ ======== =======================
    Layer      Limit         Worst        Ratio    Where
    ========== ============= ============ ======== =======================
-   Metal1     1.0 mA/um     0.1953       0.195    VDD (538.12, 627.48)
-   Via1       0.4 mA/cut    0.0067       0.017    VDD (439.77, 1074.03)
-   Via2-Via4  0.4 mA/cut    0.0067       0.017    VDD (439.80, 1073.52)
-   TopVia1    1.4 mA/cut    0.0166       0.012    VDD (439.80, 1073.52)
+   Metal1     1.0 mA/um     0.2477       0.248    VDD (587.28, 1073.52)
+   Via1       0.4 mA/cut    0.0073       0.018    VDD (539.73, 1073.52)
+   Via2-Via4  0.4 mA/cut    0.0073       0.018    VDD (539.80, 1073.52)
+   TopVia1    1.4 mA/cut    0.0184       0.013    VDD (539.80, 1073.52)
    Metal4     2.0 mA/um     0.0004       0.000    VSS (16.09, 1148.03)
    Metal5     2.0 mA/um     0.0004       0.000    VDD (1539.80, 1843.96)
-   TopMetal1  15.0 mA/um    0.0000       0.000    VDD (1639.80, 25.00)
+   TopMetal1  15.0 mA/um    0.0000       0.000    VDD (1839.80, 965.00)
    ========== ============= ============ ======== =======================
 
 ``make em-check-chip`` runs the check on the chip's database. There it also
@@ -553,23 +523,22 @@ judges the pads' supply rails, the bond pads, the chip's own supply pins
 (which the IR run turns into stripes) and the metal of the via arrays. A
 segment that spans two abutting shapes takes the narrower width. The check
 fails when the database is not among the inputs of the sign-off run that
-made the currents. On run R12J's chip (build/r12j_chip/final.odb, with the
+made the currents. On run R15's chip (build/bbrx_chip/final.odb, with the
 currents of its complete run in build/signoff/bbrx_chip, log
-build/signoff/r12j_em_chip.out) all 83,162 segments are judged, and none
-lies on an unknown shape. The chip passes with the figures listed below,
-which are run R12I's as well (build/signoff/r12i_em_chip.out).
+build/em_chip.log) all 83,162 segments are judged, and none lies on an
+unknown shape. The chip passes with the figures listed below.
 
-.. table:: DC current against the LEF limits (run R12J, chip)
+.. table:: DC current against the LEF limits (run R15, chip)
 
    ========== ============= ============ ======== =======================
    Layer      Limit         Worst        Ratio    Where
    ========== ============= ============ ======== =======================
-   TopMetal2  16.0 mA/um    1.5594       0.097    VDD (2738.88, 2443.49)
-   TopMetal1  15.0 mA/um    1.3290       0.089    VDD (2738.88, 2374.78)
-   Metal3     2.0 mA/um     0.1678       0.084    VDD (2761.00, 475.00)
-   Metal4     2.0 mA/um     0.1679       0.084    VDD (2782.10, 475.00)
-   Metal5     2.0 mA/um     0.1678       0.084    VDD (2781.00, 475.00)
-   TopVia2    10.0 mA/cut   0.3347       0.033    VDD (2738.88, 2438.10)
+   TopMetal2  16.0 mA/um    1.5606       0.098    VDD (2738.88, 2443.49)
+   TopMetal1  15.0 mA/um    1.3310       0.089    VDD (2738.88, 2374.78)
+   Metal3     2.0 mA/um     0.1680       0.084    VDD (2761.00, 475.00)
+   Metal4     2.0 mA/um     0.1681       0.084    VDD (2782.10, 475.00)
+   Metal5     2.0 mA/um     0.1680       0.084    VDD (2781.00, 475.00)
+   TopVia2    10.0 mA/cut   0.3351       0.034    VDD (2738.88, 2438.10)
    Metal1     1.0 mA/um     0.0082       0.008    VDD (333.87, 359.10)
    Metal2     2.0 mA/um     0.0141       0.007    VDD (2928.50, 2341.00)
    ========== ============= ============ ======== =======================
@@ -587,21 +556,21 @@ parasitics. The activity comes from a run without cell delays, so glitch
 power is left out. The figures are listed below (report.json of each
 sign-off run, ``power`` check).
 
-.. table:: Power by level (run R12J, typical corner, mW)
+.. table:: Power by level (run R15, typical corner, mW)
 
    ================== ======== ========= ========== ========= ======= ======== ======
    Level              Total    Internal  Switching  Leakage   Clock   Macros   Pads
    ================== ======== ========= ========== ========= ======= ======== ======
-   core (bbrx_core)   93.41    69.42     23.95      0.033     50.81   0.98     0
+   core (bbrx_core)   93.51    69.49     23.99      0.033     50.80   0.98     0
    chip cells         4.260    0.520     3.740      0.000     0       0        4.260
-   chip total         97.67    69.94     27.69      0.033     50.81   0.98     4.260
+   chip total         97.77    70.01     27.73      0.033     50.80   0.98     4.260
    ================== ======== ========= ========== ========= ======= ======== ======
 
 The core's row is the core's own complete run on its instance in the same
-workload (347,883 pins annotated, build/signoff/bbrx_core). The chip cells
-are the pads and antenna diodes (176 pins, build/signoff/bbrx_chip). Run
-R12I's complete runs gave the same figures. The chip's complete run counts the core with
-its own run's power and reports the total, 97.67 mW.
+workload (349,785 pins annotated, build/signoff/bbrx_core). The chip cells
+are the pads and antenna diodes (176 pins, build/signoff/bbrx_chip). The
+chip's complete run counts the core with its own run's power and reports
+the total, 97.77 mW.
 
 8 Views
 =======
@@ -649,16 +618,14 @@ several corners loaded in one session, the fast view would take the slow
 corner's clock-to-output and hide hold misses at the chip. The views count
 from the core's clock pins (source latency 0), and ``host_clk`` is removed
 as a generated clock before they are written, since the chip defines it on
-its own pin. From run R12J on, each session reads a copy of the functional
-constraints without their driving cell (views_CORNER.sdc beside the
-views) and gives every input a zero transition, because the chip times the
-pad in front of each pin itself (doc/flow.rst section 5). The fast view's
-arcs from ``clk`` came out 15 ps to 20 ps shorter than with the driving
-cell counted, and its input hold constraints 6 ps to 7 ps larger.
+its own pin. Each session reads a copy of the functional constraints
+without their driving cell (views_CORNER.sdc beside the views) and gives
+every input a zero transition, because the chip times the pad in front of
+each pin itself (doc/flow.rst section 5).
 
 The committed constraints take their port budgets from the layout's mean
 clock arrival through the sign-off command's ``sdc.tcl``. The resolved SDC
-files hold those arrivals as reference pins of run R12J's registers
+files hold those arrivals as reference pins of run R15's registers
 instead, so they need no other file, but they hold only for that layout and
 are rebuilt with it. The SDC that ``make views`` writes beside the core
 views (``bbrx_core.sdc``) holds the slow session's constraints after its
@@ -669,23 +636,14 @@ take the core's power from the core's own sign-off run, which must therefore
 be made first (section 7.2). The chip's SPEF covers the 44 routed nets between
 the pads and the core. The bond pad nets have no wire and are not in it.
 
-``make handoff`` was run on run R12J in its own folders with two threads,
-by the command below. ``-o`` kept make from rebuilding any stage that the
-views come from, so the GDS files, the core's abstract, Liberty views and
-SPEF are the ones that the finish and chip runs of section 1 wrote. The
-hand-off wrote the pad table, the two netlists with supplies, the chip's
-parasitics and the four resolved SDC files, and listed 21 files with their
-sums in build/r12j_chip/handoff.sha256. It took 1 minute 29 seconds (log
-build/r12j_chip/make_handoff.out). Once the views had been written again
-without any driving cell, the same command with ``PAD_RUN=R12J`` and
-``-o build/r12j/final.gds`` rebuilt the chip's two resolved SDC files, the
-pad table and the sums in a few seconds (make_handoff2.out). ::
-
-   make OUT=build/r12j CHIP=build/r12j_chip FINISH_FROM=eco_hold THREADS=2 PAD_RUN=R12J \
-     -o build/r12j/eco_hold.odb -o build/r12j/eco.odb -o build/r12j/route.odb -o build/r12j/final.odb \
-     -o build/r12j_chip/final.odb -o build/r12j_chip/bbrx_core.lef -o build/r12j/synth.v \
-     -o build/r12j_chip/route.odb -o build/r12j_chip/pdn.odb -o build/r12j_chip/floorplan.odb \
-     -o build/r12j/final.gds handoff
+``make handoff`` was run on run R15 in its own folders with two threads,
+by the command of section 1. Every stage that the views come from was up
+to date, so make rebuilt none of them, and the GDS files, the core's
+abstract, Liberty views and SPEF are the ones that the finish and chip runs
+wrote. The hand-off wrote the pad table, the two netlists with supplies,
+the chip's parasitics and the four resolved SDC files, and listed 21 files
+with their sums in build/bbrx_chip/handoff.sha256. It took 3 minutes
+6 seconds (log build/handoff.log).
 
 The views were then read alone in OpenSTA at the slow and the fast corner,
 one session for each level, mode and corner, with one thread each. Each
@@ -697,48 +655,53 @@ at the slow corner was::
    read_liberty $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
    read_liberty $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
    read_liberty $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
-   read_verilog build/r12j/views/bbrx_core.v
+   read_verilog build/bbrx_core/views/bbrx_core.v
    link_design bbrx_core
-   read_spef build/r12j/views/bbrx_core_slow.spef
-   read_sdc build/r12j/views/bbrx_core.func.sdc
+   read_spef build/bbrx_core/views/bbrx_core_slow.spef
+   read_sdc build/bbrx_core/views/bbrx_core.func.sdc
    report_worst_slack -max -digits 3
    report_worst_slack -min -digits 3
+   report_checks -path_delay max -format end -group_path_count 3
+   report_checks -path_delay min -format end -group_path_count 3
 
 The chip's sessions read the standard cells, the I/O cells
 (sg13g2_io_slow_1p08V_3p0V_125C or sg13g2_io_fast_1p32V_3p6V_m40C),
-build/r12j/views/bbrx_core_CORNER.lib, build/r12j_chip/views/bbrx_chip.v,
-its SPEF and its SDC in the same order. The fast sessions take the SRAM
-libraries at fast_1p32V_m55C, as the flow does. A core session took 29 s
-to 38 s and at most 0.9 GB, a chip session under a second. The results
-are listed below beside the timing sign-off runs' (section 3.4).
+build/bbrx_core/views/bbrx_core_CORNER.lib,
+build/bbrx_chip/views/bbrx_chip.v, its SPEF and its SDC in the same order.
+The fast sessions take the SRAM libraries at fast_1p32V_m55C, as the flow
+does. A core session took 64 s to 65 s and at most 0.9 GB, a chip session
+under a second. The results are listed below beside those of the complete
+sign-off runs (section 3.4).
 
-.. table:: Slack from the hand-off views alone (run R12J, ns)
+.. table:: Slack from the hand-off views alone (run R15, ns)
 
    ============ ====== ============= ============= ================ ================
    Level, mode  Corner Views, setup  Views, hold   Sign-off, setup  Sign-off, hold
    ============ ====== ============= ============= ================ ================
-   core, func   slow   0.004         0.118         0.024            0.144
-   core, scan   slow   5.109         0.118         5.158            0.144
-   chip, func   slow   2.000         0.563         2.007            0.566
-   chip, scan   slow   0.418         7.633         0.426            7.635
-   core, func   fast   0.908         0.051         0.886            0.050
-   core, scan   fast   7.714         0.051         7.665            0.050
-   chip, func   fast   2.410         0.102         2.414            0.104
-   chip, scan   fast   5.828         3.040         5.828            3.041
+   core, func   slow   0.022         0.108         0.050            0.133
+   core, scan   slow   5.087         0.108         5.137            0.133
+   chip, func   slow   2.143         0.597         2.150            0.600
+   chip, scan   slow   0.309         7.475         0.317            7.477
+   core, func   fast   0.927         0.027         0.867            0.031
+   core, scan   fast   7.678         0.027         7.665            0.031
+   chip, func   fast   2.477         0.110         2.480            0.111
+   chip, scan   fast   5.777         3.038         5.778            3.039
    ============ ====== ============= ============= ================ ================
 
 Every figure is positive. The core's views carry the flow's own
 extraction, scaled for the corner, and give the same hold as the finish
-stage's report on that extraction (0.118 ns at slow and 0.051 ns at fast,
-build/r12j/final_summary.rpt). Sign-off extracts again and finds 20 ps
-more setup and 26 ps more hold at the slow corner, and 22 ps less setup
-and 1 ps less hold at the fast one. The worst endpoints also differ. The
-views put the slow hold at ``B_ADDR[7]`` of the survivor macro
-``u_vit.u_trace.u_low.u_macro`` and the fast hold at the ``SCD`` pin of
-``u_xbar.bank_rdata[165]``, where sign-off finds the bank 7 paths of
-section 3.4. The chip's views agree with sign-off within 8 ps, because
-both time the chip through the same core Liberty view and differ mainly in
-the extraction of the 44 nets between the pads and the core.
+stage's report on that extraction (0.108 ns at slow and 0.027 ns at fast,
+build/bbrx_core/final_summary.rpt). Sign-off extracts again and finds
+28 ps more setup and 25 ps more hold at the slow corner, and 60 ps less
+setup and 4 ps more hold at the fast one. At the slow corner both put the
+worst setup on bank 5's read register ``u_xbar.bank_rdata[382]`` and the
+worst hold on bank 6's ``A_DIN[25]``. At the fast corner the views put the
+worst hold at the ``SCD`` pin of
+``u_xbar.g_bank[5].u_bank_port.bank_req_q[20]``, where sign-off finds the
+bank 7 scan hop of section 3.4. The chip's views agree with sign-off
+within 8 ps, because both time the chip through the same core Liberty view
+and differ mainly in the extraction of the 44 nets between the pads and
+the core.
 
 The chip netlist also holds the bond pads, the corner cells and the I/O
 fillers, which have no Liberty model and are read as black boxes.
@@ -746,34 +709,39 @@ fillers, which have no Liberty model and are read as black boxes.
 9 Known limits
 ==============
 
-- Run R12J is not signed off. Its complete runs say SIGNOFF OPEN at the
+- Run R15 is not signed off. Its complete runs say SIGNOFF OPEN at the
   core, with 28 checks passed and rtl open, and SIGNOFF OPEN at the chip,
   with 28 passed, DRC and LVS among them, and mutants and levels open
   (build/signoff/bbrx_core, build/signoff/bbrx_chip). Setup, hold, clocks
-  and electrical pass at both levels, with worst slack of 0.024 ns (setup)
-  and 0.050 ns (hold) at the core and 0.426 ns and 0.104 ns at the chip.
+  and electrical pass at both levels, with worst slack of 0.050 ns (setup)
+  and 0.031 ns (hold) at the core and 0.317 ns and 0.111 ns at the chip.
   signoff/pending lists each open item.
 - The core's rtl check stays open on a ``tool:`` row of signoff/pending.
   The check passes on run R9b's layout and fails 63 of 14,896 registers on
   the layouts of runs R12, R12I and R12J, although they all come from the
-  same synthesis netlist (runs/rtl_check.rst sections 6 and 7). ``make
-  synth-match`` stands in and passes on run R12J
-  (build/signoff/r12j_own.out), with equiv passing in the core's complete
-  run.
-- The chip's mutant check catches 25 of 30 mutants against 26. The
-  survivors have no effect at the pins that the interface defines
-  (doc/verification.rst section 6.2).
+  same synthesis netlist (runs/rtl_check.rst sections 6 and 7). On run
+  R15 it fails 187 of 14,878 registers. Of these, 128 are ``u_fe_rx``
+  registers fed by the guard's window, whose bit ``recent_valid[0]``
+  synthesis merged into ``aligned``, and the rest are the ``u_deint`` and
+  ``u_eq`` registers of release 1.0 (runs/rtl_check.rst section 10). ``make
+  synth-match`` stands in and passes on run R15 (build/own.log), with
+  equiv passing in the core's complete run.
+- The chip's mutant check catches 24 of 30 mutants on the mended RTL,
+  against the 26 that it requires. Five survivors have no effect at the
+  pins that the specification defines (doc/verification.rst section 6.2).
+  The sixth, crossbar arbiter mutant 3, was proved equivalent on the RTL
+  of commit ce09a34, whose arbiter is unchanged, and is undecided on the
+  mended RTL. The core's mutant check
+  passes (27 of 30, and 15 of 20 control mutants).
 - Flat timing of both levels (``make flat-timing``, build/own_flat) passes
-  on run R12J in both modes at every corner, with hold of 0.051 ns at fast
-  and setup of 0.004 ns at slow (build/signoff/r12j_own.out). On run R12I
-  it had missed hold by 6 ps at fast on the scan hop from
-  ``u_vit.u_trace.trace_column[31]`` into the ``SCD`` pin of
-  ``u_host_tx.end_hw[18]``, which R12J's hold pass gave a delay cell.
-- The ``clk`` tree spreads 1.50 ns at slow (section 4), against the
+  on run R15 in both modes at every corner, with setup of 0.022 ns at slow
+  and hold of 0.027 ns at fast (build/own.log).
+- The ``clk`` tree spreads 2.178 ns at slow (section 4), against the
   0.40 ns target of doc/constraints.rst section 2.1.
 - IOVDD and IOVSS are not analysed for IR drop.
 - The lead numbering of section 2.1 is this document's rule. No bond
   diagram was drawn, so wire lengths and angles are not checked.
+- The pad table self-test of section 2.3 was not run on run R15.
 - The SRAM macros have no test access from the pins (section 6).
 - Power leaves out glitches, and the pads' power is what their Liberty
   views state.
