@@ -115,6 +115,11 @@ check-floorplan-selftest: $(OUT)/placed.odb
 STAGE_TCL  := flow/bbrx_core/setup.tcl flow/common/kit.tcl flow/common/util.tcl flow/common/clock_split.tcl flow/common/clock_balance.tcl flow/common/clock_gate_split.tcl flow/common/repair.tcl \
               flow/common/checks.tcl flow/common/reports.tcl
 CLOCK_REPORT = $(OPENROAD) -log $(OUT)/$(1)_clock.log scripts/clock_tree_report.tcl
+# Limits of the finished core's clock report (doc/constraints.rst 2.1): the
+# register spread of clk held to 1.50 ns, the figure listed for its missed
+# 0.40 ns target, fe_clk and spi_sck to their targets, and each macro clock
+# pin 0 ns to 0.8 ns ahead of its request and read registers
+CLOCK_LIMITS = MAX_SKEW_NS="clk 1.50 fe_clk 0.25 spi_sck 0.10" MIN_LEAD_NS=0.0 MAX_LEAD_NS=0.8
 
 $(OUT)/cts.odb: $(OUT)/placed.odb flow/bbrx_core/cts.tcl $(STAGE_TCL) constraints/bbrx_core.func.sdc
 	OUT_DIR=$(OUT) $(call STAGE_OPENROAD,CTS) -log $(OUT)/cts.log flow/bbrx_core/cts.tcl
@@ -146,13 +151,24 @@ $(OUT)/eco_hold.odb: $(OUT)/eco.odb flow/bbrx_core/eco.tcl flow/bbrx_core/extrac
 
 eco-hold: $(OUT)/eco_hold.odb
 
-# FINISH_FROM=eco_hold finishes the ECO's hold pass, FINISH_FROM=eco the ECO's
-# first pass; the default finishes the detailed route
+# The clock pass reads the hold pass's database with its own extraction,
+# builds again the gated clock subtrees that cross a bank pair, and takes
+# the hold pass's steps (eco.tcl)
+$(OUT)/eco_clock.odb: $(OUT)/eco_hold.odb flow/bbrx_core/eco.tcl flow/bbrx_core/extract.tcl flow/bbrx_core/setup.tcl \
+                      flow/common/clock_sides.tcl flow/common/clock_gate_split.tcl
+	ODB=$< SPEF=$(OUT)/eco_hold $(call STAGE_OPENROAD,ECO) -log $(OUT)/extract_eco_hold.log flow/bbrx_core/extract.tcl
+	ECO_PASS=clock OUT_DIR=$(OUT) $(call STAGE_OPENROAD,ECO) -log $(OUT)/eco_clock.log flow/bbrx_core/eco.tcl
+
+eco-clock: $(OUT)/eco_clock.odb
+
+# FINISH_FROM=eco_clock finishes the ECO's clock pass (the layout of
+# record), FINISH_FROM=eco_hold its hold pass, FINISH_FROM=eco its first
+# pass; the default finishes the detailed route
 FINISH_FROM ?= route
 
 $(OUT)/final.odb: $(OUT)/$(FINISH_FROM).odb flow/bbrx_core/finish.tcl $(STAGE_TCL)
 	FINISH_FROM=$(FINISH_FROM) OUT_DIR=$(OUT) $(OPENROAD) -log $(OUT)/finish.log flow/bbrx_core/finish.tcl
-	ODB=$@ SPEF=$(OUT)/final_slow.spef REPORT=$(OUT)/final_clock.rpt $(call CLOCK_REPORT,final)
+	ODB=$@ SPEF=$(OUT)/final_slow.spef REPORT=$(OUT)/final_clock.rpt $(CLOCK_LIMITS) $(call CLOCK_REPORT,final)
 
 finish: $(OUT)/final.odb
 
@@ -171,7 +187,7 @@ $(OUT)/views/bbrx_core.lef: $(OUT)/final.odb flow/bbrx_core/views.tcl $(STAGE_TC
 views: $(OUT)/views/bbrx_core.lef $(OUT)/final.gds
 
 clock-report: $(OUT)/final.odb
-	ODB=$(OUT)/final.odb SPEF=$(OUT)/final_slow.spef REPORT=$(OUT)/final_clock.rpt $(call CLOCK_REPORT,final)
+	ODB=$(OUT)/final.odb SPEF=$(OUT)/final_slow.spef REPORT=$(OUT)/final_clock.rpt $(CLOCK_LIMITS) $(call CLOCK_REPORT,final)
 
 # the clock report must reject the placed database, which has no tree
 clock-report-selftest: $(OUT)/placed.odb
@@ -521,14 +537,14 @@ RECORD_THREADS := PLACE_THREADS=7 CTS_THREADS=8 ROUTE_THREADS=12 ECO_THREADS=8
 # sign-off runs stand on a line without $(MAKE), so that make -n only prints
 # them.
 signoff:
-	$(MAKE) FINISH_FROM=eco_hold $(RECORD_THREADS) views
-	$(MAKE) FINISH_FROM=eco_hold chip check-chip
+	$(MAKE) FINISH_FROM=eco_clock $(RECORD_THREADS) views
+	$(MAKE) FINISH_FROM=eco_clock chip check-chip
 	@rm -f $(BUILD)/signoff_failed
 	for level in bbrx_core bbrx_chip; do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --record 2>&1 | tee $(BUILD)/signoff_$$level.log; \
 	  grep -q "^SIGNOFF PASS" $(BUILD)/signoff_$$level.log || touch $(BUILD)/signoff_failed; \
 	done
-	$(MAKE) -k FINISH_FROM=eco_hold own-checks || touch $(BUILD)/signoff_failed
+	$(MAKE) -k FINISH_FROM=eco_clock own-checks || touch $(BUILD)/signoff_failed
 	@if [ -e $(BUILD)/signoff_failed ]; then echo "SIGNOFF TARGET FAIL: see the runs above"; exit 1; fi
 	@echo "SIGNOFF TARGET PASS: both levels and the own checks"
 

@@ -2,7 +2,12 @@
 # clock_tree_report.tcl  --  clock insertion and skew per clock and macro
 # ============================================================================
 # Usage: ODB=build/pnr/final.odb [SPEF=...] [CORNER=slow] [REPORT=...]
-#        [MAX_SKEW_NS=...] openroad -exit scripts/clock_tree_report.tcl
+#        [MAX_SKEW_NS=...] [MIN_LEAD_NS=... MAX_LEAD_NS=...]
+#        openroad -exit scripts/clock_tree_report.tcl
+# MAX_SKEW_NS fails a clock whose register spread is over it (one figure,
+# or a list {clock figure ...} that names every clock); MIN_LEAD_NS
+# and MAX_LEAD_NS fail a macro clock pin whose lead over the mean of its
+# request registers, or of its read registers, lies outside them.
 source flow/common/kit.tcl
 source flow/common/util.tcl
 source flow/bbrx_core/setup.tcl
@@ -139,8 +144,19 @@ foreach port $clocks {
   if {$high <= 0.0} {
     fail "$port: every register has zero insertion (ideal clock?)"
   }
-  if {[info exists ::env(MAX_SKEW_NS)] && $skew > $::env(MAX_SKEW_NS)} {
-    fail [format "%s: skew %.3f ns over %.3f ns" $port $skew $::env(MAX_SKEW_NS)]
+  if {[info exists ::env(MAX_SKEW_NS)]} {
+    # one figure for every clock, or {clock figure ...}
+    set limit ""
+    if {[llength $::env(MAX_SKEW_NS)] == 1} {
+      set limit $::env(MAX_SKEW_NS)
+    } elseif {[dict exists $::env(MAX_SKEW_NS) $port]} {
+      set limit [dict get $::env(MAX_SKEW_NS) $port]
+    } else {
+      fail "$port: no skew limit in MAX_SKEW_NS"
+    }
+    if {$limit ne "" && $skew > $limit} {
+      fail [format "%s: skew %.3f ns over %.3f ns" $port $skew $limit]
+    }
   }
   lappend lines [format "%-10s %7d %7d %6d %6d %8.3f %8.3f %8.3f %8.3f %9d" \
     $port $count $macro_count $levels $worst_fanout $low $mean $high $skew $repeaters]
@@ -246,6 +262,18 @@ foreach entry [lsort -index 1 $macro_pins] {
   }
   lappend lines [format "%-44s %-6s %8.3f %6d %9.3f %8.3f %6d %s" [string map {\\ {}} $name] $pin $latency \
     $request_count $request_mean [expr {$request_mean - $latency}] $read_count $read_figures]
+  set leads [list [expr {$request_mean - $latency}]]
+  if {$read_count > 0} {
+    lappend leads [expr {$read_mean - $latency}]
+  }
+  foreach lead $leads {
+    if {[info exists ::env(MIN_LEAD_NS)] && $lead < $::env(MIN_LEAD_NS)} {
+      fail [format "%s/%s: %.3f ns ahead of its registers, under %.3f ns" [string map {\\ {}} $name] $pin $lead $::env(MIN_LEAD_NS)]
+    }
+    if {[info exists ::env(MAX_LEAD_NS)] && $lead > $::env(MAX_LEAD_NS)} {
+      fail [format "%s/%s: %.3f ns ahead of its registers, over %.3f ns" [string map {\\ {}} $name] $pin $lead $::env(MAX_LEAD_NS)]
+    }
+  }
 }
 
 set text [join $lines "\n"]

@@ -7,10 +7,12 @@ source flow/bbrx_core/setup.tcl
 source flow/common/reports.tcl
 source flow/common/repair.tcl
 source flow/common/clock_split.tcl
+source flow/common/clock_gate_split.tcl
+source flow/common/clock_sides.tcl
 
 set out_dir $::env(OUT_DIR)
 
-# Two passes. The full pass (ECO_PASS=full, the default) repairs the
+# Three passes. The full pass (ECO_PASS=full, the default) repairs the
 # detailed route (route.odb into eco.odb). The hold pass (ECO_PASS=hold)
 # reads the full pass's database with that database's own extraction, moves
 # buffers that lie off their way, sizes setup and the clock buffers of
@@ -19,13 +21,17 @@ set out_dir $::env(OUT_DIR)
 # hop at -0.006 ns of hold on the flow's extraction of its result while it
 # read +0.050 ns in its own session (run R12I,
 # u_vit.u_trace.trace_column[31] into u_host_tx.end_hw[18] SCD at fast).
+# The clock pass (ECO_PASS=clock) reads the hold pass's database with its
+# own extraction, builds again each gated subtree that crosses a bank pair
+# (clock_sides.tcl), and then takes the hold pass's steps (eco_hold.odb
+# into eco_clock.odb).
 set pass   [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : "full"}]
-if {![dict exists {full {} hold {}} $pass]} {
-  puts "ECO FAIL: ECO_PASS $pass is neither full nor hold"
+if {![dict exists {full {} hold {} clock {}} $pass]} {
+  puts "ECO FAIL: ECO_PASS $pass is not full, hold or clock"
   exit 1
 }
-set source [dict get {full route hold eco} $pass]
-set target [dict get {full eco hold eco_hold} $pass]
+set source [dict get {full route hold eco clock eco_hold} $pass]
+set target [dict get {full eco hold eco_hold clock eco_clock} $pass]
 set full   [expr {$pass eq "full"}]
 
 read_corners $repair_corners
@@ -121,6 +127,30 @@ proc setup_misses {} {
     set worst [expr {min($worst, [get_property $path slack])}]
   }
   return [format "%d endpoints, worst %.3f ns" $count $worst]
+}
+
+# ----------------------------------------------------------------------------
+# Clock pass: gated subtrees for each side of a bank pair
+# ----------------------------------------------------------------------------
+if {$pass eq "clock"} {
+  set side_obstacles [macro_obstacles $block 10.0 30.0]
+  set side_core_box [$block getCoreArea]
+  set side_core [list [expr {[$side_core_box xMin] / double($dbu) + 5.0}] [expr {[$side_core_box yMin] / double($dbu) + 5.0}] \
+                      [expr {[$side_core_box xMax] / double($dbu) - 5.0}] [expr {[$side_core_box yMax] / double($dbu) - 5.0}]]
+  set retapped [retap_ungated_detours $block $side_obstacles clk $clock_side_tap_reach $clock_side_tap_cost \
+    $clock_max_fanout $clock_side_detour]
+  puts "eco: $retapped ungated leaves led round the macros take their clock on their own side"
+  set rebuilt [rebuild_gate_sides $block $side_obstacles $side_core $macro_clock_pins [dict create \
+    port clk min_loads $clock_side_min_loads min_spread $clock_side_spread \
+    tap_reach $clock_side_tap_reach tap_cost $clock_side_tap_cost max_fanout $clock_max_fanout \
+    leaf_master $clock_side_leaf trunk_master $clock_side_trunk leaf_span $clock_group_span \
+    pad_rounds $clock_side_pad_rounds pad_step $clock_side_pad_step pad_round_up $clock_side_pad_round_up \
+    pad_limit $clock_side_pad_limit macro_lead $clock_macro_lead \
+    reread {read_extraction $out_dir}]]
+  puts "eco: $rebuilt clock gates rebuilt by side"
+  estimate_parasitics -placement
+  read_extraction $out_dir
+  report_stage_timing $out_dir ${target}_sides
 }
 
 # ties, macro pins, port registers, slew and setup: the full pass only

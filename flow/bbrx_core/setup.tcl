@@ -180,6 +180,32 @@ set eco_setup_rounds 3
 # (and half as long again), in up to eco_detour_rounds rounds (eco.tcl)
 set eco_detour_excess 200.0
 set eco_detour_rounds 3
+# the clock pass (eco.tcl, clock_sides.tcl) gives a gated subtree's group
+# of at least clock_side_min_loads sinks across a bank pair a gate copy and
+# a tree of its own where the group's mean register arrival is more than
+# clock_side_spread ns after the gate's first group's; a copy takes its
+# clock from an ungated net on its side (within clock_side_tap_reach um if
+# one is there), nearest in arrival to the gate's own clock, each um counting
+# clock_side_tap_cost ns; leaves of clock_side_leaf, the levels above of
+# clock_side_trunk; then up to clock_side_pad_rounds rounds of pad
+# buffers (clock_side_trunk, taken as clock_side_pad_step ns each, rounded
+# up from clock_side_pad_round_up of a step, at most clock_side_pad_limit
+# a round) towards the median arrival of the other registers and each
+# macro pin's lead (clock_macro_lead)
+# ungated leaf buffers behind a chain of repeaters round the macros that
+# adds more than clock_side_detour ns take their clock on their own side
+# (clock_sides.tcl)
+set clock_side_detour       0.30
+set clock_side_min_loads    4
+set clock_side_spread       0.30
+set clock_side_tap_reach    300.0
+set clock_side_tap_cost     0.0005
+set clock_side_leaf         sg13g2_buf_8
+set clock_side_trunk        sg13g2_buf_16
+set clock_side_pad_rounds   2
+set clock_side_pad_step     0.10
+set clock_side_pad_round_up 0.30
+set clock_side_pad_limit    8
 # the ECO stops when more nets than this changed (run R12F: 477; a trial
 # start that overwrote its record of the start state counted 102,567)
 set eco_max_changed_nets 5000
