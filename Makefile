@@ -17,7 +17,7 @@ export THREADS
 
 .PHONY: all model synth scan floorplan place placement-seed trial-route check-floorplan check-floorplan-selftest \
         cts groute route finish gds views clock-report clock-report-selftest \
-        cells-by-unit eco eco-hold chip-floorplan chip-pdn chip-route chip chip-picture check-chip check-chip-selftest early test test-function test-flow signoff clean
+        cells-by-unit eco eco-hold eco-clock eco-clock-hold chip-floorplan chip-pdn chip-route chip chip-picture check-chip check-chip-selftest early test test-function test-flow signoff clean
 
 all: place
 
@@ -161,8 +161,17 @@ $(OUT)/eco_clock.odb: $(OUT)/eco_hold.odb flow/bbrx_core/eco.tcl flow/bbrx_core/
 
 eco-clock: $(OUT)/eco_clock.odb
 
-# FINISH_FROM=eco_clock finishes the ECO's clock pass (the layout of
-# record), FINISH_FROM=eco_hold its hold pass, FINISH_FROM=eco its first
+# The last hold pass reads the clock pass's database with its own
+# extraction and judges hold at both corners (eco.tcl)
+$(OUT)/eco_clock_hold.odb: $(OUT)/eco_clock.odb flow/bbrx_core/eco.tcl flow/bbrx_core/extract.tcl flow/bbrx_core/setup.tcl
+	ODB=$< SPEF=$(OUT)/eco_clock $(call STAGE_OPENROAD,ECO) -log $(OUT)/extract_eco_clock.log flow/bbrx_core/extract.tcl
+	ECO_PASS=clock_hold OUT_DIR=$(OUT) $(call STAGE_OPENROAD,ECO) -log $(OUT)/eco_clock_hold.log flow/bbrx_core/eco.tcl
+
+eco-clock-hold: $(OUT)/eco_clock_hold.odb
+
+# FINISH_FROM=eco_clock_hold finishes the last hold pass after the ECO's
+# clock pass (the layout of record), FINISH_FROM=eco_clock the clock pass,
+# FINISH_FROM=eco_hold the first hold pass, FINISH_FROM=eco its first
 # pass; the default finishes the detailed route
 FINISH_FROM ?= route
 
@@ -537,14 +546,14 @@ RECORD_THREADS := PLACE_THREADS=7 CTS_THREADS=8 ROUTE_THREADS=12 ECO_THREADS=8
 # sign-off runs stand on a line without $(MAKE), so that make -n only prints
 # them.
 signoff:
-	$(MAKE) FINISH_FROM=eco_clock $(RECORD_THREADS) views
-	$(MAKE) FINISH_FROM=eco_clock chip check-chip
+	$(MAKE) FINISH_FROM=eco_clock_hold $(RECORD_THREADS) views
+	$(MAKE) FINISH_FROM=eco_clock_hold chip check-chip
 	@rm -f $(BUILD)/signoff_failed
 	for level in bbrx_core bbrx_chip; do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --record 2>&1 | tee $(BUILD)/signoff_$$level.log; \
 	  grep -q "^SIGNOFF PASS" $(BUILD)/signoff_$$level.log || touch $(BUILD)/signoff_failed; \
 	done
-	$(MAKE) -k FINISH_FROM=eco_clock own-checks || touch $(BUILD)/signoff_failed
+	$(MAKE) -k FINISH_FROM=eco_clock_hold own-checks || touch $(BUILD)/signoff_failed
 	@if [ -e $(BUILD)/signoff_failed ]; then echo "SIGNOFF TARGET FAIL: see the runs above"; exit 1; fi
 	@echo "SIGNOFF TARGET PASS: both levels and the own checks"
 

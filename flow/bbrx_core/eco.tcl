@@ -25,13 +25,21 @@ set out_dir $::env(OUT_DIR)
 # own extraction, builds again each gated subtree that crosses a bank pair
 # (clock_sides.tcl), and then takes the hold pass's steps (eco_hold.odb
 # into eco_clock.odb).
+# The clock pass judges hold on placement estimates for the clock nets it
+# builds, which read the moved groups later than their routes do (run R16:
+# a bank 6 read register moved onto its gate's copy launched a scan hop
+# into u_xbar.bank_rdata[394] at -0.298 ns of hold at fast on the finished
+# database, which the pass's session had put above its margin), so a last
+# hold pass (ECO_PASS=clock_hold) reads the clock pass's database with its
+# own extraction (eco_clock.odb into eco_clock_hold.odb) and judges hold at
+# both corners in up to eco_clock_hold_rounds rounds.
 set pass   [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : "full"}]
-if {![dict exists {full {} hold {} clock {}} $pass]} {
-  puts "ECO FAIL: ECO_PASS $pass is not full, hold or clock"
+if {![dict exists {full {} hold {} clock {} clock_hold {}} $pass]} {
+  puts "ECO FAIL: ECO_PASS $pass is not full, hold, clock or clock_hold"
   exit 1
 }
-set source [dict get {full route hold eco clock eco_hold} $pass]
-set target [dict get {full eco hold eco_hold clock eco_clock} $pass]
+set source [dict get {full route hold eco clock eco_hold clock_hold eco_clock} $pass]
+set target [dict get {full eco hold eco_hold clock eco_clock clock_hold eco_clock_hold} $pass]
 set full   [expr {$pass eq "full"}]
 
 read_corners $repair_corners
@@ -611,7 +619,7 @@ if {$full} {
   # the extraction is read again before each round.
   proc hold_shortfalls {margin} {
     set shortfalls {}
-    foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 1000 -endpoint_path_count 1 \
+    foreach path [find_timing_paths -path_delay min -scenes $::hold_scenes -group_path_count 1000 -endpoint_path_count 1 \
                     -slack_max $margin] {
       lappend shortfalls [get_property $path endpoint] [get_property $path slack]
     }
@@ -623,7 +631,9 @@ if {$full} {
   }
   set delay_cells 0
   set skipped {}
-  for {set round 1} {$round <= $eco_hold_rounds} {incr round} {
+  set hold_scenes [expr {$pass eq "clock_hold" ? {slow fast} : "fast"}]
+  set hold_rounds [expr {$pass eq "clock_hold" ? $eco_clock_hold_rounds : $eco_hold_rounds}]
+  for {set round 1} {$round <= $hold_rounds} {incr round} {
     read_extraction $out_dir
     set shortfalls [hold_shortfalls $eco_hold_margin]
     puts "eco: hold round $round on the extraction: [expr {[llength $shortfalls] / 2}] endpoints under $eco_hold_margin ns at fast"

@@ -159,6 +159,9 @@ set eco_hold_margin    0.05
 set eco_hold_cell       sg13g2_dlygate4sd1_1
 set eco_hold_setup_room 1.0
 set eco_hold_rounds     3
+# the last hold pass after the clock pass judges hold at slow and fast, in
+# up to this many rounds (eco.tcl)
+set eco_clock_hold_rounds 6
 # macro inputs over this slew at slow (ns; the SRAM's limit is 0.595) with
 # a driver further than the reach (um) get a buffer at the pin (eco.tcl)
 set eco_macro_pin_slew   0.45
