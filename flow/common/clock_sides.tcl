@@ -594,10 +594,10 @@ proc rebuild_gate_sides {block obstacles core macro_pins settings} {
 # behind a chain of five repeaters from (83, 465) um round bank 6 to a
 # leaf buffer at (39, 714) um. Each leaf buffer behind such a chain whose
 # input arrives more than min_detour ns after the chain's start takes its
-# clock from the ungated net on its own side within tap_reach um whose
-# driver's arrival is nearest to that of the chain's start, each um
-# counting tap_cost ns, and the repeaters left without loads go. Returns
-# the number of leaves moved.
+# clock from the ungated net on its own side, never one below the leaf
+# itself, within tap_reach um, whose driver's arrival is nearest to that
+# of the chain's start, each um counting tap_cost ns; the repeaters left
+# without loads go. Returns the number of leaves moved.
 proc retap_ungated_detours {block obstacles port tap_reach tap_cost max_fanout min_detour} {
   set dbu [$block getDbUnitsPerMicron]
   set ungated [ungated_tree_nets $block $port]
@@ -633,12 +633,31 @@ proc retap_ungated_detours {block obstacles port tap_reach tap_cost max_fanout m
       continue
     }
     lassign [iterm_location $input $dbu] lx ly
+    # nets below the leaf, its own output net first, can't feed it
+    set below {}
+    set queue [list [[side_output $leaf] getNet]]
+    while {[llength $queue] > 0} {
+      set queue [lassign $queue net]
+      if {$net eq "NULL" || [dict exists $below [$net getName]]} {
+        continue
+      }
+      dict set below [$net getName] 1
+      foreach iterm [net_loads $net] {
+        set load [$iterm getInst]
+        if {[is_clock_repeater [[$load getMaster] getName]]} {
+          set output [side_output $load]
+          if {$output ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      }
+    }
     set best ""
     set tap_net NULL
     set tap_arrival 0.0
     foreach tap $taps {
       lassign $tap net arrival x y
-      if {$arrival eq "" || [llength [net_loads $net]] >= $max_fanout} {
+      if {$arrival eq "" || [llength [net_loads $net]] >= $max_fanout || [dict exists $below [$net getName]]} {
         continue
       }
       set distance [expr {abs($x - $lx) + abs($y - $ly)}]
