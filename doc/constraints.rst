@@ -72,6 +72,12 @@ read registers (the lead below), which the read hop of 5.46 ns gains.
    spi_sck    0.10 ns        1.5 ns         54 sinks, root buffer at the pin
    ========== ============== ============== =======================================
 
+The report on the finished core fails when the ``clk`` spread exceeds
+1.50 ns (release 1.0's figure for the missed 0.40 ns target), when
+``fe_clk`` or ``spi_sck`` exceed their targets, or when a macro clock pin
+is not 0 ns to 0.8 ns ahead of the mean of its request registers and of
+its read registers (doc/flow.rst section 3.9).
+
 The input pin of each clock drives one buffer beside the pin, so that the
 pin's load stays that of a single cell.
 

@@ -174,6 +174,12 @@ pins over 150 ps at the typical corner, with placement estimates, went
 from 59 to none (worst 309 ps to 114 ps; scratch trial, not a run of
 record).
 
+Such a way round a macro adds about 0.17 ns a repeater. On the routed
+core, the ECO's clock pass (section 3.7) gives the leaves behind the
+longest of these chains a clock on their own side, and moves the late
+groups of a gated subtree that crosses a bank pair onto copies of the
+gate on their side.
+
 2.5 Balanced tree (opt-in)
 --------------------------
 
@@ -523,10 +529,11 @@ Metal5 nearby), 9 after passes 5 and 6, at about 8 minutes a pass, and
 none after pass 7.
 
 The finish stage reads the detailed route (route.odb) by default.
-``FINISH_FROM=eco`` takes the ECO's database (runs R12F to R12I), and
-``FINISH_FROM=eco_hold`` the hold pass's of section 3.6 (run R12J and
-``make signoff``). Runs R5 and R9b were finished from their detailed
-routes.
+``FINISH_FROM=eco`` takes the ECO's database (runs R12F to R12I),
+``FINISH_FROM=eco_hold`` the hold pass's of section 3.6 (runs R12J and
+R15), and ``FINISH_FROM=eco_clock_hold`` the last hold pass's of section
+3.8 (run R16 and ``make signoff``). Runs R5 and R9b were finished from
+their detailed routes.
 
 3.6 Hold pass
 -------------
@@ -590,6 +597,72 @@ the detailed route ended with 0 markers after its first optimization pass
 (9 minutes), and the antenna check found none. The finished database reads
 hold at fast of +0.051 ns and at slow of +0.118 ns on the flow's extraction
 (build/r12j/final_summary.rpt).
+
+3.7 Clock pass
+--------------
+
+``make eco-clock`` extracts the hold pass's database (eco_hold.odb) in a
+session of its own and runs eco.tcl again with ``ECO_PASS=clock``, which
+reads eco_hold.odb with that extraction and writes eco_clock.odb. It
+mends the clock wires that the tree builder draws straight across a bank
+pair and that the router then leads round the pair
+(flow/common/clock_sides.tcl), and then takes the hold pass's steps of
+section 3.6.
+
+1. Each ungated leaf buffer behind a chain of ``clock_repeater`` cells
+   (section 2.4) whose input arrives more than 0.30 ns after the chain's
+   start takes its clock from the ungated net on its own side (straight
+   line clear of the macros) whose driver's arrival is nearest to the
+   chain's start, within 300 um, each um counting 0.0005 ns, and never
+   from a net below the leaf itself; the repeaters left without loads go.
+2. The register and macro clock pins of each clock gate are grouped as in
+   clock_gate_split.tcl (section 2.5): groups that see each other only
+   round the macros, a group under four sinks joining the largest. The
+   first group is the one that holds the gate's macro pins, or the
+   largest. A further group is late when its registers' mean arrival is
+   more than 0.30 ns after the first group's.
+3. Where the first group is the largest, the gate and its tree stay, each
+   late group is taken off it, and the tree cells left without a sink go
+   with the builder's dummy loads on their nets. Where the macro pins lie
+   in a smaller group and a group is late, the whole subtree is taken
+   down and the gate moves to the centre of its macro pins' group, so that
+   each macro stays on the gate of the RTL.
+4. Each further group gets a copy of the gate (``_side1``, ``_side2``)
+   at its centre, with the gate's enable and test inputs and its clock
+   from an ungated net on its side chosen as in step 1 against the gate's
+   own clock arrival. Under each gate so placed, the registers are cut
+   into clusters of at most eight within 100 um, each behind an
+   ``sg13g2_buf_8`` at its centre, the leaves eight to an
+   ``sg13g2_buf_16`` above them up to one root beside the gate; each
+   macro clock pin hangs behind an ``sg13g2_buf_16`` of its own at the
+   pin.
+5. In up to two rounds, on placement estimates for the new nets and the
+   extraction for the rest, each new group is padded with
+   ``sg13g2_buf_16`` cells ahead of its root (0.10 ns each, rounded up
+   from 0.03 ns) towards the median arrival of the registers not moved,
+   and each macro pin ahead of its buffer towards a lead of 0.5 ns over
+   its group's registers.
+
+3.8 Last hold pass
+------------------
+
+The clock pass judges hold on placement estimates for the clock nets that
+it builds. ``make eco-clock-hold`` therefore extracts the clock pass's
+database (eco_clock.odb) in a session of its own and runs eco.tcl with
+``ECO_PASS=clock_hold``, which takes the steps of the hold pass (section
+3.6) on that extraction and writes eco_clock_hold.odb. Its delay cells go
+to every endpoint under the 0.05 ns margin at slow or at fast, in up to
+six rounds. ``FINISH_FROM=eco_clock_hold`` finishes it, and ``make
+signoff`` does so.
+
+3.9 Clock limits
+----------------
+
+The finished core's clock report (``make finish``, ``make clock-report``)
+then fails when the ``clk`` register spread exceeds 1.50 ns, ``fe_clk``'s
+0.25 ns or ``spi_sck``'s 0.10 ns, or when a macro clock pin is not 0 ns to
+0.8 ns ahead of the mean of its request registers and of its read
+registers (``CLOCK_LIMITS`` in the Makefile; doc/constraints.rst 2.1).
 
 4 Finish
 ========

@@ -97,9 +97,12 @@ timer, not a sign-off figure.
    R15  detailed route                            detailed     -0.666  -9.1      -0.481  0        0   8.61 m, 0 antenna nets
    R15  timing ECO and its route                  detailed     -0.506  -4.7      +0.025  0        0   61.0%, 674 nets rerouted
    R15  hold pass (setup steps), 55f4105, finish  GDS          -0.257  -2.4      +0.027  0        0   61.0%, 46 nets, 14 delay cells
+   R16F first clock pass, 9d65e61 (set aside)     final db     -0.257  -2.4      -0.446  0        0   clock loop at two leaves
+   R16  clock pass on R15, bdbdf07                ECO route    -0.257  -2.4      +0.050  0        0   229 nets, 4 gates by side
+   R16  last hold pass, finish                    GDS          -0.247  -2.2      +0.051  0        0   60.9%, clk spread 1.354 ns
    ==== ========================================= ============ ======= ========= ======= ======== === =========================
 
-Run REL, release 1.0 (``make signoff`` on a clean clone of commit 8bae7a8), is described in release_1_0.rst. Runs R14, R14P and RELP are described in route_r14.rst, run R15 in route_r15.rst (its detailed-route figures are the ECO stage's extracted timing of the routed database before any edit). Runs R10a, R10 and R11 are described in route_r10.rst, runs R12 and R12E to R12J in route_r12.rst, trials C3b, R13, R13D and R13B in clock_trial.rst (the WNS of R12F, R12G, R12I and R12J at GDS is on the host outputs, which the flow's two-corner session reads low; their worst other setup figure is a func-mode scan input path, -0.107 to -0.111 ns, that sign-off passes, and sign-off passes setup and hold on R12I and R12J). Run R6 is described in route_r6.rst, runs R7b to R7g in route_r7.rst,
+Run REL, release 1.0 (``make signoff`` on a clean clone of commit 8bae7a8), is described in release_1_0.rst. Runs R14, R14P and RELP are described in route_r14.rst, run R15 in route_r15.rst and runs R16F and R16 in route_r16.rst (R15's detailed-route figures are the ECO stage's extracted timing of the routed database before any edit). Runs R10a, R10 and R11 are described in route_r10.rst, runs R12 and R12E to R12J in route_r12.rst, trials C3b, R13, R13D and R13B in clock_trial.rst (the WNS of R12F, R12G, R12I and R12J at GDS is on the host outputs, which the flow's two-corner session reads low; their worst other setup figure is a func-mode scan input path, -0.107 to -0.111 ns, that sign-off passes, and sign-off passes setup and hold on R12I and R12J). Run R6 is described in route_r6.rst, runs R7b to R7g in route_r7.rst,
 runs R8a to R8c in route_r8.rst and runs R9a to R9E in route_r9.rst (R9b
 is the layout of record; its WNS at GDS is on the host outputs, which the
 flow's two-corner session reads about 1 ns low). Runs G2, G2D and R5 are described in route_second.rst (G2D's figures are the

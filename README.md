@@ -37,9 +37,10 @@ sign-off runs, the own checks and `make handoff` with the flow of commit
 buffers that lie off their way, sizes, and sizes up the clock buffers of
 macros that start missing paths; doc/flow.rst section 3.6). The record
 is runs/route_r15.rst. The flow's ECO stage is generic, so no ECO script
-or patch is tied to either layout. Every figure below is run R15's, made
-with the flow of commit 55f4105 (this commit's flow), unless a row names
-another run. Its verdicts:
+or patch is tied to either layout; R15 is finished from the first hold
+pass (`FINISH_FROM=eco_hold`), which this commit's flow still runs
+unchanged. Every figure below is run R15's, made with the flow of commit
+55f4105, unless a row names another run. Its verdicts:
 
 - bbrx_core: **SIGNOFF OPEN**, 28 checks passed, open only on rtl:
   setup +0.050 ns (bank 5 read hop), hold +0.031 ns (bank 7 scan hop at
@@ -70,6 +71,36 @@ in (runs/rtl_check.rst sections 6 to 10). The chip's six surviving
 mutants are listed under open items. The clock tree's spread (2.18 ns
 extracted on R15, 1.50 ns on release 1.0, against the 0.40 ns aim) is the
 largest open design finding.
+
+**Run R16: R15's clock tree mended by ECO, checked but not signed off in
+full.** R15's late `clk` registers hung behind tree wires that the builder
+drew straight across the bank 3 and bank 5 pair and that the router led
+round it (bank 5's gate north of the pair with its macro pin and 41 sinks
+south of it, bank 7's subtree crossing the pair three times, and an
+ungated leaf led round bank 6; runs/route_r16.rst section 2). The flow of
+this commit adds an ECO clock pass (doc/flow.rst section 3.7) that gives
+those groups a copy of their gate and a tree on their own side, with each
+macro kept on the gate of the RTL, and retaps the ungated leaves, then a
+last hold pass on its own extraction (section 3.8). Run R16 is that flow
+on R15's hold pass database. On its finished database, extracted at slow,
+the `clk` register spread is 1.354 ns (2.744 to 4.098 ns; R15 2.178 ns,
+release 1.0 1.496 ns), every macro clock pin is 0.018 ns to 0.758 ns
+ahead of its request and read registers (R15: bank 5's -0.039 ns), and the
+finished core's clock report, which now fails over those limits and
+fails on R15's database, passes. The flow's own timer reads hold
++0.051 ns at fast and +0.107 ns at slow and setup +0.050 ns outside the
+host outputs (-0.247 ns on them, read low by the flow's two-corner
+session as on R15). The sign-off command's groups that end within an
+hour were run on R16 (runs/route_r16.rst section 6): on the core 20 pass,
+among them slack (setup +0.083 ns, hold +0.070 ns), clocks (clock skew
+1.287 ns, R15 2.066 ns), equiv, structure, lvs and routing, and rtl stays
+open on its tool row with the same 187 registers as R15; on the chip,
+with R16's core views, slack (setup +0.329 ns, hold +0.117 ns), clocks,
+electrical, equiv and structure pass; bank-slack and flat-timing pass.
+The core's DRC, power, IR, gate-level simulation and mutants, the chip's
+DRC, LVS, power, IR and levels, and the other own checks have not run on
+R16, so R15 stays the layout of record until both complete runs give
+R15's verdicts on it.
 
 **Release 1.0, not signed off.** Release 1.0 is the commit that adds
 runs/release_1_0.rst; its flow, RTL (frozen at 83bddc5), constraints and
@@ -102,7 +133,7 @@ R12J release 1.0's, which the release run repeated exactly
 | Bank read, grant to data | at most 4 cycles, every bank | exactly 4 cycles from the crossbar's grant, every bank and requestor | tb/unit/xbar_tb.sv, 6 runs |
 | Setup, slow corner, 5% OCV | not negative | R15: core +0.050 ns (bank 5 read hop into `u_xbar.bank_rdata[382]`), chip +0.317 ns (scan mode at slow), both modes. R12J (release 1.0): core +0.024 ns, chip +0.426 ns | R15 complete runs; R12J |
 | Hold, slow and fast | not negative | R15: core +0.031 ns (bank 7 scan hop at fast), chip +0.111 ns (functional mode at fast). R12J: core +0.050 ns, chip +0.104 ns | R15 complete runs; R12J |
-| Clock tree | skew 0.40 ns, insertion 3.0 ns (doc/constraints.rst 2.1) | R15: clk 28 levels, 3.20 ns mean insertion, 2.18 ns spread extracted (not met; sign-off clock skew 2.066 ns), bank macros -0.04 (bank 5's readers) to 0.74 ns ahead of their registers; fe_clk 0.19 ns, spi_sck 0.05 ns spread; sign-off clocks check passes (port skew 0.392 ns). R12J: 1.50 ns spread. Trial run R13B (opt-in tree settings, not the run of record): 0.61 ns spread extracted | R15 (build/bbrx_core/final_clock.rpt, scripts/clock_tree_report.tcl; core complete run); R12J; R13B (runs/clock_trial.rst section 8) |
+| Clock tree | skew 0.40 ns, insertion 3.0 ns (doc/constraints.rst 2.1) | R16 (ECO clock pass on R15, this commit's flow): clk 26 levels, 3.20 ns mean insertion, 1.354 ns spread extracted (2.744 to 4.098 ns; not met, better than release 1.0), every macro 0.018 to 0.758 ns ahead of its request and read registers, clock report with its limits passes. R15: clk 28 levels, 3.20 ns mean insertion, 2.18 ns spread extracted (not met; sign-off clock skew 2.066 ns), bank macros -0.04 (bank 5's readers) to 0.74 ns ahead of their registers; fe_clk 0.19 ns, spi_sck 0.05 ns spread; sign-off clocks check passes (port skew 0.392 ns). R12J: 1.50 ns spread. Trial run R13B (opt-in tree settings, not the run of record): 0.61 ns spread extracted | R15 (build/bbrx_core/final_clock.rpt, scripts/clock_tree_report.tcl; core complete run); R12J; R13B (runs/clock_trial.rst section 8); R16 (build/bbrx_core/final_clock.rpt, runs/route_r16.rst) |
 | Global route | no overflow | R15 (mended RTL, placement seed): no overflow, 58 min; R12: no overflow, clock nets routed first; R10 (bank registers at the pins): 16 to 68 gcells over in four attempts | runs R15, R12, R10 |
 | Detailed route | no DRC marker, no antenna violation | R15: 0 markers, 0 antenna nets after its detailed route (8.61 m), its ECO (674 nets routed again) and its hold pass (46 nets); R12J: the same | runs R15, R12J |
 | Starting utilization | 52% | 52.0% at floorplan (61.0% of cells and macros at GDS) | run R15 |
@@ -149,14 +180,14 @@ counts as signed off.
 | `PLACE_REGIONS=1 make place OUT=build/r7` | placement with the bank strips and the unit regions of `unit_regions` in flow/bbrx_core/setup.tcl, in a folder of its own |
 | `EAST_PAIR_DROP=280 make place OUT=build/r8a` | the floorplan of run R8a, banks 3 and 5 lowered by 280 um, in a folder of its own |
 | `make trial-route OUT=build/r8a` | ten rounds of global route on a placed core to compare placements (`TRIAL_REPAIR=1` adds slew, capacitance and setup repair) |
-| `make cts groute route finish gds views` | core partition after placement, in build/bbrx_core (`make eco eco-hold` and `FINISH_FROM=eco_hold` finish from the timing ECO and its hold pass instead) |
+| `make cts groute route finish gds views` | core partition after placement, in build/bbrx_core (`make eco eco-hold eco-clock eco-clock-hold` and `FINISH_FROM=eco_clock_hold` finish from the timing ECO, its hold pass, its clock pass and the last hold pass instead; `FINISH_FROM=eco_hold` from the first hold pass, as run R15 did); the finished core's clock report fails over the limits of doc/flow.rst section 3.9 |
 | `make chip` | chip top from its floorplan to a filled GDS with seal ring, in build/bbrx_chip |
 | `BANK_PIN_REGISTERS=1 make place OUT=build/r10` | placement with each bank's request and read registers fixed at their macro pins (run R10; its global route overflowed) |
 | `make own-checks` | scan and reset simulations, per-bank slack (chip and core timed flat), flat timing, electromigration of the core and the chip, synthesis match |
 | `make chip-picture` | the chip picture above, from the chip's and the core's final DEF |
 | `make handoff` | hand-off views of both levels in the build folders: GDS, netlists with and without supply pins, LEF, Liberty and SPEF at three corners, SDC of each mode, pad and bond table (doc/integration.rst) |
 | `make pad-table`, `make pad-table-selftest` | the pad and bond table with TSSOP leads, checked against the board order of the north row |
-| `make signoff` | both levels from a clean checkout to GDS with the ECO stage and its hold pass, then `signoff run` on the core and the chip and the own checks; fails when any of them fails (282 minutes for release 1.0, runs/release_1_0.rst) |
+| `make signoff` | both levels from a clean checkout to GDS with the ECO stage, its hold pass, its clock pass and the last hold pass, then `signoff run` on the core and the chip and the own checks; fails when any of them fails (282 minutes for release 1.0, runs/release_1_0.rst) |
 | `signoff run signoff/bbrx_core.toml`, then `signoff/bbrx_chip.toml` | the sign-off of each level |
 
 ## Open items
@@ -188,27 +219,25 @@ counts as signed off.
   the host transmitter about 1 and 1.5 mm from their release places and
   did not end its global route (runs/route_r14.rst), so the layout
   depends on the seed.
-- The run of record's clock structure is still the stock tree builder's,
-  with long leaves and fanout split after it, led round the macros. Its
-  extracted register spread is 2.18 ns on R15 (1.50 ns on R12J) against
-  the 0.40 ns target of doc/constraints.rst section 2.1; the sign-off
-  clocks check passes.
-  runs/clock_trial.rst finds every register above 3.42 ns behind a
-  long-leaf detour added after the build. Trial 3 (branches moved up,
-  leaves padded) reached 0.57 ns at the tree stage but cost 1.1 ns of
-  setup and overflowed at global route (section 6). Trial 4 let clock
-  wires cross the banks on TopMetal1 (0.41 ns at the tree stage, 0.50 ns
-  at global route), which the layer limit (signals and clocks on Metal5
-  and below) does not allow (section 7). Trial 5 (section 8, opt-in
-  settings `CLOCK_GATE_SIDES=1 CLOCK_SPLIT=slow CLOCK_BALANCE=1`, run
-  R13B) keeps the clock on Metal2 to Metal5: 0.60 ns at the tree stage,
-  0.70 ns at global route (R12: 1.28 ns) and 0.61 ns on R13B's finished
-  database, extracted. The rest are 12 late bank and FIFO registers far
-  from their gates and the early traceback registers. Before the settings
-  go into the flow, the macro clock pins must stay on the RTL's gates (the
-  rtl check fails banks 4 and 5's clock pins on the gate copies); a full
-  sign-off, the chip and a release run with the settings on are still to
-  be made.
+- Clock tree spread, against the 0.40 ns target of doc/constraints.rst
+  section 2.1. The run of record R15 keeps the stock tree builder's tree,
+  with long leaves and fanout split after it and led round the macros:
+  2.18 ns extracted (1.50 ns on R12J). Run R16 mends its late end by the
+  ECO's clock pass: 1.354 ns (2.744 to 4.098 ns), every macro 0 to 0.8 ns
+  ahead of its registers. What is left: the early end is the `u_eq`
+  gate's subtree (2.744 ns, mean 2.90 ns, as on release 1.0), which the
+  pass does not pad; the late end is a few registers of ungated leaves
+  and of groups under four sinks still led round a pair (two ungated
+  leaves in the north band found no tap on their side). R16's last hold
+  pass needed 35 delay cells, up to six on one scan hop into
+  `u_xbar.bank_rdata[394]`, where a bank 6 read register moved onto its
+  gate's copy launches earlier than before. Run R16 is not yet signed off
+  in full (see above), so R15 stays the layout of record, and the
+  README's other rows are R15's. runs/clock_trial.rst holds the tree
+  trials before the pass: trial 5 (opt-in settings `CLOCK_GATE_SIDES=1
+  CLOCK_SPLIT=slow CLOCK_BALANCE=1`, run R13B) reached 0.61 ns at the
+  tree stage on R12's placement, but puts macro clock pins on gate copies,
+  which the rtl check fails.
 - Bank registers at their macro pins (`BANK_PIN_REGISTERS=1`) overflow at
   global route at the inner corner of the east bank pair (run R10); the
   read hops are closed by the ECO's sizing instead (worst return slack
