@@ -236,6 +236,9 @@ and hold +0.051 ns (fast); bank-slack's worst return setup is +0.063 ns
 (bank 4, R15: +0.022 ns on bank 5) and worst request hold +0.051 ns
 (bank 3). Its table is runs/bank_slack_r16.csv; runs/bank_slack.csv
 stays R15's.
+scan-sim, reset-sim and synth-match (``make -k FINISH_FROM=eco_clock_hold
+THREADS=4 scan-sim reset-sim synth-match``) pass on R16's routed netlist
+(4 chains, 76 clock gates on chain flops).
 
 7 Not run
 =========
@@ -243,7 +246,8 @@ stays R15's.
 - The core's drc, power, ir, gatesim, mutants and bench groups, and the
   chip's drc, lvs, power, ir, levels, bench, mutants, coverage and
   gatesim groups, on R16.
-- scan-sim, reset-sim, em-check, em-check-chip and synth-match on R16.
+- em-check and em-check-chip on R16 (they read the complete runs'
+  currents).
 - ``make handoff`` on R16.
 - Until those have run and the verdicts match R15's (core OPEN on rtl
   alone, chip OPEN on mutants and levels), R15 stays the layout of record.

@@ -96,10 +96,11 @@ among them slack (setup +0.083 ns, hold +0.070 ns), clocks (clock skew
 1.287 ns, R15 2.066 ns), equiv, structure, lvs and routing, and rtl stays
 open on its tool row with the same 187 registers as R15; on the chip,
 with R16's core views, slack (setup +0.329 ns, hold +0.117 ns), clocks,
-electrical, equiv and structure pass; bank-slack and flat-timing pass.
+electrical, equiv and structure pass; bank-slack, flat-timing,
+scan-sim, reset-sim and synth-match pass.
 The core's DRC, power, IR, gate-level simulation and mutants, the chip's
-DRC, LVS, power, IR and levels, and the other own checks have not run on
-R16, so R15 stays the layout of record until both complete runs give
+DRC, LVS, power, IR and levels, and em-check and em-check-chip have not
+run on R16, so R15 stays the layout of record until both complete runs give
 R15's verdicts on it.
 
 **Release 1.0, not signed off.** Release 1.0 is the commit that adds
